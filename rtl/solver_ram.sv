@@ -1,0 +1,42 @@
+// ----------------------------------------------------------------------------
+// solver_ram.sv : solver memory macro with read capture
+// ----------------------------------------------------------------------------
+
+module solver_ram (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        p0_en,
+  input  logic        p0_write,
+  input  logic [7:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+  input  logic        p1_en,
+  input  logic [7:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  logic [31:0] macro_dout0;
+  logic [31:0] macro_dout1;
+
+  // Selects held inactive in scan shift
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~(p0_en & ~scan_en)),
+    .web0   (~p0_write),
+    .wmask0 (4'hf),
+    .addr0  (p0_addr),
+    .din0   (p0_wdata),
+    .dout0  (macro_dout0),
+    .clk1   (clk),
+    .csb1   (~(p1_en & ~scan_en)),
+    .addr1  (p1_addr),
+    .dout1  (macro_dout1)
+  );
+
+  // Read capture at the macro pins
+  always_ff @(posedge clk) begin
+    p0_rdata <= macro_dout0;
+    p1_rdata <= macro_dout1;
+  end
+
+endmodule
