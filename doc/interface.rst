@@ -215,7 +215,7 @@ Addr     Name             Access  Reset     Content
 0x01     CODE_HI          RW      0x0000    Scrambling code number, bits 23:16 in bits 7:0
 0x02     FORMAT           RW      0x0050    Slot format in bits 2:0, tap offset in bits 6:4
 0x03     SLOT_LENGTH      RW      0x000A    S / 256 in bits 3:0
-0x04     LOADING          RW      0x0100    Loading factor, units of 2^-16 of the mean diagonal
+0x04     LOADING          RW      0x0200    Loading factor, units of 2^-16 of the mean diagonal
 0x05     FRAME_OFFSET     RW      0x0000    Frame offset in bits 3:0
 0x06     CONTROL          RW      0x0000    Apply (bit 0), apply pending (bit 1), core in reset (bit 2)
 0x08     STROBES          RO      0x0000    Slot strobes since core reset, wraps

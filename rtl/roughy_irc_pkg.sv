@@ -70,7 +70,7 @@ package roughy_irc_pkg;
   localparam logic [7:0] ID_ADDR            = 8'h0F;
 
   localparam logic [15:0] ID_VALUE        = 16'h5249;
-  localparam logic [15:0] LOADING_DEFAULT = 16'h0100;
+  localparam logic [15:0] LOADING_DEFAULT = 16'h0200;
 
   localparam logic [2:0] FORMAT_DEFAULT       = 3'd0;
   localparam logic [2:0] OFFSET_DEFAULT       = 3'd5;

@@ -1,0 +1,51 @@
+// ----------------------------------------------------------------------------
+// buffer_ram.sv : ring macro with read capture registers
+// ----------------------------------------------------------------------------
+
+module buffer_ram (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        p0_en,
+  input  logic        p0_write,
+  input  logic [8:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+  input  logic        p1_en,
+  input  logic [8:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  logic [31:0] macro_dout0;
+  logic [31:0] macro_dout1;
+
+  // Memories stay idle in scan shift
+  logic select0_n;
+  logic select1_n;
+
+  assign select0_n = ~(p0_en & ~scan_en);
+  assign select1_n = ~(p1_en & ~scan_en);
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (select0_n),
+    .web0   (~p0_write),
+    .wmask0 (4'b1111),
+    .addr0  (p0_addr),
+    .din0   (p0_wdata),
+    .dout0  (macro_dout0),
+    .clk1   (clk),
+    .csb1   (select1_n),
+    .addr1  (p1_addr),
+    .dout1  (macro_dout1)
+  );
+
+  // Read capture
+  // The macro drives its outputs after the falling edge, so they are
+  // registered here with no logic in between and carried on from a full
+  // cycle stage in the buffer.
+  always_ff @(posedge clk) begin
+    p0_rdata <= macro_dout0;
+    p1_rdata <= macro_dout1;
+  end
+
+endmodule

@@ -1,0 +1,164 @@
+// ----------------------------------------------------------------------------
+// covariance_lane.sv : complex multiply-accumulate of one correlation
+// ----------------------------------------------------------------------------
+
+module covariance_lane
+  import roughy_irc_pkg::*;
+#(
+  parameter int LANES = 8,
+  parameter int LANE  = 0
+) (
+  input  logic                                         clk,
+  input  logic                                         rst_n,
+
+  input  logic                                         valid,
+  input  logic                                         clear,
+  input  logic                                         last,
+  input  logic [1:0]                                   pass_index,
+  input  logic [ANTENNAS-1:0][TAPS-1:0][RESIDUAL_W-1:0] win_e_re,
+  input  logic [ANTENNAS-1:0][TAPS-1:0][RESIDUAL_W-1:0] win_e_im,
+
+  output logic [ACC_W-1:0]                             acc_re,
+  output logic [ACC_W-1:0]                             acc_im,
+  output logic                                         acc_valid,
+  output logic [1:0]                                   acc_pass
+);
+
+  localparam int HALF_W    = RESIDUAL_W / 2;
+  localparam int PART_W    = RESIDUAL_W + HALF_W;
+  localparam int PRODUCT_W = 2 * RESIDUAL_W + 1;
+
+  // ----------------------------------------------------------------------------
+  // Operand selection
+  // ----------------------------------------------------------------------------
+
+  // Correlation c is R_lag(first, second). Lanes past the last correlation
+  // compute R_0(0,0) again, and the bank drops it.
+  logic [4:0] correlation;
+  logic [4:0] entry;
+  logic [2:0] lag;
+  logic       first;
+  logic       second;
+
+  always_comb begin
+    correlation = 5'(32'(pass_index) * LANES + LANE);
+    entry       = correlation - 5'd3;
+    lag         = '0;
+    first       = 1'b0;
+    second      = 1'b0;
+
+    if (correlation == 5'd1) begin
+      second = 1'b1;
+    end else if (correlation == 5'd2) begin
+      first  = 1'b1;
+      second = 1'b1;
+    end else if (correlation >= 5'd3 && correlation < 5'(CORRELATIONS)) begin
+      lag    = entry[4:2] + 3'd1;
+      first  = entry[1];
+      second = entry[0];
+    end
+  end
+
+  logic [RESIDUAL_W-1:0]    b_re;
+  logic [RESIDUAL_W-1:0]    b_im;
+  logic signed [PART_W-1:0] a_re;
+  logic signed [PART_W-1:0] a_im;
+  logic signed [PART_W-1:0] b_re_upper;
+  logic signed [PART_W-1:0] b_re_lower;
+  logic signed [PART_W-1:0] b_im_upper;
+  logic signed [PART_W-1:0] b_im_lower;
+
+  always_comb begin
+    b_re = '0;
+    b_im = '0;
+    for (int position = 0; position < TAPS; position++) begin
+      if (lag == 3'(position)) begin
+        b_re = win_e_re[second][position];
+        b_im = win_e_im[second][position];
+      end
+    end
+  end
+
+  assign a_re       = PART_W'($signed(win_e_re[first][0]));
+  assign a_im       = PART_W'($signed(win_e_im[first][0]));
+  assign b_re_upper = PART_W'($signed(b_re[RESIDUAL_W-1:HALF_W]));
+  assign b_re_lower = PART_W'(b_re[HALF_W-1:0]);
+  assign b_im_upper = PART_W'($signed(b_im[RESIDUAL_W-1:HALF_W]));
+  assign b_im_lower = PART_W'(b_im[HALF_W-1:0]);
+
+  // ----------------------------------------------------------------------------
+  // Partial products
+  // ----------------------------------------------------------------------------
+
+  // Each product is split on the upper and lower halves of b, so that
+  // neither stage holds a full 12 x 12 multiply.
+  logic signed [PART_W-1:0] re_re_upper;
+  logic signed [PART_W-1:0] re_re_lower;
+  logic signed [PART_W-1:0] im_im_upper;
+  logic signed [PART_W-1:0] im_im_lower;
+  logic signed [PART_W-1:0] im_re_upper;
+  logic signed [PART_W-1:0] im_re_lower;
+  logic signed [PART_W-1:0] re_im_upper;
+  logic signed [PART_W-1:0] re_im_lower;
+
+  always_ff @(posedge clk) begin
+    re_re_upper <= a_re * b_re_upper;
+    re_re_lower <= a_re * b_re_lower;
+    im_im_upper <= a_im * b_im_upper;
+    im_im_lower <= a_im * b_im_lower;
+    im_re_upper <= a_im * b_re_upper;
+    im_re_lower <= a_im * b_re_lower;
+    re_im_upper <= a_re * b_im_upper;
+    re_im_lower <= a_re * b_im_lower;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Products
+  // ----------------------------------------------------------------------------
+
+  // a conj(b) = (a_re b_re + a_im b_im) + j (a_im b_re - a_re b_im)
+  logic signed [PRODUCT_W-1:0] product_re;
+  logic signed [PRODUCT_W-1:0] product_im;
+
+  always_ff @(posedge clk) begin
+    product_re <= (PRODUCT_W'(re_re_upper) <<< HALF_W) + PRODUCT_W'(re_re_lower)
+                + (PRODUCT_W'(im_im_upper) <<< HALF_W) + PRODUCT_W'(im_im_lower);
+    product_im <= (PRODUCT_W'(im_re_upper) <<< HALF_W) + PRODUCT_W'(im_re_lower)
+                - (PRODUCT_W'(re_im_upper) <<< HALF_W) - PRODUCT_W'(re_im_lower);
+  end
+
+  // ----------------------------------------------------------------------------
+  // Accumulator
+  // ----------------------------------------------------------------------------
+
+  logic [1:0]       stage_valid;
+  logic [1:0]       stage_clear;
+  logic [1:0]       stage_last;
+  logic [1:0][1:0]  stage_pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_clear <= '0;
+      stage_last  <= '0;
+      stage_pass  <= '0;
+      acc_valid   <= 1'b0;
+      acc_pass    <= '0;
+    end else begin
+      stage_valid <= {stage_valid[0], valid};
+      stage_clear <= {stage_clear[0], clear};
+      stage_last  <= {stage_last[0], last};
+      stage_pass  <= {stage_pass[0], pass_index};
+      acc_valid   <= stage_valid[1] && stage_last[1];
+      acc_pass    <= stage_pass[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[1]) begin
+      acc_re <= (stage_clear[1] ? '0 : acc_re) + ACC_W'(product_re);
+      acc_im <= (stage_clear[1] ? '0 : acc_im) + ACC_W'(product_im);
+    end
+  end
+
+endmodule
