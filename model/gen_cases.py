@@ -1,0 +1,289 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py : writes the testbench vectors under tests/cases
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+from roughy import channel, stream                      # noqa: E402
+from roughy.stream import (CODE_HI, CODE_LO, CONTROL, FORMAT, FRAME_OFFSET,  # noqa: E402
+                           LOADING, SLOT_LENGTH)
+
+CASES_DIR = os.path.join(os.path.dirname(HERE), "tests", "cases")
+APPLY     = (CONTROL, 0x0001)
+
+# ----------------------------------------------------------------------------
+# Case building
+# ----------------------------------------------------------------------------
+
+
+def registers(code_number, format=0, offset=2, units=2, loading=stream.DEFAULT_LOADING, frame_offset=0):
+    writes = [
+        (CODE_LO, code_number & 0xFFFF),
+        (CODE_HI, code_number >> 16 & 0xFF),
+        (FORMAT, offset << 4 | format),
+        (SLOT_LENGTH, units),
+    ]
+    if loading is not None:
+        writes.append((LOADING, loading))
+    if frame_offset:
+        writes.append((FRAME_OFFSET, frame_offset))
+    return writes + [APPLY]
+
+
+def plans(code_number, lengths, first_slot=0, format=0, bits=None):
+    """Transmitted slots, numbered as the core numbers its strobes."""
+    result = []
+    for index, length in enumerate(lengths):
+        plan = dict(code_number=code_number, slot_number=(first_slot + index) % 15,
+                    format=format, S=length)
+        if bits and index in bits:
+            plan["bits"] = bits[index]
+        result.append(plan)
+    return result
+
+
+def lines_of(x, slot_plans, sent=None):
+    """Input lines (strobe, chip), the first sent[i] chips of slot i, strobe on chip 0."""
+    lines = []
+    position = 0
+    for index, plan in enumerate(slot_plans):
+        count = plan["S"] if sent is None else sent[index]
+        for n in range(count):
+            lines.append((n == 0, x[position + n]))
+        position += plan["S"]
+    return lines
+
+
+def window_delays(offset, positions=(0, 2, 5)):
+    """Channel delays that land on the given window positions."""
+    return tuple(position - offset for position in positions)
+
+
+def case(name, note, regs, slot_plans, scene, events=(), sent=None):
+    lines = lines_of(scene["x"], slot_plans, sent)
+    return dict(name=name, note=note, regs=regs, lines=lines, events=list(events))
+
+
+def build_cases():
+    cases = []
+    code = 0x2A51C3
+    short = [512] * 3
+
+    # Workload
+    slot_plans = plans(code, [2560] * 3, format=0)
+    scene = channel.scenario(slot_plans, 11, delays=(0, 1, 3), snr_db=8.0, interferer_db=20.0)
+    cases.append(case("workload", "Three full slots, tap offset 1, interferer 20 dB over noise, LOADING at reset",
+                      registers(code, offset=1, units=10, loading=None), slot_plans, scene))
+
+    # Tap offsets
+    for offset in range(6):
+        slot_plans = plans(code + offset, short)
+        scene = channel.scenario(slot_plans, 20 + offset, delays=window_delays(offset), snr_db=12.0)
+        cases.append(case(f"offset_{offset}", f"Tap offset {offset}, paths on window positions 0, 2 and 5",
+                          registers(code + offset, offset=offset), slot_plans, scene))
+
+    # Identical antennas without loading
+    slot_plans = plans(code, short)
+    scene = channel.scenario(slot_plans, 30, snr_db=10.0, identical=True)
+    cases.append(case("identical_antennas", "Both antennas carry the same samples, LOADING 0, raised pivots",
+                      registers(code, loading=0), slot_plans, scene))
+
+    # All-zero slot
+    slot_plans = plans(code, short)
+    scene = channel.scenario(slot_plans, 31, snr_db=10.0, zero_slots=(1,))
+    cases.append(case("zero_slot", "Slot 1 of 3 is all zero and gives zero output",
+                      registers(code), slot_plans, scene))
+
+    # Strong interferer
+    slot_plans = plans(code, short)
+    scene = channel.scenario(slot_plans, 32, delays=(0, 1, 2), snr_db=3.0, interferer_db=30.0,
+                             interferer_delays=(-1, 1))
+    cases.append(case("interferer", "Interferer 30 dB over noise, raised pivots and saturated outputs",
+                      registers(code, offset=1), slot_plans, scene))
+
+    # Mid-frame start across the frame end
+    slot_plans = plans(code, short, first_slot=13)
+    scene = channel.scenario(slot_plans, 33, snr_db=10.0)
+    cases.append(case("frame_offset", "FRAME_OFFSET 13, slot numbers 13, 14 and 0",
+                      registers(code, frame_offset=13), slot_plans, scene))
+
+    # Apply in mid-traffic: new code number and tap offset from slot 2
+    new_code = 0x00F00D
+    slot_plans = plans(code, [512] * 2) + plans(new_code, [512] * 2, first_slot=2)
+    scene = channel.scenario(slot_plans, 34, delays=(0, 1, 2), snr_db=10.0)
+    events = [(700, CODE_LO, new_code & 0xFFFF), (700, CODE_HI, new_code >> 16),
+              (700, FORMAT, 3 << 4), (700, *APPLY)]
+    cases.append(case("apply_code", "Apply in slot 1 of new code number and tap offset 3, taken at slot 2",
+                      registers(code, offset=1), slot_plans, scene, events))
+
+    # Slot length change in mid-traffic
+    slot_plans = plans(code, [512] * 3 + [1024] * 2)
+    scene = channel.scenario(slot_plans, 35, snr_db=10.0)
+    events = [(1200, SLOT_LENGTH, 4), (1200, *APPLY)]
+    cases.append(case("length_change", "S from 512 to 1024 at slot 3, which drops slot 2 and cuts slot 1",
+                      registers(code), slot_plans, scene, events))
+
+    # Strobe at a wrong count, then orphan words
+    slot_plans = plans(code, [512] * 4)
+    scene = channel.scenario(slot_plans, 38, snr_db=10.0)
+    cases.append(case("length_error", "Slot 1 cut by a strobe after 300 chips, 40 orphan words at the end",
+                      registers(code), slot_plans, scene, sent=[512, 300, 512, 0]))
+    cases[-1]["lines"] += [(False, chip) for chip in scene["x"][1536:1576]]
+
+    # Input stops after a slot
+    slot_plans = plans(code, [512] * 2)
+    scene = channel.scenario(slot_plans, 36, delays=(0, 1, 2), snr_db=10.0)
+    cases.append(case("input_stop", "Input stops after chip 511 of slot 1, tap offset 0",
+                      registers(code, offset=0), slot_plans, scene))
+
+    # TPC change in symbol 9
+    slot_plans = plans(code, [2560] * 2, bits={0: {8: 0, 9: 0}, 1: {8: 0, 9: 1}})
+    scene = channel.scenario(slot_plans, 37, snr_db=10.0)
+    cases.append(case("tpc_symbol9", "Full slots, TPC symbol 9 is 0 then 1, tap offset 0",
+                      registers(code, offset=0, units=10), slot_plans, scene))
+
+    return cases
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def chip_word(strobe, chip):
+    word = 0
+    for index, value in enumerate(chip):
+        word |= (value & 0xFF) << (8 * index)
+    return int(strobe) << 32 | word
+
+
+def output_word(first, i, q):
+    return int(first) << 20 | (i & 0x3FF) << 10 | (q & 0x3FF)
+
+
+def write_lines(path, values):
+    with open(path, "w") as handle:
+        handle.write("".join(value + "\n" for value in values))
+
+
+def write_case(folder, item, result):
+    os.makedirs(folder, exist_ok=True)
+    for stale in ("events.hex", "status.hex"):
+        if os.path.exists(os.path.join(folder, stale)):
+            os.remove(os.path.join(folder, stale))
+
+    write_lines(os.path.join(folder, "regs.hex"),
+                [f"{address:02X}{value:04X}" for address, value in item["regs"]])
+    write_lines(os.path.join(folder, "input.hex"),
+                [f"{chip_word(strobe, chip):09X}" for strobe, chip in item["lines"]])
+    write_lines(os.path.join(folder, "expect.hex"),
+                [f"{output_word(first, i, q):06X}" for first, i, q, _ in result["output"]])
+    if item["events"]:
+        write_lines(os.path.join(folder, "events.hex"),
+                    [f"{line:08X}{address:02X}{value:04X}" for line, address, value in item["events"]])
+
+    status = dict(result["status"])
+    status[CONTROL] = 0
+    if not result["status_exact"]:
+        del status[stream.CLAMPS], status[stream.SLOTS_OUT]
+    write_lines(os.path.join(folder, "status.hex"),
+                [f"{address:02X}{value:04X}" for address, value in sorted(status.items())])
+
+    counts = [len(item["lines"]), len(result["output"]), len(item["regs"]), len(item["events"])]
+    write_lines(os.path.join(folder, "counts.hex"), [f"{count:08X}" for count in counts])
+
+
+def describe(item, result):
+    slots = result["slots"]
+    emitted = sum(1 for record in slots if record["emitted"])
+    return dict(lines=len(item["lines"]), outputs=len(result["output"]),
+                slots=f"{emitted} of {len(slots)}")
+
+
+README_HEAD = """\
+=====================
+Testbench vectors
+=====================
+
+Every file in this folder is generated by ``model/gen_cases.py`` from the
+reference model and must not be edited by hand. Run
+``python3 model/gen_cases.py`` from the repository root to rewrite them.
+
+1. Files
+========
+
+Each case folder holds the files listed in the next table. Every value is
+hexadecimal, one to a line.
+
+==============  =============================================================
+File            Line
+==============  =============================================================
+``regs.hex``    Register write before the first chip, address and data
+                (AADDDD), ending with the apply
+``input.hex``   Input word, ``samp_slot`` in bit 32 and ``samp_data`` below
+``events.hex``  Register write during traffic (IIIIIIIIAADDDD), issued when
+                input line IIIIIIII is presented
+``expect.hex``  Equalized chip in output order, ``eq_slot`` in bit 20,
+                ``eq_i`` in bits 19:10 and ``eq_q`` in bits 9:0
+``status.hex``  Register value after the run (AADDDD)
+``counts.hex``  Lines of input, expect, regs and events, in that order
+==============  =============================================================
+
+Every case starts from a core reset. The expected values assume that input
+words are presented 19 and 20 cycles apart alternately, 19 first, from line
+0 on, and that an apply written with an event is taken at the first strobe
+at least 8 lines later. Only the ``length_change`` case depends on the
+spacing, because its flush cuts an output in progress. Every case except
+``workload`` writes LOADING, so only ``workload`` checks its reset value.
+
+2. Cases
+========
+
+The cases are listed in the next table. Slots counts the slots that give
+output against the whole slots received.
+
+"""
+
+
+def readme(rows):
+    header = ["Case", "Covers", "Lines", "Outputs", "Slots"]
+    cells = [header] + [[f"``{name}``", note, str(info["lines"]), str(info["outputs"]), info["slots"]]
+                        for name, note, info in rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(f"{text:<{width}}" for text, width in zip(row, widths)).rstrip()
+
+    table = [rule, line(header), rule] + [line(row) for row in cells[1:]] + [rule]
+    return README_HEAD + "\n".join(table) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--out", default=CASES_DIR)
+    arguments = parser.parse_args()
+
+    rows = []
+    for item in build_cases():
+        if arguments.names and item["name"] not in arguments.names:
+            continue
+        result = stream.run_stream(item["regs"], item["lines"], item["events"])
+        write_case(os.path.join(arguments.out, item["name"]), item, result)
+        info = describe(item, result)
+        rows.append((item["name"], item["note"], info))
+        print(f"{item['name']:<20} {info['lines']:6d} lines {info['outputs']:6d} outputs  slots {info['slots']}")
+
+    if not arguments.names:
+        with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
+            handle.write(readme(rows))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# slot.py : one slot through the whole chain
+# ----------------------------------------------------------------------------
+
+from .covariance import correlations
+from .estimator import estimate
+from .fir import equalize
+from .residual import residual_arrays
+from .solver import solve
+
+
+def process_slot(x, cfg):
+    """Equalized chips of one slot, with every intermediate result."""
+    h_re, h_im, bits = estimate(x, cfg)
+    e_re, e_im = residual_arrays(x, (h_re, h_im), bits, cfg)
+    corr = correlations(e_re, e_im, cfg["S"])
+    solution = solve(corr, (h_re, h_im), cfg)
+    output = equalize(x, solution["weights"], solution["out_shift"], cfg)
+    return dict(h_re=h_re, h_im=h_im, bits=bits, corr=corr, output=output, **solution)
