@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# config.mk : layout settings of roughy_irc by stage
+# ----------------------------------------------------------------------------
+
+export FLOW_DIR        := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR     := $(abspath $(FLOW_DIR)/..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME      = roughy_irc
+export DESIGN_NICKNAME  = roughy_irc
+export PLATFORM         = sky130hd
+export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+SRAMS                   = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_DIR                = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB_DIR            = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# The SRAM Liberty is a run-time copy without its 0.04 ns pin limit, which
+# the constraints replace
+export ADDITIONAL_LEFS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS  = $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS   = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+include $(FLOORPLAN_DIR)/outline.mk
+
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export MACRO_KEEPOUT      = 10
+
+export MIN_ROUTING_LAYER  = met1
+export MAX_ROUTING_LAYER  = met4
+export IO_PLACER_H        = met3
+export IO_PLACER_V        = met2
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Registers that never end a chain
+export SCAN_NO_END        = first_stage
+
+# Shift paths are timed and repaired beside the functional ones
+export LAYOUT_SCAN_EN_FREE = 1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl

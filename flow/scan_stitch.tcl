@@ -1,0 +1,187 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl : eight scan chains stitched by location
+# ----------------------------------------------------------------------------
+
+# Registers of one clock in a U from the south edge: up the west half of their
+# strip and down the east half, in bands that alternate direction
+proc order_chain {insts} {
+  set band [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set up {}
+  set down {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    if {$x <= $middle} {
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend up [list $row $key $inst]
+    } else {
+      set key [expr {$row % 2 ? $x : -$x}]
+      lappend down [list [expr {-$row}] $key $inst]
+    }
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $up]] {
+    lappend order [lindex $entry 2]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $down]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
+# A synchronizer's first stage shifts straight into its own second stage, so
+# that its output reaches no other register
+proc join_stages {chain no_end} {
+  set members [dict create]
+  foreach inst $chain {
+    dict set members $inst 1
+  }
+  set follows [dict create]
+  set second [dict create]
+  foreach inst $chain {
+    if {![regexp $no_end [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      set next [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [dict exists $members $next]} {
+        dict set follows $inst $next
+        dict set second $next 1
+        break
+      }
+    }
+  }
+  set order {}
+  foreach inst $chain {
+    if {[dict exists $second $inst]} {
+      continue
+    }
+    lappend order $inst
+    if {[dict exists $follows $inst]} {
+      lappend order [dict get $follows $inst]
+    }
+  }
+  return $order
+}
+
+# Nor does a first stage end a chain, so the last register that neither is
+# one nor follows one moves to the end
+proc move_end {chain no_end} {
+  for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    set before [lindex $chain [expr {$index - 1}]]
+    if {![regexp $no_end [$inst getName]] && ![regexp $no_end [$before getName]]} {
+      return [concat [lreplace $chain $index $index] [list $inst]]
+    }
+  }
+  error "scan_stitch: no register can end the chain"
+}
+
+# The pin that scan_out takes its value from, past a port buffer
+proc output_load {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {__buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      set input [[$iterm getInst] findITerm A]
+      if {[llength [[$iterm getNet] getITerms]] == 1} {
+        return $input
+      }
+    }
+  }
+  return [$block findBTerm $port]
+}
+
+proc stitch {index chain} {
+  set block [ord::get_db_block]
+  set first [lindex $chain 0]
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_$index"]
+    $in_port connect $in_net
+  }
+  [$first findITerm SCD] connect $in_net
+  set previous $first
+  foreach inst [lrange $chain 1 end] {
+    [$inst findITerm SCD] connect [[$previous findITerm Q] getNet]
+    set previous $inst
+  }
+  set load [output_load "scan_out\[$index\]"]
+  $load connect [[$previous findITerm Q] getNet]
+  puts [format "scan chain %d: %5d registers, %s to %s" $index [llength $chain] \
+    [$first getName] [$previous getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Registers by clock
+# ----------------------------------------------------------------------------
+
+set block        [ord::get_db_block]
+set no_end       $::env(SCAN_NO_END)
+set core_chains  7
+
+set core {}
+foreach cell [all_registers -clock clk -edge_triggered] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {[regexp {__s\w*df} [[$inst getMaster] getName]]} {
+    lappend core $inst
+  }
+}
+set register {}
+foreach cell [all_registers -clock reg_clk -edge_triggered] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {[regexp {__s\w*df} [[$inst getMaster] getName]]} {
+    lappend register $inst
+  }
+}
+
+set scan_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {__s\w*df} [[$inst getMaster] getName]]} {
+    incr scan_count
+  }
+}
+if {$scan_count != [llength $core] + [llength $register]} {
+  error "scan_stitch: $scan_count scan registers, [llength $core] on clk and [llength $register] on reg_clk"
+}
+
+# ----------------------------------------------------------------------------
+# Chains 0 to 6 on clk, 7 on reg_clk
+# ----------------------------------------------------------------------------
+
+# Strips of equal count from west to east
+set by_x [lsort -integer -index 0 [lmap inst $core {list [lindex [$inst getLocation] 0] $inst}]]
+set total [llength $by_x]
+for {set index 0} {$index < $core_chains} {incr index} {
+  set from [expr {$index * $total / $core_chains}]
+  set to   [expr {($index + 1) * $total / $core_chains - 1}]
+  set strip [lmap entry [lrange $by_x $from $to] {lindex $entry 1}]
+  stitch $index [move_end [join_stages [order_chain $strip] $no_end] $no_end]
+}
+stitch $core_chains [move_end [join_stages [order_chain $register] $no_end] $no_end]
+
+# Ties left without a load
+foreach inst [$block getInsts] {
+  if {![regexp {__conb_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
