@@ -113,8 +113,10 @@ module channel_estimator
   logic code_re;
   logic code_im;
 
+  // Consecutive slots never share a slot number, so a restore would not pay
   scrambling_code #(
-    .CHIPS (1)
+    .CHIPS   (1),
+    .RESTORE (1'b0)
   ) u_code_live (
     .clk          (clk),
     .rst_n        (rst_n),

@@ -5,8 +5,7 @@
 module covariance_lane
   import roughy_irc_pkg::*;
 #(
-  parameter int LANES = 8,
-  parameter int LANE  = 0
+  parameter int LANES = 8
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,
@@ -15,6 +14,7 @@ module covariance_lane
   input  logic                                         clear,
   input  logic                                         last,
   input  logic [1:0]                                   pass_index,
+  input  logic [3:0]                                   lane_index,
   input  logic [ANTENNAS-1:0][TAPS-1:0][RESIDUAL_W-1:0] win_e_re,
   input  logic [ANTENNAS-1:0][TAPS-1:0][RESIDUAL_W-1:0] win_e_im,
 
@@ -41,7 +41,7 @@ module covariance_lane
   logic       second;
 
   always_comb begin
-    correlation = 5'(32'(pass_index) * LANES + LANE);
+    correlation = 5'(32'(pass_index) * LANES + 32'(lane_index));
     entry       = correlation - 5'd3;
     lag         = '0;
     first       = 1'b0;

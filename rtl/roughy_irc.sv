@@ -5,7 +5,7 @@
 module roughy_irc
   import roughy_irc_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -645,25 +645,36 @@ module roughy_irc
     .done       (residual_done)
   );
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    covariance_lane #(
-      .LANES (LANES),
-      .LANE  (lane)
-    ) u_lane (
-      .clk        (lane_clk),
-      .rst_n      (core_rst_n),
-      .valid      (win_valid),
-      .clear      (pass_start),
-      .last       (pass_end),
-      .pass_index (pass_index),
-      .win_e_re   (win_e_re[lane / 2]),
-      .win_e_im   (win_e_im[lane / 2]),
-      .acc_re     (acc_re[lane]),
-      .acc_im     (acc_im[lane]),
-      .acc_valid  (acc_valid[lane]),
-      .acc_pass   (acc_pass[lane])
-    );
+  // Lane l takes the window copy l / 2
+  logic [LANES-1:0][3:0]                                     lane_number;
+  logic [LANES-1:0][ANTENNAS-1:0][TAPS-1:0][RESIDUAL_W-1:0] lane_e_re;
+  logic [LANES-1:0][ANTENNAS-1:0][TAPS-1:0][RESIDUAL_W-1:0] lane_e_im;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_number[lane] = 4'(lane);
+      lane_e_re[lane]   = win_e_re[lane / 2];
+      lane_e_im[lane]   = win_e_im[lane / 2];
+    end
   end
+
+  covariance_lane #(
+    .LANES (LANES)
+  ) u_lane [LANES-1:0] (
+    .clk        (lane_clk),
+    .rst_n      (core_rst_n),
+    .valid      (win_valid),
+    .clear      (pass_start),
+    .last       (pass_end),
+    .pass_index (pass_index),
+    .lane_index (lane_number),
+    .win_e_re   (lane_e_re),
+    .win_e_im   (lane_e_im),
+    .acc_re     (acc_re),
+    .acc_im     (acc_im),
+    .acc_valid  (acc_valid),
+    .acc_pass   (acc_pass)
+  );
 
   covariance_bank #(
     .LANES (LANES)

@@ -65,23 +65,30 @@ module sample_buffer (
   // Ring macros
   // ----------------------------------------------------------------------------
 
-  logic [31:0] port0_rdata [MACROS];
-  logic [31:0] port1_rdata [MACROS];
+  logic [MACROS-1:0][31:0] port0_rdata;
+  logic [MACROS-1:0][31:0] port1_rdata;
+  logic [MACROS-1:0][8:0]  port1_row;
+  logic [MACROS-1:0]       port1_select;
 
-  for (genvar m = 0; m < MACROS; m++) begin : g_ram
-    buffer_ram u_ram (
-      .clk      (clk),
-      .scan_en  (scan_en),
-      .p0_en    (port0_select[m]),
-      .p0_write (wr_en),
-      .p0_addr  (port0_addr[9:1]),
-      .p0_wdata (wr_data),
-      .p0_rdata (port0_rdata[m]),
-      .p1_en    (first_select[m] | second_select[m]),
-      .p1_addr  ((m % 2 == 0) ? even_row : odd_row),
-      .p1_rdata (port1_rdata[m])
-    );
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      port1_row[m]    = (m % 2 == 0) ? even_row : odd_row;
+      port1_select[m] = first_select[m] | second_select[m];
+    end
   end
+
+  buffer_ram u_ram [MACROS-1:0] (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .p0_en    (port0_select),
+    .p0_write (wr_en),
+    .p0_addr  (port0_addr[9:1]),
+    .p0_wdata (wr_data),
+    .p0_rdata (port0_rdata),
+    .p1_en    (port1_select),
+    .p1_addr  (port1_row),
+    .p1_rdata (port1_rdata)
+  );
 
   // ----------------------------------------------------------------------------
   // Read tags

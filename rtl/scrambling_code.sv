@@ -5,7 +5,8 @@
 module scrambling_code
   import scrambling_code_pkg::*;
 #(
-  parameter int CHIPS = 1
+  parameter int CHIPS   = 1,
+  parameter bit RESTORE = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -61,9 +62,12 @@ module scrambling_code
   } code_state_t;
 
   code_state_t state;
+  logic [24:0] x_state;
+  logic [24:0] y_state;
   logic [7:0]  jumps_left;
   logic [7:0]  jump_count;
   logic        step;
+  logic        restore;
 
   assign jump_count = slot_number * length_units;
   assign ready      = state == RUN;
@@ -74,7 +78,7 @@ module scrambling_code
       state      <= IDLE;
       jumps_left <= '0;
     end else if (load) begin
-      state      <= jump_count == 0 ? PRIME : JUMP;
+      state      <= (jump_count == 0 || restore) ? PRIME : JUMP;
       jumps_left <= jump_count;
     end else begin
       case (state)
@@ -91,14 +95,60 @@ module scrambling_code
   end
 
   // ----------------------------------------------------------------------------
+  // Saved chip-0 state
+  // ----------------------------------------------------------------------------
+
+  logic [24:0] saved_x;
+  logic [24:0] saved_y;
+
+  if (RESTORE) begin : g_restore
+
+    // The chip-0 state is saved while the outputs are primed. A load that
+    // repeats the previous load's fields restores it instead of jumping,
+    // because the covariance pass replays the same slot once per pass.
+    logic [31:0] saved_fields;
+    logic        saved_valid;
+
+    assign restore = saved_valid && saved_fields == {code_number, slot_number, length_units};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        saved_valid <= 1'b0;
+      end else if (load) begin
+        saved_valid <= restore;
+      end else if (state == PRIME) begin
+        saved_valid <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        saved_fields <= {code_number, slot_number, length_units};
+      end
+
+      if (state == PRIME) begin
+        saved_x <= x_state;
+        saved_y <= y_state;
+      end
+    end
+
+  end else begin : g_jump_only
+
+    assign restore = 1'b0;
+    assign saved_x = '0;
+    assign saved_y = '0;
+
+  end
+
+  // ----------------------------------------------------------------------------
   // Sequence registers
   // ----------------------------------------------------------------------------
 
-  logic [24:0] x_state;
-  logic [24:0] y_state;
-
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load && restore) begin
+      x_state <= saved_x;
+      y_state <= saved_y;
+    end else if (load) begin
       x_state <= {1'b1, code_number};
       y_state <= '1;
     end else if (state == JUMP) begin
