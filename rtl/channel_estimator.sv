@@ -113,7 +113,7 @@ module channel_estimator
   logic code_re;
   logic code_im;
 
-  // Consecutive slots never share a slot number, so a restore would not pay
+  // The slot number moves on with every slot, so a restore would not pay here
   scrambling_code #(
     .CHIPS   (1),
     .RESTORE (1'b0)

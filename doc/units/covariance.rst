@@ -275,15 +275,15 @@ The regeneration runs a stage ahead of the ring data, because it needs
 only the code and h.
 
 Let J be the number of cycles from ``load`` to ``ready`` of the code
-replay, which is 2 + ``slot_number`` ``length_units`` for the
-``scrambling_code`` unit. A pass then occupies S/2 + floor(offset / 2) + 3
-+ J cycles, and with ``start`` in cycle 0, ``done`` is high in cycle
+replay. The first pass jumps to the slot, so J = 2 + ``slot_number``
+``length_units``. Every later pass repeats the load and restores the saved
+chip-0 state, so J = 2. A pass then occupies S/2 + floor(offset / 2) + 3 + J
+cycles, and with ``start`` in cycle 0, ``done`` is high in cycle
 
-   P (S/2 + floor(offset / 2) + 3 + J) + 9
+   P (S/2 + floor(offset / 2) + 5) + ``slot_number`` ``length_units`` + 9
 
-For a full slot at 8 lanes this is 3,870 cycles in slot 0 with offset 5,
-and 4,290 cycles in slot 14, where J is 142. The jump is paid once per
-pass, because every pass replays the code from chip 0.
+For a full slot at offset 5 this is 3,870 cycles in slot 0 and 4,010 cycles
+in slot 14 at 8 lanes, and 5,157 and 5,297 cycles at 6 lanes.
 
 8. Reset
 ========

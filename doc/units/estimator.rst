@@ -12,7 +12,9 @@ The uplink long scrambling code comes from ``scrambling_code``, which is
 instantiated twice. ``u_code_live`` sits inside ``channel_estimator`` and
 delivers one chip a cycle on request. ``u_code_replay`` belongs to the
 residual window and delivers two chips a cycle. Both start a slot by jumping
-from the frame start to the slot's first chip.
+from the frame start to the slot's first chip. ``u_code_replay`` is loaded
+with the same slot once per covariance pass, and after its first pass it
+restores the saved chip-0 state instead of jumping again.
 
 
 1. Scrambling code
@@ -67,13 +69,35 @@ N = k S / 256, which is at most 14 x 10 = 140. c2 is taken from the register
 contents through a fixed mask, which is the 16,777,232-chip advance of each
 register written as a linear function of its 25 bits.
 
+A load that repeats the code number, slot number and length units of the
+previous load skips the jump, provided that the previous load has raised
+``ready`` and no reset came in between. The generator then restores the
+register contents for chip 0, which it saved in the cycle before ``ready``
+rose, and raises ``ready`` 2 cycles after ``load``. Every other load jumps,
+and the reset clears the saved state's valid flag.
+
+The saved state takes 83 flops (two 25-bit registers, the 32 bits of the
+fields and the valid flag), so it is built only when the parameter
+``RESTORE`` is 1. ``u_code_replay`` uses the default of 1. ``u_code_live``
+is built with 0, because the slot number moves on with every slot and the
+chip FIFO already covers the longest jump (section 5.4).
+
 The jump matrices and masks are generated from the recursions by
 ``scripts/gen_code_constants.py`` into ``rtl/scrambling_code_pkg.sv``, and
 the script checks every matrix against a stepped register before it writes
 the file.
 
-1.4 Ports
-~~~~~~~~~
+1.4 Parameters and ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parameters of ``scrambling_code`` are listed below.
+
+===========  =======  =================================================
+Parameter    Default  Function
+===========  =======  =================================================
+``CHIPS``    1        Chips per ``advance``, 1 or 2
+``RESTORE``  1        Build the saved chip-0 state and its restore
+===========  =======  =================================================
 
 The ports of ``scrambling_code`` are listed below. All are on ``clk``.
 
@@ -92,7 +116,8 @@ Port                 Width     Dir    Function
 ``code_im``          CHIPS     out    Sign of Im C for chips i and i+1
 ===================  ========  =====  ==========================================
 
-``ready`` is high from cycle c + N + 2 when ``load`` is high in cycle c, and
+``ready`` is high from cycle c + N + 2 when ``load`` is high in cycle c, or
+from cycle c + 2 when the load restores the saved state (section 1.3), and
 stays high until the next ``load``. The outputs then hold chip 0. An
 ``advance`` in a cycle with ``ready`` high moves the outputs to the next chip,
 or pair of chips, in the following cycle. The outputs come straight from
@@ -290,6 +315,11 @@ taken during reception ends the slot without ``done``, and so does a word with
 ``chip_first`` that reaches the head during reception, which then starts the
 next slot. The outputs keep the last handed-over slot in both cases.
 
+Ending a slot also clears the decisions still in flight. A slot 0 needs no
+jump and takes its chip 0 3 cycles after the end, while the last decision of
+the dropped slot is written 5 cycles after it and would overwrite that bit of
+the new slot, a pilot bit for example.
+
 5.2 Chip schedule
 ~~~~~~~~~~~~~~~~~
 
@@ -348,23 +378,29 @@ them.
 The unit testbench in ``tests/units/estimator`` builds both units with
 Verilator and checks them against the reference model. ``run.sh`` first checks
 that the generated package matches its script. It then lints both units with
-every warning fatal and runs the two benches. The checks are listed in the
+every warning fatal, the code at both widths with and without the restore,
+and runs the two benches. The checks are listed in the
 next table.
 
 =====================  ==============================================================
 Bench                  Checks
 =====================  ==============================================================
-``code_bench``         Chips of both widths against a register model stepped one chip
-                       at a time, which also checks the model's own code. Ten code
-                       numbers, slot numbers and slot lengths, up to a whole slot of
-                       2,560 chips, ``ready`` exactly N + 2 cycles after ``load``
+``code_bench``         Chips of both widths, and of a build without the restore,
+                       against a register model stepped one chip at a time, which
+                       also checks the model's own code. 22 cases of code number, slot
+                       number and slot length, up to a whole slot of 2,560 chips.
+                       ``ready`` exactly as in section 1.4, with repeated loads, a
+                       change of each field, and repeats after a reset and after a
+                       jump cut short, which both jump
 ``estimator_bench``    h and ``dpcch_bits`` of every handover against the model, for
                        every format and offset and slot lengths of 512 to 2,560.
                        Chips every 19 cycles through an 8-word FIFO that must never
                        overflow, the latency of section 5.3 at every handover, outputs
                        held between handovers, slots cut by the next chip 0 in a pilot
-                       and after a data symbol, a slot ended by an abort word, orphan words, full-scale input, and a
-                       last slot that no input follows
+                       and in the round that ends data symbol 5 (decided 1, while the
+                       next slot 0 holds pilot bit 0 there), a slot ended by an abort
+                       word, orphan words, full-scale input, and a last slot that no
+                       input follows
 =====================  ==============================================================
 
 With seed 1 both benches pass. The FIFO reaches 8 words on the jump to

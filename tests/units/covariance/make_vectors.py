@@ -39,8 +39,7 @@ SLOTS = [
 def pass_cycles(lanes, length_units, offset, slot_number):
     """Cycles from start to done, from the unit document."""
     passes = -(-CORRELATIONS // lanes)
-    jump = slot_number * length_units + 2
-    return passes * (128 * length_units + offset // 2 + 3 + jump) + 9
+    return passes * (128 * length_units + offset // 2 + 5) + slot_number * length_units + 9
 
 
 def signed_byte(value):

@@ -28,12 +28,8 @@ for lanes in 6 8 12; do
   verilator --lint-only -Wall -GLANES=$lanes "$here/lint.vlt" \
     "$root/rtl/roughy_irc_pkg.sv" "$here/clock_gate_cell.sv" "$root/rtl/clock_gate.sv" \
     "$root/rtl/covariance_bank.sv" --top-module covariance_bank
-  lane=0
-  while [ $lane -lt $lanes ]; do
-    verilator --lint-only -Wall -GLANES=$lanes -GLANE=$lane "$here/lint.vlt" \
-      "$root/rtl/roughy_irc_pkg.sv" "$root/rtl/covariance_lane.sv" --top-module covariance_lane
-    lane=$((lane + 1))
-  done
+  verilator --lint-only -Wall -GLANES=$lanes "$here/lint.vlt" \
+    "$root/rtl/roughy_irc_pkg.sv" "$root/rtl/covariance_lane.sv" --top-module covariance_lane
 done
 
 # Bench at each lane count

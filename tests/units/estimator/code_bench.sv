@@ -11,7 +11,7 @@ module code_bench;
   // Vectors
   // ----------------------------------------------------------------------------
 
-  logic [47:0] case_line [MAX_CASES];
+  logic [59:0] case_line [MAX_CASES];
   logic [3:0]  chip_line [MAX_CHIPS];
   logic [31:0] count_line [5];
 
@@ -46,6 +46,9 @@ module code_bench;
   logic        pair_advance = 1'b0;
   logic [1:0]  pair_re;
   logic [1:0]  pair_im;
+  logic        plain_ready;
+  logic        plain_re;
+  logic        plain_im;
 
   scrambling_code #(
     .CHIPS (1)
@@ -77,6 +80,23 @@ module code_bench;
     .code_im      (pair_im)
   );
 
+  // Built as the live code, without the restore, and advanced with u_single
+  scrambling_code #(
+    .CHIPS   (1),
+    .RESTORE (1'b0)
+  ) u_plain (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .load         (load),
+    .code_number  (code_number),
+    .slot_number  (slot_number),
+    .length_units (length_units),
+    .ready        (plain_ready),
+    .advance      (single_advance),
+    .code_re      (plain_re),
+    .code_im      (plain_im)
+  );
+
   // ----------------------------------------------------------------------------
   // Cases
   // ----------------------------------------------------------------------------
@@ -94,6 +114,13 @@ module code_bench;
           if (errors < 10) begin
             $display("ERROR single chip %0d of case at %0d: %b%b, expected %b", chip, first,
                      single_re, single_im, chip_line[first + chip][1:0]);
+          end
+          errors++;
+        end
+        if ({plain_re, plain_im} != chip_line[first + chip][1:0]) begin
+          if (errors < 10) begin
+            $display("ERROR plain chip %0d of case at %0d: %b%b, expected %b", chip, first,
+                     plain_re, plain_im, chip_line[first + chip][1:0]);
           end
           errors++;
         end
@@ -123,6 +150,13 @@ module code_bench;
     pair_advance = 1'b0;
   endtask
 
+  task automatic pulse_load();
+    @(negedge clk);
+    load = 1'b1;
+    @(negedge clk);
+    load = 1'b0;
+  endtask
+
   initial begin
     int first;
     first = 0;
@@ -133,29 +167,66 @@ module code_bench;
       int count;
       int wait_cycles;
       int expected_wait;
-      code_number  = case_line[index][47:24];
-      slot_number  = case_line[index][23:20];
-      length_units = case_line[index][19:16];
-      count        = int'(case_line[index][15:0]);
+      int jump_wait;
+      int single_wait;
+      int pair_wait;
+      int plain_wait;
+      code_number   = case_line[index][59:36];
+      slot_number   = case_line[index][35:32];
+      length_units  = case_line[index][31:28];
+      expected_wait = int'(case_line[index][23:16]);
+      count         = int'(case_line[index][15:0]);
+      jump_wait     = int'(slot_number) * int'(length_units) + 2;
 
-      @(negedge clk);
-      load = 1'b1;
-      @(negedge clk);
-      load = 1'b0;
+      if (case_line[index][24]) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
 
-      // ready must rise N + 2 cycles after load, for both widths
+      // A jump cut short by a second load of the same fields
+      if (case_line[index][25]) begin
+        pulse_load();
+        repeat (2) begin
+          if (single_ready || pair_ready || plain_ready) begin
+            $display("ERROR case %0d ready before the jump ends", index);
+            errors++;
+          end
+          @(negedge clk);
+        end
+        load = 1'b1;
+        @(negedge clk);
+        load = 1'b0;
+      end else begin
+        pulse_load();
+      end
+
+      // ready after exactly the cycles given by the case, and after a jump
+      // without the restore
+      single_wait = 0;
+      pair_wait   = 0;
+      plain_wait  = 0;
       wait_cycles = 1;
-      while (!single_ready) begin
-        if (pair_ready) begin
-          $display("ERROR ready differs between the widths in case %0d", index);
-          errors++;
+      forever begin
+        if (single_ready && single_wait == 0) begin
+          single_wait = wait_cycles;
+        end
+        if (pair_ready && pair_wait == 0) begin
+          pair_wait = wait_cycles;
+        end
+        if (plain_ready && plain_wait == 0) begin
+          plain_wait = wait_cycles;
+        end
+        if ((single_wait != 0 && pair_wait != 0 && plain_wait != 0) || wait_cycles > 200) begin
+          break;
         end
         @(negedge clk);
         wait_cycles++;
       end
-      expected_wait = int'(slot_number) * int'(length_units) + 2;
-      if (wait_cycles != expected_wait || !pair_ready) begin
-        $display("ERROR case %0d ready after %0d cycles, expected %0d", index, wait_cycles, expected_wait);
+      if (single_wait != expected_wait || pair_wait != expected_wait || plain_wait != jump_wait) begin
+        $display("ERROR case %0d ready after %0d, %0d and %0d cycles, expected %0d, %0d and %0d", index,
+                 single_wait, pair_wait, plain_wait, expected_wait, expected_wait, jump_wait);
         errors++;
       end
 
@@ -170,7 +241,7 @@ module code_bench;
       $display("ERROR %0d chips in the cases, %0d in the file", first, count_line[1]);
       errors++;
     end
-    $display("code chips checked %0d, errors %0d", checked, errors);
+    $display("code chips checked %0d, cases %0d, errors %0d", checked, count_line[0], errors);
     if (errors == 0) begin
       $display("PASS code");
     end else begin

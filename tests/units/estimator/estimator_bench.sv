@@ -14,7 +14,7 @@ module estimator_bench;
   // Vectors
   // ----------------------------------------------------------------------------
 
-  logic [59:0] slot_line   [MAX_SLOTS];
+  logic [75:0] slot_line   [MAX_SLOTS];
   logic [31:0] chip_line   [MAX_CHIPS];
   logic [31:0] expect_line [MAX_SLOTS * 13];
   logic [31:0] count_line  [5];
@@ -110,6 +110,9 @@ module estimator_bench;
   // ----------------------------------------------------------------------------
 
   int handovers_expected = 0;
+  int cuts_expected = 0;
+  bit cut_sent = 1'b0;
+  int cuts = 0;
   int lead_of_handover [MAX_SLOTS];
   int pilots_only      [MAX_SLOTS];
   bit source_done = 1'b0;
@@ -135,20 +138,23 @@ module estimator_bench;
       int ending;
       int count;
       next              = '0;
-      next.code_number  = slot_line[index][59:36];
-      next.slot_number  = slot_line[index][35:32];
-      next.format       = slot_line[index][30:28];
-      next.offset       = slot_line[index][26:24];
-      next.length_units = slot_line[index][23:20];
-      units             = int'(slot_line[index][23:20]);
-      ending            = int'(slot_line[index][19:16]);
-      repeat (int'(slot_line[index][15:0])) @(negedge clk);
+      next.code_number  = slot_line[index][75:52];
+      next.slot_number  = slot_line[index][51:48];
+      next.format       = slot_line[index][46:44];
+      next.offset       = slot_line[index][42:40];
+      next.length_units = slot_line[index][39:36];
+      units             = int'(slot_line[index][39:36]);
+      ending            = int'(slot_line[index][35:32]);
+      count             = int'(slot_line[index][15:0]);
+      repeat (int'(slot_line[index][31:16])) @(negedge clk);
 
-      count = ending == 1 ? 300 : ending == 2 ? 200 : ending == 4 ? 6 * 256 + 1 : 256 * units;
       if (ending == 0 || ending == 3) begin
         lead_of_handover[handovers_expected] = 5 - int'(next.offset);
         pilots_only[handovers_expected]      = units <= pilot_symbols(4'(next.format)) ? 1 : 0;
         handovers_expected++;
+      end
+      if (ending == 4) begin
+        cuts_expected++;
       end
 
       // The descriptor changes with the strobe, as in the top
@@ -160,6 +166,20 @@ module estimator_bench;
           desc      = next;
           push      = 1'b1;
           push_word = word;
+          @(negedge clk);
+          push = 1'b0;
+          repeat (CHIP_CYCLES - 2) @(negedge clk);
+        end else if (ending == 4 && chip == count - 1) begin
+          // Held 9 cycles at the head, so that chip 0 of the next slot, 19
+          // cycles behind, is at the head when the round that ends the cut
+          // symbol ends
+          @(negedge clk);
+          while (fifo.size() != 0 || (cycle - word_taken) % 12 != 1) begin
+            @(negedge clk);
+          end
+          push      = 1'b1;
+          push_word = word;
+          cut_sent  = 1'b1;
           @(negedge clk);
           push = 1'b0;
           repeat (CHIP_CYCLES - 2) @(negedge clk);
@@ -190,12 +210,30 @@ module estimator_bench;
   int  handovers = 0;
   int  cycle = 0;
   int  last_taken = 0;
+  int  word_taken = 0;
+  int  cut_taken = 0;
   int  longest = 0;
 
   always @(posedge clk) begin
     cycle++;
+    if (chip_valid && chip_ready) begin
+      word_taken = cycle;
+    end
     if (chip_valid && chip_ready && head[33]) begin
       last_taken = cycle;
+    end
+
+    // The cut must meet the decision of the cut symbol in flight
+    if (cut_sent && chip_valid && chip_ready) begin
+      cut_sent  = 1'b0;
+      cut_taken = cycle;
+    end else if (cut_taken != 0 && chip_valid && head[34]) begin
+      if (cycle - cut_taken > 12) begin
+        $display("ERROR chip 0 reached the head %0d cycles after the cut slot's last chip", cycle - cut_taken);
+        errors++;
+      end
+      cut_taken = 0;
+      cuts++;
     end
   end
 
@@ -260,12 +298,16 @@ module estimator_bench;
       $display("ERROR %0d handovers, expected %0d", handovers, handovers_expected);
       errors++;
     end
+    if (cuts != cuts_expected) begin
+      $display("ERROR %0d symbol cuts met, expected %0d", cuts, cuts_expected);
+      errors++;
+    end
     if (fifo.size() != 0) begin
       $display("ERROR %0d words left in the chip FIFO", fifo.size());
       errors++;
     end
-    $display("handovers %0d, most FIFO words %0d, longest handover %0d cycles, errors %0d",
-             handovers, most_words, longest, errors);
+    $display("handovers %0d, symbol cuts %0d, most FIFO words %0d, longest handover %0d cycles, errors %0d",
+             handovers, cuts, most_words, longest, errors);
     if (errors == 0) begin
       $display("PASS estimator");
     end else begin

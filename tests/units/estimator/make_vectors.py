@@ -74,25 +74,63 @@ class DirectCode:
 # Code cases
 # ----------------------------------------------------------------------------
 
-# code number, slot number, length units, chips checked
+# Load flags of a code case
+RESET    = 1   # core reset just before the load
+REPEATED = 2   # the same fields loaded three cycles earlier, cutting that jump short
+
+# code number, slot number, length units, chips checked, flags. The cases
+# after the first ten repeat or change the fields of the case before.
 CODE_CASES = [
-    (0x000000, 0,  10, 2560),
-    (0x000001, 1,  10, 2560),
-    (0xA5C3F1, 14, 10, 2560),
-    (0xFFFFFF, 7,  2,  512),
-    (0x123456, 14, 2,  512),
-    (0x123456, 9,  7,  600),
-    (0xA5C3F1, 3,  4,  300),
-    (0x5A5A5A, 0,  2,  512),
-    (0x000001, 11, 9,  400),
-    (0xFFFFFF, 14, 10, 700),
+    (0x000000, 0,  10, 2560, 0),
+    (0x000001, 1,  10, 2560, 0),
+    (0xA5C3F1, 14, 10, 2560, 0),
+    (0xFFFFFF, 7,  2,  512,  0),
+    (0x123456, 14, 2,  512,  0),
+    (0x123456, 9,  7,  600,  0),
+    (0xA5C3F1, 3,  4,  300,  0),
+    (0x5A5A5A, 0,  2,  512,  0),
+    (0x000001, 11, 9,  400,  0),
+    (0xFFFFFF, 14, 10, 700,  0),
+    (0xFFFFFF, 14, 10, 2560, 0),
+    (0xFFFFFF, 14, 10, 600,  0),
+    (0xFFFFFE, 14, 10, 400,  0),
+    (0xFFFFFE, 13, 10, 400,  0),
+    (0xFFFFFE, 13, 9,  400,  0),
+    (0xFFFFFE, 13, 9,  400,  0),
+    (0x7FFFFE, 13, 9,  400,  0),
+    (0x7FFFFE, 13, 9,  400,  RESET),
+    (0x123456, 9,  7,  600,  REPEATED),
+    (0x123456, 9,  7,  600,  0),
+    (0x5A5A5A, 0,  2,  512,  0),
+    (0x5A5A5A, 0,  2,  512,  0),
 ]
+
+
+class ReadyRule:
+    """Cycles from load to ready: 2 when the load repeats the fields of the
+    previous load and that load has primed its outputs since the last reset,
+    otherwise 2 plus one cycle per 256-chip jump."""
+
+    def __init__(self):
+        self.fields = None
+        self.saved = False
+
+    def load(self, fields):
+        _, slot_number, units = fields
+        restore = self.saved and fields == self.fields
+        self.fields = fields
+        self.saved = restore
+        return 2 if restore else 2 + slot_number * units
+
+    def primed(self):
+        self.saved = True
 
 
 def code_vectors(direct, directory):
     case_lines = []
     chip_lines = []
-    for code_number, slot_number, units, count in CODE_CASES:
+    rule = ReadyRule()
+    for code_number, slot_number, units, count, flags in CODE_CASES:
         length = SYMBOL * units
         expected = direct.chips(code_number, slot_number * length, count)
 
@@ -103,7 +141,15 @@ def code_vectors(direct, directory):
                 raise SystemExit(f"model code differs from the direct registers: code {code_number:06x}"
                                  f" slot {slot_number} S {length} chip {chip}")
 
-        case_lines.append(f"{code_number:06x}{slot_number:01x}{units:01x}{count:04x}")
+        fields = (code_number, slot_number, units)
+        if flags & RESET:
+            rule = ReadyRule()
+        if flags & REPEATED and rule.load(fields) <= 3:
+            raise SystemExit(f"code case {len(case_lines)}: the first load is not cut short")
+        wait = rule.load(fields)
+        rule.primed()
+
+        case_lines.append(f"{code_number:06x}{slot_number:01x}{units:01x}{flags:01x}{wait:02x}{count:04x}")
         chip_lines += [f"{2 * sign_re + sign_im:01x}" for sign_re, sign_im in expected]
 
     (directory / "code_cases.hex").write_text("\n".join(case_lines) + "\n")
@@ -120,8 +166,10 @@ def code_vectors(direct, directory):
 # taps with noise, "full" is full-scale noise. Ending "whole" is a complete
 # slot, "first" is cut by the next strobe after 300 chips, "abort" by an abort
 # word after 200 chips, "orphan" is whole and followed by three orphan words.
-# "symbol" is cut by the next strobe right after the end of data symbol 5, so
-# that its last decision is still in flight when a slot 0 starts.
+# "symbol" is cut by the next strobe in the round that ends data symbol 5, so
+# that its decision is still in flight when the next slot starts. That slot is
+# slot 0, whose code is ready 2 cycles after the cut, and it must hold bit 0
+# for symbol 5 while the cut slot sends and decides bit 1.
 SLOTS = [
     (0x000001, 0,  0, 5, 10, "channel", "whole",  40),
     (0x000001, 1,  1, 0, 10, "channel", "whole",  0),
@@ -140,17 +188,27 @@ SLOTS = [
 ]
 
 ENDINGS = {"whole": 0, "first": 1, "abort": 2, "orphan": 3, "symbol": 4}
-CUT_CHIPS = {"first": 300, "abort": 200, "symbol": 6 * 256 + 1}
+CUT_CHIPS = {"first": 300, "abort": 200}
+CUT_SYMBOL = 5
 
 
-def channel_slot(generator, cfg):
-    """8-bit chips of a DPCCH through six random taps per antenna, with noise."""
+def chips_sent(ending, cfg):
+    """Chips of the slot before it ends. The round that despreads chip n
+    shifts in chip n + 6 - offset, so the cut follows that chip."""
+    if ending == "symbol":
+        return SYMBOL * (CUT_SYMBOL + 1) + 6 - cfg["offset"]
+    return CUT_CHIPS.get(ending, cfg["S"])
+
+
+def channel_slot(generator, cfg, ones=()):
+    """8-bit chips of a DPCCH through six random taps per antenna, with noise.
+    Data symbols in ones send bit 1."""
     S = cfg["S"]
     bits = [0] * 10
     pilots = pilot_symbols(cfg["format"], S)
     bits[:pilots] = pilot_bits(cfg["format"], cfg["slot_number"])[:pilots]
     for symbol in range(pilots, S // SYMBOL):
-        bits[symbol] = generator.randrange(2)
+        bits[symbol] = 1 if symbol in ones else generator.randrange(2)
 
     d_re, d_im = dpcch_chips(bits, cfg)
     d = d_re + 1j * d_im
@@ -178,6 +236,29 @@ def word(chip):
     return sum((value & 0xFF) << (8 * byte) for byte, value in enumerate(chip))
 
 
+def check_cut_symbol(chips, cfg, following):
+    """The cut slot decides bit 1 for the symbol in flight, and the next slot
+    holds bit 0 there before any decision of its own, so a stale decision
+    shows in its h or dpcch_bits."""
+    if pilot_symbols(cfg["format"], cfg["S"]) > CUT_SYMBOL:
+        raise SystemExit("the cut symbol must be a data symbol")
+    if estimate(chips, cfg)[2][CUT_SYMBOL] != 1:
+        raise SystemExit("the cut slot does not decide bit 1 for the cut symbol")
+
+    _, slot_number, format, _, units, _, _, _ = following
+    if slot_number != 0:
+        raise SystemExit("the slot after the cut must be slot 0, which needs no jump")
+    pilots = pilot_symbols(format, SYMBOL * units)
+    if CUT_SYMBOL < pilots:
+        expected = pilot_bits(format, slot_number)[CUT_SYMBOL]
+    elif CUT_SYMBOL >= units:
+        expected = 0
+    else:
+        raise SystemExit("the slot after the cut decides the cut symbol itself")
+    if expected != 0:
+        raise SystemExit("the slot after the cut holds bit 1 for the cut symbol")
+
+
 def estimator_vectors(generator, directory):
     slot_lines = []
     chip_lines = []
@@ -185,17 +266,20 @@ def estimator_vectors(generator, directory):
     decided = 0
     wrong = 0
 
-    for code_number, slot_number, format, offset, units, signal, ending, idle in SLOTS:
+    for index, (code_number, slot_number, format, offset, units, signal, ending, idle) in enumerate(SLOTS):
         cfg = dict(code_number=code_number, slot_number=slot_number, format=format,
                    offset=offset, S=SYMBOL * units, loading=0)
         if signal == "channel":
-            chips, sent = channel_slot(generator, cfg)
+            chips, sent = channel_slot(generator, cfg, (CUT_SYMBOL,) if ending == "symbol" else ())
         else:
             chips, sent = full_scale_slot(generator, cfg)
 
-        count = CUT_CHIPS.get(ending, cfg["S"])
+        if ending == "symbol":
+            check_cut_symbol(chips, cfg, SLOTS[index + 1])
+
+        count = chips_sent(ending, cfg)
         slot_lines.append(f"{code_number:06x}{slot_number:01x}{format:01x}{offset:01x}{units:01x}"
-                          f"{ENDINGS[ending]:01x}{idle:04x}")
+                          f"{ENDINGS[ending]:01x}{idle:04x}{count:04x}")
         chip_lines += [f"{word(chip):08x}" for chip in chips[:count]]
 
         if ending in ("whole", "orphan"):

@@ -18,8 +18,12 @@ python3 "$bench/make_vectors.py" --out "$work/vectors" --seed "$seed"
 verilator --lint-only -Wall "$bench/lint.vlt" \
   "$root/rtl/roughy_irc_pkg.sv" "$root/rtl/scrambling_code_pkg.sv" \
   "$root/rtl/scrambling_code.sv" "$root/rtl/channel_estimator.sv" --top-module channel_estimator
-verilator --lint-only -Wall -GCHIPS=2 \
-  "$root/rtl/scrambling_code_pkg.sv" "$root/rtl/scrambling_code.sv" --top-module scrambling_code
+for chips in 1 2; do
+  for restore in 0 1; do
+    verilator --lint-only -Wall -GCHIPS=$chips -GRESTORE=$restore \
+      "$root/rtl/scrambling_code_pkg.sv" "$root/rtl/scrambling_code.sv" --top-module scrambling_code
+  done
+done
 
 for top in code_bench estimator_bench; do
   verilator --binary --timing --timescale 1ns/1ps --assert -j 4 \

@@ -1,0 +1,323 @@
+=====================================
+Roughy-IRC block specification
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Roughy-IRC is an HSPA uplink MMSE-IRC chip equalizer for one scheduled user.
+Two receive antennas deliver chip-spaced samples. The block estimates the
+user's channel from the DPCCH pilots, measures the interference covariance of
+every slot, solves for 12 interference-rejection weights and filters the
+buffered slot with them. One equalized 10-bit I/Q chip leaves the block for
+every chip that enters it.
+
+The block is one flat hard macro in sky130 (sky130hd cells) at 75 MHz. It
+contains about 38,000 standard cells and eight SRAM macros of the kit. Two
+instances sit on the uplink baseband ASIC, one for each scheduled high-rate
+user. Revision A ships with the base I/O budgets. Revision B moves the output
+bus to the north edge and tightens the I/O budgets, and is made as an ECO on
+revision A's routed database.
+
+The interface seen at the ports and registers is specified in the interface
+specification (doc/interface.rst). The arithmetic of each unit is specified
+in the unit documents under doc/units/. The review of this plan and its
+cases are kept in doc/design_review.rst.
+
+The main figures of the block are listed in the following table.
+
+============================== ==========================================
+Item                           Value
+============================== ==========================================
+Core clock ``clk``             75 MHz (13.333 ns)
+Register clock ``reg_clk``     25 MHz (40 ns), asynchronous to ``clk``
+Chip rate                      3.84 Mchip/s, one word per 19.5 cycles
+Slot length S                  2,560 chips, or 512 to 2,304 in steps of 256
+Ring                           3,072 chips (1.2 full slots)
+Covariance lanes ``LANES``     8 (6 and 12 accepted)
+Output delay                   8,736 cycles (448 chip periods)
+Output delay limit             9,750 cycles (500 chip periods)
+Output                         10-bit I and Q, one chip per input chip
+============================== ==========================================
+
+Clocks, resets and modes
+========================
+
+``clk`` and ``reg_clk`` are asynchronous. Every crossing between them goes
+through the ``synchronizer`` wrapper (two flip-flops) and is bounded in the
+constraints by a maximum delay of one core period (13.333 ns). Each reset is
+asserted asynchronously and released through a two-stage ``reset_sync`` in
+its own domain. A reset of one domain leaves the other domain running. The
+interface specification gives the behaviour and the minimum length of each
+reset.
+
+The block has three timing modes, listed below. In the test modes the tester
+drives both clock ports at 20 MHz.
+
+======== ========== ========== ============= =========== ==========================
+Mode     ``clk``    ``reg_clk`` ``scan_mode`` ``scan_en`` Purpose
+======== ========== ========== ============= =========== ==========================
+func     13.333 ns  40 ns      0             0           Operation
+shift    50 ns      50 ns      1             1           Scan shift
+capture  50 ns      50 ns      1             0           Stuck-at capture
+======== ========== ========== ============= =========== ==========================
+
+With ``scan_mode`` high, each internal reset is taken from its pin instead of
+its synchronizer, and every clock gate is opened by ``scan_en``. Setup
+uncertainty is 0.4 ns and hold uncertainty 50 ps on every clock. Timing is
+signed off at ss_100C_1v60 (setup and hold) and ff_n40C_1v95 (hold), with 5%
+OCV on cells and nets and 10% on the SRAM macros, whose kit views are typical
+only.
+
+Data flow
+=========
+
+Every accepted sample word is written to the ring and passed to the channel
+estimator. The estimator despreads the DPCCH pilots of the slot under the
+user's long scrambling code over six chip taps per antenna and decides the
+remaining DPCCH symbols by maximum ratio combining. At the slot's last chip
+it hands the channel estimate h and the ten DPCCH bits to the covariance pass.
+
+The covariance pass reads the slot back from the ring at two chips a cycle,
+replays the scrambling code, regenerates the DPCCH as seen at each antenna
+and subtracts it. The residuals of both antennas over six chips form a
+window that advances by two chips a cycle. Correlation c of the 23 unique
+block-Toeplitz entries runs in lane c mod ``LANES`` during pass
+floor(c / ``LANES``), over every second chip of the slot.
+
+The solver normalizes the 23 sums, adds the diagonal loading, factors the
+12 x 12 Hermitian matrix by a column Cholesky with a bounded pivot, solves
+for the 12 weights and scales them for a fixed output level. The weights go
+to the solver RAM bank that the FIR is not reading. The FIR filters the
+buffered slot with them and emits one chip every 19 or 20 cycles.
+
+The configuration that is active at a slot's strobe travels with that slot
+through every stage, so a later apply never changes a slot in flight. Every
+chip index outside the slot's own chips reads as zero in every stage. A slot
+whose input stops after its last chip therefore drains completely.
+
+Slot schedule
+-------------
+
+The FIR emits chip 0 of a slot exactly D = 8,736 cycles after the slot's
+last input chip, at time T0. The following table gives the cycle budget for
+a full slot (S = 2,560) at the chosen ``LANES`` = 6, in the worst case over
+the tap offset and the slot number. Each figure is the unit's measured
+latency, as its unit document derives it.
+
+================================================ ===========
+Step                                             Cycles
+================================================ ===========
+Estimator hand-over after the last chip          114
+Covariance pass, 4 x (1,280 + 7) + 140 + 9       5,297
+Solve, from start to the last weight written     2,590
+Hand-overs between the units                     10
+FIR start to output 0                            22
+Total                                            8,033
+Output delay D                                   8,736
+Limit, 500 chip periods                          9,750
+================================================ ===========
+
+The margin to the output delay is 703 cycles. The covariance pass jumps
+the replayed code to the slot once, and every later pass restores the
+saved state of chip 0, so the jump of up to 140 cycles (slot 14) is paid
+once. At ``LANES`` = 8 the pass takes at most 4,010 cycles and the margin
+grows to 1,990, and at 12 it takes 2,727 cycles.
+
+The ring also bounds D. The oldest chip that output k reads is k - 5. The
+next slot overwrites it 3,072 - S + k - 5 chip periods after the slot's last
+chip, which is 507 + k for a full slot, while output k is computed 448 + k
+chip periods after it. D must therefore stay below 507 chip periods. The
+covariance pass of a slot ends at most 5,411 cycles after T0, long before
+the first overwrite at 512 chip periods (9,984 cycles).
+
+Shortened slots keep the solver banks apart only above a minimum length. The
+solve of slot N+1 starts at the earliest 19.5 S + 31 + 4 (S/2 + 5) + 9
+cycles after slot N ends (slot 0, offset 0), while the FIR reads the bank
+of slot N-1 until 8,736 cycles after slot N ends. Hence S must exceed 404
+chips, and the smallest accepted S of 512 leaves a margin of 2,332 cycles.
+
+Units
+=====
+
+Each unit is one module in one file. The SRAMs, clock gates and
+synchronizers stand behind wrappers. The planned cell counts below are the
+estimates at ``LANES`` = 8 before the first synthesis. Section 13 gives the
+measured counts.
+
+========================== ================================ ==================================================== ========
+Unit                       Instance                         Function                                             Cells
+========================== ================================ ==================================================== ========
+``register_port``          ``u_registers``                  Register file and request/acknowledge handshake      1,200
+``config_crossing``        ``u_crossing``                   Apply into ``clk``, status back to ``reg_clk``        400
+``sample_buffer``          ``u_buffer``                     Ring write and read control, six ``buffer_ram``       1,500
+``scrambling_code``        ``u_code_live``, ``u_code_replay`` Long code with a jump to any slot of the frame     900
+``channel_estimator``      ``u_estimator``                  Pilot despreading over 2 x 6 taps, symbol decisions  3,500
+``residual_window``        ``u_residual``                   DPCCH regeneration, residuals, replicated window     2,500
+``covariance_lane``        ``u_lane[0..LANES-1]``           Complex multiply-accumulate                          1,300
+``covariance_bank``        ``u_bank``                       The 23 accumulated correlations                      3,500
+``solver``                 ``u_solver``                     Loading, Cholesky, substitution, two ``solver_ram``  7,000
+``reciprocal_sqrt``        ``u_solver.u_rsqrt``             Seed table and Newton steps                          1,200
+``equalizer_fir``          ``u_fir``                        12-tap complex FIR, rounding to 10 bits              3,000
+``roughy_irc``             top                              Slot sequencer, clock gates, reset synchronizers     800
+========================== ================================ ==================================================== ========
+
+The unit documents give the exact behaviour and arithmetic of each unit.
+
+================================ ===============================================
+Document                         Units
+================================ ===============================================
+doc/units/estimator.rst          ``scrambling_code``, ``channel_estimator``
+doc/units/covariance.rst         ``residual_window``, ``covariance_lane``, ``covariance_bank``
+doc/units/solver.rst             ``solver``, ``reciprocal_sqrt``, ``solver_ram``
+doc/units/buffer_fir.rst         ``sample_buffer``, ``buffer_ram``, ``equalizer_fir``
+doc/units/model.rst              Reference model, vectors and loading study
+================================ ===============================================
+
+Memories
+========
+
+The ring holds 3,072 chips in six ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros (``u_buffer.u_ram[0..5]``), one 32-bit chip per word. Chip address a
+maps to macro 2 floor(a / 1,024) + (a mod 2) at row (a mod 1,024) / 2, so two
+consecutive chips always lie in different macros. Port 1 (read only) serves
+the covariance pass with two macros a cycle. Port 0 serves the sample writes
+and the FIR reads. A write wins and the FIR read waits one cycle.
+
+The solver uses two ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros
+(``u_solver.u_ram[0..1]``), one bank for each of two slots in flight. Port 0
+serves the solver and port 1 the FIR's weight reads.
+
+The macros register their inputs at the rising edge and deliver read data
+after the falling edge. Every macro output is captured by a flip-flop at the
+macro's data pins with no logic in between, and a full-cycle stage carries
+it onward. The kit ships typical Liberty only, so macro paths are timed with
+a 10% derate and every figure that rests on them is an estimate. The 0.04 ns
+transition limit on the address and mask pins is met by no cell at ss. Each
+of those pins gets a strong driver beside it and is listed as a macro pin
+held to the limit in the constraints.
+
+Floorplan
+=========
+
+The die is a rectangle of about 1.5:1, wider than tall. Its size gives 46%
+utilization at the floorplan stage, counting standard cells with scan
+flip-flops, tap cells and macros over the core area.
+
+=================================== ===============
+Area                                mm\ :sup:`2`
+=================================== ===============
+Six ring macros, 683.10 x 416.54 um 1.707
+Two solver macros, 479.78 x 397.50 um 0.381
+Standard cells (estimate)           0.460
+Tap cells (estimate)                0.056
+Total                               2.605
+Core at 46%                         5.663
+=================================== ===============
+
+At 1.5:1 the core is about 2.915 x 1.943 mm. The outline is fixed at RTL
+freeze from the measured cell and tap area (section 13).
+
+The layout follows the data flow from west to east, as the next table shows.
+
+=================== ==========================================================================
+Region              Contents
+=================== ==========================================================================
+West band           Sample input registers at the pins, live code generator, estimator, ring write control
+South macro row     ``u_ram[0,2,4]``, orientation R0, port 1 (top edge) facing the central channel
+North macro row     ``u_ram[1,3,5]``, orientation MX, port 1 facing the central channel
+Central channel     Read capture registers, replay code, residual window, lanes, bank at its east end
+East column         Solver, ``u_solver.u_ram[0..1]``, FIR
+North-east corner   Output registers, near the east pins (revision A) and the north pins (revision B)
+South band          Register port, crossings, clock entry, reset synchronizers, scan pins
+=================== ==========================================================================
+
+Port 0 of each ring macro faces the outer band of its row, which carries the
+write bus and the FIR read path. Macros sit on the manufacturing grid with
+halos and channels wide enough for their pins on four sides, and soft
+blockages keep logic out of the channel mouths. Pins are placed on met3 at
+the west and east edges and on met2 or met4 at the south and north edges.
+Signals route on met1 to met4. met5 carries supply only.
+
+Power grid
+==========
+
+The grid has met1 rails, met4 straps running north to south and met5 straps
+running east to west. met5 forms the block's supply pins, at the pitch of
+the top's straps, and crosses every macro to join its met4 supply pins. The
+top feeds each net at the west and east ends of the met5 straps.
+
+Each accessed macro is taken as 8 mW, so the eight macros draw at most
+64 mW, or 35.6 mA at 1.8 V. The logic is estimated at 50 mW (27.8 mA).
+The limit is 2.5% of 1.8 V, which is 45 mV on each rail. A met5 strap fed at
+both ends with a uniform load drops I x R / 8 at its middle. Across a
+2.92 mm core, a 3.2 um strap of met5 (about 0.0285 ohm per square) has
+26 ohm. With a strap of each net every 100 um over 1.94 mm (19 straps a net)
+each carries 3.3 mA, and the met5 drop is 11 mV. The met4 straps and the
+rails add their own share. The measured drop is given in section 13.
+
+Clock tree
+==========
+
+``clk`` enters on the south edge and is distributed from the die centre. A
+stock tree from the south pin to the far corners comes to about 3.4 ns at
+ss, with no margin to the limit of 3.5 ns. The trunk is therefore planned: a
+strong root buffer at the centre and a short H-tree of placed buffers on
+wide, double-spaced met3 and met4, with the tree builder below its taps. The
+target insertion delay is 3.0 ns at ss.
+
+The macros' clock pins lie at opposite corners of each macro and are reached
+as ordinary sinks, balanced with the capture registers beside them. Clock
+gates stand in front of the accumulator bank (one for each pass), the lanes,
+the solver, the estimator and the FIR. They are instances of the
+``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp``.
+
+Timing budget
+=============
+
+The core period is 13.333 ns. After 0.4 ns of uncertainty, the flip-flop's
+clock-to-output and setup, the scan multiplexer and 5% derate, about 11 ns
+remains for logic and wire in one stage at ss. A full adder takes about
+1.2 ns there, so one stage holds about nine full-adder delays. Multipliers
+therefore take two stages and accumulators one.
+
+The port budgets of the specification are listed below.
+
+=============== ================== =============================================
+Port group      Mode               Budget
+=============== ================== =============================================
+``samp_*``      func               Input delay 6.0 ns (7.3 ns in revision B)
+``eq_*``        func               Output delay 5.3 ns (6.7 ns in revision B)
+``reg_*``       func               45% of the ``reg_clk`` period, in and out
+All ports       shift, capture     20 ns in and out
+=============== ================== =============================================
+
+Revision A closes its port paths against the revision B budgets already, so
+that the ECO only has to reach the moved pins. Sample inputs are registered
+at the west pins and outputs come straight from flip-flops.
+
+Test
+====
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flip-flops,
+balanced in length, and chain 7 holds the ``reg_clk`` flip-flops, so no
+chain crosses a clock. Flip-flops are swapped for scan flip-flops after the
+floorplan and stitched by location after global placement. No chain ends on
+the first stage of a synchronizer. The SRAMs are not tested by scan, and
+their chip selects are held inactive while ``scan_en`` is high.
+
+Revision B
+==========
+
+Revision B moves ``eq_*`` to the north edge beside the north-east corner, in
+the same order, and tightens the port budgets as listed in section 10. It is
+a script on revision A's routed database with the RTL unchanged. The clock
+tree, the macro placement and every other pin stay frozen, and at most 1,500
+instances may be added, resized or moved.
+
+Measured figures
+================
+
+This section is completed from the runs recorded in runs/.
