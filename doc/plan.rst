@@ -56,13 +56,13 @@ reset.
 The block has three timing modes, listed below. In the test modes the tester
 drives both clock ports at 20 MHz.
 
-======== ========== ========== ============= =========== ==========================
-Mode     ``clk``    ``reg_clk`` ``scan_mode`` ``scan_en`` Purpose
-======== ========== ========== ============= =========== ==========================
-func     13.333 ns  40 ns      0             0           Operation
-shift    50 ns      50 ns      1             1           Scan shift
-capture  50 ns      50 ns      1             0           Stuck-at capture
-======== ========== ========== ============= =========== ==========================
+========  =========  ===========  =============  ===========  ================
+Mode      ``clk``    ``reg_clk``  ``scan_mode``  ``scan_en``  Purpose
+========  =========  ===========  =============  ===========  ================
+func      13.333 ns  40 ns        0              0            Operation
+shift     50 ns      50 ns        1              1            Scan shift
+capture   50 ns      50 ns        1              0            Stuck-at capture
+========  =========  ===========  =============  ===========  ================
 
 With ``scan_mode`` high, each internal reset is taken from its pin instead of
 its synchronizer, and every clock gate is opened by ``scan_en``. Setup
@@ -147,22 +147,62 @@ synchronizers stand behind wrappers. The planned cell counts below are the
 estimates at ``LANES`` = 8 before the first synthesis. Section 13 gives the
 measured counts.
 
-========================== ================================ ==================================================== ========
-Unit                       Instance                         Function                                             Cells
-========================== ================================ ==================================================== ========
-``register_port``          ``u_registers``                  Register file and request/acknowledge handshake      1,200
-``config_crossing``        ``u_crossing``                   Apply into ``clk``, status back to ``reg_clk``        400
-``sample_buffer``          ``u_buffer``                     Ring write and read control, six ``buffer_ram``       1,500
-``scrambling_code``        ``u_code_live``, ``u_code_replay`` Long code with a jump to any slot of the frame     900
-``channel_estimator``      ``u_estimator``                  Pilot despreading over 2 x 6 taps, symbol decisions  3,500
-``residual_window``        ``u_residual``                   DPCCH regeneration, residuals, replicated window     2,500
-``covariance_lane``        ``u_lane[0..LANES-1]``           Complex multiply-accumulate                          1,300
-``covariance_bank``        ``u_bank``                       The 23 accumulated correlations                      3,500
-``solver``                 ``u_solver``                     Loading, Cholesky, substitution, two ``solver_ram``  7,000
-``reciprocal_sqrt``        ``u_solver.u_rsqrt``             Seed table and Newton steps                          1,200
-``equalizer_fir``          ``u_fir``                        12-tap complex FIR, rounding to 10 bits              3,000
-``roughy_irc``             top                              Slot sequencer, clock gates, reset synchronizers     800
-========================== ================================ ==================================================== ========
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 26 40 14
+
+   * - Unit
+     - Instance
+     - Function
+     - Planned cells
+   * - ``register_port``
+     - ``u_registers``
+     - Register file and request/acknowledge handshake
+     - 1,200
+   * - ``config_crossing``
+     - ``u_crossing``
+     - Apply into ``clk``, status back to ``reg_clk``
+     - 400
+   * - ``sample_buffer``
+     - ``u_buffer``
+     - Ring write and read control, six ``buffer_ram``
+     - 1,500
+   * - ``scrambling_code``
+     - ``u_code_live``, ``u_residual.u_code_replay``
+     - Long code with a jump to any slot of the frame
+     - 900
+   * - ``channel_estimator``
+     - ``u_estimator``
+     - Pilot despreading over 2 x 6 taps, symbol decisions
+     - 3,500
+   * - ``residual_window``
+     - ``u_residual``
+     - DPCCH regeneration, residuals, replicated window
+     - 2,500
+   * - ``covariance_lane``
+     - ``u_lane[0..LANES-1]``
+     - Complex multiply-accumulate
+     - 1,300 each
+   * - ``covariance_bank``
+     - ``u_bank``
+     - The 23 accumulated correlations
+     - 3,500
+   * - ``solver``
+     - ``u_solver``
+     - Loading, Cholesky, substitution, two ``solver_ram``
+     - 7,000
+   * - ``reciprocal_sqrt``
+     - ``u_solver.u_rsqrt``
+     - Seed table and Newton steps
+     - 1,200
+   * - ``equalizer_fir``
+     - ``u_fir``
+     - 12-tap complex FIR, rounding to 10 bits
+     - 3,000
+   * - ``roughy_irc``
+     - top
+     - Slot sequencer, clock gates, reset synchronizers
+     - 800
 
 The unit documents give the exact behaviour and arithmetic of each unit.
 
@@ -206,16 +246,16 @@ The die is a rectangle of about 1.5:1, wider than tall. Its size gives 46%
 utilization at the floorplan stage, counting standard cells with scan
 flip-flops, tap cells and macros over the core area.
 
-=================================== ===============
-Area                                mm\ :sup:`2`
-=================================== ===============
-Six ring macros, 683.10 x 416.54 um 1.707
-Two solver macros, 479.78 x 397.50 um 0.381
-Standard cells (estimate)           0.460
-Tap cells (estimate)                0.056
-Total                               2.605
-Core at 46%                         5.663
-=================================== ===============
+======================================  ===============
+Area                                    mm\ :sup:`2`
+======================================  ===============
+Six ring macros, 683.10 x 416.54 um     1.707
+Two solver macros, 479.78 x 397.50 um   0.381
+Standard cells (estimate)               0.460
+Tap cells (estimate)                    0.056
+Total                                   2.605
+Core at 46%                             5.663
+======================================  ===============
 
 At 1.5:1 the core is about 2.915 x 1.943 mm. The outline is fixed at RTL
 freeze from the measured cell and tap area (section 13).

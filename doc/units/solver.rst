@@ -61,7 +61,7 @@ sat16(v)                Saturate to -32,768 to 32,767
 nb(v)                   The smallest n >= 0 with -2^n <= v < 2^n
 nb(z), z complex        max(nb(Re z), nb(Im z))
 bits(v), v >= 0         Bit length of v, so bits(0) = 0 and bits(1) = 1
-|v|                     True absolute value
+``|v|``                 True absolute value
 ======================  ==================================================
 
 An operator applied to a complex value acts on its real and imaginary parts
@@ -175,7 +175,7 @@ The pivot of the column is then chosen:
    p     = max(|cd|, lambda, bound)
    clamp = (p > |cd|)
 
-A pivot raised above |cd| is counted with one ``clamp`` pulse. The bound
+A pivot raised above ``|cd|`` is counted with one ``clamp`` pulse. The bound
 keeps every part of L below 2^(G/2), at most 2^15, so the factor fits 16
 bits even where the matrix is indefinite. The pivot's reciprocal square
 root (section 3.5) gives R and e with 1/sqrt(p) = R x 2^-q, q = 25 + e, and

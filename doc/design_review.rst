@@ -1,0 +1,123 @@
+=====================================
+Roughy-IRC design review
+=====================================
+
+.. sectnum::
+
+Scope
+=====
+
+The implementation plan was reviewed before design work against the
+requirements alone. Each case below was worked through the plan step by
+step. The plan was then corrected, and the correction is part of the
+specification (doc/plan.rst, doc/interface.rst and the unit documents). A
+second reading of the plan and the requirements added the cases of section
+3. Every case names the bench run, unit bench or run that covers it. The
+bench runs are the ``+test=`` runs of the top-level testbench, listed in
+tb/README.rst, and the cases are the vector sets of tests/cases.
+
+Plan review
+===========
+
+The cases of the first review are listed in the following table.
+
+.. list-table:: Plan review
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A core reset released in slot 7 leaves the long code 20,480 chips out of phase for ever, so h is noise.
+     - High
+     - Frame offset register and a strobe count modulo 15. The code generator jumps to any slot of the frame.
+     - resets, apply (case frame_offset)
+   * - 2
+     - With S = 256 a solve must write a bank that still feeds the output, and a change of length overlaps two slots' outputs.
+     - High
+     - S from 512 to 2,560 in steps of 256, other values refused. The delay counts in cycles from T0, and a change of length flushes the pipeline.
+     - registers, apply (case length_change)
+   * - 3
+     - Output paced by the input strands the last slot when the input stops.
+     - High
+     - The FIR runs on its own chip timer from T0 + 8,736.
+     - drain (case input_stop)
+   * - 4
+     - Cholesky pivots can be zero or negative (indefinite matrix from every-second-chip lags, identical antennas, an all-zero slot).
+     - High
+     - Bounded pivot with a clamp counter. Case 1 of the second review replaces the plain floor.
+     - pivots (cases identical_antennas, interferer), drain (case zero_slot), solver unit bench
+   * - 5
+     - The 24-bit code number takes two writes, and a strobe between them runs a slot under a torn code.
+     - Medium
+     - Shadow registers and an apply taken at the next strobe.
+     - apply (case apply_code), registers
+   * - 6
+     - FIR window and tap order are wrong unless the offset is 5.
+     - Medium
+     - Output k reads chips k - offset to k + 5 - offset, and position j pairs with h(a, j) in the covariance too.
+     - cases offset_0 to offset_5, spread over the runs
+   * - 7
+     - Symbol 9 needs chips after the slot, and the first products of a pass read unwritten ring words (X after reset).
+     - Medium
+     - Every chip outside the slot reads as zero in every stage.
+     - tpc (case tpc_symbol9), four-state check
+   * - 8
+     - Lane counts of 7, 9, 10 or 11 add cells that save no cycle.
+     - Medium
+     - Only 6, 8 and 12 lanes are used.
+     - Trial synthesis record (runs/trial_synthesis.rst)
+   * - 9
+     - The outline is short of 46% once tap cells are counted.
+     - Medium
+     - The outline formula counts taps.
+     - Floorplan check (scripts/check_floorplan.py)
+   * - 10
+     - Lesser findings: SRAM pin transition, clock insertion, port 1 address wrap, h scaling, bank swap, register reset during a capture, strobe at a wrong count, 19.5 cycles a chip.
+     - Low
+     - Strong drivers and macro-pin listings, planned trunk, channels between macro columns, a true multiply for h, a bank select with every output, a core-side copy, length errors counted.
+     - Sign-off timing, placement runs, resets, case length_error
+
+Second review
+=============
+
+The cases of the second reading are listed in the following table. Each
+held for the plan as written, and each fix is now in the specification.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Clamping a negative pivot to the loading floor lets later columns of L grow without bound (entries of -104 for lags of 1.00 and 1.02).
+     - High
+     - The pivot is the largest of its magnitude, the floor and theta^2 / gamma, so no entry of L exceeds about 1 in the normalized scale.
+     - pivots, solver unit bench (the case's own matrix)
+   * - 2
+     - Every apply reloads the slot counter from the frame phase, so an apply in slot 7 puts the code eight slots off.
+     - High
+     - Strobes are counted from the core reset and never reloaded, and the frame offset is added to the count.
+     - resets, apply (case frame_offset)
+   * - 3
+     - A configuration taken at a strobe corrupts the slots still in the covariance pass, the solver and the FIR.
+     - High
+     - The configuration of each slot travels with it as a descriptor through every stage.
+     - apply (case apply_code)
+   * - 4
+     - The last slot before the input stops reads chips that never arrive (symbol 9, FIR outputs 2,555 to 2,559).
+     - Medium
+     - Chips outside the slot read as zero, so symbol 9 is decided at the slot's end and the FIR never reads past the slot.
+     - drain (case input_stop)
+   * - 5
+     - Register writes or a register reset during a pending apply have no defined outcome.
+     - Medium
+     - The apply copies the shadow set into a transfer set that the register reset does not clear, and a second apply replaces it.
+     - apply, resets, sweep
