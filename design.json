@@ -47,7 +47,8 @@
       "+test=apply",
       "+test=drain",
       "+test=pivots",
-      "+test=tpc"
+      "+test=tpc",
+      "+test=formats"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,6 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 from roughy import channel, stream                      # noqa: E402
+from roughy.arith import SYMBOL                         # noqa: E402
 from roughy.stream import (CODE_HI, CODE_LO, CONTROL, FORMAT, FRAME_OFFSET,  # noqa: E402
                            LOADING, SLOT_LENGTH)
 
@@ -63,6 +64,20 @@ def lines_of(x, slot_plans, sent=None):
 def window_delays(offset, positions=(0, 2, 5)):
     """Channel delays that land on the given window positions."""
     return tuple(position - offset for position in positions)
+
+
+def decision_tie(x, start, S, offset):
+    """Antenna 1 repeats antenna 0 in one slot and is negated in its last symbol.
+
+    h is then the same at both antennas, so the metric of the last symbol is
+    exactly zero although its products are not, and the tie must decide bit 0.
+    The pilot field must end at least two symbols before the slot does.
+    """
+    negated = S - SYMBOL - offset
+    for n in range(S):
+        i, q = (max(value, -channel.SAMPLE_LIMIT) for value in x[start + n][:2])
+        sign = -1 if n >= negated else 1
+        x[start + n] = (i, q, sign * i, sign * q)
 
 
 def case(name, note, regs, slot_plans, scene, events=(), sent=None):
@@ -147,6 +162,20 @@ def build_cases():
     scene = channel.scenario(slot_plans, 37, snr_db=10.0)
     cases.append(case("tpc_symbol9", "Full slots, TPC symbol 9 is 0 then 1, tap offset 0",
                       registers(code, offset=0, units=10), slot_plans, scene))
+
+    # Slot formats 0 to 4, one slot each, with a decision tie in format 2
+    sweep_length = 2048
+    slot_plans = []
+    events = []
+    for format in range(5):
+        slot_plans += plans(code, [sweep_length], first_slot=5 + format, format=format)
+        if format > 0:
+            line = sweep_length * (format - 1) + 1000
+            events += [(line, FORMAT, (2 + format) % 6 << 4 | format), (line, *APPLY)]
+    scene = channel.scenario(slot_plans, 39, delays=(0, 1, 3), snr_db=10.0)
+    decision_tie(scene["x"], 2 * sweep_length, sweep_length, offset=4)
+    cases.append(case("format_sweep", "Formats 0 to 4 at S = 2048, applied in mid-traffic, a decision tie in format 2",
+                      registers(code, offset=2, units=8, frame_offset=5), slot_plans, scene, events))
 
     return cases
 

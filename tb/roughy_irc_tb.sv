@@ -18,8 +18,8 @@ module roughy_irc_tb;
   localparam real QUIET_NS      = 2.0;
   localparam int  SWEEP_STEPS   = 48;
 
-  localparam int INPUT_LINES  = 8192;
-  localparam int EXPECT_LINES = 8192;
+  localparam int INPUT_LINES  = 10240;
+  localparam int EXPECT_LINES = 10240;
   localparam int REGS_LINES   = 32;
   localparam int EVENT_LINES  = 32;
   localparam int STATUS_LINES = 16;
@@ -994,6 +994,8 @@ module roughy_irc_tb;
           early++;
         leads[1]++;
       end
+      agent.check(CONTROL, number == (strobes + 14 + offset) % 15 ? 16'h0000 : PENDING,
+                  "CONTROL after the strobe, against the slot number");
       send_strobe();
       check_slot_number(offset, "strobe after an apply that met a strobe");
       agent.check(CONTROL, 16'h0000, "apply taken");
@@ -1396,6 +1398,14 @@ module roughy_irc_tb;
         join_none
         fresh_start();
         play_case("tpc_symbol9");
+      end
+
+      "formats": begin
+        fork
+          watchdog(4.0e6);
+        join_none
+        fresh_start();
+        play_case("format_sweep");
       end
 
       default:
