@@ -258,13 +258,13 @@ module channel_estimator
     end
   end
 
-  // Chip S-1 must carry chip_last, which ends reception.
-  always_ff @(posedge clk) begin
-    if (next_take) begin
-      assert (chip_last == (chip_index + 13'sd2 + 13'($signed({1'b0, lead}))
-                            == 13'($signed({1'b0, length_units - 1'b1, 8'hff}))));
-    end
-  end
+  // Chip S-1 must carry chip_last, which ends reception. The check is judged
+  // only out of reset, because the clock runs during reset.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !next_take || (chip_last == (chip_index + 13'sd2 + 13'($signed({1'b0, lead}))
+                                                == 13'($signed({1'b0, length_units - 1'b1, 8'hff})))));
+  /* verilator lint_on SYNCASYNCNET */
 
   // ----------------------------------------------------------------------------
   // Received chip and code line

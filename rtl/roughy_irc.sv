@@ -509,13 +509,27 @@ module roughy_irc
   logic lane_clk;
   logic solver_clk;
   logic fir_clk;
+  logic core_in_reset;
   logic estimator_enable;
+  logic lane_enable;
   logic solver_enable;
   logic fir_enable;
 
-  assign estimator_enable = chip_valid || receiving || estimating;
-  assign solver_enable    = solver_start || solver_busy;
-  assign fir_enable       = fir_start || flush || fir_active;
+  // Every gate is held open in the core reset, so that the flops behind it
+  // also clear at a clock edge. In simulation a reset that is already low at
+  // power-up never falls, and gated flops would keep their start values.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_in_reset <= 1'b1;
+    end else begin
+      core_in_reset <= 1'b0;
+    end
+  end
+
+  assign estimator_enable = core_in_reset || chip_valid || receiving || estimating;
+  assign lane_enable      = core_in_reset || residual_busy;
+  assign solver_enable    = core_in_reset || solver_start || solver_busy;
+  assign fir_enable       = core_in_reset || fir_start || flush || fir_active;
 
   clock_gate u_estimator_gate (
     .CLK  (clk),
@@ -526,7 +540,7 @@ module roughy_irc
 
   clock_gate u_lane_gate (
     .CLK  (clk),
-    .GATE (residual_busy),
+    .GATE (lane_enable),
     .SCE  (scan_en),
     .GCLK (lane_clk)
   );

@@ -158,9 +158,12 @@ module sample_buffer (
     end
   end
 
-  // Addresses beyond the ring
-  assert property (@(posedge clk) !wr_en || wr_addr < 12'd3072);
-  assert property (@(posedge clk) !fir_req || fir_addr < 12'd3072);
-  assert property (@(posedge clk) !rd_en || rd_addr < 12'd3072);
+  // Addresses beyond the ring, judged only out of reset. The checks read the
+  // asynchronous reset at the clock edge, which lint would otherwise flag.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !wr_en || wr_addr < 12'd3072);
+  assert property (@(posedge clk) disable iff (!rst_n) !fir_req || fir_addr < 12'd3072);
+  assert property (@(posedge clk) disable iff (!rst_n) !rd_en || rd_addr < 12'd3072);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

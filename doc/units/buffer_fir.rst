@@ -224,7 +224,8 @@ previous slot is still in the pipeline.
 
 ``active`` is 1 from edge s + 1 until the last ``eq_valid`` has been cleared,
 so a clock gate in front of the FIR must be open while ``start``, ``flush``
-or ``active`` is 1.
+or ``active`` is 1. The top also holds it open while the core reset is
+asserted, so that the FIR's flags are cleared at a clock edge.
 
 3.5 Schedule of one output
 --------------------------

@@ -211,8 +211,9 @@ Port                Width            Dir  Meaning
 ``done``            1                out  The bank holds all 23 results
 ==================  ===============  ===  ==========================================
 
-``busy`` is the enable of the lanes' clock gate. It stays high in the cycle
-of ``done``, so that every ``acc_valid`` is low before the gate closes.
+``busy`` is the enable of the lanes' clock gate, together with the core
+reset. It stays high in the cycle of ``done``, so that every ``acc_valid`` is
+low before the gate closes.
 
 The ports of ``covariance_lane`` are listed in the next table. Its
 parameters are ``LANES`` and ``LANE`` (0 to ``LANES`` - 1), and its window
@@ -296,9 +297,10 @@ residual register is written with zero in every cycle without a read, so
 the window is clear four cycles after reset ends, and the accumulators
 and the bank are written before they are read.
 
-The lane clock is gated off while ``busy`` is low, so the lanes' flags are
-cleared by the asynchronous reset alone. A testbench that holds ``rst_n``
-low from time zero must therefore give it a falling edge.
+The lane clock is gated off while ``busy`` is low, but the top holds its
+gate open while the core reset is asserted. The lanes' flags are therefore
+cleared at a clock edge as well, even when the reset is already low at
+power-up and never falls.
 
 9. Verification and size
 ========================

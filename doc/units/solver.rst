@@ -397,7 +397,9 @@ Port              Width            Dir    Function
 ================  ===============  =====  ==================================================
 
 The top's clock gate in front of the solver must be open in the cycle in
-which ``start`` is high, so its enable is ``start`` or ``busy``. The
+which ``start`` is high, so its enable is ``start`` or ``busy``. It is also
+held open while the core reset is asserted, so that the solver's control
+flops are cleared at a clock edge even when the reset never falls. The
 memories and the weight read path run on ``ram_clk``, because the
 equalizer reads weights while the solver is idle. A weight read presented
 in cycle c is registered by the macro at the end of cycle c, captured at
