@@ -41,9 +41,9 @@
       "+test=workload",
       "+test=registers",
       "+test=resets",
-      "+test=sweep",
-      "+test=power_up +order=core",
-      "+test=power_up +order=register",
+      "+test=sweep +verilator+rand+reset+2",
+      "+test=power_up +order=core +verilator+rand+reset+2",
+      "+test=power_up +order=register +verilator+rand+reset+2",
       "+test=apply",
       "+test=drain",
       "+test=pivots",
