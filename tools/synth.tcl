@@ -37,7 +37,13 @@ set_design_rules -same_polarity
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
+# Top parameter overrides of a trial build, such as LANES=12
+set parameters {}
+foreach setting $::env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $setting
+}
+
+read_rtl -top $::env(DESIGN_NAME) {*}$parameters {*}$::env(RTL_FILES)
 link_design $::env(DESIGN_NAME)
 
 # Clock gates of the clock_gate wrapper stay, the always-open ones too

@@ -2,12 +2,13 @@
 # tools.mk : synthesis and layout commands of the team's tools
 # ----------------------------------------------------------------------------
 
-SYNTH_THREADS   ?= 8
-LAYOUT_THREADS  ?= 8
-LAYOUT_EXE       = /usr/local/bin/laypnr
+SYNTH_THREADS    ?= 8
+SYNTH_PARAMETERS ?=
+LAYOUT_THREADS   ?= 8
+LAYOUT_EXE        = /usr/local/bin/laypnr
 
-CELL_DIR         = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
-PLATFORM_DIR     = $(FLOW_HOME)/platforms/sky130hd
+CELL_DIR          = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+PLATFORM_DIR      = $(FLOW_HOME)/platforms/sky130hd
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -18,6 +19,7 @@ define synthesize
 	mkdir -p $(1)
 	env SYNTH_OUT=$(abspath $(1)) \
 	    DESIGN_NAME=$(DESIGN) \
+	    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	    RTL_FILES="$(abspath $(RTL_FILES))" \
 	    SDC_FILE=$(abspath constraints/func.sdc) \
 	    SLOW_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -35,8 +37,13 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
+# The tree builder's own limit on skew, which it would otherwise spend on
+# data paths and so move the port registers off the mean arrival
+CTS_TOOL_ARGS = -max_skew 0.25
+
 # The stock flow's stages, run on the layout tool
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
                 DESIGN_CONFIG=$(abspath flow/config.mk) \
                 WORK_HOME=$(abspath $(BUILD)/work) \
                 FLOORPLAN_DIR=$(abspath $(BUILD)/floorplan) \
@@ -48,3 +55,10 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define layout_script
 	env $(3) $(LAYOUT_EXE) -exit -no_init $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# $(call check_equivalence,BUILD): placed netlist against the RTL
+check_equivalence = tools/equivalence.sh $(1)
