@@ -12,6 +12,7 @@ SRAMS      = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEFS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 SRAM_LIBS  = $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
+SRAM_VIEWS = $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef)
 
 DONT_USE_CELLS = sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* \
                  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
@@ -20,8 +21,11 @@ MACRO_KEEPOUT  = $(shell sed -n 's/^export MACRO_KEEPOUT *= *//p' flow/config.mk
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check clean
-all: place check
+.PHONY: all ci synth floorplan place cts grt route final check clock images power equivalence signoff clean
+all: final check clock images power
+
+# The flow that CI runs, through global placement and its checks
+ci: place check equivalence
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -46,6 +50,11 @@ $(BUILD)/views/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# SRAM LEF with a gate area on every input, which the kit's LEF lacks
+$(BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -67,7 +76,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha | $(SRAM_LIBS)
 
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v constraints/func.sdc flow/config.mk \
                    flow/floorplan.py flow/pins.tcl flow/floorplan.tcl \
-                   flow/scan_insert.tcl flow/tapcell.tcl flow/pdn.tcl
+                   flow/scan_insert.tcl flow/tapcell.tcl flow/pdn.tcl $(SRAM_VIEWS)
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
 
@@ -97,7 +106,8 @@ $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha | $(SRAM_LIBS)
 place: $(BUILD)/place/$(DESIGN).def
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).def constraints/func.sdc flow/config.mk \
-                           flow/global_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl .FORCE
+                           flow/global_place.tcl flow/scan_stitch.tcl flow/cell_padding.tcl \
+                           flow/report_timing.tcl .FORCE
 	$(stamp)
 
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha | $(SRAM_LIBS)
@@ -108,9 +118,113 @@ $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha | $(SRAM_LIBS)
 	$(call layout_script,flow/write_def.tcl,$(BUILD)/place/write_def.log,\
 	  LAYOUT_DB=$(BUILD)/place/$(DESIGN).odb LAYOUT_DEF=$@)
 	$(call layout_script,flow/report_timing.tcl,$(BUILD)/place/timing.rpt,\
-	  LAYOUT_DB=$(BUILD)/place/$(DESIGN).odb SDC_FILE=constraints/func.sdc \
+	  LAYOUT_DB=$(BUILD)/place/$(DESIGN).odb SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=0 \
 	  LIB_FILES="$(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)")
 	grep -E "^(wns|tns|setup|hold)" $(BUILD)/place/timing.rpt
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+SLOW_LIBS = $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+FAST_LIBS = $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+LEF_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_VIEWS)
+
+# $(call insertion,DEF,REPORT[,RULES]): clk insertion delay at ss against its limit
+define insertion
+	openroad -python -exit scripts/clock_insertion.py --def $(1) --lef $(LEF_FILES) --lib $(SLOW_LIBS) \
+	  --sdc constraints/func.sdc --rc $(PLATFORM_DIR)/setRC.tcl $(if $(3),--rules $(3)) --limit 3.5 \
+	  > $(2) 2>&1 || (cat $(2); false)
+	grep -A8 "^clk:" $(2)
+endef
+
+cts: $(BUILD)/cts/$(DESIGN).def
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).def constraints/func.sdc flow/config.mk flow/clock_tree.tcl \
+                         flow/post_cts.tcl flow/cell_padding.tcl .FORCE
+	$(stamp)
+
+$(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/inputs.sha | $(SRAM_LIBS)
+	cp $(BUILD)/place/$(DESIGN).odb $(RESULTS)/3_place.odb
+	cp constraints/func.sdc $(RESULTS)/3_place.sdc
+	$(LAYOUT_MAKE) do-cts
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts/$(DESIGN).odb
+	$(call layout_script,flow/write_def.tcl,$(BUILD)/cts/write_def.log,\
+	  LAYOUT_DB=$(BUILD)/cts/$(DESIGN).odb LAYOUT_DEF=$@)
+	$(call layout_script,flow/report_timing.tcl,$(BUILD)/cts/timing.rpt,\
+	  LAYOUT_DB=$(BUILD)/cts/$(DESIGN).odb SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=1 LIB_FILES="$(SLOW_LIBS)")
+	grep -E "^(wns|tns|setup|hold)" $(BUILD)/cts/timing.rpt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# A stage after the tree reads the constraints with the tree built, so that
+# port delays count from the mean clock arrival
+define routed_sdc
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath constraints/func.sdc) > $(1)
+endef
+
+SLOW_RC = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+FAST_RC = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+grt: $(BUILD)/grt/$(DESIGN).def
+
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).def constraints/func.sdc flow/config.mk flow/global_route.tcl \
+                         flow/antenna.tcl flow/cell_padding.tcl .FORCE
+	$(stamp)
+
+$(BUILD)/grt/$(DESIGN).def: $(BUILD)/grt/inputs.sha | $(SRAM_LIBS)
+	cp $(BUILD)/cts/$(DESIGN).odb $(RESULTS)/4_cts.odb
+	$(call routed_sdc,$(RESULTS)/4_cts.sdc)
+	$(LAYOUT_MAKE) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt/$(DESIGN).odb
+	cp $(RESULTS)/route.guide $(BUILD)/grt/route.guide
+	$(call layout_script,flow/write_def.tcl,$(BUILD)/grt/write_def.log,\
+	  LAYOUT_DB=$(BUILD)/grt/$(DESIGN).odb LAYOUT_DEF=$@)
+	grep -h -E "GRT-0096|overflow" $(BUILD)/work/logs/sky130hd/$(DESIGN)/base/5_1_grt.log | tail -4
+
+route: $(BUILD)/route/$(DESIGN).def
+
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).def flow/config.mk .FORCE
+	$(stamp)
+
+$(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha | $(SRAM_LIBS)
+	cp $(BUILD)/grt/$(DESIGN).odb $(RESULTS)/5_1_grt.odb
+	cp $(BUILD)/grt/route.guide $(RESULTS)/route.guide
+	$(call routed_sdc,$(RESULTS)/5_1_grt.sdc)
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(BUILD)/route/$(DESIGN).odb
+	$(call layout_script,flow/write_def.tcl,$(BUILD)/route/write_def.log,\
+	  LAYOUT_DB=$(BUILD)/route/$(DESIGN).odb LAYOUT_DEF=$@)
+	grep -h "violations" $(BUILD)/work/logs/sky130hd/$(DESIGN)/base/5_2_route.log | tail -2
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+final: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).def constraints/func.sdc flow/config.mk flow/gds_pins.py \
+                           flow/report_timing.tcl .FORCE
+	$(stamp)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha | $(SRAM_LIBS)
+	cp $(BUILD)/route/$(DESIGN).odb $(RESULTS)/5_route.odb
+	$(call routed_sdc,$(RESULTS)/5_route.sdc)
+	$(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(LAYOUT_MAKE) do-gds
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.odb $(BUILD)/final/$(DESIGN).odb
+	cp $(RESULTS)/6_final.def $(BUILD)/final/$(DESIGN).def
+	python3 flow/gds_pins.py $(RESULTS)/6_final.gds $@
+	$(call layout_script,flow/report_timing.tcl,$(BUILD)/final/timing_ss.rpt,\
+	  LAYOUT_DB=$(BUILD)/final/$(DESIGN).odb SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=1 \
+	  LIB_FILES="$(SLOW_LIBS)" RC_RULES=$(SLOW_RC))
+	$(call layout_script,flow/report_timing.tcl,$(BUILD)/final/timing_ff.rpt,\
+	  LAYOUT_DB=$(BUILD)/final/$(DESIGN).odb SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=1 \
+	  LIB_FILES="$(FAST_LIBS)" RC_RULES=$(FAST_RC))
+	grep -H -E "^(setup|hold)" $(BUILD)/final/timing_ss.rpt $(BUILD)/final/timing_ff.rpt
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -120,6 +234,43 @@ check: $(BUILD)/place/$(DESIGN).def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def \
 	  --config flow/config.mk \
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+
+# The placed netlist, scan chains stitched, against the RTL
+equivalence: $(BUILD)/place/$(DESIGN).def
+	$(call check_equivalence,$(BUILD))
+
+# clk insertion delay and port register skew of the final layout, extracted;
+# the placement estimate after the tree reads about 1.5 ns later
+clock: $(BUILD)/final/$(DESIGN).gds
+	$(call insertion,$(BUILD)/final/$(DESIGN).def,$(BUILD)/final/insertion.rpt,$(SLOW_RC))
+
+# ----------------------------------------------------------------------------
+# Pictures and supply feed points
+# ----------------------------------------------------------------------------
+
+images: doc/images/$(DESIGN)_placed.png doc/images/$(DESIGN)_routed.png
+
+doc/images/$(DESIGN)_placed.png: $(BUILD)/place/$(DESIGN).def flow/save_image.tcl
+	mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CLOCK=0 \
+	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/place/image.log 2>&1 || (tail -20 $(BUILD)/place/image.log; false)
+
+doc/images/$(DESIGN)_routed.png: $(BUILD)/final/$(DESIGN).gds flow/save_image.tcl
+	mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ IMAGE_CLOCK=1 \
+	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/final/image.log 2>&1 || (tail -20 $(BUILD)/final/image.log; false)
+
+power: $(BUILD)/final/power_sources.toml
+
+$(BUILD)/final/power_sources.toml: $(BUILD)/final/$(DESIGN).gds scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(BUILD)/final/$(DESIGN).def --out $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: final check clock equivalence
+	signoff run signoff/$(DESIGN).toml
 
 clean:
 	rm -rf $(BUILD)

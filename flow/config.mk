@@ -13,6 +13,7 @@ export DESIGN_NAME      = roughy_irc
 export DESIGN_NICKNAME  = roughy_irc
 export PLATFORM         = sky130hd
 export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
+export CONSTRAINTS_SDC  = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Views
@@ -23,8 +24,9 @@ SRAM_DIR                = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 CELL_LIB_DIR            = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # The SRAM Liberty is a run-time copy without its 0.04 ns pin limit, which
-# the constraints replace
-export ADDITIONAL_LEFS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+# the constraints replace, and the LEF a copy with a gate area on each input,
+# which the kit's LEF lacks, so that antenna repair protects those pins
+export ADDITIONAL_LEFS  = $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram).lef)
 export ADDITIONAL_LIBS  = $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram)_TT_1p8V_25C.lib)
 export ADDITIONAL_GDS   = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
@@ -65,5 +67,24 @@ export LAYOUT_SCAN_EN_FREE = 1
 
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/cell_padding.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.35
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antenna.tcl
+export SKIP_ANTENNA_REPAIR    = 1

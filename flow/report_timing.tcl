@@ -1,19 +1,32 @@
 # ----------------------------------------------------------------------------
-# report_timing.tcl : slow corner timing of a saved stage
+# report_timing.tcl : timing of a saved stage at one corner
 # ----------------------------------------------------------------------------
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_DB)
+
+# Port budgets count from the mean clock arrival once the tree is built
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Wires by estimate before routing, extracted after it
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(RC_RULES)]} {
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # Summary
 puts "setup wns [format %.3f [worst_slack -max]]"
 puts "setup tns [format %.3f [total_negative_slack -max]]"
 puts "hold wns  [format %.3f [worst_slack -min]]"
+puts "hold tns  [format %.3f [total_negative_slack -min]]"
 
 # Port budgets
 report_checks -path_delay max -from [get_ports {samp_*}] -format end

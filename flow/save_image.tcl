@@ -7,11 +7,13 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells and macros, without supply straps and signal wires
-save_image -resolution 2.0 \
+# Cells and macros, with the clock wires where IMAGE_CLOCK is 1; the signal
+# wires are left out, since at this width they hide the floorplan
+set clock [expr {$::env(IMAGE_CLOCK) ? "true" : "false"}]
+save_image -width 800 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Nets/Signal} false} \
-  -display_option {{Nets/Clock} false} \
+  -display_option [list {Nets/Clock} $clock] \
   -display_option {{Misc/Scale bar} true} \
   $::env(IMAGE_PNG)

@@ -1,0 +1,251 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl : clk trunk from the die centre, gates and tree
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/cell_padding.tcl
+
+set ::block       [ord::get_db_block]
+set ::dbu         [$::block getDbUnitsPerMicron]
+set ::keepout     $::env(MACRO_KEEPOUT)
+
+# The trunk is built of inverters, which take about half the delay of a
+# clock buffer of the same drive at ss; every sink sees four of them
+set ::trunk_cell  [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+
+# A gate delays its registers by about as much as this buffer, which stands
+# in front of each tap to balance the two kinds of branch
+set ::balance_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+
+# A point moved out of every macro and its keep-out, to the nearest edge
+proc clear_of_macros {x y} {
+  set core [$::block getCoreArea]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box    [$inst getBBox]
+    set left   [expr {[$box xMin] / double($::dbu) - $::keepout - 5}]
+    set right  [expr {[$box xMax] / double($::dbu) + $::keepout + 5}]
+    set bottom [expr {[$box yMin] / double($::dbu) - $::keepout - 5}]
+    set top    [expr {[$box yMax] / double($::dbu) + $::keepout + 5}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+      continue
+    }
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                    [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    set inside {}
+    foreach move $moves {
+      lassign $move distance new_x new_y
+      if {$new_x * $::dbu > [$core xMin] && $new_x * $::dbu < [$core xMax] &&
+          $new_y * $::dbu > [$core yMin] && $new_y * $::dbu < [$core yMax]} {
+        lappend inside $move
+      }
+    }
+    lassign [lindex [lsort -real -index 0 $inside] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# One cell of the trunk, placed at x y, driving the given pins
+proc trunk_cell {name master iterms x y} {
+  lassign [clear_of_macros $x $y] x y
+  set inst [odb::dbInst_create $::block $master $name]
+  set net  [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [[lindex $iterms 0] getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] \
+                    [expr {round($y * $::dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  puts [format "trunk %-16s at %7.1f %7.1f driving %d pins" $name $x $y [llength $iterms]]
+  return $inst
+}
+
+proc trunk_inverter {name iterms x y} {
+  return [trunk_cell $name $::trunk_cell $iterms $x $y]
+}
+
+# Centre of a pin in microns
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each gate moves to the centre of its registers, so that its own tree
+# starts in the middle of them; legalisation after the tree settles it
+set gated_nets {}
+set gates      {}
+foreach inst [$::block getInsts] {
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($sum_x / $count * $::dbu - [$master getWidth] / 2.0)}] \
+                    [expr {round($sum_y / $count * $::dbu - [$master getHeight] / 2.0)}]
+  lappend gated_nets [$net getName]
+  lappend gates $inst
+  puts [format "gate %-40s %5d registers" [$inst getName] $count]
+}
+
+# ----------------------------------------------------------------------------
+# Sinks by quadrant
+# ----------------------------------------------------------------------------
+
+# Every register and macro clock pin of clk goes to the tap of its quadrant
+# of the die, and a tap stands at the centre of its sinks. A gate takes the
+# place of a tap, since a gate and its own tree take about as long as a tap
+# and the tree below it
+set die      [$::block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $::dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $::dbu}]
+
+set groups [dict create sw {} nw {} se {} ne {}]
+set gate_pins [dict create w {} e {}]
+foreach iterm [[$::block findNet clk] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [iterm_xy $iterm] x y
+  set side [expr {$x < $centre_x ? "w" : "e"}]
+  if {[$iterm getInst] in $gates} {
+    dict lappend gate_pins $side $iterm
+  } else {
+    dict lappend groups [expr {$y < $centre_y ? "s" : "n"}]$side $iterm
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# Taps at the centres of their quadrants' sinks
+set taps [dict create]
+foreach quadrant {sw nw se ne} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [dict get $groups $quadrant] {
+    lassign [iterm_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength [dict get $groups $quadrant]]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set tap [trunk_inverter clk_tap_$quadrant [dict get $groups $quadrant] $x $y]
+  dict set taps $quadrant $tap
+  dict set balances $quadrant [trunk_cell clk_balance_$quadrant $::balance_cell [list [$tap findITerm A]] \
+                                 [expr {$x - 5.0}] $y]
+}
+
+# Each gate, or group of gates within 60 um of one another, is driven by an
+# inverter of its own beside it, at tap level
+set drivers {}
+set side_loads [dict create w {} e {}]
+foreach side {w e} {
+  set clusters {}
+  foreach iterm [dict get $gate_pins $side] {
+    lassign [iterm_xy $iterm] x y
+    set joined 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [iterm_xy [lindex $clusters $index 0]] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) < 60.0} {
+        lset clusters $index [concat [lindex $clusters $index] $iterm]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list $iterm]
+    }
+  }
+  foreach cluster $clusters {
+    lassign [iterm_xy [lindex $cluster 0]] x y
+    set name clk_gate_[llength $drivers]
+    lappend drivers [trunk_inverter $name $cluster [expr {$x - 5.0}] $y]
+    dict lappend side_loads $side [[lindex $drivers end] findITerm A]
+  }
+}
+
+# Two branch inverters on the die's centre line, each between its taps
+set branches {}
+foreach side {w e} {
+  set south [dict get $balances s$side]
+  set north [dict get $balances n$side]
+  set loads [concat [$south findITerm A] [$north findITerm A] [dict get $side_loads $side]]
+  set x [expr {([lindex [$south getLocation] 0] + [lindex [$north getLocation] 0]) / 2.0 / $::dbu}]
+  lappend branches [trunk_inverter clk_branch_$side $loads $x $centre_y]
+}
+
+set root [trunk_inverter clk_root [lmap branch $branches {$branch findITerm A}] $centre_x $centre_y]
+
+# The root is fed from an inverter at the clock pin, since the port's own
+# driver cannot carry the wire to the centre
+set pin_box [[lindex [[$::block findBTerm clk] getBPins] 0] getBBox]
+set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::dbu}]
+set entry_y [expr {[[$::block getCoreArea] yMin] / double($::dbu) + 10.0}]
+set entry [trunk_inverter clk_entry [list [$root findITerm A]] $entry_x $entry_y]
+
+global_connect
+
+# ----------------------------------------------------------------------------
+# Trunk wires
+# ----------------------------------------------------------------------------
+
+# Double width and spacing on the trunk layers
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+
+set trunk_nets [concat clk [lmap inst [concat $entry $root $branches] {[$inst findITerm Y] getNet}]]
+foreach net $trunk_nets {
+  set name [expr {$net eq "clk" ? "clk" : [$net getName]}]
+  assign_ndr -ndr clock_trunk -net $name
+  set_dont_touch [get_nets $name]
+}
+
+# The trunk stays as placed through the tree and repair
+foreach inst [concat $entry $root $branches [dict values $taps] [dict values $balances] $drivers] {
+  set_dont_touch [get_cells [$inst getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Tree below the taps
+# ----------------------------------------------------------------------------
+
+# The tree builder works on every gated net, the tap nets and reg_clk alone,
+# so the trunk stays as placed
+set tap_nets [lmap quadrant {sw nw se ne} {[[[dict get $taps $quadrant] findITerm Y] getNet] getName}]
+# The tree below keeps to the trunk's inverter family, so that every way from
+# the clock pin to a register passes the same kind of cell
+set ::env(CTS_ARGS) [list -clk_nets [concat $gated_nets $tap_nets reg_clk] \
+                          -buf_list {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
+                                     sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}]
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+  lappend ::env(CTS_ARGS) {*}$::env(CTS_TOOL_ARGS)
+}
+puts "tree nets: [lindex $::env(CTS_ARGS) 1]"

@@ -1,0 +1,39 @@
+..
+   ----------------------------------------------------------------------------
+   README.rst : table of the layout runs
+   ----------------------------------------------------------------------------
+
+Runs
+====
+
+Each run below decided something in the flow. Timing is setup and hold slack
+of ``func`` at ss (hold also at ff once routed), from ``flow/report_timing.tcl``
+on placement estimates before routing and on extracted parasitics (the kit's
+calibre rules) after it. Overflow counts the tracks by which global routing
+exceeds the capacity left after the layer adjustments, all of which had free
+tracks. DRC is the router's count. Area is the standard-cell area without
+fill and taps. The records ``trial_synthesis.rst``, ``clock_tree.rst`` and
+``routing.rst`` give the causes and fixes.
+
+==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
+#   Run                                    Stage       WNS (ns)   TNS (ns)  Hold (ns)         Overflow   DRC    Area (mm2)
+==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
+1   8 lanes, first synthesis               synthesis   n/a        n/a       n/a               n/a        n/a    0.59
+2   6 lanes, trial                         synthesis   n/a        n/a       n/a               n/a        n/a    0.55
+3   12 lanes, trial                        synthesis   n/a        n/a       n/a               n/a        n/a    0.70
+4   6 lanes, floorplan and placement       placement   0.480      0.000     0.295             n/a        n/a    0.752
+5   Buffer trunk, gates below the taps     tree        -2.119     -264.684  0.344             n/a        n/a    not read
+6   Inverter trunk, balancing buffers      tree        0.120      0.000     0.664             n/a        n/a    0.776
+7   Channels of 60 um                      global      not read   not read  not read          1,919      n/a    not read
+8   Channels of 80 um                      global      not read   not read  not read          228        n/a    not read
+9   80 um, routability-driven placement    global      0.807      0.000     0.150             43         n/a    not read
+10  Hold margin 0.15 ns, no balancing      final       1.283      0.000     -0.002 / -0.086   43         0      not read
+11  Hold margin 0.35 ns, balancing         final       0.881      0.000     0.173 / 0.009     152        0      0.87
+12  Hold margin 0.25 ns, balancing         final       1.264      0.000     0.055 / -0.032    not read   0      0.81
+13  Release run, hold margin 0.35 ns       final       0.833      0.000     0.248 / 0.033     254        0      0.868
+==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
+
+The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
+from an earlier RTL. The slacks of row 9 are those of the flow's own global
+route report. Rows 5, 6 and 9 to 13 rest on the typical-only SRAM
+views with a 10% derate and are estimates on the macro paths.

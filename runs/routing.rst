@@ -1,0 +1,74 @@
+..
+   ----------------------------------------------------------------------------
+   routing.rst : channel congestion, antennas and the final layout
+   ----------------------------------------------------------------------------
+
+Routing
+=======
+
+Signals route on met1 to met4 and met5 carries the supply straps alone. The
+global router keeps back 45% of met1, 35% of met2 and 10% of met3 and met4
+(``flow/global_route.tcl``), and the clock nets use met3 and met4.
+
+1. Channel congestion
+---------------------
+
+The first global route, with 60 um between the ring macro columns, exceeded
+the adjusted capacity by 1,919 tracks. Of that, 1,803 lay in vertical edges
+of the channel between ``u_buffer.u_ram[2]`` and ``u_buffer.u_ram[4]``
+(x 1,617 to 1,677 um, y 300 to 750 um)::
+
+   [INFO GRT-0096] Final congestion report:
+   met2            701624        186946           26.64%             0 /  4 / 1678
+   [INFO GRT-9011] Tightest area (1669.8, 676.2) (1697.4, 703.8) um: 119% of
+   what detailed routing can fill
+
+The nets there were mostly two-pin repair nets from the south band (y 220 to
+290 um) to the central channel (y 730 to 830 um). The south band beneath the
+two eastern macro columns held parts of the residual window, the slot
+sequencer and the crossings, and the SRAMs obstruct met1 to met4, so every
+one of their wires to the channel crossed the macro row through that gap.
+The gap was widened to 80 um, and placement was made routability-driven, so
+that the placer spreads cells away from such crossings.
+
+=====================================  ==========================
+Floorplan and placement                Tracks over capacity
+=====================================  ==========================
+60 um, placement by timing             1,919
+80 um, placement by timing             228
+80 um, routability-driven              43
+=====================================  ==========================
+
+Each release run since has stayed between 43 and 254 tracks over the adjusted
+capacity, with free tracks on every such edge, and detailed routing converged
+to no violation in five iterations.
+
+2. Antennas
+-----------
+
+The kit's SRAM LEF has no gate area on its inputs, so a run-time copy adds
+``ANTENNAGATEAREA 0.06`` to each, and antenna repair runs after global route
+with a 30% margin on the ratio (``flow/antenna.tcl``). In the release run it
+found 286 violations after global route and inserted 85 diodes and 59
+repeaters. The routed wires still broke the rule on 759 nets, which the
+stock repair after detailed routing cleared with 178 diodes and 24 repeaters
+and a second detailed route::
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+3. Final layout
+---------------
+
+The final DEF and GDS are ``build/flow/final/roughy_irc.def`` and
+``build/flow/final/roughy_irc.gds``. The stock stream writes pins on datatype
+16 only, and ``flow/gds_pins.py`` copies each of the 194 pin shapes to
+datatype 20 of its layer. No metal fill is added, since the decks in use do
+not judge density.
+
+4. Not checked
+--------------
+
+KLayout's DRC, LVS and the sign-off checks were not run on this layout. Hold
+and setup were read at ss and ff with the kit's calibre extraction rules in
+the layout tool, not by the sign-off command.

@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------------
+# clock_insertion.py : clk insertion delay and port register skew
+# ----------------------------------------------------------------------------
+
+# Run inside OpenROAD: openroad -python -exit scripts/clock_insertion.py ARGS
+
+import argparse
+import fnmatch
+import sys
+
+from openroad import Design, Tech
+
+# ----------------------------------------------------------------------------
+# Clock pin arrivals in Tcl
+# ----------------------------------------------------------------------------
+
+# Rising-edge arrival at each register clock pin of one clock, one line of
+# name, middle and late time in ns each; clock gates and macros are left out
+# because the tree drives them ahead of their registers
+ARRIVALS = r"""
+proc clock_pin_arrivals {clock} {
+  set result ""
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [regexp {sdlclkp} [get_property $cell ref_name]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        lappend times [[$paths next] arrival]
+      }
+      $paths finish
+    }
+    if {[llength $times]} {
+      set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+      set late [tcl::mathfunc::max {*}$times]
+      append result "[get_full_name $pin] [expr {$middle * 1e9}] [expr {$late * 1e9}]\n"
+    }
+  }
+  return $result
+}
+
+"""
+
+
+def tcl(design, command):
+    return design.evalTclString(command)
+
+
+def port_registers(design, patterns):
+    # Registers at the ports that match, looking through port buffers; names
+    # lose the escapes that DEF gives them
+    block = design.getBlock()
+    found = set()
+
+    def forward(net):
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster()
+            if design.isBuffer(master) or design.isInverter(master):
+                for other in iterm.getInst().getITerms():
+                    if other.isOutputSignal() and other.getNet():
+                        forward(other.getNet())
+            elif design.isSequential(master) and not master.isBlock():
+                found.add(iterm.getInst().getName().replace("\\", ""))
+
+    def backward(net):
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            master = iterm.getInst().getMaster()
+            if design.isBuffer(master) or design.isInverter(master):
+                for other in iterm.getInst().getITerms():
+                    if other.isInputSignal() and other.getNet():
+                        backward(other.getNet())
+            elif design.isSequential(master):
+                found.add(iterm.getInst().getName().replace("\\", ""))
+
+    for port in block.getBTerms():
+        if not any(fnmatch.fnmatch(port.getName(), pattern) for pattern in patterns):
+            continue
+        if port.getNet() is None:
+            continue
+        if port.getIoType() == "INPUT":
+            forward(port.getNet())
+        elif port.getIoType() == "OUTPUT":
+            backward(port.getNet())
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--rc", required=True, help="the platform's setRC.tcl")
+    parser.add_argument("--rules", help="extraction rules, for a routed DEF")
+    parser.add_argument("--limit", type=float, default=3.5, help="ns")
+    parser.add_argument("--target", type=float, default=3.0, help="ns")
+    args = parser.parse_args()
+
+    tech = Tech()
+    for lef in args.lef:
+        tech.readLef(lef)
+    for lib in args.lib:
+        tech.readLiberty(lib)
+    design = Design(tech)
+    design.readDef(args.def_file)
+
+    tcl(design, "set ::clock_tree_built 1")
+    tcl(design, f"read_sdc {args.sdc}")
+    tcl(design, "set_propagated_clock [all_clocks]")
+    tcl(design, f"source {args.rc}")
+    if args.rules:
+        tcl(design, f"extract_parasitics -ext_model_file {args.rules}")
+    else:
+        tcl(design, "estimate_parasitics -placement")
+    tcl(design, "report_worst_slack -max")
+    tcl(design, ARRIVALS)
+
+    # ------------------------------------------------------------------------
+    # Arrivals by clock
+    # ------------------------------------------------------------------------
+
+    failed = False
+    ports = {
+        "clk": ["samp_*", "eq_*"],
+        "reg_clk": ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"],
+    }
+    for clock, patterns in ports.items():
+        label = " ".join(patterns)
+        words = tcl(design, f"clock_pin_arrivals {clock}").split()
+        if len(words) < 6 or len(words) % 3:
+            print(f"FAIL {clock}: no register clock pins found")
+            failed = True
+            continue
+        middle = {words[i]: float(words[i + 1]) for i in range(0, len(words), 3)}
+        late = {words[i]: float(words[i + 2]) for i in range(0, len(words), 3)}
+        # Insertion is the latest arrival midway between early and late, which
+        # leaves out the OCV derates; the late figure is given beside it
+        mean = sum(middle.values()) / len(middle)
+        insertion = max(middle.values())
+        late_insertion = max(late.values())
+        skew = max(middle.values()) - min(middle.values())
+
+        clock_pin = {pin.rsplit("/", 1)[0]: pin for pin in middle}
+        port_pins = [clock_pin[cell] for cell in port_registers(design, patterns) if cell in clock_pin]
+        if not port_pins:
+            print(f"FAIL {clock}: no port registers found for {label}")
+            failed = True
+            continue
+        offsets = sorted((abs(middle[pin] - mean), pin) for pin in port_pins)
+        worst_offset, worst_pin = offsets[-1]
+
+        print(f"{clock}: {len(middle)} register clock pins")
+        print(f"  insertion             {insertion:7.3f} ns")
+        print(f"  insertion, derated    {late_insertion:7.3f} ns")
+        print(f"  mean arrival          {mean:7.3f} ns")
+        print(f"  earliest, latest      {min(middle.values()):7.3f} {max(middle.values()):7.3f} ns")
+        print(f"  skew                  {skew:7.3f} ns")
+        print(f"  port registers        {len(port_pins):7d} ({label})")
+        print(f"  port offset from mean {worst_offset:7.3f} ns at {worst_pin}")
+
+        if clock == "clk":
+            if insertion > args.limit:
+                print(f"FAIL clk insertion {insertion:.3f} ns exceeds the limit of {args.limit:.3f} ns")
+                failed = True
+            elif insertion > args.target:
+                print(f"pass clk insertion {insertion:.3f} ns within the limit, above the target of {args.target:.3f} ns")
+            else:
+                print(f"pass clk insertion {insertion:.3f} ns within the target of {args.target:.3f} ns")
+
+    sys.exit(1 if failed else 0)
+
+
+main()

@@ -1,0 +1,156 @@
+// ----------------------------------------------------------------------------
+// reset_x_tb.sv : outputs known and idle after reset from X
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module reset_x_tb;
+
+  localparam real CLK_PERIOD     = 13.333;
+  localparam real REG_CLK_PERIOD = 40.0;
+
+  // Ports, left at X until the first reset
+  logic        clk        = 1'b0;
+  logic        reg_clk    = 1'b0;
+  logic        rst_n;
+  logic        reg_rst_n;
+  logic [31:0] samp_data  = '0;
+  logic        samp_valid = 1'b0;
+  logic        samp_slot  = 1'b0;
+  logic        reg_req    = 1'b0;
+  logic        reg_write  = 1'b0;
+  logic [7:0]  reg_addr   = '0;
+  logic [15:0] reg_wdata  = '0;
+  logic        scan_en    = 1'b0;
+  logic        scan_mode  = 1'b0;
+  logic [7:0]  scan_in    = '0;
+  logic [9:0]  eq_i;
+  logic [9:0]  eq_q;
+  logic        eq_valid;
+  logic        eq_slot;
+  logic        reg_ack;
+  logic [15:0] reg_rdata;
+  logic [7:0]  scan_out;
+
+  roughy_irc dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .samp_data  (samp_data),
+    .samp_valid (samp_valid),
+    .samp_slot  (samp_slot),
+    .eq_i       (eq_i),
+    .eq_q       (eq_q),
+    .eq_valid   (eq_valid),
+    .eq_slot    (eq_slot),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Functional clocks
+  always #(CLK_PERIOD / 2) clk = ~clk;
+  always #(REG_CLK_PERIOD / 2) reg_clk = ~reg_clk;
+
+  // Output groups
+  localparam int GROUPS = 7;
+
+  string names    [GROUPS] = '{"eq_i", "eq_q", "eq_valid", "eq_slot", "reg_ack", "reg_rdata", "scan_out"};
+  int    unknown  [GROUPS];
+  int    nonzero  [GROUPS];
+  bit    released;
+
+  function automatic logic [15:0] group_value(input int group);
+    case (group)
+      0:       return 16'(eq_i);
+      1:       return 16'(eq_q);
+      2:       return 16'(eq_valid);
+      3:       return 16'(eq_slot);
+      4:       return 16'(reg_ack);
+      5:       return reg_rdata;
+      default: return 16'(scan_out);
+    endcase
+  endfunction
+
+  task automatic sample(input int group);
+    logic [15:0] value;
+    value = group_value(group);
+    if ($isunknown(value)) begin
+      if (unknown[group] == 0) begin
+        $display("x check: %s is %b at %0.3f ns", names[group], value, $realtime);
+      end
+      unknown[group]++;
+    end else if (value != '0) begin
+      if (nonzero[group] == 0 && unknown[group] == 0) begin
+        $display("x check: %s is %h while idle at %0.3f ns", names[group], value, $realtime);
+      end
+      nonzero[group]++;
+    end
+  endtask
+
+  // Samples between edges of each output's clock
+  always @(negedge clk) begin
+    if (released) begin
+      for (int group = 0; group < 4; group++) begin
+        sample(group);
+      end
+      sample(6);
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (released) begin
+      sample(4);
+      sample(5);
+    end
+  end
+
+  // Reset from X, then idle
+  initial begin
+    real reset_ns;
+    int  cycles;
+    int  errors;
+
+    if (!$value$plusargs("reset_ns=%f", reset_ns)) begin
+      reset_ns = 40.0;
+    end
+    if (!$value$plusargs("cycles=%d", cycles)) begin
+      cycles = 400;
+    end
+
+    // Both resets asserted at 1 ns, away from every clock edge
+    #1;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    #(reset_ns);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    released  = 1'b1;
+    $display("x check: resets held %0.1f ns, released at %0.3f ns", reset_ns, $realtime);
+
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+
+    errors = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      $display("x check: %s unknown %0d, nonzero %0d", names[group], unknown[group], nonzero[group]);
+      if (unknown[group] != 0 || nonzero[group] != 0) begin
+        errors++;
+      end
+    end
+    if (errors != 0) begin
+      $fatal(1, "x check: %0d output groups unknown or active after reset", errors);
+    end
+    $display("x check: every output known and idle for %0d cycles after reset", cycles);
+    $finish;
+  end
+
+endmodule
