@@ -496,4 +496,6 @@ Capture     1              0            One capture clock, clock gates as in ope
 ==========  =============  ===========  ===========================================
 
 With ``scan_mode`` high, each internal reset is taken straight from its pin
-instead of its synchronizer.
+instead of its synchronizer. The register clock end of the crossing then
+takes ``reg_rst_n`` in place of ``rst_n``, so every flip-flop is reset from
+the pin of its own clock domain.

@@ -69,11 +69,17 @@ module roughy_irc
     .rst_n       (register_rst_n)
   );
 
-  // The register clock end of the crossing belongs to the core reset.
+  // The register clock end of the crossing belongs to the core reset. In
+  // test mode it takes the register reset pin instead, so that no reset path
+  // crosses from one tester clock to the other.
+  logic link_source_n;
+
+  assign link_source_n = scan_mode ? reg_rst_n : rst_n;
+
   reset_sync u_link_reset (
     .clk         (reg_clk),
     .scan_mode   (scan_mode),
-    .async_rst_n (rst_n),
+    .async_rst_n (link_source_n),
     .rst_n       (link_rst_n)
   );
 

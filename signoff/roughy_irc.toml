@@ -31,11 +31,15 @@ sdc  = ["constraints/capture.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The layout reads run-time copies of the SRAM LEFs that add a gate area to
+# every input pin, which the kit's LEFs lack, so that antenna rules hold there
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ----------------------------------------------------------------------------
 # Ports and macro pins
@@ -69,3 +73,189 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flip-flops are swapped in after the floorplan and stitched after global placement, so the scan multiplexers and chain wiring exist only in the layout."
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The top's straps enter at the west and east ends of each met5 strap.
+# Feed points written by scripts/power_sources.py from the routed layout.
+[power]
+mode     = "func"
+workload = "test=workload"
+sources.VDD = [
+    ["met5", 12.640, 65.280],
+    ["met5", 3016.460, 65.280],
+    ["met5", 12.640, 119.680],
+    ["met5", 3016.460, 119.680],
+    ["met5", 12.640, 174.080],
+    ["met5", 3016.460, 174.080],
+    ["met5", 12.640, 228.480],
+    ["met5", 3016.460, 228.480],
+    ["met5", 12.640, 282.880],
+    ["met5", 3016.460, 282.880],
+    ["met5", 12.640, 337.280],
+    ["met5", 3016.460, 337.280],
+    ["met5", 12.640, 391.680],
+    ["met5", 3016.460, 391.680],
+    ["met5", 12.640, 446.080],
+    ["met5", 3016.460, 446.080],
+    ["met5", 12.640, 500.480],
+    ["met5", 3016.460, 500.480],
+    ["met5", 12.640, 554.880],
+    ["met5", 3016.460, 554.880],
+    ["met5", 12.640, 609.280],
+    ["met5", 3016.460, 609.280],
+    ["met5", 12.640, 663.680],
+    ["met5", 3016.460, 663.680],
+    ["met5", 12.640, 718.080],
+    ["met5", 3016.460, 718.080],
+    ["met5", 12.640, 772.480],
+    ["met5", 3016.460, 772.480],
+    ["met5", 12.640, 826.880],
+    ["met5", 3016.460, 826.880],
+    ["met5", 12.640, 881.280],
+    ["met5", 3016.460, 881.280],
+    ["met5", 12.640, 935.680],
+    ["met5", 3016.460, 935.680],
+    ["met5", 12.640, 990.080],
+    ["met5", 3016.460, 990.080],
+    ["met5", 12.640, 1044.480],
+    ["met5", 3016.460, 1044.480],
+    ["met5", 12.640, 1098.880],
+    ["met5", 3016.460, 1098.880],
+    ["met5", 12.640, 1153.280],
+    ["met5", 3016.460, 1153.280],
+    ["met5", 12.640, 1207.680],
+    ["met5", 3016.460, 1207.680],
+    ["met5", 12.640, 1262.080],
+    ["met5", 3016.460, 1262.080],
+    ["met5", 12.640, 1316.480],
+    ["met5", 3016.460, 1316.480],
+    ["met5", 12.640, 1370.880],
+    ["met5", 3016.460, 1370.880],
+    ["met5", 12.640, 1425.280],
+    ["met5", 3016.460, 1425.280],
+    ["met5", 12.640, 1479.680],
+    ["met5", 3016.460, 1479.680],
+    ["met5", 12.640, 1534.080],
+    ["met5", 3016.460, 1534.080],
+    ["met5", 12.640, 1588.480],
+    ["met5", 3016.460, 1588.480],
+    ["met5", 12.640, 1642.880],
+    ["met5", 3016.460, 1642.880],
+    ["met5", 12.640, 1697.280],
+    ["met5", 3016.460, 1697.280],
+    ["met5", 12.640, 1751.680],
+    ["met5", 3016.460, 1751.680],
+    ["met5", 12.640, 1806.080],
+    ["met5", 3016.460, 1806.080],
+    ["met5", 12.640, 1860.480],
+    ["met5", 3016.460, 1860.480],
+    ["met5", 12.640, 1914.880],
+    ["met5", 3016.460, 1914.880],
+    ["met5", 12.640, 1969.280],
+    ["met5", 3016.460, 1969.280],
+]
+sources.VSS = [
+    ["met5", 12.640, 38.080],
+    ["met5", 3016.460, 38.080],
+    ["met5", 12.640, 92.480],
+    ["met5", 3016.460, 92.480],
+    ["met5", 12.640, 146.880],
+    ["met5", 3016.460, 146.880],
+    ["met5", 12.640, 201.280],
+    ["met5", 3016.460, 201.280],
+    ["met5", 12.640, 255.680],
+    ["met5", 3016.460, 255.680],
+    ["met5", 12.640, 310.080],
+    ["met5", 3016.460, 310.080],
+    ["met5", 12.640, 364.480],
+    ["met5", 3016.460, 364.480],
+    ["met5", 12.640, 418.880],
+    ["met5", 3016.460, 418.880],
+    ["met5", 12.640, 473.280],
+    ["met5", 3016.460, 473.280],
+    ["met5", 12.640, 527.680],
+    ["met5", 3016.460, 527.680],
+    ["met5", 12.640, 582.080],
+    ["met5", 3016.460, 582.080],
+    ["met5", 12.640, 636.480],
+    ["met5", 3016.460, 636.480],
+    ["met5", 12.640, 690.880],
+    ["met5", 3016.460, 690.880],
+    ["met5", 12.640, 745.280],
+    ["met5", 3016.460, 745.280],
+    ["met5", 12.640, 799.680],
+    ["met5", 3016.460, 799.680],
+    ["met5", 12.640, 854.080],
+    ["met5", 3016.460, 854.080],
+    ["met5", 12.640, 908.480],
+    ["met5", 3016.460, 908.480],
+    ["met5", 12.640, 962.880],
+    ["met5", 3016.460, 962.880],
+    ["met5", 12.640, 1017.280],
+    ["met5", 3016.460, 1017.280],
+    ["met5", 12.640, 1071.680],
+    ["met5", 3016.460, 1071.680],
+    ["met5", 12.640, 1126.080],
+    ["met5", 3016.460, 1126.080],
+    ["met5", 12.640, 1180.480],
+    ["met5", 3016.460, 1180.480],
+    ["met5", 12.640, 1234.880],
+    ["met5", 3016.460, 1234.880],
+    ["met5", 12.640, 1289.280],
+    ["met5", 3016.460, 1289.280],
+    ["met5", 12.640, 1343.680],
+    ["met5", 3016.460, 1343.680],
+    ["met5", 12.640, 1398.080],
+    ["met5", 3016.460, 1398.080],
+    ["met5", 12.640, 1452.480],
+    ["met5", 3016.460, 1452.480],
+    ["met5", 12.640, 1506.880],
+    ["met5", 3016.460, 1506.880],
+    ["met5", 12.640, 1561.280],
+    ["met5", 3016.460, 1561.280],
+    ["met5", 12.640, 1615.680],
+    ["met5", 3016.460, 1615.680],
+    ["met5", 12.640, 1670.080],
+    ["met5", 3016.460, 1670.080],
+    ["met5", 12.640, 1724.480],
+    ["met5", 3016.460, 1724.480],
+    ["met5", 12.640, 1778.880],
+    ["met5", 3016.460, 1778.880],
+    ["met5", 12.640, 1833.280],
+    ["met5", 3016.460, 1833.280],
+    ["met5", 12.640, 1887.680],
+    ["met5", 3016.460, 1887.680],
+    ["met5", 12.640, 1942.080],
+    ["met5", 3016.460, 1942.080],
+    ["met5", 12.640, 1996.480],
+    ["met5", 3016.460, 1996.480],
+]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift", "capture"]
+reason = "With scan_mode high each internal reset is taken straight from its pin, so the tester controls it directly."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_crossing.config_request", "u_crossing.config_ack", "u_crossing.pending_valid", "u_crossing.status_request", "u_crossing.status_ack"]
+reason = "Four-phase request and acknowledge of the configuration and status handshakes, each a level held until the other side answers."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_crossing.transfer", "u_crossing.snapshot"]
+reason = "The configuration set and the status snapshot are held while their request is up and taken only behind the synchronized request."
