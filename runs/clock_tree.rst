@@ -49,8 +49,8 @@ match went by the database instance.
 Clock buffers of sky130 take about twice the delay of an inverter of the same
 drive at ss (0.45 to 0.65 ns a stage on the trunk). The trunk was rebuilt of
 ``clkinv_16``, and the tree builder was given the same family, which it had
-otherwise left for the ``buf`` family with repeaters of fanout 1
-(CTS-0934, "These families add 14 % to the latency of the tree").
+otherwise left for the ``buf`` family with repeaters of fanout 1, which its
+log prices at 14% of the tree's latency (tools/logs/clock_tree.txt).
 
 Once routed and extracted, the trunk and tap trees are fast (entry 0.17 ns,
 root 0.12 ns, branch 0.20 ns at ss), while a gate still adds 0.40 ns. The

@@ -16,12 +16,10 @@ global router keeps back 45% of met1, 35% of met2 and 10% of met3 and met4
 The first global route, with 60 um between the ring macro columns, exceeded
 the adjusted capacity by 1,919 tracks. Of that, 1,803 lay in vertical edges
 of the channel between ``u_buffer.u_ram[2]`` and ``u_buffer.u_ram[4]``
-(x 1,617 to 1,677 um, y 300 to 750 um)::
-
-   [INFO GRT-0096] Final congestion report:
-   met2            701624        186946           26.64%             0 /  4 / 1678
-   [INFO GRT-9011] Tightest area (1669.8, 676.2) (1697.4, 703.8) um: 119% of
-   what detailed routing can fill
+(x 1,617 to 1,677 um, y 300 to 750 um). The router's congestion report gave
+met2 26.6% used over the block, and the tightest area, at (1669.8, 676.2)
+to (1697.4, 703.8) um, 119% of what detailed routing can fill
+(tools/logs/routing.txt).
 
 The nets there were mostly two-pin repair nets from the south band (y 220 to
 290 um) to the central channel (y 730 to 830 um). The south band beneath the
@@ -52,10 +50,8 @@ with a 30% margin on the ratio (``flow/antenna.tcl``). In the release run it
 found 286 violations after global route and inserted 85 diodes and 59
 repeaters. The routed wires still broke the rule on 759 nets, which the
 stock repair after detailed routing cleared with 178 diodes and 24 repeaters
-and a second detailed route::
-
-   [INFO ANT-0002] Found 0 net violations.
-   [INFO ANT-0001] Found 0 pin violations.
+and a second detailed route, after which the antenna check found no net or
+pin violation.
 
 3. Final layout
 ---------------

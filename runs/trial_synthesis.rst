@@ -41,20 +41,18 @@ Lanes   Cells     Registers  Scan area (mm2)      Passes a slot    Off 38,000
 12      65,663    12,570     0.778                2                27,663
 ======  ========  =========  ===================  ===============  ================
 
-The report lines of the default build read::
-
-   Note: [FLOW-040] 50256 cells, 10566 of them registers, area 2635193.8;
-   the clock of 13.33 ns is met with 0.03 ns to spare
-   floorplan: core 3006.56 x 2004.64 um, die 3028.64 x 2026.40 um,
-   cells 50248, cell area 612650 um2, estimated utilization 46.0%
+Synthesis of the default build reported 50,256 cells, 10,566 of them
+registers, with the 13.33 ns clock met by 0.03 ns at ss. The floorplan
+script then sized the core to 3006.56 x 2004.64 um for an estimated
+utilization of 46.0%. The log lines are kept in tools/logs.
 
 3. Decision
 -----------
 
 Six lanes come nearest 38,000 cells and stay the default. A lane costs about
 2,400 cells, against the 1,300 of the plan's estimate. The covariance pass then
-takes four passes of 1,280 cycles and fill, 5,160 cycles in all, which leaves
-376 cycles of the output delay budget.
+takes four passes of 1,280 cycles and fill, at most 5,297 cycles, which
+leaves 703 cycles of the output delay budget (doc/plan.rst, section 3).
 
 The planned size is corrected to about 50,300 cells, of which 10,600 are
 registers, with 0.61 mm2 of standard cells after the scan swap. The outline
