@@ -459,7 +459,12 @@ configuration is given in the next table.
    * - Apply write while the previous apply is crossing
      - Held until the previous apply has arrived (section 5.1)
    * - Apply write while the core is in reset
-     - Held until the core side is ready (section 5.1)
+     - Held until the core side is ready (section 5.1), then acknowledged and
+       taken at a strobe as usual, so it is not lost
+   * - Apply write whose request is cut by ``reg_rst_n`` before its
+       acknowledge
+     - No apply is made. A request made again after the release copies the
+       shadow set as it is then, which holds the reset values
    * - Sample write and equalizer read on one ring memory
      - Write first, read one cycle later, no visible effect (section 8.1)
    * - Status read while the core updates it
@@ -474,7 +479,7 @@ configuration is given in the next table.
      - Slot in progress dropped, new slot starts (section 3.4)
    * - ``reg_rst_n`` during an apply in flight
      - Apply delivered and taken as usual
-   * - ``rst_n`` during an apply in flight
+   * - ``rst_n`` during an apply in flight, after its acknowledge
      - Apply lost, core waits for a new apply
    * - Request in the first cycle after ``reg_rst_n`` rises
      - Ignored, sampled from edge 3 (section 9.2)
