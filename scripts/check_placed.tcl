@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# check_placed.tcl : constraints, macros and supplies of a placed layout
+# ----------------------------------------------------------------------------
+
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_def $::env(PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# An object that a constraint names but the design lacks is only a warning
+# in the timer, so the log of read_sdc is searched for it
+set ::clock_tree_built 0
+set sdc_log [file join $::env(CHECK_DIR) sdc.log]
+sta::redirect_file_begin $sdc_log
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+sta::redirect_file_end
+set handle [open $sdc_log]
+set unmatched [regexp -all -line {(not found|matches no|no objects)} [read $handle]]
+close $handle
+if {$unmatched} {
+  fail "$unmatched constraint lines name objects that the design lacks (see $sdc_log)"
+}
+
+set setup_log [file join $::env(CHECK_DIR) check_setup.log]
+sta::redirect_file_begin $setup_log
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+sta::redirect_file_end
+set handle [open $setup_log]
+set lines [lsearch -all -inline -not [split [read $handle] "\n"] {}]
+close $handle
+if {[llength $lines]} {
+  fail "check_setup reports [llength $lines] lines (see $setup_log)"
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    fail "macro [$inst getName] is not fixed"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro [$inst getName] lies outside the core"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "supply $net: $message"
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      fail "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+    }
+  }
+}
+
+puts "placed checks: $failures failed"
+if {$failures} {
+  exit 1
+}
