@@ -20,12 +20,15 @@ DONT_USE_CELLS = sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* \
 MACRO_KEEPOUT  = $(shell sed -n 's/^export MACRO_KEEPOUT *= *//p' flow/config.mk)
 
 include tools/tools.mk
+include tools/dft.mk
 
-.PHONY: all ci synth floorplan place cts grt route final check clock images power equivalence signoff clean
+.PHONY: all ci function early synth floorplan place cts grt route eco final check clock images power equivalence signoff clean
 all: final check clock images power
 
-# The flow that CI runs, through global placement and its checks
-ci: place check equivalence
+# The integration run: model tests, the sign-off command's function checks,
+# the flow through global placement and its checks, counted
+ci:
+	bash scripts/run_ci.sh
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -200,17 +203,47 @@ $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha | $(SRAM_LIBS)
 	grep -h "violations" $(BUILD)/work/logs/sky130hd/$(DESIGN)/base/5_2_route.log | tail -2
 
 # ----------------------------------------------------------------------------
+# Hold repair on the routed layout
+# ----------------------------------------------------------------------------
+
+# Hold at ff and removal in capture, on parasitics extracted as sign-off does
+ECO_HOLD_MARGIN = 0.06
+
+eco: $(BUILD)/eco/$(DESIGN).def
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).def constraints/func.sdc constraints/capture.sdc \
+                         flow/extract.tcl flow/eco_hold.tcl flow/cell_padding.tcl .FORCE
+	$(stamp)
+
+# $(call eco_round,MODE,IN_DB,OUT_DB): extraction and repair at ff
+define eco_round
+	$(call layout_script,flow/extract.tcl,$(BUILD)/eco/extract_$(1).log,\
+	  LAYOUT_DB=$(2) RC_RULES=$(FAST_RC) SPEF_FILE=$(BUILD)/eco/$(1)_ff.spef)
+	$(call layout_script,flow/eco_hold.tcl,$(BUILD)/eco/eco_$(1).log,\
+	  LAYOUT_DB=$(2) ECO_DB=$(3) ECO_DIR=$(BUILD)/eco ECO_SDC=constraints/$(1).sdc \
+	  LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+	  SPEF_FILE=$(BUILD)/eco/$(1)_ff.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	grep -h -E "^(before|eco:)|RSZ-0032|Number of violations" $(BUILD)/eco/eco_$(1).log | tail -7
+endef
+
+$(BUILD)/eco/$(DESIGN).def: $(BUILD)/eco/inputs.sha | $(SRAM_LIBS)
+	$(call eco_round,func,$(BUILD)/route/$(DESIGN).odb,$(BUILD)/eco/func.odb)
+	$(call eco_round,capture,$(BUILD)/eco/func.odb,$(BUILD)/eco/$(DESIGN).odb)
+	$(call layout_script,flow/write_def.tcl,$(BUILD)/eco/write_def.log,\
+	  LAYOUT_DB=$(BUILD)/eco/$(DESIGN).odb LAYOUT_DEF=$@)
+
+# ----------------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------------
 
 final: $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).def constraints/func.sdc flow/config.mk flow/gds_pins.py \
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).def constraints/func.sdc flow/config.mk flow/gds_pins.py \
                            flow/report_timing.tcl .FORCE
 	$(stamp)
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha | $(SRAM_LIBS)
-	cp $(BUILD)/route/$(DESIGN).odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/eco/$(DESIGN).odb $(RESULTS)/5_route.odb
 	$(call routed_sdc,$(RESULTS)/5_route.sdc)
 	$(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(LAYOUT_MAKE) do-gds
@@ -234,6 +267,11 @@ check: $(BUILD)/place/$(DESIGN).def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def \
 	  --config flow/config.mk \
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+	mkdir -p $(BUILD)/check
+	env CHECK_DIR=$(BUILD)/check PLACED_DEF=$(BUILD)/place/$(DESIGN).def LEF_FILES="$(LEF_FILES)" \
+	  LIB_FILES="$(SLOW_LIBS)" SDC_FILES=constraints/func.sdc \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(BUILD)/check/placed.log 2>&1 || (grep FAIL $(BUILD)/check/placed.log; false)
+	tail -1 $(BUILD)/check/placed.log
 
 # The placed netlist, scan chains stitched, against the RTL
 equivalence: $(BUILD)/place/$(DESIGN).def
@@ -266,11 +304,44 @@ $(BUILD)/final/power_sources.toml: $(BUILD)/final/$(DESIGN).gds scripts/power_so
 	python3 scripts/power_sources.py --def $(BUILD)/final/$(DESIGN).def --out $@
 
 # ----------------------------------------------------------------------------
+# Scan and four-state checks
+# ----------------------------------------------------------------------------
+
+DFT_STAGE   ?= place
+DFT_NETLIST  = $(BUILD)/dft/$(DESIGN)_$(DFT_STAGE).v
+
+.PHONY: scan-check xcheck xcheck-rtl
+
+$(DFT_NETLIST): $(BUILD)/$(DFT_STAGE)/$(DESIGN).def $(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	printf 'read_lef %s\n' $(LEF_FILES) > $(@D)/write_netlist.tcl
+	printf 'read_def %s\nwrite_verilog %s\n' $< $@ >> $(@D)/write_netlist.tcl
+	openroad -exit -no_init $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || (tail -20 $(@D)/write_netlist.log; false)
+
+scan-check: $(DFT_NETLIST)
+	python3 scripts/scan_shift_check.py $< --simulator "$(DFT_SIMULATOR)" --build $(BUILD)/dft/scan_$(DFT_STAGE)
+
+xcheck: $(DFT_NETLIST)
+	tools/xcheck.sh $(BUILD)/dft/xcheck_$(DFT_STAGE) $<
+
+xcheck-rtl:
+	tools/xcheck.sh $(BUILD)/dft/xcheck_rtl rtl
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: final check clock equivalence
-	signoff run signoff/$(DESIGN).toml
+SIGNOFF = signoff run signoff/$(DESIGN).toml
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function
+
+early: $(BUILD)/place/$(DESIGN).def
+	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/ci/early
+
+signoff: final power check clock equivalence
+	$(MAKE) --no-print-directory scan-check xcheck DFT_STAGE=final
+	$(SIGNOFF) --out build/signoff/$(DESIGN)
 
 clean:
 	rm -rf $(BUILD)

@@ -13,8 +13,10 @@ set ::keepout     $::env(MACRO_KEEPOUT)
 set ::trunk_cell  [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 
 # A gate delays its registers by about as much as this buffer, which stands
-# in front of each tap to balance the two kinds of branch
-set ::balance_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+# in front of each tap to balance the two kinds of branch. Its drive of 2
+# keeps the tap input's slew near half the limit at ss, where a drive of 1
+# read 0.79 ns
+set ::balance_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 
 # A point moved out of every macro and its keep-out, to the nearest edge
 proc clear_of_macros {x y} {
@@ -46,10 +48,13 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
-# One cell of the trunk, placed at x y, driving the given pins
+# One cell of the trunk, placed at x y, driving the given pins. The net takes
+# the name and the cell the name with its kind appended, because a netlist
+# written from the layout can't declare a cell and a wire of one name
 proc trunk_cell {name master iterms x y} {
   lassign [clear_of_macros $x $y] x y
-  set inst [odb::dbInst_create $::block $master $name]
+  set kind [expr {[regexp {clkinv} [$master getName]] ? "inv" : "buf"}]
+  set inst [odb::dbInst_create $::block $master ${name}_$kind]
   set net  [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
@@ -66,7 +71,7 @@ proc trunk_cell {name master iterms x y} {
   $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] \
                     [expr {round($y * $::dbu - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
-  puts [format "trunk %-16s at %7.1f %7.1f driving %d pins" $name $x $y [llength $iterms]]
+  puts [format "trunk %-20s at %7.1f %7.1f driving %d pins" [$inst getName] $x $y [llength $iterms]]
   return $inst
 }
 

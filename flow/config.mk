@@ -79,7 +79,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.35
+export HOLD_SLACK_MARGIN      = 0.05
 
 # ----------------------------------------------------------------------------
 # Routing

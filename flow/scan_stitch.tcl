@@ -94,23 +94,75 @@ proc output_load {port} {
   return [$block findBTerm $port]
 }
 
+# The last register of a chain has no reset, or stands behind a clock gate or
+# a memory's capture, so scan_out passes it only in scan mode and is low
+# after reset otherwise
+proc scan_out_gate {index net load} {
+  set block [ord::get_db_block]
+  set gate  [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2] "scan_out_gate_$index"]
+  set out   [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  [$gate findITerm X] connect $out
+  set box [$load getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+
+  # A port tied low in the RTL has no port buffer yet
+  if {[$load getTypeName] ne "dbBTerm"} {
+    $load connect $out
+    return
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$index"]
+  set port   [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm A] connect $out
+  [$buffer findITerm X] connect $port
+  $load connect $port
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# The net that a chain starts from, past a port buffer, which an unread
+# scan input has not got yet
+proc input_net {index} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm "scan_in\[$index\]"]
+  set net   [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$index"]
+    $port connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set iterm [lindex $loads 0]
+    if {[regexp {__buf_\d+$} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      return [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  set out    [odb::dbNet_create $block "scan_in_buffered_$index"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
 proc stitch {index chain} {
   set block [ord::get_db_block]
   set first [lindex $chain 0]
-  set in_port [$block findBTerm "scan_in\[$index\]"]
-  set in_net [$in_port getNet]
-  if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in_$index"]
-    $in_port connect $in_net
-  }
-  [$first findITerm SCD] connect $in_net
+  [$first findITerm SCD] connect [input_net $index]
   set previous $first
   foreach inst [lrange $chain 1 end] {
     [$inst findITerm SCD] connect [[$previous findITerm Q] getNet]
     set previous $inst
   }
-  set load [output_load "scan_out\[$index\]"]
-  $load connect [[$previous findITerm Q] getNet]
+  scan_out_gate $index [[$previous findITerm Q] getNet] [output_load "scan_out\[$index\]"]
   puts [format "scan chain %d: %5d registers, %s to %s" $index [llength $chain] \
     [$first getName] [$previous getName]]
 }
@@ -185,3 +237,6 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+
+# Supplies of the gates and buffers added here
+global_connect

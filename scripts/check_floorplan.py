@@ -355,6 +355,9 @@ def check_chains(design, masters, settings):
         for inst, pin in loads.get(net, []):
             if is_buffer(inst) and pin == "A":
                 found.extend(reach(pin_net.get((inst, "X"))))
+            elif inst.startswith("scan_out_gate_") and pin == "A":
+                # scan_out passes the chain only in scan mode
+                found.extend(reach(pin_net.get((inst, "X"))))
             else:
                 found.append((inst, pin))
         return found

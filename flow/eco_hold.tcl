@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# eco_hold.tcl : hold and removal repair on the routed layout
+# ----------------------------------------------------------------------------
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(LAYOUT_DB)
+
+# One corner and one mode a session, as sign-off times them: with two
+# corners loaded, the port delays took the slow mean clock arrival and hid
+# the input hold paths at ff. Capture takes every reset from its pin and so
+# has removal paths of its own
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+read_spef $::env(SPEF_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+puts [format "before setup %7.3f hold %7.3f" [worst_slack -max] [worst_slack -min]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+remove_fillers
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+
+# Only new and resized cells move; the others are locked around legalisation
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+source $::env(FLOW_DIR)/cell_padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The touched nets lose their wires and are routed again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $nets] nets rerouted"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+                     -output_drc $::env(ECO_DIR)/drc.rpt]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rule again
+if {[check_antennas] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route {*}$route_args
+  check_antennas
+}
+
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_DB)
