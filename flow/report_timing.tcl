@@ -17,7 +17,11 @@ if {$::clock_tree_built} {
 # Wires by estimate before routing, extracted after it
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if {[info exists ::env(RC_RULES)]} {
+  # The timer sees extracted wires only once they come back from a SPEF
+  set spef [file rootname $::env(LAYOUT_DB)]_[file rootname [file tail $::env(RC_RULES)]].spef
   extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -6,7 +6,9 @@
 
 import argparse
 import fnmatch
+import os
 import sys
+import tempfile
 
 from openroad import Design, Tech
 
@@ -14,17 +16,34 @@ from openroad import Design, Tech
 # Clock pin arrivals in Tcl
 # ----------------------------------------------------------------------------
 
-# Rising-edge arrival at each register clock pin of one clock, one line of
-# name, middle and late time in ns each; clock gates and macros are left out
-# because the tree drives them ahead of their registers
+# Rising-edge arrival at each register and macro clock pin of one clock, one
+# line of name, kind, middle and late time in ns each. The SRAM clock pins
+# are no registers to the timer and are found by their names. Clock gates
+# are left out because the tree drives them ahead of their registers
 ARRIVALS = r"""
 proc clock_pin_arrivals {clock} {
   set result ""
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [regexp {sdlclkp} [get_property $cell ref_name]]} {
+  set pins [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
+    foreach iterm [$inst getITerms] {
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[regexp {^clk} [[$iterm getMTerm] getName]] && [llength $pin] &&
+          $clock in [lmap other [get_property $pin clocks] {get_name $other}]} {
+        lappend pins $pin
+        lappend macro_pins [get_full_name $pin]
+      }
+    }
+  }
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {sdlclkp} [get_property $cell ref_name]]} {
+      continue
+    }
+    set kind [expr {[get_full_name $pin] in $macro_pins ? "macro" : "register"}]
     set vertex [lindex [$pin vertices] 0]
     set times {}
     foreach side {min max} {
@@ -37,13 +56,16 @@ proc clock_pin_arrivals {clock} {
     if {[llength $times]} {
       set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
       set late [tcl::mathfunc::max {*}$times]
-      append result "[get_full_name $pin] [expr {$middle * 1e9}] [expr {$late * 1e9}]\n"
+      append result "[get_full_name $pin] $kind [expr {$middle * 1e9}] [expr {$late * 1e9}]\n"
     }
   }
   return $result
 }
 
 """
+
+
+CUT_OHMS = {"mcon": 9.3, "via": 4.5, "via2": 3.41, "via3": 3.41, "via4": 0.38}
 
 
 def tcl(design, command):
@@ -117,7 +139,16 @@ def main():
     tcl(design, "set_propagated_clock [all_clocks]")
     tcl(design, f"source {args.rc}")
     if args.rules:
+        # The extractor keeps its results in the database and the timer never
+        # sees them, so they go through a SPEF, with sign-off's cut resistances
+        for layer, ohms in CUT_OHMS.items():
+            tcl(design, f"[[ord::get_db_tech] findLayer {layer}] setResistance {ohms}")
+        tcl(design, "define_process_corner -ext_model_index 0 X")
         tcl(design, f"extract_parasitics -ext_model_file {args.rules}")
+        with tempfile.TemporaryDirectory() as folder:
+            spef = os.path.join(folder, "clock_insertion.spef")
+            tcl(design, f"write_spef {spef}")
+            tcl(design, f"read_spef {spef}")
     else:
         tcl(design, "estimate_parasitics -placement")
     tcl(design, "report_worst_slack -max")
@@ -134,17 +165,20 @@ def main():
     }
     for clock, patterns in ports.items():
         label = " ".join(patterns)
-        words = tcl(design, f"clock_pin_arrivals {clock}").split()
-        if len(words) < 6 or len(words) % 3:
-            print(f"FAIL {clock}: no register clock pins found")
+        lines = [line.split() for line in tcl(design, f"clock_pin_arrivals {clock}").splitlines() if line.strip()]
+        if len(lines) < 2 or any(len(words) != 4 for words in lines):
+            print(f"FAIL {clock}: no register clock pins found, or a line not understood")
             failed = True
             continue
-        middle = {words[i]: float(words[i + 1]) for i in range(0, len(words), 3)}
-        late = {words[i]: float(words[i + 2]) for i in range(0, len(words), 3)}
-        # Insertion is the latest arrival midway between early and late, which
-        # leaves out the OCV derates; the late figure is given beside it
+        middle = {words[0]: float(words[2]) for words in lines if words[1] == "register"}
+        macros = {words[0]: float(words[2]) for words in lines if words[1] == "macro"}
+        late = {words[0]: float(words[3]) for words in lines}
+        # Arrivals are midway between early and late, as sign-off takes them,
+        # which leaves out the OCV derates; the late figure is given beside.
+        # The mean is over registers alone, as sign-off's
         mean = sum(middle.values()) / len(middle)
-        insertion = max(middle.values())
+        insertion = max(list(middle.values()) + list(macros.values()))
+        latest_pin = max(list(middle.items()) + list(macros.items()), key=lambda item: item[1])[0]
         late_insertion = max(late.values())
         skew = max(middle.values()) - min(middle.values())
 
@@ -157,8 +191,8 @@ def main():
         offsets = sorted((abs(middle[pin] - mean), pin) for pin in port_pins)
         worst_offset, worst_pin = offsets[-1]
 
-        print(f"{clock}: {len(middle)} register clock pins")
-        print(f"  insertion             {insertion:7.3f} ns")
+        print(f"{clock}: {len(middle)} register and {len(macros)} macro clock pins")
+        print(f"  insertion             {insertion:7.3f} ns at {latest_pin}")
         print(f"  insertion, derated    {late_insertion:7.3f} ns")
         print(f"  mean arrival          {mean:7.3f} ns")
         print(f"  earliest, latest      {min(middle.values()):7.3f} {max(middle.values()):7.3f} ns")
