@@ -144,7 +144,7 @@ Units
 
 Each unit is one module in one file. The SRAMs, clock gates and
 synchronizers stand behind wrappers. The planned cell counts below are the
-estimates at ``LANES`` = 8 before the first synthesis. Section 13 gives the
+estimates at ``LANES`` = 8 before the first synthesis. Section 12 gives the
 measured counts.
 
 .. list-table:: Units
@@ -258,7 +258,7 @@ Core at 46%                             5.663
 ======================================  ===============
 
 At 1.5:1 the core is about 2.915 x 1.943 mm. The outline is fixed at RTL
-freeze from the measured cell and tap area (section 13).
+freeze from the measured cell and tap area (section 12).
 
 The layout follows the data flow from west to east, as the next table shows.
 
@@ -294,9 +294,11 @@ Each accessed macro is taken as 8 mW, so the eight macros draw at most
 The limit is 2.5% of 1.8 V, which is 45 mV on each rail. A met5 strap fed at
 both ends with a uniform load drops I x R / 8 at its middle. Across a
 2.92 mm core, a 3.2 um strap of met5 (about 0.0285 ohm per square) has
-26 ohm. With a strap of each net every 100 um over 1.94 mm (19 straps a net)
-each carries 3.3 mA, and the met5 drop is 11 mV. The met4 straps and the
-rails add their own share. The measured drop is given in section 13.
+26 ohm. Each net has a 3.2 um strap every 54.4 um, 36 over the core
+height (the grid script's pitch is that of one net). Each strap carries
+about 1.8 mA, and the met5 drop is about 6 mV. The met4
+straps (1.6 um at a pitch of 40.48 um) and the rails add their own share.
+The measured drop is given in section 12.
 
 Clock tree
 ==========
@@ -307,6 +309,13 @@ ss, with no margin to the limit of 3.5 ns. The trunk is therefore planned: a
 strong root buffer at the centre and a short H-tree of placed buffers on
 wide, double-spaced met3 and met4, with the tree builder below its taps. The
 target insertion delay is 3.0 ns at ss.
+
+As built, the trunk is a chain of ``clkinv_16`` stages: one at the clock
+pin, the root at the die centre and one branch for each half. Each branch
+drives two quadrant taps, each behind a ``clkbuf_2`` that balances the delay
+of a clock gate, and one inverter beside each clock gate. The trunk nets
+carry a rule of double width and double spacing on met3 and met4. The tree
+builder works below the taps and the gates.
 
 The macros' clock pins lie at opposite corners of each macro and are reached
 as ordinary sinks, balanced with the capture registers beside them. Clock
@@ -352,7 +361,7 @@ Revision B
 ==========
 
 Revision B moves ``eq_*`` to the north edge beside the north-east corner, in
-the same order, and tightens the port budgets as listed in section 10. It is
+the same order, and tightens the port budgets as listed in section 9. It is
 a script on revision A's routed database with the RTL unchanged. The clock
 tree, the macro placement and every other pin stay frozen, and at most 1,500
 instances may be added, resized or moved.
@@ -360,4 +369,49 @@ instances may be added, resized or moved.
 Measured figures
 ================
 
-This section is completed from the runs recorded in runs/.
+The figures below come from the second whole sign-off run (runs/, record
+signoff_second_pass.rst) on the layout that the flow of commit c0ce2fa
+builds, unless the table names another source.
+
+==========================================  ==========================  ===================================
+Figure                                      Planned                     Measured
+==========================================  ==========================  ===================================
+Lanes                                       8 (6 to 12)                 6, the count nearest 38,000 cells
+Cells by synthesis, with scan registers     about 38,000                50,248 (10,566 registers)
+Placed cells, with tree, repair and hold    none                        64,971
+Standard-cell area after the scan swap      0.460 mm2                   0.613 mm2 (trial synthesis record)
+Core (width x height)                       2,920 x 1,940 um            3,006.56 x 2,004.64 um
+Die (width x height)                        none                        3,028.64 x 2,026.40 um (1.49:1)
+Utilization at the floorplan                46%                         46.0%
+Utilization of the final layout             none                        47.8%
+func setup slack at ss                      0 or more                   +1.193 ns
+Hold slack, every mode and corner           0 or more                   +0.084 ns (ff)
+clk insertion at ss                         3.0 ns, at most 3.5         3.44 ns mean, 4.05 ns latest
+Port skew of clk at ss                      at most 0.5 ns              0.552 ns
+Static IR drop                              at most 2.5%                0.43%
+Power on the workload at tt                 none                        128 mW (94.8 mW SRAMs)
+Output delay                                8,736 cycles                8,736 cycles (bench)
+Cycles per equalized chip                   19.5                        19.5 (bench)
+==========================================  ==========================  ===================================
+
+The cell count is above the planned 38,000 because every unit came out
+larger than its estimate. The solver alone is about 21,900 cells, against
+8,200, because its datapath keeps a floating exponent for every vector
+element and normalizes 60-bit values. A lane costs about 2,400 cells against
+1,300. Six lanes are therefore used, and the outline is sized from the
+measured cell and tap area for 46% utilization at the floorplan.
+
+The clock insertion misses its limit. The trunk was designed against
+extracted figures that left out the wires' load, and the tree builder pads
+every gated tree to its latest sink, so the FIR's tree, which reaches
+registers beside the solver SRAMs, sets the insertion. This item and the
+port skew stand open in signoff/pending.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e15f684 with ``LANES`` = 6. The outline above
+gives 46.0% utilization at the floorplan, counting standard cells with scan
+registers, tap cells and macros over the core area, at about 1.5:1. From
+here an RTL change needs a reason from a report, a review case or a failing
+test.
