@@ -339,9 +339,16 @@ function:
 early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/ci/early
 
-signoff: final power check clock equivalence
-	$(MAKE) --no-print-directory scan-check xcheck DFT_STAGE=final
-	$(SIGNOFF) --out build/signoff/$(DESIGN)
+# Every check runs even after one fails, so that the run lists all misses
+signoff: final power
+	status=0; \
+	$(MAKE) --no-print-directory check       || status=1; \
+	$(MAKE) --no-print-directory clock       || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
+	$(MAKE) --no-print-directory scan-check DFT_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory xcheck DFT_STAGE=final     || status=1; \
+	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
