@@ -87,6 +87,55 @@ proc iterm_xy {iterm} {
 }
 
 # ----------------------------------------------------------------------------
+# Far registers of the FIR
+# ----------------------------------------------------------------------------
+
+# The FIR's wt_addr registers are placed beside the solver RAMs, 1,100 um
+# from the rest of the FIR. They are moved beside the nearest other FIR
+# register and legalised before the tree is built, because the tree builder
+# pads every branch of a gate to the longest one
+set fir_reach 1200.0
+set fir_net   [[[$::block findInst u_fir_gate.u_cell] findITerm GCLK] getNet]
+
+set pins  {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$fir_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [iterm_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins $iterm
+  }
+}
+set centre_x [expr {$sum_x / [llength $pins]}]
+set centre_y [expr {$sum_y / [llength $pins]}]
+
+set near_pins {}
+set far_pins  {}
+foreach iterm $pins {
+  lassign [iterm_xy $iterm] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > $fir_reach} {
+    lappend far_pins $iterm
+  } else {
+    lappend near_pins $iterm
+  }
+}
+
+foreach iterm $far_pins {
+  lassign [iterm_xy $iterm] x y
+  set nearest [lindex [lsort -real -index 0 [lmap other $near_pins {
+    lassign [iterm_xy $other] other_x other_y
+    list [expr {abs($other_x - $x) + abs($other_y - $y)}] [$other getInst]
+  }]] 0 1]
+  set register [$iterm getInst]
+  $register setLocation {*}[$nearest getLocation]
+  puts [format "pulled %-32s from %7.1f %7.1f beside %s" [$register getName] $x $y [$nearest getName]]
+}
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
 

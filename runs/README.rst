@@ -14,7 +14,8 @@ exceeds the capacity left after the layer adjustments, all of which had free
 tracks. DRC is the router's count. Area is the standard-cell area without
 fill and taps. The records ``trial_synthesis.rst``, ``clock_tree.rst`` and
 ``routing.rst`` give the causes and fixes, and ``clock_trunk_fixes.rst`` and
-``hold_eco.rst`` those of row 15.
+``hold_eco.rst`` those of row 15, and ``clock_insertion.rst`` those of
+rows 16 and 17.
 
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 #   Run                                    Stage       WNS (ns)   TNS (ns)  Hold (ns)         Overflow   DRC    Area (mm2)
@@ -32,11 +33,18 @@ fill and taps. The records ``trial_synthesis.rst``, ``clock_tree.rst`` and
 11  Hold margin 0.35 ns, balancing         final       0.881      0.000     0.173 / 0.009     152        0      0.87
 12  Hold margin 0.25 ns, balancing         final       1.264      0.000     0.055 / -0.032    not read   0      0.81
 13  Release run, hold margin 0.35 ns       final       0.833      0.000     0.248 / 0.033     254        0      0.868
-14  Met1 and met2 reserve 0.25 and 0.20   global      not read   not read  not read          2          n/a    not read
+14  Met1 and met2 reserve 0.25 and 0.20    global      not read   not read  not read          2          n/a    not read
 15  Margin 0.05 ns, hold ECO, trunk fixes  final       0.959      0.000     0.162 / -0.002    2          0      not read
+16  No balancing buffers, far registers    final       0.683      0.000     0.407 / 0.050     not read   0      not read
+17  FIR wt_addr registers pulled           final       1.317      0.000     0.347 / 0.086     not read   0      not read
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
 from an earlier RTL. The slacks of row 9 are those of the flow's own global
 route report. Rows 5, 6 and 9 to 13 rest on the typical-only SRAM
-views with a 10% derate and are estimates on the macro paths.
+views with a 10% derate and are estimates on the macro paths. The extracted
+figures of ``flow/report_timing.tcl`` leave out the wire capacitance
+(``clock_insertion.rst``), so those of rows 10 to 15 are optimistic where
+they came from it.
+Rows 16 and 17 give sign-off's slacks. The flow takes the change of row 17
+and not that of row 16.
