@@ -369,8 +369,8 @@ instances may be added, resized or moved.
 Measured figures
 ================
 
-The figures below come from the second whole sign-off run (runs/, record
-signoff_second_pass.rst) on the layout that the flow of commit c0ce2fa
+The figures below come from the third whole sign-off run (runs/, record
+signoff_third_pass.rst) on the layout that the flow of commit 4af6cbf
 builds, unless the table names another source.
 
 ==========================================  ==========================  ===================================
@@ -378,18 +378,18 @@ Figure                                      Planned                     Measured
 ==========================================  ==========================  ===================================
 Lanes                                       8 (6 to 12)                 6, the count nearest 38,000 cells
 Cells by synthesis, with scan registers     about 38,000                50,248 (10,566 registers)
-Placed cells, with tree, repair and hold    none                        64,971
+Placed cells, with tree, repair and hold    none                        64,881
 Standard-cell area after the scan swap      0.460 mm2                   0.613 mm2 (trial synthesis record)
 Core (width x height)                       2,920 x 1,940 um            3,006.56 x 2,004.64 um
 Die (width x height)                        none                        3,028.64 x 2,026.40 um (1.49:1)
 Utilization at the floorplan                46%                         46.0%
-Utilization of the final layout             none                        47.8%
-func setup slack at ss                      0 or more                   +1.193 ns
-Hold slack, every mode and corner           0 or more                   +0.084 ns (ff)
-clk insertion at ss                         3.0 ns, at most 3.5         3.44 ns mean, 4.05 ns latest
-Port skew of clk at ss                      at most 0.5 ns              0.552 ns
+Utilization of the final layout             none                        47.7%
+func setup slack at ss                      0 or more                   +1.317 ns
+Hold slack, every mode and corner           0 or more                   +0.086 ns (ff)
+clk insertion at ss                         3.0 ns, at most 3.5         3.39 ns mean, 3.79 ns latest
+Port skew of clk at ss                      at most 0.5 ns              0.368 ns
 Static IR drop                              at most 2.5%                0.43%
-Power on the workload at tt                 none                        128 mW (94.8 mW SRAMs)
+Power on the workload at tt                 none                        127.6 mW (94.8 mW SRAMs)
 Output delay                                8,736 cycles                8,736 cycles (bench)
 Cycles per equalized chip                   19.5                        19.5 (bench)
 ==========================================  ==========================  ===================================
@@ -401,11 +401,12 @@ element and normalizes 60-bit values. A lane costs about 2,400 cells against
 1,300. Six lanes are therefore used, and the outline is sized from the
 measured cell and tap area for 46% utilization at the floorplan.
 
-The clock insertion misses its limit. The trunk was designed against
-extracted figures that left out the wires' load, and the tree builder pads
-every gated tree to its latest sink, so the FIR's tree, which reaches
-registers beside the solver SRAMs, sets the insertion. This item and the
-port skew stand open in signoff/pending.
+The clock insertion misses its limit by 0.29 ns at the latest sink. The
+trunk was designed against extracted figures that left out the wires'
+load, and the tree builder pads every gated tree to its latest sink. Four
+FIR registers beside the solver SRAMs set the FIR's tree until they were
+pulled to the rest of the FIR, which brought the port skew within its
+limit. The insertion stands open in signoff/pending.
 
 RTL freeze
 ----------

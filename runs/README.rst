@@ -36,15 +36,16 @@ rows 16 and 17.
 14  Met1 and met2 reserve 0.25 and 0.20    global      not read   not read  not read          2          n/a    not read
 15  Margin 0.05 ns, hold ECO, trunk fixes  final       0.959      0.000     0.162 / -0.002    2          0      not read
 16  No balancing buffers, far registers    final       0.683      0.000     0.407 / 0.050     not read   0      not read
-17  FIR wt_addr registers pulled           final       1.317      0.000     0.347 / 0.086     not read   0      not read
+17  FIR wt_addr registers pulled           final       1.317      0.000     0.347 / 0.086     2          0      0.723
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
 from an earlier RTL. The slacks of row 9 are those of the flow's own global
 route report. Rows 5, 6 and 9 to 13 rest on the typical-only SRAM
 views with a 10% derate and are estimates on the macro paths. The extracted
-figures of ``flow/report_timing.tcl`` leave out the wire capacitance
-(``clock_insertion.rst``), so those of rows 10 to 15 are optimistic where
-they came from it.
+figures of ``flow/report_timing.tcl`` left out the wire capacitance until
+it read its SPEF back (``clock_insertion.rst``), so those of rows 10 to 15
+are optimistic where they came from it.
 Rows 16 and 17 give sign-off's slacks. The flow takes the change of row 17
-and not that of row 16.
+and not that of row 16. Row 17 is the layout of the third whole sign-off
+run (``signoff_third_pass.rst``), which ended in SIGNOFF PASS.

@@ -14,13 +14,15 @@ with six ring SRAMs and two solver SRAMs of the kit.
 
 ## Status
 
-Revision A is built at full size from RTL to a routed, streamed layout.
-The second whole run of the sign-off command passed 28 of its 29 checks
-that judged something, among them DRC, LVS, equivalence, clock-domain
+Revision A is built at full size from RTL to a routed, streamed layout, and
+a clean checkout rebuilds the same layout. The third whole run of the
+sign-off command, through `make signoff`, ended in SIGNOFF PASS with all 30
+checks that judged something passing, DRC, LVS, equivalence, clock-domain
 crossings, gate-level simulation, IR drop and setup and hold in every mode
-and corner. It fails one item, the port skew of `clk` at ss, and the
-project's own clock insertion check fails too. **The design is not signed
-off.** Both items stand in `signoff/pending` with their figures and causes.
+and corner among them. The project's own clock insertion check fails: the
+latest `clk` sink is reached 3.79 ns after the clock pin at ss, against the
+specification's limit of 3.5 ns. **The design is therefore not signed off.**
+The item stands in `signoff/pending` with its figure and cause.
 
 | Item | State |
 |---|---|
@@ -28,12 +30,11 @@ off.** Both items stand in `signoff/pending` with their figures and causes.
 | Reference model and test vectors | bit-exact to the RTL on every case |
 | RTL, all units, `LANES` = 6 | frozen at commit e15f684 |
 | Testbench | 11 runs pass; coverage 98.6% of lines, 97.0% of branches; 27 of 30 mutants |
-| Flow to GDS, hold ECO on the routed layout | closed but for the clock items below |
-| Port skew of `clk` at ss | open: 0.552 ns, at most 0.5 |
-| Clock insertion at ss | open: 4.05 ns at the latest sink, at most 3.5 (3.44 ns mean) |
+| Flow to GDS, hold ECO on the routed layout | sign-off command passes |
+| Clock insertion at ss | open: 3.79 ns at the latest sink, at most 3.5 (3.39 ns mean) |
 | Revision B (output bus to the north edge, as an ECO) | not started |
 
-Known weaknesses, beside the open items:
+Known weaknesses, beside the open item:
 
 - In slots with a strong interferer the output level is set from the
   factored matrix, which the bounded pivot changes where the matrix is
@@ -45,27 +46,31 @@ Known weaknesses, beside the open items:
   gives the macros a typical view only.
 - Three mutants survive: two that no input reaches and one clock gate's
   test pin.
+- The cell count is well above the planned 38,000 (doc/plan.rst, section
+  12).
 
 The targets of the specification and the measured results are listed
-below. The layout figures come from the second whole sign-off run on the layout built by the flow of commit c0ce2fa (runs/signoff_second_pass.rst), the bench figures from the same run.
+below. The layout figures come from the third whole sign-off run on the
+layout built by the flow of commit 4af6cbf (runs/signoff_third_pass.rst),
+the bench figures from the same run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 75 MHz, setup uncertainty 0.4 ns, 5% OCV | func setup slack +1.193 ns at ss | sign-off, slack |
-| Hold | at ss and ff, uncertainty 50 ps | +0.084 ns worst (ff), every mode | sign-off, slack |
-| Scan shift and capture | 20 MHz | setup +11.18 ns, hold +0.084 ns | sign-off, slack |
-| Core insertion delay | at most 3.5 ns (planned 3.0) | 4.05 ns latest, 3.44 ns mean, at ss | scripts/clock_insertion.py, sign-off clocks |
-| Port register skew, `clk` | 0.5 ns of the mean (with macros) | 0.552 ns at ss | sign-off, clocks |
+| Core clock | 75 MHz, setup uncertainty 0.4 ns, 5% OCV | func setup slack +1.317 ns at ss | sign-off, slack |
+| Hold | at ss and ff, uncertainty 50 ps | +0.086 ns worst (ff), every mode | sign-off, slack |
+| Scan shift and capture | 20 MHz | setup +11.17 ns, hold +0.086 ns | sign-off, slack |
+| Core insertion delay | at most 3.5 ns (planned 3.0) | 3.79 ns latest, 3.39 ns mean, at ss | scripts/clock_insertion.py, sign-off clocks |
+| Port register skew | 0.5 ns of the mean (with macros) | 0.368 ns `clk`, 0.055 ns `reg_clk`, at ss | sign-off, clocks |
 | Sample input delay | 6.0 ns (7.3 ns in revision B) | met with 7.3 ns in the constraints | sign-off, slack and sdc |
 | Output delay | 5.3 ns (6.7 ns in revision B) | met with 6.7 ns in the constraints | sign-off, slack and sdc |
 | Register port | 45% of 40 ns, in and out | met | sign-off, slack |
 | Output delay from a slot's last chip | at most 9,750 cycles | 8,736 cycles | bench, latency |
 | Throughput | at most 19.5 cycles a chip | 19.5 | bench, workload |
-| Utilization at the floorplan | 46% | 46.0% (47.8% final) | floorplan script, sign-off placement |
+| Utilization at the floorplan | 46% | 46.0% (47.7% final) | floorplan script, sign-off placement |
 | Outline | about 1.5:1 | die 3,028.64 x 2,026.40 um (1.49:1) | sign-off, placement |
 | Routing layers | signals met1 to met4, met5 supply | met, no signal on met5 | sign-off, routing |
-| Static IR drop | at most 2.5% per rail | 0.42% VDD, 0.43% VSS | sign-off, ir |
-| Cells | about 38,000 | 50,248 by synthesis, 64,971 placed | sign-off, size and placement |
+| Static IR drop | at most 2.5% per rail, 8 mW per SRAM | 0.42% VDD, 0.43% VSS | sign-off, ir |
+| Cells | about 38,000 | 50,248 by synthesis, 64,881 placed | sign-off, size and placement |
 | DRC, LVS, antennas | clean | 0 markers, pass, 0 | sign-off, drc, lvs, antenna |
 | Full scan | 8 chains, 7 on `clk`, 1 on `reg_clk` | 7 x 1,473 to 1,474 and 250, flushed intact | scripts/scan_shift_check.py |
 | Known outputs after reset | no control output unknown | all outputs known and idle | tools/xcheck.sh (four-state) |
