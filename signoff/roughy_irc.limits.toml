@@ -92,3 +92,10 @@ max    = 9750
 [[goal]]
 figure = "bench_cycles_per_chip"
 max    = 19.5
+
+# Outline fixed at RTL freeze: die 3,028.64 x 2,026.40 um (1.49:1), sized
+# for 46% utilization of cells with scan, taps and macros over the core
+[[goal]]
+figure = "die_area_um2"
+min    = 6134000
+max    = 6140500
