@@ -62,3 +62,6 @@ endef
 
 # $(call check_equivalence,BUILD): placed netlist against the RTL
 check_equivalence = tools/equivalence.sh $(1)
+
+# $(call check_revisions,GOLDEN,CANDIDATE,WORK,LIBERTY): one final netlist against another
+check_revisions = tools/equivalence_revisions.sh $(1) $(2) $(3) $(4)
