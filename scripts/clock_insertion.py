@@ -124,6 +124,8 @@ def main():
     parser.add_argument("--rules", help="extraction rules, for a routed DEF")
     parser.add_argument("--limit", type=float, default=3.5, help="ns")
     parser.add_argument("--target", type=float, default=3.0, help="ns")
+    parser.add_argument("--corner", choices=("ss", "tt", "ff"), default="ss",
+                        help="corner of the libraries and rules; the limit is judged at ss only")
     args = parser.parse_args()
 
     tech = Tech()
@@ -150,7 +152,12 @@ def main():
             tcl(design, f"write_spef {spef}")
             tcl(design, f"read_spef {spef}")
     else:
-        tcl(design, "estimate_parasitics -placement")
+        # Before routing the estimate goes through a SPEF as well, so that the
+        # timer reads the same kind of parasitics in both cases
+        with tempfile.TemporaryDirectory() as folder:
+            spef = os.path.join(folder, "clock_insertion.spef")
+            tcl(design, f"estimate_parasitics -placement -spef_file {spef}")
+            tcl(design, f"read_spef {spef}")
     tcl(design, "report_worst_slack -max")
     tcl(design, ARRIVALS)
 
@@ -200,7 +207,7 @@ def main():
         print(f"  port registers        {len(port_pins):7d} ({label})")
         print(f"  port offset from mean {worst_offset:7.3f} ns at {worst_pin}")
 
-        if clock == "clk":
+        if clock == "clk" and args.corner == "ss":
             if insertion > args.limit:
                 print(f"FAIL clk insertion {insertion:.3f} ns exceeds the limit of {args.limit:.3f} ns")
                 failed = True
