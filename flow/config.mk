@@ -66,7 +66,11 @@ export LAYOUT_SCAN_EN_FREE = 1
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.50
-export GPL_TIMING_DRIVEN      = 1
+
+# Timing-driven global placement buffered its own way and kept about 9,700
+# buffers; without it the repair steps after placement close timing with
+# about 3,300 fewer cells in the final layout and the same setup slack
+export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/cell_padding.tcl
