@@ -22,7 +22,7 @@ MACRO_KEEPOUT  = $(shell sed -n 's/^export MACRO_KEEPOUT *= *//p' flow/config.mk
 include tools/tools.mk
 include tools/dft.mk
 
-.PHONY: all ci function early synth floorplan place cts grt route eco final check clock images power equivalence signoff clean
+.PHONY: all ci function early synth floorplan place cts grt route eco final check clock clock-revb images power equivalence signoff clean
 all: final check clock images power
 
 # The integration run: model tests, the sign-off command's function checks,
@@ -282,11 +282,15 @@ equivalence: $(BUILD)/place/$(DESIGN).def
 clock: $(BUILD)/final/$(DESIGN).gds
 	$(call insertion,$(BUILD)/final/$(DESIGN).def,$(BUILD)/final/insertion.rpt,$(SLOW_RC))
 
+# The same of revision B, whose tree is revision A's
+clock-revb: $(BUILD)/revb/$(DESIGN).gds
+	$(call insertion,$(BUILD)/revb/$(DESIGN).def,$(BUILD)/revb/insertion.rpt,$(SLOW_RC))
+
 # ----------------------------------------------------------------------------
 # Pictures and supply feed points
 # ----------------------------------------------------------------------------
 
-images: doc/images/$(DESIGN)_placed.png doc/images/$(DESIGN)_routed.png
+images: doc/images/$(DESIGN)_placed.png doc/images/$(DESIGN)_routed.png doc/images/$(DESIGN)_revb.png
 
 doc/images/$(DESIGN)_placed.png: $(BUILD)/place/$(DESIGN).def flow/save_image.tcl
 	mkdir -p $(@D)
@@ -297,6 +301,11 @@ doc/images/$(DESIGN)_routed.png: $(BUILD)/final/$(DESIGN).gds flow/save_image.tc
 	mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ IMAGE_CLOCK=1 \
 	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/final/image.log 2>&1 || (tail -20 $(BUILD)/final/image.log; false)
+
+doc/images/$(DESIGN)_revb.png: $(BUILD)/revb/$(DESIGN).gds flow/save_image.tcl
+	mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$(BUILD)/revb/$(DESIGN).def IMAGE_PNG=$@ IMAGE_CLOCK=1 \
+	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/revb/image.log 2>&1 || (tail -20 $(BUILD)/revb/image.log; false)
 
 power: $(BUILD)/final/power_sources.toml
 
@@ -339,7 +348,9 @@ function:
 early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/ci/early
 
-# Every check runs even after one fails, so that the run lists all misses
+# Every check runs even after one fails, so that the run lists all misses.
+# Revision A is signed off first, then revision B is built on it and signed
+# off with its own configuration
 signoff: final power
 	status=0; \
 	$(MAKE) --no-print-directory check       || status=1; \
@@ -348,7 +359,19 @@ signoff: final power
 	$(MAKE) --no-print-directory scan-check DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory xcheck DFT_STAGE=final     || status=1; \
 	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory revb                          || status=1; \
+	$(MAKE) --no-print-directory revisions                     || status=1; \
+	$(MAKE) --no-print-directory equivalence-revb              || status=1; \
+	python3 scripts/check_budgets.py signoff/$(DESIGN)_revb.toml || status=1; \
+	$(MAKE) --no-print-directory clock-revb                    || status=1; \
+	$(MAKE) --no-print-directory scan-check DFT_STAGE=revb     || status=1; \
+	$(MAKE) --no-print-directory xcheck DFT_STAGE=revb         || status=1; \
+	signoff run signoff/$(DESIGN)_revb.toml --out build/signoff/$(DESIGN)_revb || status=1; \
 	exit $$status
+
+include eco/revb.mk
+include scripts/revisions.mk
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)
