@@ -342,6 +342,9 @@ xcheck-rtl:
 
 SIGNOFF = signoff run signoff/$(DESIGN).toml
 
+# --record after a change that moves the main figures
+SIGNOFF_FLAGS ?=
+
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function
 
@@ -358,7 +361,7 @@ signoff: final power
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory scan-check DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory xcheck DFT_STAGE=final     || status=1; \
-	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory revb                          || status=1; \
 	$(MAKE) --no-print-directory revisions                     || status=1; \
 	$(MAKE) --no-print-directory equivalence-revb              || status=1; \
@@ -366,7 +369,7 @@ signoff: final power
 	$(MAKE) --no-print-directory clock-revb                    || status=1; \
 	$(MAKE) --no-print-directory scan-check DFT_STAGE=revb     || status=1; \
 	$(MAKE) --no-print-directory xcheck DFT_STAGE=revb         || status=1; \
-	signoff run signoff/$(DESIGN)_revb.toml --out build/signoff/$(DESIGN)_revb || status=1; \
+	signoff run signoff/$(DESIGN)_revb.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb || status=1; \
 	exit $$status
 
 include eco/revb.mk
