@@ -15,7 +15,9 @@ buffered slot with them. One equalized 10-bit I/Q chip leaves the block for
 every chip that enters it.
 
 The block is one flat hard macro in sky130 (sky130hd cells) at 75 MHz. It
-contains about 38,000 standard cells and eight SRAM macros of the kit. Two
+contains about 50,300 standard cells by synthesis (with six covariance lanes
+and scan registers) and eight SRAM macros of the kit. The requirements
+planned about 38,000, and section 12 gives the measured counts. Two
 instances sit on the uplink baseband ASIC, one for each scheduled high-rate
 user. Revision A ships with the base I/O budgets. Revision B moves the output
 bus to the north edge and tightens the I/O budgets, and is made as an ECO on
@@ -36,7 +38,7 @@ Register clock ``reg_clk``     25 MHz (40 ns), asynchronous to ``clk``
 Chip rate                      3.84 Mchip/s, one word per 19.5 cycles
 Slot length S                  2,560 chips, or 512 to 2,304 in steps of 256
 Ring                           3,072 chips (1.2 full slots)
-Covariance lanes ``LANES``     8 (6 and 12 accepted)
+Covariance lanes ``LANES``     6 (8 planned, 6 to 12 accepted)
 Output delay                   8,736 cycles (448 chip periods)
 Output delay limit             9,750 cycles (500 chip periods)
 Output                         10-bit I and Q, one chip per input chip

@@ -1,0 +1,137 @@
+..
+   ----------------------------------------------------------------------------
+   clock_structure.rst : clk arrival by stage, and trunk trials
+   ----------------------------------------------------------------------------
+
+Clock structure
+===============
+
+1. Breakdown of the released tree
+---------------------------------
+
+``scripts/clock_breakdown.tcl`` was run on the final layout of the third
+sign-off run (flow of commit 4af6cbf), extracted with the max rules and the
+cut resistances that sign-off uses, written to a SPEF and read back. It
+walks each chosen sink back to the clock port and gives the rise arrival of
+each stage midway between early and late, as sign-off takes it. Span is half
+the perimeter of the net's pins, in um, and load is the net's total
+capacitance at ss, in fF. The 10,332 clk sinks (10,316 registers and 16 SRAM
+clock pins) arrive between 2.915 and 3.792 ns, with a median of 3.295 ns.
+
+The latest sink lies behind the south-east tap. Its path is listed below,
+delays in ns.
+
+=====  ==========================  ===========  =====  =====  ======  =====  =====
+Level  Cell                        Master       Cell   Wire   Fanout  Load   Span
+=====  ==========================  ===========  =====  =====  ======  =====  =====
+port   ``clk`` (driver buf_2)                          0.245       1     43     20
+1      ``clk_entry_inv``           clkinv_16    0.347  0.057       1    265  1,003
+2      ``clk_root_inv``            clkinv_16    0.357  0.025       2    294  1,027
+3      ``clk_branch_e_inv``        clkinv_16    0.563  0.070       5    599  2,238
+4      ``clk_balance_se_buf``      clkbuf_2     0.582  0.001       1     41      7
+5      ``clk_tap_se_inv``          clkinv_16    0.238  0.024       1    154    485
+6      tree, level 0               clkinv_16    0.215  0.008       2    147    554
+7      tree, level 1               clkinv_8     0.198  0.002       2     83     11
+8      tree, level 2               clkinv_16    0.158  0.007       1     87    272
+9      tree, level 3               clkinv_16    0.222  0.008       3    224    643
+10     tree, level 4               clkinv_16    0.271  0.013       4    202    680
+11     tree, leaf                  clkinv_8     0.180  0.002      14     45     74
+=====  ==========================  ===========  =====  =====  ======  =====  =====
+
+The median sink, a lane register, passes the west branch (0.363 ns, 279 fF),
+its gate driver (0.125 ns), the lane gate (0.441 ns) and four tree levels
+(1.270 ns). The latest sink behind each gate is summarized in the next table:
+the arrival at the gate's clock input, the levels of the tree below the gate
+and the arrival at the sink.
+
+======================  =====  ==========  =============  ======
+Gate                    Sinks  Gate input  Levels below   Latest
+======================  =====  ==========  =============  ======
+``u_bank`` pass 0         432       1.579              4   2.995
+``u_bank`` pass 1         432       1.579              4   3.050
+``u_bank`` pass 2         432       1.579              4   2.991
+``u_bank`` pass 3         360       1.579              4   2.936
+``u_estimator_gate``    1,528       1.839              6   3.759
+``u_fir_gate``            520       1.862              4   3.548
+``u_lane_gate``         1,629       1.563              4   3.301
+``u_solver_gate``       2,113       1.827              6   3.593
+======================  =====  ==========  =============  ======
+
+Three costs stand out. The port's driver (buf_2) and the entry inverter take
+0.65 ns before the wire leaves the pin. The east branch drives 599 fF over a
+span of 2,238 um and takes 0.56 ns, and every late sink passes it. Below the
+east branch, the balancing buffer of each tap takes 0.58 ns, more than the
+gate it was meant to match (0.38 to 0.52 ns), and the estimator's and solver's
+trees need six levels, because their registers spread over 1,148 um and
+673 um at the tree's second level.
+
+2. Trials
+---------
+
+Each trial below changed only the clock tree stage, on one placement, and was
+judged before routing with the placement estimate written to a SPEF and read
+back. The released tree reads 3.872 ns latest there, against 3.792 ns after
+routing and extraction. Earliest, median and latest arrival are at ss, in ns.
+Mean, port offset and hold cells were read only for trial A (mean 3.901 ns,
+port offset 0.599 ns), because the other trials were judged at the tree stage
+and their layouts were not kept.
+
+=====  ============================================================  ========  ======  ======
+Trial  Structure                                                     Earliest  Median  Latest
+=====  ============================================================  ========  ======  ======
+--     Released: entry, root, two branches, taps behind balancing       3.007      --   3.872
+       buffers, one driver for each gate
+A      Gates cloned by 400 um tile (46 gates), free registers           2.984   3.893   4.487
+       on 21 taps, four levels over a 4 x 4 region grid
+B      As A, with an H-tree of sides, quadrants and regions             2.960   3.813   4.726
+       behind a buffer at the pin
+C      Tree builder alone from the pin, cloning gates itself (5)        4.211   4.304   4.538
+D      Released trunk, gates cloned by 400 um tile, one driver for      2.918   3.423   4.040
+       the clones of each gate
+E      As D, one driver for the clones of each gate in each            3.100   3.952   4.360
+       800 um tile
+F      Tree builder over the cloned gates and taps, strongest           3.032   4.237   4.624
+       inverter at root and tree
+G      Released trunk without the balancing buffers                     2.899   3.395   3.948
+H      As G, sink clusters of 48 and 500 um between cells               2.966   3.466   3.921
+I      Trunk built upwards from cloned gates and taps, each level       2.956   3.730   4.598
+       merged under a load limit of 0.25 pF
+J      As G, gates cloned by 800 um tile, gate drivers on a branch      2.796   3.770   4.297
+       of their own on each side
+=====  ============================================================  ========  ======  ======
+
+Every trial missed 3.5 ns, and none came below the released tree. The
+breakdowns show why. Cloning a gate shortens its own tree by one or two
+levels (0.2 to 0.5 ns), but the clones stand where their registers are, so
+the trunk must carry the clock to each of them. Either one driver spans the
+clones (0.61 pF and 0.71 ns in trial D) or the branch drives more drivers
+(1.28 pF and 1.08 ns in trial E). Adding trunk levels to keep each load near
+0.3 pF (trials B and I) costs 0.35 to 0.55 ns a level at ss, so six or seven
+levels reach the gates at 2.6 to 3.3 ns. The tree builder alone builds a
+binary tree of short hops, about 0.25 ns a level and eight levels to the
+gates. Removing the balancing buffers (trial G) moves the free registers
+0.3 to 0.5 ns earlier, but the gated trees behind the east branch then set
+the latest arrival.
+
+Two placement settings were tried through routing in the cell growth study
+(runs/cell_growth.rst). Without timing-driven global placement the final
+layout read 3.800 ns, and with the placer's overflow limit released it read
+3.613 ns but left two output pins over the transition limit.
+
+3. Outcome
+----------
+
+The released structure stays. With these ten trials the clock insertion limit
+counts as missed after three or more well-founded attempts, and it remains
+in ``signoff/pending`` with its figure and cause. The cause is the die: the
+farthest registers lie about 3,300 um of wire from the clock pin at the
+middle of the south edge, every trunk stage at ss costs 0.35 to 0.6 ns for
+loads of 0.3 to 0.6 pF, and each gate adds 0.4 to 0.5 ns on top of a tree of
+four to six levels. The clock pin already stands at the middle of the south
+edge, which the specification gives to the clocks, and the outline is fixed.
+
+Not tried: a second clock pin or a mesh, which the pin plan and the
+requirements do not provide; gates cloned only for the estimator and the
+solver with their drivers beside the east branch; useful skew. The trials'
+hold cells and their effect on setup were not measured, because none was
+routed.
