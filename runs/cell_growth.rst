@@ -242,8 +242,10 @@ Without timing weights the placement saves 3,265 cells, about a fifth of
 the growth, and 7% of the routed wire, with the same setup slack, 11 ps less
 hold slack at ff and the same insertion. Keeping the weights but not the
 repairs saves 2,119 cells and leaves ``eq_i[4]`` and ``eq_slot`` over the
-transition limit at their output buffers (0.81 and 0.78 ns). The flow was
-not changed.
+transition limit at their output buffers (0.81 and 0.78 ns). The flow
+therefore places without timing weights from the commit that adds this
+record; the closure run (runs/signoff_closure.rst) gives the figures of the
+flow with that setting.
 
 7. Not checked
 --------------
