@@ -227,8 +227,11 @@ set hold_slack      [worst_slack -min -corner ff]
 
 if {$slew_misses || $capacity_misses || $setup_slack < 0 || $hold_slack < 0} {
   global_route -start_incremental
+  # The repair aims a fifth below the limits, because the extracted wires of
+  # the longer output routes read slower than the router's estimate that the
+  # repair sees; a single round at the limits left two output pins over it
   if {$slew_misses || $capacity_misses} {
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 20
   }
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 0.0

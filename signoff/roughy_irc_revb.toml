@@ -33,10 +33,13 @@ sdc  = ["constraints/capture.sdc"]
 # ECO on revision A
 # ----------------------------------------------------------------------------
 
-# Only the equalized output pins move, from the east edge to the north edge
+# Only the equalized output pins move, from the east edge to the north edge.
+# Placement is not kept: the ECO may resize and move cells on the moved
+# outputs' paths, which the goals below count against the specification's
+# 1,500, and scripts/compare_revisions.py holds the macros in place
 [frozen]
 start  = "build/flow/final/roughy_irc.def"
-keep   = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+keep   = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 except = ["eq_valid", "eq_slot", "eq_i*", "eq_q*"]
 reason = "Revision B moves the 22 equalized output pins from the east edge to the north edge, above their registers, in the same order and on the south edge's layer and pitch."
 
