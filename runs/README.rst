@@ -37,6 +37,9 @@ rows 16 and 17.
 15  Margin 0.05 ns, hold ECO, trunk fixes  final       0.959      0.000     0.162 / -0.002    2          0      not read
 16  No balancing buffers, far registers    final       0.683      0.000     0.407 / 0.050     not read   0      not read
 17  FIR wt_addr registers pulled           final       1.317      0.000     0.347 / 0.086     2          0      0.723
+18  Eleven clock trunk and tree trials     tree        not read   not read  not read          n/a        n/a    not read
+19  Closure, placement without timing      final       1.009      0.000     0.343 / 0.018     0          0      0.720
+20  Revision B, ECO on row 19              final       1.009      0.000     0.343 / 0.018     n/a        0      0.720
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -48,4 +51,8 @@ it read its SPEF back (``clock_insertion.rst``), so those of rows 10 to 15
 are optimistic where they came from it.
 Rows 16 and 17 give sign-off's slacks. The flow takes the change of row 17
 and not that of row 16. Row 17 is the layout of the third whole sign-off
-run (``signoff_third_pass.rst``), which ended in SIGNOFF PASS.
+run (``signoff_third_pass.rst``), which ended in SIGNOFF PASS. Row 18 is
+recorded in ``clock_structure.rst`` (clock arrivals only, before routing),
+and rows 19 and 20 in ``signoff_closure.rst``, whose slacks are sign-off's;
+the placement change of row 19 comes from ``cell_growth.rst``, and the ECO
+of row 20 from ``revision_b.rst``.

@@ -100,6 +100,13 @@ J      As G, gates cloned by 800 um tile, gate drivers on a branch      2.796   
        of their own on each side
 =====  ============================================================  ========  ======  ======
 
+One more trial (K) was routed on the closure run's placement: the tree
+builder kept to the strongest inverter only, since the breakdown below
+showed weak inverters of the tree taking 0.23 to 0.25 ns for 110 fF. After
+routing and extraction it read 3.687 ns latest and 3.438 ns mean, against
+3.543 ns and 3.357 ns, and setup slack at ss fell from +0.92 ns to +0.10 ns,
+so it was dropped.
+
 Every trial missed 3.5 ns, and none came below the released tree. The
 breakdowns show why. Cloning a gate shortens its own tree by one or two
 levels (0.2 to 0.5 ns), but the clones stand where their registers are, so
@@ -121,7 +128,32 @@ layout read 3.800 ns, and with the placer's overflow limit released it read
 3. Outcome
 ----------
 
-The released structure stays. With these ten trials the clock insertion limit
+The released structure stays. With the placement of the closure run (global
+placement without timing weights, runs/cell_growth.rst) the same tree reads
+3.543 ns latest, 3.357 ns mean and 2.984 ns earliest (skew 0.559 ns against
+0.877 ns), with the port registers within 0.125 ns of the mean. The latest
+sink is now behind the estimator's gate, and the lane and solver trees
+follow at 3.484 and 3.475 ns. Its path is given below (closure run, commit
+34577c3, extracted as in section 1).
+
+=====  ==========================  ===========  =====  =====  ======  =====  =====
+Level  Cell                        Master       Cell   Wire   Fanout  Load   Span
+=====  ==========================  ===========  =====  =====  ======  =====  =====
+port   ``clk`` (driver buf_2)                          0.245       1     43     20
+1      ``clk_entry_inv``           clkinv_16    0.338  0.064       1    263    995
+2      ``clk_root_inv``            clkinv_16    0.365  0.049       2    305  1,050
+3      ``clk_branch_w_inv``        clkinv_16    0.435  0.052       5    384  1,224
+4      ``clk_gate_1_inv``          clkinv_16    0.147  0.000       1      6     10
+5      ``u_estimator_gate``        sdlclkp_4    0.435  0.002       1     43     18
+6      tree, level 0               clkinv_16    0.274  0.014       3    212    553
+7      tree, level 2               clkinv_8     0.218  0.005       1     77    207
+8      tree, level 3               clkinv_16    0.210  0.005       3    162    418
+9      tree, level 4               clkinv_8     0.234  0.004       3    112    203
+10     tree, level 5               clkinv_8     0.251  0.003       4    116    109
+11     tree, leaf                  clkinv_8     0.188  0.003      19     59     84
+=====  ==========================  ===========  =====  =====  ======  =====  =====
+
+ With these eleven trials the clock insertion limit
 counts as missed after three or more well-founded attempts, and it remains
 in ``signoff/pending`` with its figure and cause. The cause is the die: the
 farthest registers lie about 3,300 um of wire from the clock pin at the

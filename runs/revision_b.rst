@@ -97,8 +97,9 @@ The sign-off checks gave::
 4. Configuration
 ----------------
 
-``signoff/roughy_irc_revb.toml`` keeps ports, clock tree, logic, placement,
-pins, pin order and outline frozen against revision A's final DEF. Without
+``signoff/roughy_irc_revb.toml`` kept ports, clock tree, logic, placement,
+pins, pin order and outline frozen against revision A's final DEF in this
+trial. Placement was dropped later (section 6). Without
 an exception the run failed pins and pin order with 22 changes each, all of
 them ``eq_*``, and passed the other five, so the exception lists those pins
 alone. The goal ``eco_cells`` sums the four change counts against 1,500. A
@@ -110,8 +111,8 @@ copy that asked 6.8 ns for ``eq_*`` still passed the sdc check against the
 constraints' 6.7 ns, so the configuration leaves them out, and the budgets
 of revision B are held by the constraints alone.
 
-5. Not run
-----------
+5. Not run in this trial
+------------------------
 
 No whole sign-off run was made for revision B. In the partial runs the
 locked goals (latency, cycles per chip, die area) had no figure and report
@@ -126,3 +127,28 @@ other cell locked and routed without violation.
 Revision A's database is that of the clock tree before the present tree
 work. ``make revb`` builds revision B again whenever revision A changes,
 and the figures above then have to be renewed.
+
+6. Closure
+----------
+
+On the closure layout of revision A (runs/signoff_closure.rst) the moved
+output nets missed the transition limit, and the ECO's repair ran. The
+first closure run resized 15 cells and still left ``eq_q[8]`` at 0.904 ns
+against 0.75 ns at ss, because the repair judged the router's estimate. It
+now aims a fifth below the limits (``repair_design -slew_margin 20
+-cap_margin 20``). The same run failed the frozen placement class, since
+legalization moved the resized cells by one site, which the specification
+allows within the 1,500 counted instances, so placement is no longer kept.
+The closure ECO's summary reads::
+
+   revb: revision A   setup   0.922 ns at ss, hold   0.088 ns at ff, slew 0, capacitance 0
+   revb: 22 registers centred at x 2902.684 um, pins from x 2854.530 um
+   revb: pins moved   setup   0.923 ns at ss, hold   0.088 ns at ff, slew 30, capacitance 0
+   revb: 23 cells added or resized, 50 nets routed again
+   revb: repaired     setup   0.923 ns at ss, hold   0.088 ns at ff, slew 0, capacitance 0
+   revb: 0 router violations
+   revb: cells added 0, resized 23, moved 0, removed 0
+
+``scripts/compare_revisions.py`` counted 23 resized and 21 moved (21 of
+them both), 44 of 1,500, with the 897 clock tree cells, the 8 macros and
+the 101 other pins of revision A unchanged.
