@@ -14,11 +14,20 @@ database, so its clock tree, macros and every other pin are those of A.
 
 Every view below is written by ``make views``, which builds
 ``build/flow/views_a`` from revision A's routed database and
-``build/flow/views_b`` from revision B's. A figure named "views run" comes
-from ``make views-a`` at commit COMMIT on the layout of the third sign-off
-run (run record "Third sign-off pass"), and figures of that sign-off run are
-named as such. Every figure of revision B is pending until its layout is
-signed off and its views are built.
+``build/flow/views_b`` from revision B's. The figures of revision A come
+from the closure run of commit 34577c3 (run record "Closure runs"). There
+``make signoff`` built the layout and the sign-off command passed it, and
+``make views-a`` then wrote the views from that layout. The figures of
+revision B come from the revision B run of commit 18a130e, in which
+``eco/revb.tcl`` rebuilt B on the same database of A, the sign-off command
+ran on it and ``make views-b`` wrote its views. The view scripts are the
+same at both commits. A figure marked "views run" comes from the views of
+its revision, and one marked "sign-off" from the sign-off report of its
+revision.
+
+Both revisions passed the sign-off command, A with 29 checks and B with
+30, its frozen check included. Neither is signed off while the clock
+insertion of section 6 stays over the specification's limit.
 
 2. Views
 ========
@@ -66,11 +75,12 @@ tt      ``sky130_fd_sc_hd__tt_025C_1v80``    ``*_TT_1p8V_25C``              ``ru
 ff      ``sky130_fd_sc_hd__ff_n40C_1v95``    ``*_TT_1p8V_25C``              ``rules.openrcx.sky130A.min.calibre``
 ======  ===================================  =============================  =========================================
 
-The SPEFs hold 769.9, 689.8 and 612.2 pF of wire capacitance at ss, tt and
-ff (views run). The sign-off command's own extraction of the same layout
-reports 723.2, 664.1 and 593.6 pF (third sign-off run), so the views are 3
-to 6% heavier. Both give the same worst port hold slack at ff, 0.086 ns at
-``reg_addr[6]``.
+The SPEFs of revision A hold 709.6, 634.1 and 563.9 pF of wire capacitance
+at ss, tt and ff, and those of revision B 0.5 pF more at each corner (views
+runs). The sign-off command's own extraction reports 661.5, 607.8 and
+545.4 pF for A and 662.1, 608.3 and 545.9 pF for B, so the views are 3 to
+7% heavier. In both revisions the worst port hold slack at ff is 0.088 ns
+in the views run and 0.069 ns in sign-off, both at ``reg_wdata[6]``.
 
 2.3 Timing models
 -----------------
@@ -88,8 +98,8 @@ tables.
 The setup and hold checks of the model carry the block's OCV derates (5% on
 cells and nets, 10% on the SRAMs). Its clock-to-output and clock tree path
 arcs are nominal. The top must therefore derate the model's cell delays by
-the block's 5%, as below. Without that, the outputs read about 0.22 ns
-optimistic at ss for setup and for hold::
+the block's 5%, as below. Without that, the outputs read up to 0.22 ns
+optimistic at ss for setup and for hold in revision A, and 0.23 ns in B::
 
    set_timing_derate -early 0.95 -cell_delay [get_lib_cells roughy_irc_*/roughy_irc]
    set_timing_derate -late  1.05 -cell_delay [get_lib_cells roughy_irc_*/roughy_irc]
@@ -100,10 +110,11 @@ netlist and SPEF, or left to the block's own sign-off at 20 MHz.
 
 The resets are bounded by a maximum delay of 13.333 ns that ignores clock
 latency. A model's check arc is counted from the clock pin and cannot carry
-that bound, so the model overstates the reset slack. At ss the block reads
-11.53 ns for ``rst_n`` and 11.31 ns for ``reg_rst_n``, where the model
-reads 12.72 and 12.82 ns (views run). The reset paths inside the block take
-at most 2.02 ns at ss.
+that bound, so the model overstates the reset slack. Under the model's
+constraints at ss the block reads 11.83 ns for ``rst_n`` and 11.40 ns for
+``reg_rst_n``, where the model reads 13.00 and 12.82 ns (views runs, the
+same in both revisions). The reset paths inside the block take at most
+1.93 ns at ss.
 
 2.4 Constraints
 ---------------
@@ -141,15 +152,16 @@ back and fails on any miss. It checks the following:
   above. Setup and hold slack is compared at every port, rising and
   falling, except the clocks and the resets.
 
-The comparison results are given in the next table (views run).
+The comparison results are given in the next table (views runs). Both
+revisions have the same port checks and the same nets without parasitics.
 
-======  ============  =======================  ===================================
-Corner  Port checks   Largest difference (ns)  Nets without parasitics
-======  ============  =======================  ===================================
-ss      436           0.0056                   96 drivers, none with a load
-tt      436           0.0047                   96 drivers, none with a load
-ff      436           0.0016                   96 drivers, none with a load
-======  ============  =======================  ===================================
+======  ===========  ==========================  ==========================  =============================
+Corner  Port checks  Largest difference, A (ns)  Largest difference, B (ns)  Nets without parasitics
+======  ===========  ==========================  ==========================  =============================
+ss      436          0.0040                      0.0045                      204 drivers, none with a load
+tt      436          0.0034                      0.0045                      204 drivers, none with a load
+ff      436          0.0019                      0.0019                      204 drivers, none with a load
+======  ===========  ==========================  ==========================  =============================
 
 The limit is 0.010 ns. Run on a copy with a LEF that kept its met5
 blockage, a setup value moved by 0.1 ns and a missing SPEF, the check
@@ -160,14 +172,17 @@ failed on all three.
 
 The die of both revisions is 3,028.64 x 2,026.40 um. The core runs from
 (11.04, 10.88) to (3,017.60, 2,015.52) um. Signal pins lie on the die edge,
-on met3 at the west and east edges and on met2 at the south edge.
+on met3 at the west and east edges and on met2 at the south and north
+edges.
 
 .. include:: integration_pins_a.rst
 
 Revision B moves ``eq_i``, ``eq_q``, ``eq_valid`` and ``eq_slot`` to the
-north edge beside the north-east corner, in the same order. Every other pin
-keeps its place. Its table is written the same way from its DEF
-(``build/flow/views_b/run/pins.rst``) and is pending.
+north edge beside the north-east corner, on met2 at a pitch of 4.60 um.
+Read clockwise round the die they keep the order of A. Every other pin
+keeps its place, as the table of B shows.
+
+.. include:: integration_pins_b.rst
 
 4. Keep-outs
 ============
@@ -199,16 +214,16 @@ The static drop was analysed with each strap fed at its west and east ends
 (x = 12.64 and 3,016.00 um), where the top's straps are to enter. The
 figures are given in the next table.
 
-===================================  ==============================  ============================
-Figure                               Value                           Source
-===================================  ==============================  ============================
-Static IR drop, ``VDD``              0.42% of 1.8 V                  Third sign-off run
-Static IR drop, ``VSS``              0.43% (7.8 mV)                  Third sign-off run
-SRAM power assumed in the analysis   8 mW per SRAM                   Specification
-Limit, per rail, top and block       2.5% (45 mV)                    Specification
-Left for the top's own drop          2.07% per rail (37 mV)          2.5% less the block's 0.43%
-Power on the workload at tt          127.6 mW, 94.8 mW in the SRAMs  Third sign-off run, estimate
-===================================  ==============================  ============================
+==================================  ==============================  ==============================  ===========================
+Figure                              Revision A                      Revision B                      Source
+==================================  ==============================  ==============================  ===========================
+Static IR drop, ``VDD``             0.42% (7.6 mV)                  0.42% (7.6 mV)                  Sign-off
+Static IR drop, ``VSS``             0.43% (7.8 mV)                  0.43% (7.8 mV)                  Sign-off
+SRAM power assumed in the analysis  8 mW per SRAM                   8 mW per SRAM                   Specification
+Limit, per rail, top and block      2.5% (45 mV)                    2.5% (45 mV)                    Specification
+Left for the top's own drop         2.07% per rail (37 mV)          2.07% per rail (37 mV)          2.5% less the block's 0.43%
+Power on the workload at tt         127.8 mW, 94.8 mW in the SRAMs  127.8 mW, 94.8 mW in the SRAMs  Sign-off, estimate
+==================================  ==============================  ==============================  ===========================
 
 The top's drop from its bumps to the strap ends adds to the block's own, so
 the top must keep its share within 2.07% on each rail. A feed at one end
@@ -222,27 +237,35 @@ on the south edge. The port budgets count from the mean arrival at the
 block's registers, so the top balances its neighbours' registers with that
 mean. The arrivals below are measured by ``scripts/clock_insertion.py``
 with the pin driven by the constraints' ``sky130_fd_sc_hd__buf_2``, each
-taken midway between early and late, as sign-off takes them. The ss figures
-come from ``make clock`` on the layout of the third sign-off run, and the
-tt and ff figures from the views run.
+taken midway between early and late, as sign-off takes them. The figures of
+revision A are given in the next table. The ss figures come from ``make
+clock`` in the closure run (``build/flow/final/insertion.rpt``), and the tt
+and ff figures from the views run.
 
 ===========  ======  ===========  =========  =============  ================================
 Clock        Corner  Latest (ns)  Mean (ns)  Earliest (ns)  Port registers off the mean (ns)
 ===========  ======  ===========  =========  =============  ================================
-``clk``      ss      3.792        3.386      2.915          0.149
-``clk``      tt      2.184        1.926      1.655          0.084
-``clk``      ff      1.502        1.323      1.136          0.053
-``reg_clk``  ss      1.421        1.398      1.344          0.055
-``reg_clk``  tt      0.820        0.804      0.758          0.046
-``reg_clk``  ff      0.570        0.558      0.518          0.040
+``clk``      ss      3.543        3.357      2.984          0.125
+``clk``      tt      2.021        1.921      1.695          0.076
+``clk``      ff      1.396        1.321      1.159          0.062
+``reg_clk``  ss      1.291        1.282      1.254          0.029
+``reg_clk``  tt      0.748        0.742      0.718          0.024
+``reg_clk``  ff      0.520        0.516      0.492          0.023
 ===========  ======  ===========  =========  =============  ================================
 
-The latest ``clk`` sink at ss misses the specification's 3.5 ns by 0.29 ns
-and stands open in signoff/pending. The models give the tree from the pin
-itself, without the port driver, as the minimum and maximum clock tree path
-of ``clk``. At the least slew these are 2.569 and 3.416 ns at ss, 1.428
-and 1.889 ns at tt and 0.972 and 1.291 ns at ff (views run). The buffer
-driver of the constraints adds about 0.4 ns at ss.
+Revision B keeps the clock tree of A and reads the same figures at every
+corner, at ss in its own clock report (``build/flow/revb/insertion.rpt``)
+and at tt and ff in its views run.
+
+The latest ``clk`` sink at ss (``u_estimator.ring_im[2][7]``) arrives at
+3.543 ns, 0.043 ns over the specification's 3.5 ns. This stands open in
+signoff/pending for both revisions.
+
+The models give the tree from the pin itself, without the port driver, as
+the minimum and maximum clock tree path of ``clk``. At the least slew these
+are 2.609 and 3.171 ns at ss, 1.460 and 1.761 ns at tt and 0.991 and
+1.207 ns at ff, in both revisions (views runs). The buffer driver of the
+constraints adds about 0.37 ns at ss.
 
 7. Port budgets
 ===============
@@ -250,26 +273,26 @@ driver of the constraints adds about 0.4 ns at ss.
 ``func.sdc`` sets revision B's budgets for both revisions, 7.3 ns on the
 sample inputs and 6.7 ns on the outputs, so revision A's own budgets of 6.0
 and 5.3 ns leave 1.3 and 1.4 ns more. The worst slack of each interface in
-``func`` mode is given in the next table, with the committed constraints,
-the mean arrival as reference and each corner's SPEF (views run,
-``run/ports_*.rpt``).
+``func`` mode is given in ns in the next table, with the committed
+constraints, the mean arrival as reference and each corner's SPEF (views
+runs, ``run/ports_*.rpt``).
 
-=================  ==============  =========  ========  ========  =============
-Ports              Budget          Setup ss   Hold ss   Hold ff   Revision B
-=================  ==============  =========  ========  ========  =============
-``samp_*``         7.3 ns in       3.388      0.838     0.234     pending
-``eq_*``           6.7 ns out      4.465      0.778     0.208     pending
-``reg_*`` inputs   18.0 ns in      20.168     0.345     0.086     pending
-``reg_*`` outputs  18.0 ns out     19.539     1.038     0.313     pending
-``scan_in[0:6]``   7.3 ns in       2.726      0.980     0.232     pending
-``scan_in[7]``     18.0 ns in      19.656     1.262     0.433     pending
-Resets             13.333 ns max   11.253     none      none      pending
-=================  ==============  =========  ========  ========  =============
+=================  =============  ==========  ==========  =========  =========  =========  =========
+Ports              Budget         Setup ss A  Setup ss B  Hold ss A  Hold ss B  Hold ff A  Hold ff B
+=================  =============  ==========  ==========  =========  =========  =========  =========
+``samp_*``         7.3 ns in      2.768       2.768       0.440      0.440      0.114      0.114
+``eq_*``           6.7 ns out     4.432       4.326       0.914      0.911      0.250      0.256
+``reg_*`` inputs   18.0 ns in     19.647      19.647      0.382      0.382      0.088      0.088
+``reg_*`` outputs  18.0 ns out    19.602      19.602      1.129      1.129      0.342      0.342
+``scan_in[0:6]``   7.3 ns in      3.179       3.179       0.587      0.587      0.120      0.120
+``scan_in[7]``     18.0 ns in     19.656      19.656      1.287      1.287      0.432      0.432
+Resets             13.333 ns max  11.341      11.341      none       none       none       none
+=================  =============  ==========  ==========  =========  =========  =========  =========
 
 ``scan_out`` is held low in ``func`` by ``scan_mode`` and is not timed
-there. In ``shift`` and ``capture`` every port has 20 ns in and out, and
-the third sign-off run read setup slack of 11.17 ns and hold slack of
-0.086 ns over all paths of those modes.
+there. In ``shift`` and ``capture`` every port has 20 ns in and out. Over
+all paths of those modes sign-off read a setup slack of 11.20 ns, a hold
+slack of 0.069 ns and a removal slack of 0.018 ns in both revisions.
 
 8. Resets and scan
 ==================
@@ -282,7 +305,7 @@ specification gives what each side sees during and after a reset.
 
 Full scan uses eight chains, stitched by location after placement. The
 chains are listed in the next table, with the lengths that the scan shift
-check counted in the final netlist of the third sign-off run.
+check counted in the final netlists of both revisions.
 
 =====  ===========  ==============  ===============  =========
 Chain  Clock        Input           Output           Registers
@@ -323,7 +346,8 @@ These are the following:
 - the models' minimum period and every inner slack of the block, since
   inner paths run through the SRAMs,
 - the hold figures at ff and the setup figures at ss on SRAM paths,
-- the power of 127.6 mW on the workload, 94.8 mW of it in the SRAMs.
+- the power of 127.8 mW on the workload in both revisions, 94.8 mW of it
+  in the SRAMs.
 
 No port arc of the models passes through an SRAM, because every port is
 registered at its pin, so the port budgets of section 7 rest on the
