@@ -12,27 +12,36 @@ with six ring SRAMs and two solver SRAMs of the kit.
 
 ![Routed layout of revision A, macros and clock nets](doc/images/roughy_irc_routed.png)
 
+Revision B moves the output bus to the north edge (doc/images/roughy_irc_revb.png).
+
 ## Status
 
-Revision A is built at full size from RTL to a routed, streamed layout, and
-a clean checkout rebuilds the same layout. The third whole run of the
-sign-off command, through `make signoff`, ended in SIGNOFF PASS with all 30
-checks that judged something passing, DRC, LVS, equivalence, clock-domain
-crossings, gate-level simulation, IR drop and setup and hold in every mode
-and corner among them. The project's own clock insertion check fails: the
-latest `clk` sink is reached 3.79 ns after the clock pin at ss, against the
-specification's limit of 3.5 ns. **The design is therefore not signed off.**
-The item stands in `signoff/pending` with its figure and cause.
+Both revisions are built at full size from RTL to routed, streamed layouts,
+and `make signoff` rebuilds them from a clean checkout: revision A from
+synthesis, revision B as an ECO script on A's routed database. The figures
+below come from the closure runs (runs/signoff_closure.rst): revision A from
+`make signoff` in a clean clone of commit 34577c3, revision B from the same
+clone pulled to commit 18a130e, which changed only the ECO script and B's
+sign-off configuration (make's content stamps found A's inputs unchanged, so
+A was not rebuilt). Release 1.0 is commit 18a130e.
 
-| Item | State |
-|---|---|
-| Specification, interface, unit documents, review table | written |
-| Reference model and test vectors | bit-exact to the RTL on every case |
-| RTL, all units, `LANES` = 6 | frozen at commit e15f684 |
-| Testbench | 11 runs pass; coverage 98.6% of lines, 97.0% of branches; 27 of 30 mutants |
-| Flow to GDS, hold ECO on the routed layout | sign-off command passes |
-| Clock insertion at ss | open: 3.79 ns at the latest sink, at most 3.5 (3.39 ns mean) |
-| Revision B (output bus to the north edge, as an ECO) | not started |
+| Item | Revision A | Revision B |
+|---|---|---|
+| Sign-off command (whole run) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Project checks (scan shift, four-state, floorplan, equivalence) | pass | pass |
+| B against A: equivalence, clock tree, pins, macros, ECO count | | pass; 44 of 1,500 instances changed |
+| Clock insertion at ss (own check) | **fail: 3.543 ns, limit 3.5 ns** | **fail: 3.543 ns (A's frozen tree)** |
+| Signed off | **no** | **no** |
+
+**Neither revision is signed off.** The sign-off command passes, but the
+specification's core insertion delay, which the command does not measure,
+is missed by 0.043 ns at the latest `clk` sink (mean 3.357 ns). Eleven
+trunk and tree trials came no earlier (runs/clock_structure.rst), so the
+item stands in `signoff/pending` with its figure and cause. The sign-off
+command's release runs (`--release`) also ended in SIGNOFF PASS, with 30
+checks on revision A and 31 on revision B; their bars do not cover the project's own pending row,
+so that verdict does not close the item (runs/signoff_closure.rst,
+section 5).
 
 Known weaknesses, beside the open item:
 
@@ -44,36 +53,39 @@ Known weaknesses, beside the open item:
   against the tables of 3GPP TS 25.211 (doc/units/estimator.rst).
 - Every figure that rests on an SRAM path is an estimate, because the kit
   gives the macros a typical view only.
-- Three mutants survive: two that no input reaches and one clock gate's
-  test pin.
+- Three mutants survive. No port sequence reaches them (tb/README.rst).
 - The cell count is well above the planned 38,000 (doc/plan.rst, section
-  12).
+  12), and the layout adds 24% to it (runs/cell_growth.rst).
+- Worst hold slack is +0.018 ns (capture mode, ff), thin against the
+  layout's own margins.
 
 The targets of the specification and the measured results are listed
-below. The layout figures come from the third whole sign-off run on the
-layout built by the flow of commit 4af6cbf (runs/signoff_third_pass.rst),
-the bench figures from the same run.
+below. "A" is the closure run of commit 34577c3 and "B" that of commit
+18a130e; every figure is the sign-off command's unless the source says
+otherwise.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock | 75 MHz, setup uncertainty 0.4 ns, 5% OCV | func setup slack +1.317 ns at ss | sign-off, slack |
-| Hold | at ss and ff, uncertainty 50 ps | +0.086 ns worst (ff), every mode | sign-off, slack |
-| Scan shift and capture | 20 MHz | setup +11.17 ns, hold +0.086 ns | sign-off, slack |
-| Core insertion delay | at most 3.5 ns (planned 3.0) | 3.79 ns latest, 3.39 ns mean, at ss | scripts/clock_insertion.py, sign-off clocks |
-| Port register skew | 0.5 ns of the mean (with macros) | 0.368 ns `clk`, 0.055 ns `reg_clk`, at ss | sign-off, clocks |
-| Sample input delay | 6.0 ns (7.3 ns in revision B) | met with 7.3 ns in the constraints | sign-off, slack and sdc |
-| Output delay | 5.3 ns (6.7 ns in revision B) | met with 6.7 ns in the constraints | sign-off, slack and sdc |
-| Register port | 45% of 40 ns, in and out | met | sign-off, slack |
-| Output delay from a slot's last chip | at most 9,750 cycles | 8,736 cycles | bench, latency |
-| Throughput | at most 19.5 cycles a chip | 19.5 | bench, workload |
-| Utilization at the floorplan | 46% | 46.0% (47.7% final) | floorplan script, sign-off placement |
-| Outline | about 1.5:1 | die 3,028.64 x 2,026.40 um (1.49:1) | sign-off, placement |
-| Routing layers | signals met1 to met4, met5 supply | met, no signal on met5 | sign-off, routing |
-| Static IR drop | at most 2.5% per rail, 8 mW per SRAM | 0.42% VDD, 0.43% VSS | sign-off, ir |
-| Cells | about 38,000 | 50,248 by synthesis, 64,881 placed | sign-off, size and placement |
-| DRC, LVS, antennas | clean | 0 markers, pass, 0 | sign-off, drc, lvs, antenna |
-| Full scan | 8 chains, 7 on `clk`, 1 on `reg_clk` | 7 x 1,473 to 1,474 and 250, flushed intact | scripts/scan_shift_check.py |
-| Known outputs after reset | no control output unknown | all outputs known and idle | tools/xcheck.sh (four-state) |
+| Target | Specification | Revision A | Revision B | Source |
+|---|---|---|---|---|
+| Core clock | 75 MHz, setup uncertainty 0.4 ns, 5% OCV | func setup slack +1.009 ns at ss | +1.009 ns at ss | sign-off, slack |
+| Hold | at ss and ff, uncertainty 50 ps | +0.018 ns worst (capture, ff), +0.069 ns func | +0.018 ns worst, +0.069 ns func | sign-off, slack |
+| Scan shift and capture | 20 MHz | setup +11.20 ns at ss | +11.20 ns at ss | sign-off, slack |
+| Core insertion delay | at most 3.5 ns (planned 3.0) | 3.543 ns latest, 3.357 ns mean, at ss | 3.543 ns, 3.357 ns | scripts/clock_insertion.py |
+| Port register skew | 0.5 ns of the mean (with macros) | 0.248 ns worst, 0.190 ns `clk` at ss | 0.248 ns worst, 0.190 ns `clk` at ss | sign-off, clocks |
+| Sample input delay | 6.0 ns (7.3 ns in B) | met with 7.3 ns in the constraints | met with 7.3 ns | sign-off slack, scripts/check_budgets.py |
+| Output delay | 5.3 ns (6.7 ns in B) | met with 6.7 ns in the constraints | met with 6.7 ns | sign-off slack, scripts/check_budgets.py |
+| Output pins | east edge (north in B) | east edge | north edge, bus order, met2 at 4.6 um | scripts/compare_revisions.py |
+| Register port | 45% of 40 ns, in and out | met | met | sign-off, slack |
+| Output delay from a slot's last chip | at most 9,750 cycles | 8,736 cycles | 8,736 cycles | bench, latency |
+| Throughput | at most 19.5 cycles a chip | 19.5 | 19.5 | bench, workload |
+| Utilization at the floorplan | 46% | 45.9% (47.7% final) | 47.7% final | floorplan script, sign-off placement |
+| Outline | about 1.5:1, fixed at RTL freeze | die 3,028.64 x 2,026.40 um (1.49:1) | same | sign-off, placement and goals |
+| Routing layers | signals met1 to met4, met5 supply | met | met | sign-off, routing |
+| Static IR drop | at most 2.5% per rail, 8 mW per SRAM | 0.42% VDD, 0.43% VSS | 0.42% VDD, 0.43% VSS | sign-off, ir |
+| Cells | about 38,000 | 50,248 by synthesis, 62,211 placed | 62,211 placed | sign-off, size and placement |
+| ECO size | at most 1,500 instances | | 23 resized, 21 of them moved | scripts/compare_revisions.py |
+| DRC, LVS, antennas | clean | 0 markers, pass, 0 | 0 markers, pass, 0 | sign-off, drc, lvs, antenna |
+| Full scan | 8 chains, 7 on `clk`, 1 on `reg_clk` | 7 x 1,473 to 1,474 and 250, flushed intact | same | scripts/scan_shift_check.py |
+| Known outputs after reset | no control output unknown | all known and idle | all known and idle | tools/xcheck.sh (four-state) |
 
 ## Documents
 
@@ -83,6 +95,7 @@ the bench figures from the same run.
 | doc/interface.rst | Ports, registers, resets and the outcome of requests that meet |
 | doc/units/*.rst | Exact behaviour and arithmetic of each unit |
 | doc/design_review.rst | Review cases of the plan, their fixes and the runs that cover them |
+| doc/integration.rst | Integration notes: pins and edges of both revisions, budgets and slack, clock insertion by corner, power entry, scan, hand-off views |
 | tb/README.rst | Test plan of the top-level testbench |
 | runs/README.rst | Table of the layout runs, with a record of each run that decided something |
 | tools/README.rst | The team's tools, their versions and which tool runs each step |
@@ -99,14 +112,18 @@ steps that passed and failed. `.ci/run` installs what it needs and calls it.
 `make` rebuilds every result from the committed files, from synthesis to
 the final DEF and GDS. `make signoff` builds everything and runs the whole
 sign-off and the project's own checks (scan shift through every chain,
-four-state reset check, clock insertion). Results go to `build/`, which
+four-state reset check, clock insertion) on revision A, then builds revision
+B (`make revb`) and runs its sign-off and checks, including the comparison
+with A and the equivalence of the two netlists. `make views` writes the
+hand-off views of both revisions. Results go to `build/`, which
 should be a link to a cache folder outside the checkout.
 
 ## Tools
 
 The project needs these installed tools:
 
-- `signoff`, the sign-off command, configured in `signoff/roughy_irc.toml`.
+- `signoff`, the sign-off command, configured in `signoff/roughy_irc.toml`
+  (revision A) and `signoff/roughy_irc_revb.toml` (revision B).
   Only its SIGNOFF PASS signs the design off.
 - The team's synthesis, layout, simulation and equivalence tools, named
   with their versions in tools/README.rst. Nothing outside `tools/` names
