@@ -290,7 +290,8 @@ clock-revb: $(BUILD)/revb/$(DESIGN).gds
 # Pictures and supply feed points
 # ----------------------------------------------------------------------------
 
-images: doc/images/$(DESIGN)_placed.png doc/images/$(DESIGN)_routed.png doc/images/$(DESIGN)_revb.png
+images: doc/images/$(DESIGN)_placed.png doc/images/$(DESIGN)_routed.png doc/images/$(DESIGN)_revb.png \
+        doc/images/$(DESIGN)_units.png
 
 doc/images/$(DESIGN)_placed.png: $(BUILD)/place/$(DESIGN).def flow/save_image.tcl
 	mkdir -p $(@D)
@@ -306,6 +307,14 @@ doc/images/$(DESIGN)_revb.png: $(BUILD)/revb/$(DESIGN).gds flow/save_image.tcl
 	mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$(BUILD)/revb/$(DESIGN).def IMAGE_PNG=$@ IMAGE_CLOCK=1 \
 	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/revb/image.log 2>&1 || (tail -20 $(BUILD)/revb/image.log; false)
+
+# Standard cells of revision A by unit, from their names and their nets
+$(BUILD)/final/units.tsv: $(BUILD)/final/$(DESIGN).gds scripts/unit_map.py
+	python3 scripts/unit_map.py --def $(BUILD)/final/$(DESIGN).def --lef $(LEF_FILES) --out $@
+
+doc/images/$(DESIGN)_units.png: $(BUILD)/final/units.tsv scripts/unit_image.py
+	mkdir -p $(@D)
+	python3 scripts/unit_image.py --def $(BUILD)/final/$(DESIGN).def --lef $(LEF_FILES) --units $< --out $@
 
 power: $(BUILD)/final/power_sources.toml
 

@@ -276,6 +276,12 @@ North-east corner   Output registers, near the east pins (revision A) and the no
 South band          Register port, crossings, clock entry, reset synchronizers, scan pins
 =================== ==========================================================================
 
+The placer is given no regions, and it orders the central channel
+differently from the table. The cell picture of the README shows the lanes
+and the bank in the channel's west half, with the bank north of the lanes,
+the residual window and the estimator at its centre, and the solver and FIR
+east of it, as planned.
+
 Port 0 of each ring macro faces the outer band of its row, which carries the
 write bus and the FIR read path. Macros sit on the manufacturing grid with
 halos and channels wide enough for their pins on four sides, and soft

@@ -10,7 +10,15 @@ weights with a bounded-pivot Cholesky and filters the buffered slot. One
 cycles after the slot's last chip. It is one flat sky130hd block at 75 MHz
 with six ring SRAMs and two solver SRAMs of the kit.
 
-![Routed layout of revision A, macros and clock nets](doc/images/roughy_irc_routed.png)
+![Routed layout of revision A, standard cells coloured by unit](doc/images/roughy_irc_units.png)
+
+The picture colours every standard cell of revision A's routed layout by its
+unit (`make images`, scripts/unit_map.py). Synthesis was flat, so only the
+registers carry their unit's name, and the other cells take the unit of
+most of their neighbours on the signal nets. The SRAM macros are hatched in
+the colour of their unit. The black line is the clock trunk (`clk` to
+`clk_branch_w` and `clk_branch_e`) and the grey lines are the rest of the
+clock tree.
 
 Revision B moves the output bus to the north edge (doc/images/roughy_irc_revb.png).
 
