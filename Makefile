@@ -133,12 +133,13 @@ SLOW_LIBS = $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 FAST_LIBS = $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 LEF_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_VIEWS)
 
-# $(call insertion,DEF,REPORT[,RULES]): clk insertion delay at ss against its limit
+# $(call insertion,DEF,REPORT[,RULES]): clk insertion delay from the pin at ss
+# against its limit
 define insertion
 	openroad -python -exit scripts/clock_insertion.py --def $(1) --lef $(LEF_FILES) --lib $(SLOW_LIBS) \
 	  --sdc constraints/func.sdc --rc $(PLATFORM_DIR)/setRC.tcl $(if $(3),--rules $(3)) --limit 3.5 \
 	  > $(2) 2>&1 || (cat $(2); false)
-	grep -A8 "^clk:" $(2)
+	grep -A13 "^clk:" $(2)
 endef
 
 cts: $(BUILD)/cts/$(DESIGN).def
@@ -285,6 +286,29 @@ clock: $(BUILD)/final/$(DESIGN).gds
 # The same of revision B, whose tree is revision A's
 clock-revb: $(BUILD)/revb/$(DESIGN).gds
 	$(call insertion,$(BUILD)/revb/$(DESIGN).def,$(BUILD)/revb/insertion.rpt,$(SLOW_RC))
+
+# The insertion check on faulty inputs: the final layout with its root
+# inverter weakened to clkinv_1 must exceed the limit, and the fast model
+# must disagree with the slow arrivals. Both runs must fail with exit 1
+CLOCK_TEST      = $(BUILD)/clock_test
+CLOCK_INSERTION = openroad -python -exit scripts/clock_insertion.py --lef $(LEF_FILES) --lib $(SLOW_LIBS) \
+                  --sdc constraints/func.sdc --rc $(PLATFORM_DIR)/setRC.tcl --rules $(SLOW_RC)
+
+.PHONY: clock-test
+clock-test: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views_a/$(DESIGN)_ff.lib
+	mkdir -p $(CLOCK_TEST)
+	sed 's/^\( *- clk_root_inv sky130_fd_sc_hd__\)clkinv_16 /\1clkinv_1 /' $(BUILD)/final/$(DESIGN).def \
+	  > $(CLOCK_TEST)/weak_root.def
+	test $$(grep -c "clk_root_inv sky130_fd_sc_hd__clkinv_1 " $(CLOCK_TEST)/weak_root.def) -eq 1
+	status=0; \
+	$(CLOCK_INSERTION) --def $(CLOCK_TEST)/weak_root.def > $(CLOCK_TEST)/weak_root.rpt 2>&1 || status=$$?; \
+	grep "FAIL" $(CLOCK_TEST)/weak_root.rpt; \
+	test $$status -eq 1 && grep -q "^FAIL clk insertion" $(CLOCK_TEST)/weak_root.rpt
+	status=0; \
+	$(CLOCK_INSERTION) --def $(BUILD)/final/$(DESIGN).def --model $(BUILD)/views_a/$(DESIGN)_ff.lib \
+	  > $(CLOCK_TEST)/fast_model.rpt 2>&1 || status=$$?; \
+	grep "FAIL" $(CLOCK_TEST)/fast_model.rpt; \
+	test $$status -eq 1 && grep -q "FAIL disagrees" $(CLOCK_TEST)/fast_model.rpt
 
 # ----------------------------------------------------------------------------
 # Pictures and supply feed points

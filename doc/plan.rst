@@ -318,6 +318,16 @@ strong root buffer at the centre and a short H-tree of placed buffers on
 wide, double-spaced met3 and met4, with the tree builder below its taps. The
 target insertion delay is 3.0 ns at ss.
 
+The insertion delay is the latency from the block's own ``clk`` pin to its
+sinks. Each sink's rise arrival is taken less the pin's arrival at the same
+corner and edge, midway between the early and late arrival, and the latest
+sink, SRAM clock pins included, is held to 3.5 ns at ss. The top's clock
+driver and its wire up to the pin are the top's source latency, which the
+top balances itself. The driver's transition at the pin is kept, because it
+sets the delay of the first stage, so the constraints' ``buf_2`` still
+drives the pin while the insertion is measured. ``reg_clk`` is measured the
+same way.
+
 As built, the trunk is a chain of ``clkinv_16`` stages: one at the clock
 pin, the root at the die centre and one branch for each half. Each branch
 drives two quadrant taps, each behind a ``clkbuf_2`` that balances the delay

@@ -79,13 +79,15 @@ $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/views_$(1)/run/ports_$(corner).rpt): 
 	  SDC_FILE=constraints/func.sdc THREAD_COUNT=$(VIEWS_THREADS))
 	mv $$@.log $$@
 
-# clk insertion at tt and ff, for balancing with the neighbours. The limit
-# stands at ss and is judged by the clock target
-$(BUILD)/views_$(1)/run/insertion_%.rpt: $(VIEWS_LAYOUT_$(1))/$(DESIGN).gds scripts/clock_insertion.py | $(SRAM_VIEWS) $(SRAM_LIBS)
+# Clock insertion from each pin at every corner, against the model of the
+# corner. The limit stands at ss and is judged by the clock target
+$(BUILD)/views_$(1)/run/insertion_%.rpt: $(VIEWS_LAYOUT_$(1))/$(DESIGN).gds $(BUILD)/views_$(1)/$(DESIGN)_%.lib \
+  scripts/clock_insertion.py | $(SRAM_VIEWS) $(SRAM_LIBS)
 	@mkdir -p $$(@D)
 	openroad -python -exit scripts/clock_insertion.py --def $(VIEWS_LAYOUT_$(1))/$(DESIGN).def --lef $(LEF_FILES) \
 	  --lib $$(VIEWS_LIBS_$$*) --sdc constraints/func.sdc --rc $(PLATFORM_DIR)/setRC.tcl \
-	  --rules $$(VIEWS_RULES_$$*) --corner $$* > $$@.log 2>&1 || (cat $$@.log; false)
+	  --rules $$(VIEWS_RULES_$$*) --corner $$* --model $(BUILD)/views_$(1)/$(DESIGN)_$$*.lib \
+	  > $$@.log 2>&1 || (cat $$@.log; false)
 	mv $$@.log $$@
 
 # Pins by edge, as a table for the integration notes
@@ -99,7 +101,7 @@ $(BUILD)/views_$(1)/check.rpt: $(BUILD)/views_$(1)/$(DESIGN).gds $(BUILD)/views_
   $(foreach mode,$(VIEWS_MODES),$(BUILD)/views_$(1)/$(mode).sdc) \
   $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/views_$(1)/$(DESIGN)_$(corner).lib \
     $(BUILD)/views_$(1)/run/ports_$(corner).rpt) \
-  $(BUILD)/views_$(1)/run/insertion_tt.rpt $(BUILD)/views_$(1)/run/insertion_ff.rpt \
+  $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/views_$(1)/run/insertion_$(corner).rpt) \
   $(BUILD)/views_$(1)/run/pins.rst scripts/check_views.py
 	python3 scripts/check_views.py --views $(BUILD)/views_$(1) --layout $(VIEWS_LAYOUT_$(1)) --design $(DESIGN) \
 	  --constraints constraints --modes $(VIEWS_MODES) --cell-lef $(LEF_FILES) \
