@@ -235,37 +235,79 @@ only of each strap would raise the block's share.
 ``clk`` (75 MHz) and ``reg_clk`` (25 MHz) are asynchronous, and both enter
 on the south edge. The port budgets count from the mean arrival at the
 block's registers, so the top balances its neighbours' registers with that
-mean. The arrivals below are measured by ``scripts/clock_insertion.py``
-with the pin driven by the constraints' ``sky130_fd_sc_hd__buf_2``, each
-taken midway between early and late, as sign-off takes them. The figures of
-revision A are given in the next table. The ss figures come from ``make
-clock`` in the closure run (``build/flow/final/insertion.rpt``), and the tt
-and ff figures from the views run.
+mean.
 
-===========  ======  ===========  =========  =============  ================================
-Clock        Corner  Latest (ns)  Mean (ns)  Earliest (ns)  Port registers off the mean (ns)
-===========  ======  ===========  =========  =============  ================================
-``clk``      ss      3.543        3.357      2.984          0.125
-``clk``      tt      2.021        1.921      1.695          0.076
-``clk``      ff      1.396        1.321      1.159          0.062
-``reg_clk``  ss      1.291        1.282      1.254          0.029
-``reg_clk``  tt      0.748        0.742      0.718          0.024
-``reg_clk``  ff      0.520        0.516      0.492          0.023
-===========  ======  ===========  =========  =============  ================================
+6.1 Insertion delay
+-------------------
 
-Revision B keeps the clock tree of A and reads the same figures at every
-corner, at ss in its own clock report (``build/flow/revb/insertion.rpt``)
-and at tt and ff in its views run.
+The block's insertion delay is the latency from its own clock pin to its
+sinks. Each sink's rise arrival is taken less the pin's arrival at the same
+corner and edge, midway between early and late, as sign-off takes it. The
+top's driver and its wire up to the pin are the top's source latency, and
+the top balances them itself. The pin keeps the transition that the
+constraints' ``sky130_fd_sc_hd__buf_2`` gives it, because that transition
+sets the delay of the first stage. ``scripts/clock_insertion.py`` measures
+it in a session of its own on the same parasitics, with the driver taken
+off and that transition set at the pin. The figures of revision A from the
+views run (``build/flow/views_a/run/insertion_*.rpt``) are given in the next
+table. The late column carries the 5% derate of the constraints.
 
-The latest ``clk`` sink at ss (``u_estimator.ring_im[2][7]``) arrives at
-3.543 ns, 0.043 ns over the specification's 3.5 ns. This stands open in
-signoff/pending for both revisions.
+===========  ======  ==========  ======  ======  ========  ========  ===========
+Clock        Corner  Pin         Latest  Late    Mean      Earliest  Port offset
+                     transition  (ns)    (ns)    (ns)      (ns)      (ns)
+                     (ns)
+===========  ======  ==========  ======  ======  ========  ========  ===========
+``clk``      ss      0.337       3.300   3.465   3.114     2.741     0.125
+``clk``      tt      0.208       1.875   1.969   1.775     1.549     0.076
+``clk``      ff      0.156       1.290   1.354   1.214     1.053     0.062
+``reg_clk``  ss      0.190       1.152   1.209   1.144     1.115     0.029
+``reg_clk``  tt      0.118       0.665   0.698   0.659     0.634     0.024
+``reg_clk``  ff      0.088       0.460   0.483   0.456     0.432     0.023
+===========  ======  ==========  ======  ======  ========  ========  ===========
 
-The models give the tree from the pin itself, without the port driver, as
-the minimum and maximum clock tree path of ``clk``. At the least slew these
-are 2.609 and 3.171 ns at ss, 1.460 and 1.761 ns at tt and 0.991 and
-1.207 ns at ff, in both revisions (views runs). The buffer driver of the
-constraints adds about 0.37 ns at ss.
+The latest ``clk`` sink at ss (``u_estimator.ring_im[2][7]``) arrives
+3.300 ns after the pin, within the specification's 3.5 ns and above the
+planned 3.0 ns. The port offset is the largest distance of a port register
+from the mean. Revision B keeps the clock tree of A and reads the same
+figures at every corner (views run of B, and ``make clock-revb`` at ss).
+
+6.2 Source latency and timing models
+------------------------------------
+
+For the top's source-latency budget, the same report gives the arrivals
+from the input of the constraints' driver, listed in the next table. The
+pin arrival is the driver's share, and it comes out the same at every sink.
+
+===========  ======  ===========  ======  ======
+Clock        Corner  Pin arrival  Latest  Mean
+                     (ns)         (ns)    (ns)
+===========  ======  ===========  ======  ======
+``clk``      ss      0.243        3.543   3.357
+``clk``      tt      0.146        2.021   1.921
+``clk``      ff      0.106        1.396   1.321
+``reg_clk``  ss      0.139        1.291   1.282
+``reg_clk``  tt      0.083        0.748   0.742
+``reg_clk``  ff      0.060        0.520   0.516
+===========  ======  ===========  ======  ======
+
+The timing models give the tree from the pin as the minimum and maximum
+clock tree path of each clock, tabled against the pin's transition. Read at
+the transitions above, they agree with the midway arrivals of section 6.1
+within 0.035 ns, as the next table shows. They leave out the derates. A top
+that applies its own 5% late derate to the maximum path comes within
+0.04 ns of the late column of section 6.1.
+
+===========  ======  =================  =================
+Clock        Corner  Model max against  Model min against
+                     latest (ns)        earliest (ns)
+===========  ======  =================  =================
+``clk``      ss      3.324 / 3.300      2.762 / 2.741
+``clk``      tt      1.840 / 1.875      1.539 / 1.549
+``clk``      ff      1.255 / 1.290      1.039 / 1.053
+``reg_clk``  ss      1.165 / 1.152      1.095 / 1.115
+``reg_clk``  tt      0.667 / 0.665      0.616 / 0.634
+``reg_clk``  ff      0.461 / 0.460      0.419 / 0.432
+===========  ======  =================  =================
 
 7. Port budgets
 ===============
