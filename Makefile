@@ -64,7 +64,7 @@ $(BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/synth/inputs.sha: design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk .FORCE
+$(BUILD)/synth/inputs.sha: design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl .FORCE
 	$(stamp)
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha | $(SRAM_LIBS)
@@ -370,6 +370,31 @@ xcheck-rtl:
 	tools/xcheck.sh $(BUILD)/dft/xcheck_rtl rtl
 
 # ----------------------------------------------------------------------------
+# Clock gate checks
+# ----------------------------------------------------------------------------
+
+# The testbench of sign-off sees only the ports, so the checks that every
+# gated clock stops while idle and runs in shift watch the gates from a
+# second top beside it
+GATE_CHECK = $(BUILD)/clock_gate_check
+
+.PHONY: clock-gate-check clock-gate-test
+clock-gate-check:
+	scripts/clock_gate_check.sh $(GATE_CHECK)/rtl
+
+# The same on a copy of the RTL with the FIR gate's test enable inverted,
+# which must fail
+clock-gate-test:
+	rm -rf $(GATE_CHECK)/inverted_sce
+	mkdir -p $(GATE_CHECK)/inverted_sce
+	cp -r rtl $(GATE_CHECK)/inverted_sce/rtl
+	sed -i '/clock_gate u_fir_gate/,/);/s/(scan_en)/(!scan_en)/' $(GATE_CHECK)/inverted_sce/rtl/roughy_irc.sv
+	test $$(grep -c "(!scan_en)" $(GATE_CHECK)/inverted_sce/rtl/roughy_irc.sv) -eq 1
+	status=0; \
+	scripts/clock_gate_check.sh $(GATE_CHECK)/inverted_sce $(GATE_CHECK)/inverted_sce/rtl || status=$$?; \
+	test $$status -eq 1
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -390,6 +415,7 @@ early: $(BUILD)/place/$(DESIGN).def
 signoff: final power
 	status=0; \
 	$(MAKE) --no-print-directory check       || status=1; \
+	$(MAKE) --no-print-directory clock-gate-check || status=1; \
 	$(MAKE) --no-print-directory clock       || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory scan-check DFT_STAGE=final || status=1; \

@@ -17,6 +17,8 @@ module roughy_irc_tb;
   localparam real STATUS_NS     = 2000.0;
   localparam real QUIET_NS      = 2.0;
   localparam int  SWEEP_STEPS   = 48;
+  localparam real SHIFT_NS      = 50.0;
+  localparam int  SHIFT_EDGES   = 8;
 
   localparam int INPUT_LINES  = 10240;
   localparam int EXPECT_LINES = 10240;
@@ -63,16 +65,18 @@ module roughy_irc_tb;
   real    reg_rise      = 0.0;
   real    core_fall     = -1.0;
   real    register_fall = -1.0;
+  bit     shifting      = 0;
 
+  // Both clocks run at the tester's period in scan shift
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever #((shifting ? SHIFT_NS : clk_period) / 2.0) clk = ~clk;
   end
 
   // Register clock at a random phase
   initial begin
     #($urandom_range(1000, 39000) / 1000.0);
-    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+    forever #((shifting ? SHIFT_NS : REG_PERIOD_NS) / 2.0) reg_clk = ~reg_clk;
   end
 
   always @(posedge clk) begin
@@ -100,6 +104,8 @@ module roughy_irc_tb;
   logic [15:0] reg_wdata;
   logic        reg_ack;
   logic [15:0] reg_rdata;
+  logic        scan_mode  = 0;
+  logic        scan_en    = 0;
   logic [7:0]  scan_out;
 
   roughy_irc dut (
@@ -120,8 +126,8 @@ module roughy_irc_tb;
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .scan_en    (1'b0),
-    .scan_mode  (1'b0),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
     .scan_in    (8'h00),
     .scan_out   (scan_out)
   );
@@ -416,6 +422,28 @@ module roughy_irc_tb;
       end
     end
   end
+
+  // ----------------------------------------------------------------------------
+  // Scan shift
+  // ----------------------------------------------------------------------------
+
+  // The state that a shift leaves is not defined at the ports, so the reset
+  // that follows clears it and nothing is judged in between.
+  bit shifted = 0;
+
+  task automatic scan_shift();
+    judging       = 0;
+    agent.judging = 0;
+    scan_mode     = 1;
+    scan_en       = 1;
+    shifting      = 1;
+    repeat (SHIFT_EDGES + 1)
+      @(negedge clk);
+    scan_en       = 0;
+    scan_mode     = 0;
+    shifting      = 0;
+    shifted       = 1;
+  endtask
 
   // ----------------------------------------------------------------------------
   // Bench view of the slot tracker
@@ -765,6 +793,8 @@ module roughy_irc_tb;
   endtask
 
   task automatic fresh_start();
+    if (!shifted)
+      scan_shift();
     assert_resets(1, 1, RESET_NS);
     idle_ns(4 * REG_PERIOD_NS);
     judging       = 1;

@@ -1,0 +1,59 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# clock_gate_check.sh : testbench with the clock gate checks beside it
+# ----------------------------------------------------------------------------
+
+set -eu
+
+if [ $# -lt 1 ]; then
+  echo "usage: scripts/clock_gate_check.sh BUILD_DIR [RTL_DIR]"
+  exit 1
+fi
+build=$1
+root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=${2:-$root/rtl}
+kit=${PDK_ROOT:?}/sky130A/libs.ref
+mkdir -p "$build"
+
+# Design from RTL_DIR, kit models, bench and checks
+files=$build/files.f
+python3 -c "import json; print(*json.load(open('$root/design.json'))['files'], sep='\n')" |
+  sed "s|^rtl/|$rtl/|" > "$files"
+cat >> "$files" <<LIST
+$kit/sky130_fd_sc_hd/verilog/primitives.v
+$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+$kit/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+$root/tb/register_agent.sv
+$root/tb/roughy_irc_tb.sv
+$root/tb/clock_gate_check.sv
+$root/tb/clock_gate_top.sv
+LIST
+
+# Build
+start=$(date +%s)
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       -DFUNCTIONAL -DUNIT_DELAY= --top-module clock_gate_top --Mdir "$build/obj" -o bench \
+       --x-initial unique --x-assign unique -j 4 -I"$root/tb" -f "$files" > "$build/build.log" 2>&1; then
+  grep -m 10 "%Error" "$build/build.log" || tail -20 "$build/build.log"
+  echo "clock gate check: FAIL: the testbench does not build, see $build/build.log"
+  exit 1
+fi
+
+# Every run of the bench, four at a time
+python3 -c "import json; print(*json.load(open('$root/design.json'))['bench']['plusargs'], sep='\n')" > "$build/runs.txt"
+runs=$(wc -l < "$build/runs.txt")
+cd "$root"
+xargs -P 4 -I{} sh -c 'name=$(echo "{}" | tr -d "+" | tr " " ","); \
+  timeout 300 "$0/obj/bench" +verilator+seed+1 {} +period_ns=13.333 > "$0/run.$name.log" 2>&1; \
+  echo "$name: $(grep "^BENCH" "$0/run.$name.log" | tail -1)"' "$build" < "$build/runs.txt" | sort > "$build/summary.txt"
+seconds=$(($(date +%s) - start))
+cat "$build/summary.txt"
+
+passed=$(grep -c ": BENCH PASS$" "$build/summary.txt" || true)
+grep -h "ERROR.*gated clock" "$build"/run.*.log | head -5 || true
+if [ "$passed" -ne "$runs" ]; then
+  echo "clock gate check: FAIL: $passed of $runs runs passed, $seconds s"
+  exit 1
+fi
+echo "clock gate check: PASS: $runs runs, $seconds s"
