@@ -35,7 +35,8 @@ ci:
 # ----------------------------------------------------------------------------
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
-# they change, so a stage reruns on new content and never on a new date
+# they change, so a stage reruns on new content and never on a new date.
+# Every layout stage counts tools/tools.mk, which holds its tool settings
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out .FORCE,$^) > $@.new
@@ -64,7 +65,7 @@ $(BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/synth/inputs.sha: design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl .FORCE
+$(BUILD)/synth/inputs.sha: design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha | $(SRAM_LIBS)
@@ -79,7 +80,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha | $(SRAM_LIBS)
 
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v constraints/func.sdc flow/config.mk \
                    flow/floorplan.py flow/pins.tcl flow/floorplan.tcl \
-                   flow/scan_insert.tcl flow/tapcell.tcl flow/pdn.tcl $(SRAM_VIEWS)
+                   flow/scan_insert.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk $(SRAM_VIEWS)
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
 
@@ -110,7 +111,7 @@ place: $(BUILD)/place/$(DESIGN).def
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).def constraints/func.sdc flow/config.mk \
                            flow/global_place.tcl flow/scan_stitch.tcl flow/cell_padding.tcl \
-                           flow/report_timing.tcl .FORCE
+                           flow/report_timing.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha | $(SRAM_LIBS)
@@ -145,7 +146,7 @@ endef
 cts: $(BUILD)/cts/$(DESIGN).def
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).def constraints/func.sdc flow/config.mk flow/clock_tree.tcl \
-                         flow/post_cts.tcl flow/cell_padding.tcl .FORCE
+                         flow/post_cts.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 $(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/inputs.sha | $(SRAM_LIBS)
@@ -175,7 +176,7 @@ FAST_RC = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calib
 grt: $(BUILD)/grt/$(DESIGN).def
 
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).def constraints/func.sdc flow/config.mk flow/global_route.tcl \
-                         flow/antenna.tcl flow/cell_padding.tcl .FORCE
+                         flow/antenna.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 $(BUILD)/grt/$(DESIGN).def: $(BUILD)/grt/inputs.sha | $(SRAM_LIBS)
@@ -190,7 +191,7 @@ $(BUILD)/grt/$(DESIGN).def: $(BUILD)/grt/inputs.sha | $(SRAM_LIBS)
 
 route: $(BUILD)/route/$(DESIGN).def
 
-$(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).def flow/config.mk .FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).def flow/config.mk tools/tools.mk .FORCE
 	$(stamp)
 
 $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha | $(SRAM_LIBS)
@@ -213,7 +214,7 @@ ECO_HOLD_MARGIN = 0.06
 eco: $(BUILD)/eco/$(DESIGN).def
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).def constraints/func.sdc constraints/capture.sdc \
-                         flow/extract.tcl flow/eco_hold.tcl flow/cell_padding.tcl .FORCE
+                         flow/extract.tcl flow/eco_hold.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 # $(call eco_round,MODE,IN_DB,OUT_DB): extraction and repair at ff
@@ -240,7 +241,7 @@ $(BUILD)/eco/$(DESIGN).def: $(BUILD)/eco/inputs.sha | $(SRAM_LIBS)
 final: $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).def constraints/func.sdc flow/config.mk flow/gds_pins.py \
-                           flow/report_timing.tcl .FORCE
+                           flow/report_timing.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha | $(SRAM_LIBS)

@@ -7,7 +7,7 @@ revb: $(BUILD)/revb/$(DESIGN).gds
 
 REVB_DIR    = $(BUILD)/revb
 REVB_INPUTS = $(BUILD)/final/$(DESIGN).odb eco/revb.tcl eco/revb.mk constraints/func.sdc \
-              flow/global_route.tcl flow/cell_padding.tcl flow/gds_pins.py $(SRAM_VIEWS)
+              flow/global_route.tcl flow/cell_padding.tcl flow/gds_pins.py tools/tools.mk $(SRAM_VIEWS)
 REVB_GDS    = $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # Revision A's database is written with its GDS
