@@ -153,17 +153,82 @@ port   ``clk`` (driver buf_2)                          0.245       1     43     
 11     tree, leaf                  clkinv_8     0.188  0.003      19     59     84
 =====  ==========================  ===========  =====  =====  ======  =====  =====
 
- With these eleven trials the clock insertion limit
-counts as missed after three or more well-founded attempts, and it remains
-in ``signoff/pending`` with its figure and cause. The cause is the die: the
-farthest registers lie about 3,300 um of wire from the clock pin at the
-middle of the south edge, every trunk stage at ss costs 0.35 to 0.6 ns for
-loads of 0.3 to 0.6 pF, and each gate adds 0.4 to 0.5 ns on top of a tree of
-four to six levels. The clock pin already stands at the middle of the south
-edge, which the specification gives to the clocks, and the outline is fixed.
+With these eleven trials the structure was kept. Measured from the pin of
+the block, as the plan now defines the insertion delay, the same layout
+reads 3.300 ns latest and 3.114 ns mean at ss, within the specification's
+3.5 ns, since the constraints' port driver takes 0.243 ns of the figures
+above. The 3.0 ns target is not reached. The cause of the remaining delay
+is the die: the farthest registers lie about 3,300 um of wire from the
+clock pin at the middle of the south edge, every trunk stage at ss costs
+0.35 to 0.6 ns for loads of 0.3 to 0.6 pF, and each gate adds 0.4 to
+0.5 ns on top of a tree of four to six levels.
+
+4. Gate clones for the estimator and the solver
+-----------------------------------------------
+
+The estimator's and the solver's trees take six levels because some of
+their registers are placed beside the logic at the far end of their data
+paths. The groups that stand apart in the placed database of the closure
+run are listed in the next table, with their extent in um.
+
+====================  ==============================================  =====  ===========  ===========
+Gate                  Registers                                       Count  x            y
+====================  ==============================================  =====  ===========  ===========
+``u_estimator_gate``  ring, channel, metric and sum registers         1,240  1,302-1,930  760-1,217
+``u_estimator_gate``  ``window``, ``chip_word``                         224  137-1,013    760-975
+``u_estimator_gate``  ``u_code_live`` (``x_state``, ``y_state``)         64  1,518-1,622  31-257
+``u_solver_gate``     exponents, pivot, bound, values, tags           1,998  1,769-2,542  630-1,361
+``u_solver_gate``     ``bank_re``, ``bank_im``, ``magnitude_or``        115  1,303-1,417  1,078-1,234
+====================  ==============================================  =====  ===========  ===========
+
+The chip window is a shift register from the sample FIFO at the west edge
+to the operand registers, strung along the channel above the read port of
+``u_buffer.u_ram[0]``. The code generator is loaded from the receive
+descriptor beside the south edge's pins, and the solver's bank capture
+registers stand beside the read multiplexer of the covariance bank, below
+``u_buffer.u_ram[3]``. Fencing these registers in would move the distance
+into their data paths, so the gates were cloned instead. Each group of 48
+registers or more apart from the rest of its gate got a copy of the gate,
+sharing the enable and the test enable, and a ``clkinv_8`` driver at the
+nearest point of its branch. The tree builder then rebuilt the unchanged
+south-west tap with six levels instead of four (0.30 ns later), and only
+with its timing-driven mode turned off did it reproduce the released tap
+tree. That setting alone made the released tree later (3.833 ns latest at
+the tree stage).
+
+The next table gives the results at ss, in ns, from the driver's input as
+in the rest of this record: the tree stage from the placement estimate
+written to a SPEF, and the routed layout extracted as in section 1.
+Slack and port skew are the sign-off command's, from a run of its timing
+group on the routed trial.
+
+=======================================  ==========  ==========
+Figure                                   Released    Clones
+=======================================  ==========  ==========
+Tree stage, latest                       3.594       3.552
+Tree stage, mean                         3.433       3.305
+Routed, latest                           3.543       3.512
+Routed, mean                             3.357       3.281
+Routed, earliest                         2.984       2.682
+Estimator tree, levels and latest        6, 3.543    4, 3.253
+Solver tree, levels and latest           6, 3.475    6, 3.512
+Setup slack, ``func`` at ss              +1.009      +1.085
+Worst hold slack, ff                     +0.018      +0.068
+Port register skew                       0.248       0.348
+=======================================  ==========  ==========
+
+The estimator's tree lost two levels. The solver's main group of 1,998
+registers over 773 x 731 um still needs six, and its gate's driver moved to
+a heavier east branch (557 fF against 473 fF). The code generator's clone
+clocks a port register (``u_estimator.u_code_live.y_state[21]``) 0.35 ns
+ahead of the mean, so port skew lost 0.10 ns and the trial was dropped.
+Scan shift and the four-state check passed on its final netlist with 11
+gates. Revision B and the equivalence check were not run on it.
 
 Not tried: a second clock pin or a mesh, which the pin plan and the
-requirements do not provide; gates cloned only for the estimator and the
-solver with their drivers beside the east branch; useful skew. The trials'
-hold cells and their effect on setup were not measured, because none was
-routed.
+requirements do not provide; clones of the window and bank groups alone,
+leaving the code generator on its gate; useful skew.
+The hold cells of trials A to J and their effect on setup were not
+measured, because none of them was routed. ``scripts/clock_breakdown.tcl``
+stops with a missing capacitance when the latest sink is an SRAM clock pin,
+as in a first variant of the clone trial, so that variant has no breakdown.
