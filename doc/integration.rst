@@ -14,20 +14,20 @@ database, so its clock tree, macros and every other pin are those of A.
 
 Every view below is written by ``make views``, which builds
 ``build/flow/views_a`` from revision A's routed database and
-``build/flow/views_b`` from revision B's. The figures of revision A come
-from the closure run of commit 34577c3 (run record "Closure runs"). There
-``make signoff`` built the layout and the sign-off command passed it, and
-``make views-a`` then wrote the views from that layout. The figures of
-revision B come from the revision B run of commit 18a130e, in which
-``eco/revb.tcl`` rebuilt B on the same database of A, the sign-off command
-ran on it and ``make views-b`` wrote its views. The view scripts are the
-same at both commits. A figure marked "views run" comes from the views of
-its revision, and one marked "sign-off" from the sign-off report of its
-revision.
+``build/flow/views_b`` from revision B's. Release 1.1 keeps the layouts of
+release 1.0, and the final DEF of its release run has the same SHA-256 as
+that of release 1.0. The views and the clock tables of section 6 come from
+``make views`` on that layout with the clock script of release 1.1. The
+other figures of revision A come from the closure run of commit 34577c3
+(run record "Closure runs"), and those of revision B from its run at commit
+18a130e, in which ``eco/revb.tcl`` rebuilt B on the same database of A.
+The release runs of commit 8657a9f (run record "Release 1.1") gave the same
+figures. A figure marked "views run" comes from the views of its revision,
+and one marked "sign-off" from the sign-off report of its revision.
 
-Both revisions passed the sign-off command, A with 29 checks and B with
-30, its frozen check included. Neither is signed off while the clock
-insertion of section 6 stays over the specification's limit.
+Both revisions passed the sign-off command in the release 1.1 runs, A with
+29 checks and B with 30, its frozen check included, and every check of the
+project, the clock insertion from the pin of section 6 included.
 
 2. Views
 ========

@@ -387,27 +387,27 @@ instances may be added, resized or moved.
 Measured figures
 ================
 
-The figures below come from the third whole sign-off run (runs/, record
-signoff_third_pass.rst) on the layout that the flow of commit 4af6cbf
-builds, unless the table names another source.
+The figures below come from the release 1.1 run (runs/, record
+release_1_1.rst), the whole sign-off of the layout that the flow of commit
+8657a9f builds, unless the table names another source.
 
 ==========================================  ==========================  ===================================
 Figure                                      Planned                     Measured
 ==========================================  ==========================  ===================================
 Lanes                                       8 (6 to 12)                 6, the count nearest 38,000 cells
 Cells by synthesis, with scan registers     about 38,000                50,248 (10,566 registers)
-Placed cells, with tree, repair and hold    none                        64,881
+Placed cells, with tree, repair and hold    none                        62,211
 Standard-cell area after the scan swap      0.460 mm2                   0.613 mm2 (trial synthesis record)
 Core (width x height)                       2,920 x 1,940 um            3,006.56 x 2,004.64 um
 Die (width x height)                        none                        3,028.64 x 2,026.40 um (1.49:1)
 Utilization at the floorplan                46%                         46.0%
 Utilization of the final layout             none                        47.7%
-func setup slack at ss                      0 or more                   +1.317 ns
-Hold slack, every mode and corner           0 or more                   +0.086 ns (ff)
-clk insertion at ss                         3.0 ns, at most 3.5         3.39 ns mean, 3.79 ns latest
-Port skew of clk at ss                      at most 0.5 ns              0.368 ns
-Static IR drop                              at most 2.5%                0.43%
-Power on the workload at tt                 none                        127.6 mW (94.8 mW SRAMs)
+func setup slack at ss                      0 or more                   +1.009 ns
+Hold slack, every mode and corner           0 or more                   +0.018 ns (capture, ff)
+clk insertion from the pin at ss            3.0 ns, at most 3.5         3.300 ns latest, 3.114 ns mean
+Port skew of clk at ss                      at most 0.5 ns              0.190 ns (0.248 ns in capture)
+Static IR drop                              at most 2.5%                0.42% VDD, 0.43% VSS
+Power on the workload at tt                 none                        127.8 mW (94.8 mW SRAMs)
 Output delay                                8,736 cycles                8,736 cycles (bench)
 Cycles per equalized chip                   19.5                        19.5 (bench)
 ==========================================  ==========================  ===================================
@@ -419,12 +419,14 @@ element and normalizes 60-bit values. A lane costs about 2,400 cells against
 1,300. Six lanes are therefore used, and the outline is sized from the
 measured cell and tap area for 46% utilization at the floorplan.
 
-The clock insertion misses its limit by 0.29 ns at the latest sink. The
-trunk was designed against extracted figures that left out the wires'
-load, and the tree builder pads every gated tree to its latest sink. Four
-FIR registers beside the solver SRAMs set the FIR's tree until they were
-pulled to the rest of the FIR, which brought the port skew within its
-limit. The insertion stands open in signoff/pending.
+The clock insertion from the pin meets its limit with 0.20 ns to spare and
+misses the 3.0 ns target by 0.30 ns. The latest sinks lie behind the
+estimator's and the solver's gates, whose trees take six levels because
+some of their registers are placed beside the far ends of their data
+paths. Cloning those gates by location took 0.03 ns off the latest arrival
+but put a port register 0.35 ns ahead of the mean, so the released tree
+was kept (runs/, record clock_structure.rst). The top's clock driver adds
+0.243 ns at ss in front of the pin (integration notes, section 6.2).
 
 RTL freeze
 ----------

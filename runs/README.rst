@@ -40,6 +40,8 @@ rows 16 and 17.
 18  Eleven clock trunk and tree trials     tree        not read   not read  not read          n/a        n/a    not read
 19  Closure, placement without timing      final       1.009      0.000     0.343 / 0.018     0          0      0.720
 20  Revision B, ECO on row 19              final       1.009      0.000     0.343 / 0.018     n/a        0      0.720
+21  Gate clones, estimator and solver      final       1.085      0.000     not read / 0.068  not read   0      not read
+22  Release 1.1, layout of row 19         final       1.009      0.000     0.343 / 0.018     0          0      0.720
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -53,6 +55,9 @@ Rows 16 and 17 give sign-off's slacks. The flow takes the change of row 17
 and not that of row 16. Row 17 is the layout of the third whole sign-off
 run (``signoff_third_pass.rst``), which ended in SIGNOFF PASS. Row 18 is
 recorded in ``clock_structure.rst`` (clock arrivals only, before routing),
-and rows 19 and 20 in ``signoff_closure.rst``, whose slacks are sign-off's;
+and rows 19 and 20 in ``signoff_closure.rst``, whose slacks are sign-off's,
+as are those of row 21, a trial recorded in ``clock_structure.rst``
+(section 4) and not taken, and of row 22, the release runs recorded in
+``release_1_1.rst``;
 the placement change of row 19 comes from ``cell_growth.rst``, and the ECO
 of row 20 from ``revision_b.rst``.

@@ -9,7 +9,7 @@ roughy_irc,exceptions,22
 roughy_irc,hold_slack_ns,0.018409
 roughy_irc,max_delays_ns,13.333
 roughy_irc,period_ns,13.333
-roughy_irc,power_mw,127.785
+roughy_irc,power_mw,127.779
 roughy_irc,setup_slack_ns,1.00911
 roughy_irc,synth_cells,50248
 roughy_irc,timed_endpoints,75891
@@ -25,7 +25,7 @@ roughy_irc_revb,exceptions,22
 roughy_irc_revb,hold_slack_ns,0.018409
 roughy_irc_revb,max_delays_ns,13.333
 roughy_irc_revb,period_ns,13.333
-roughy_irc_revb,power_mw,127.788
+roughy_irc_revb,power_mw,127.782
 roughy_irc_revb,setup_slack_ns,1.00911
 roughy_irc_revb,synth_cells,50248
 roughy_irc_revb,timed_endpoints,75891

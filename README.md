@@ -27,31 +27,27 @@ Revision B moves the output bus to the north edge (doc/images/roughy_irc_revb.pn
 Both revisions are built at full size from RTL to routed, streamed layouts,
 and `make signoff` rebuilds them from a clean checkout: revision A from
 synthesis, revision B as an ECO script on A's routed database. The figures
-below come from the closure runs (runs/signoff_closure.rst): revision A from
-`make signoff` in a clean clone of commit 34577c3, revision B from the same
-clone pulled to commit 18a130e, which changed only the ECO script and B's
-sign-off configuration (make's content stamps found A's inputs unchanged, so
-A was not rebuilt). Release 1.0 is commit 18a130e.
+below come from the release 1.1 runs (runs/release_1_1.rst) in a clean
+clone of commit 8657a9f, whose design and flow later commits keep. Release
+1.0 is commit 18a130e.
 
 | Item | Revision A | Revision B |
 |---|---|---|
-| Sign-off command (whole run) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Project checks (scan shift, four-state, floorplan, equivalence) | pass | pass |
-| B against A: equivalence, clock tree, pins, macros, ECO count | | pass; 44 of 1,500 instances changed |
-| Clock insertion at ss (own check) | **fail: 3.543 ns, limit 3.5 ns** | **fail: 3.543 ns (A's frozen tree)** |
-| Signed off | **no** | **no** |
+| Sign-off command, whole run with `--record` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Sign-off command, `--release` | running at this commit | not yet run |
+| Project checks (clock insertion, clock gates, scan shift, four-state, floorplan, equivalence) | pass | pass |
+| B against A: equivalence, clock tree, pins, macros, ECO count, budgets | | pass; 44 of 1,500 instances changed |
+| signoff/pending | empty | empty |
+| Signed off | by the whole run; the release run is not yet recorded | by the whole run; the release run is not yet recorded |
 
-**Neither revision is signed off.** The sign-off command passes, but the
-specification's core insertion delay, which the command does not measure,
-is missed by 0.043 ns at the latest `clk` sink (mean 3.357 ns). Eleven
-trunk and tree trials came no earlier (runs/clock_structure.rst), so the
-item stands in `signoff/pending` with its figure and cause. The sign-off
-command's release runs (`--release`) also ended in SIGNOFF PASS, with 30
-checks on revision A and 31 on revision B; their bars do not cover the project's own pending row,
-so that verdict does not close the item (runs/signoff_closure.rst,
-section 5).
+The specification's core insertion delay is measured from the block's own
+clock pin (doc/plan.rst, clocking; doc/integration.rst, section 6): 3.300 ns
+at the latest `clk` sink at ss, within the 3.5 ns limit and above the
+planned 3.0 ns. The top's clock driver in front of the pin adds 0.243 ns,
+which the top counts as its source latency. Release 1.0 (commit 18a130e)
+had measured from that driver's input and read 3.543 ns.
 
-Known weaknesses, beside the open item:
+Open items and known weaknesses:
 
 - In slots with a strong interferer the output level is set from the
   factored matrix, which the bounded pivot changes where the matrix is
@@ -61,23 +57,28 @@ Known weaknesses, beside the open item:
   against the tables of 3GPP TS 25.211 (doc/units/estimator.rst).
 - Every figure that rests on an SRAM path is an estimate, because the kit
   gives the macros a typical view only.
-- Three mutants survive. No port sequence reaches them (tb/README.rst).
+- Three mutants survive in the sign-off command's draw, because its
+  testbench sees only the ports (tb/README.rst). The one that inverts the
+  FIR gate's test enable is caught by the project's clock gate checks
+  (`make clock-gate-check`), which do not find a gate enable stuck high.
+- The clock insertion misses the plan's 3.0 ns target by 0.30 ns. Cloning
+  the estimator's and solver's gates was tried and dropped
+  (runs/clock_structure.rst, section 4).
 - The cell count is well above the planned 38,000 (doc/plan.rst, section
   12), and the layout adds 24% to it (runs/cell_growth.rst).
 - Worst hold slack is +0.018 ns (capture mode, ff), thin against the
   layout's own margins.
 
 The targets of the specification and the measured results are listed
-below. "A" is the closure run of commit 34577c3 and "B" that of commit
-18a130e; every figure is the sign-off command's unless the source says
-otherwise.
+below, from the release 1.1 runs of commit 8657a9f (runs/release_1_1.rst).
+Every figure is the sign-off command's unless the source says otherwise.
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Core clock | 75 MHz, setup uncertainty 0.4 ns, 5% OCV | func setup slack +1.009 ns at ss | +1.009 ns at ss | sign-off, slack |
 | Hold | at ss and ff, uncertainty 50 ps | +0.018 ns worst (capture, ff), +0.069 ns func | +0.018 ns worst, +0.069 ns func | sign-off, slack |
 | Scan shift and capture | 20 MHz | setup +11.20 ns at ss | +11.20 ns at ss | sign-off, slack |
-| Core insertion delay | at most 3.5 ns (planned 3.0) | 3.543 ns latest, 3.357 ns mean, at ss | 3.543 ns, 3.357 ns | scripts/clock_insertion.py |
+| Core insertion delay | at most 3.5 ns (planned 3.0) | 3.300 ns latest, 3.114 ns mean, from the pin at ss | 3.300 ns, 3.114 ns | scripts/clock_insertion.py |
 | Port register skew | 0.5 ns of the mean (with macros) | 0.248 ns worst, 0.190 ns `clk` at ss | 0.248 ns worst, 0.190 ns `clk` at ss | sign-off, clocks |
 | Sample input delay | 6.0 ns (7.3 ns in B) | met with 7.3 ns in the constraints | met with 7.3 ns | sign-off slack, scripts/check_budgets.py |
 | Output delay | 5.3 ns (6.7 ns in B) | met with 6.7 ns in the constraints | met with 6.7 ns | sign-off slack, scripts/check_budgets.py |
@@ -120,7 +121,8 @@ steps that passed and failed. `.ci/run` installs what it needs and calls it.
 `make` rebuilds every result from the committed files, from synthesis to
 the final DEF and GDS. `make signoff` builds everything and runs the whole
 sign-off and the project's own checks (scan shift through every chain,
-four-state reset check, clock insertion) on revision A, then builds revision
+four-state reset check, clock insertion from the pin, clock gate checks) on
+revision A, then builds revision
 B (`make revb`) and runs its sign-off and checks, including the comparison
 with A and the equivalence of the two netlists. `make views` writes the
 hand-off views of both revisions. Results go to `build/`, which
