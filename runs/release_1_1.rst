@@ -132,5 +132,14 @@ the clock gate checks.
 6. Release runs
 ---------------
 
-The release runs were started after the record runs; their results are
-not yet recorded here.
+The sign-off command was run with ``--release`` on both configurations in
+the same clone, after the record runs. Revision A's took 38 minutes and
+ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS roughy_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+With signoff/pending empty, no item is open, so the release bars judge the
+whole design.
+
+Revision B's release run is still going and is not yet recorded.

@@ -34,7 +34,7 @@ clone of commit 8657a9f, whose design and flow later commits keep. Release
 | Item | Revision A | Revision B |
 |---|---|---|
 | Sign-off command, whole run with `--record` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Sign-off command, `--release` | running at this commit | not yet run |
+| Sign-off command, `--release` | SIGNOFF PASS, 30 checks | running at this commit |
 | Project checks (clock insertion, clock gates, scan shift, four-state, floorplan, equivalence) | pass | pass |
 | B against A: equivalence, clock tree, pins, macros, ECO count, budgets | | pass; 44 of 1,500 instances changed |
 | signoff/pending | empty | empty |
