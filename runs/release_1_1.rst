@@ -133,7 +133,7 @@ the clock gate checks.
 ---------------
 
 The sign-off command was run with ``--release`` on both configurations in
-the same clone, after the record runs. Revision A's took 38 minutes and
+the same clone, after the record runs. Revision A's took 33 minutes and
 ended::
 
    PASS  record       17 of 17 items passed, 0 s
@@ -142,4 +142,9 @@ ended::
 With signoff/pending empty, no item is open, so the release bars judge the
 whole design.
 
-Revision B's release run is still going and is not yet recorded.
+Revision B's took 34 minutes and ended::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS roughy_irc_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Both revisions are therefore signed off at release 1.1.

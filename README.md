@@ -29,16 +29,17 @@ and `make signoff` rebuilds them from a clean checkout: revision A from
 synthesis, revision B as an ECO script on A's routed database. The figures
 below come from the release 1.1 runs (runs/release_1_1.rst) in a clean
 clone of commit 8657a9f, whose design and flow later commits keep. Release
-1.0 is commit 18a130e.
+1.1 is the commit tagged release-1.1, which records those runs, and release
+1.0 is commit 18a130e. **Both revisions are signed off.**
 
 | Item | Revision A | Revision B |
 |---|---|---|
 | Sign-off command, whole run with `--record` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Sign-off command, `--release` | SIGNOFF PASS, 30 checks | running at this commit |
+| Sign-off command, `--release` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | Project checks (clock insertion, clock gates, scan shift, four-state, floorplan, equivalence) | pass | pass |
 | B against A: equivalence, clock tree, pins, macros, ECO count, budgets | | pass; 44 of 1,500 instances changed |
 | signoff/pending | empty | empty |
-| Signed off | by the whole run; the release run is not yet recorded | by the whole run; the release run is not yet recorded |
+| Signed off | **yes** | **yes** |
 
 The specification's core insertion delay is measured from the block's own
 clock pin (doc/plan.rst, clocking; doc/integration.rst, section 6): 3.300 ns
