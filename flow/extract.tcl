@@ -2,7 +2,16 @@
 # extract.tcl : parasitics of a routed stage at one corner
 # ----------------------------------------------------------------------------
 
-read_db $::env(LAYOUT_DB)
+# From the layout tool's database (LAYOUT_DB), or from a DEF with its LEFs
+# (DEF_FILE, LEF_FILES) in OpenROAD, whose extraction is that of sign-off
+if {[info exists ::env(LAYOUT_DB)]} {
+  read_db $::env(LAYOUT_DB)
+} else {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $::env(DEF_FILE)
+}
 
 # Cut resistances in ohms, as sign-off sets them
 foreach {layer ohms} {mcon 9.3  via 4.5  via2 3.41  via3 3.41  via4 0.38} {

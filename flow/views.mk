@@ -48,12 +48,17 @@ $(BUILD)/views_$(1)/$(DESIGN).lef $(BUILD)/views_$(1)/$(DESIGN).v $(BUILD)/views
 	  NETLIST_FILE=$(BUILD)/views_$(1)/$(DESIGN).v POWER_NETLIST_FILE=$(BUILD)/views_$(1)/$(DESIGN)_pg.v \
 	  THREAD_COUNT=$(VIEWS_THREADS))
 
-# Parasitics by corner, with the cut resistances of sign-off
+# Parasitics by corner, extracted in OpenROAD from the final DEF with the
+# cut resistances of sign-off, which writes the same SPEF as sign-off. The
+# layout tool's extraction gave 4% more capacitance in all at tt, and from
+# 33% less to 37% more on single nets of 10 fF or more; a model timed on it
+# read reg_clk's tree up to 0.08 ns early
 $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/views_$(1)/$(DESIGN)_$(corner).spef): \
-  $(BUILD)/views_$(1)/$(DESIGN)_%.spef: $(VIEWS_LAYOUT_$(1))/$(DESIGN).gds flow/extract.tcl
+  $(BUILD)/views_$(1)/$(DESIGN)_%.spef: $(VIEWS_LAYOUT_$(1))/$(DESIGN).gds flow/extract.tcl | $(SRAM_VIEWS)
 	@mkdir -p $$(@D)/run
-	$(call layout_script,flow/extract.tcl,$(BUILD)/views_$(1)/run/extract_$$*.log,\
-	  LAYOUT_DB=$(VIEWS_LAYOUT_$(1))/$(DESIGN).odb RC_RULES=$$(VIEWS_RULES_$$*) SPEF_FILE=$$@)
+	env DEF_FILE=$(VIEWS_LAYOUT_$(1))/$(DESIGN).def LEF_FILES="$(LEF_FILES)" RC_RULES=$$(VIEWS_RULES_$$*) SPEF_FILE=$$@ \
+	  openroad -exit -no_init flow/extract.tcl > $(BUILD)/views_$(1)/run/extract_$$*.log 2>&1 \
+	  || (tail -30 $(BUILD)/views_$(1)/run/extract_$$*.log; false)
 
 # The model's constraints drop the port driver, whose delay would enter
 # every arc from the clock pin

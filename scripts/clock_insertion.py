@@ -76,7 +76,9 @@ proc clock_pin_slews {clock} {
 """
 
 
-MODEL_TOLERANCE = 0.05
+# The views' SPEF comes from the same extraction as this script's, so the
+# model differs from the measurement only by its table's interpolation
+MODEL_TOLERANCE = 0.01
 CUT_OHMS = {"mcon": 9.3, "via": 4.5, "via2": 3.41, "via3": 3.41, "via4": 0.38}
 
 
@@ -361,8 +363,8 @@ def main():
 
         # The model's clock tree paths at the pin's transition, which leave
         # out the derates, against the midway arrivals. The model is timed on
-        # the views' own SPEF and read from its table points, so it may
-        # differ by a few picoseconds, never by the tolerance
+        # the views' own SPEF, extracted as here, and read between its table
+        # points, so it may differ by a picosecond or two, never by 10 ps
         if args.model:
             for kind, measured, label_text in (("max_clock_tree_path", pin["latest"], "latest"),
                                                ("min_clock_tree_path", pin["earliest"], "earliest")):
