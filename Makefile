@@ -361,6 +361,22 @@ power: $(BUILD)/final/power_sources.toml
 $(BUILD)/final/power_sources.toml: $(BUILD)/final/$(DESIGN).gds scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(BUILD)/final/$(DESIGN).def --out $@
 
+# The feed points of each configuration must be the strap ends of its
+# layout. The test moves one point of a copy by 1 um, which must fail
+POWER_SOURCES = python3 scripts/power_sources.py
+
+.PHONY: power-sources power-sources-test
+power-sources: $(BUILD)/final/$(DESIGN).gds
+	$(POWER_SOURCES) --def $(BUILD)/final/$(DESIGN).def --check signoff/$(DESIGN).toml
+
+power-sources-test: $(BUILD)/final/$(DESIGN).gds
+	mkdir -p $(BUILD)/power_test
+	sed '0,/"met5", 12.640,/s//"met5", 13.640,/' signoff/$(DESIGN).toml > $(BUILD)/power_test/moved_source.toml
+	test $$(diff signoff/$(DESIGN).toml $(BUILD)/power_test/moved_source.toml | grep -c '^>') -eq 1
+	status=0; \
+	$(POWER_SOURCES) --def $(BUILD)/final/$(DESIGN).def --check $(BUILD)/power_test/moved_source.toml || status=$$?; \
+	test $$status -eq 1
+
 # Workload power of a sign-off run by unit and class, which must add up to
 # the run's power_mw. The test drops the instance of most power from a copy
 # of the table and must fail with exit 1
@@ -469,6 +485,7 @@ signoff: final power
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory scan-check DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory xcheck DFT_STAGE=final     || status=1; \
+	$(MAKE) --no-print-directory power-sources               || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory revb                          || status=1; \
 	$(MAKE) --no-print-directory revisions                     || status=1; \
@@ -477,6 +494,7 @@ signoff: final power
 	$(MAKE) --no-print-directory clock-revb                    || status=1; \
 	$(MAKE) --no-print-directory scan-check DFT_STAGE=revb     || status=1; \
 	$(MAKE) --no-print-directory xcheck DFT_STAGE=revb         || status=1; \
+	$(POWER_SOURCES) --def $(BUILD)/revb/$(DESIGN).def --check signoff/$(DESIGN)_revb.toml || status=1; \
 	signoff run signoff/$(DESIGN)_revb.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb || status=1; \
 	exit $$status
 

@@ -85,153 +85,153 @@ mode     = "func"
 workload = "test=workload"
 sources.VDD = [
     ["met5", 12.640, 65.280],
-    ["met5", 3016.000, 65.280],
+    ["met5", 3017.380, 65.280],
     ["met5", 12.640, 119.680],
-    ["met5", 3016.000, 119.680],
+    ["met5", 3017.380, 119.680],
     ["met5", 12.640, 174.080],
-    ["met5", 3016.000, 174.080],
+    ["met5", 3017.380, 174.080],
     ["met5", 12.640, 228.480],
-    ["met5", 3016.000, 228.480],
+    ["met5", 3017.380, 228.480],
     ["met5", 12.640, 282.880],
-    ["met5", 3016.000, 282.880],
+    ["met5", 3017.380, 282.880],
     ["met5", 12.640, 337.280],
-    ["met5", 3016.000, 337.280],
+    ["met5", 3017.380, 337.280],
     ["met5", 12.640, 391.680],
-    ["met5", 3016.000, 391.680],
+    ["met5", 3017.380, 391.680],
     ["met5", 12.640, 446.080],
-    ["met5", 3016.000, 446.080],
+    ["met5", 3017.380, 446.080],
     ["met5", 12.640, 500.480],
-    ["met5", 3016.000, 500.480],
+    ["met5", 3017.380, 500.480],
     ["met5", 12.640, 554.880],
-    ["met5", 3016.000, 554.880],
+    ["met5", 3017.380, 554.880],
     ["met5", 12.640, 609.280],
-    ["met5", 3016.000, 609.280],
+    ["met5", 3017.380, 609.280],
     ["met5", 12.640, 663.680],
-    ["met5", 3016.000, 663.680],
+    ["met5", 3017.380, 663.680],
     ["met5", 12.640, 718.080],
-    ["met5", 3016.000, 718.080],
+    ["met5", 3017.380, 718.080],
     ["met5", 12.640, 772.480],
-    ["met5", 3016.000, 772.480],
+    ["met5", 3017.380, 772.480],
     ["met5", 12.640, 826.880],
-    ["met5", 3016.000, 826.880],
+    ["met5", 3017.380, 826.880],
     ["met5", 12.640, 881.280],
-    ["met5", 3016.000, 881.280],
+    ["met5", 3017.380, 881.280],
     ["met5", 12.640, 935.680],
-    ["met5", 3016.000, 935.680],
+    ["met5", 3017.380, 935.680],
     ["met5", 12.640, 990.080],
-    ["met5", 3016.000, 990.080],
+    ["met5", 3017.380, 990.080],
     ["met5", 12.640, 1044.480],
-    ["met5", 3016.000, 1044.480],
+    ["met5", 3017.380, 1044.480],
     ["met5", 12.640, 1098.880],
-    ["met5", 3016.000, 1098.880],
+    ["met5", 3017.380, 1098.880],
     ["met5", 12.640, 1153.280],
-    ["met5", 3016.000, 1153.280],
+    ["met5", 3017.380, 1153.280],
     ["met5", 12.640, 1207.680],
-    ["met5", 3016.000, 1207.680],
+    ["met5", 3017.380, 1207.680],
     ["met5", 12.640, 1262.080],
-    ["met5", 3016.000, 1262.080],
+    ["met5", 3017.380, 1262.080],
     ["met5", 12.640, 1316.480],
-    ["met5", 3016.000, 1316.480],
+    ["met5", 3017.380, 1316.480],
     ["met5", 12.640, 1370.880],
-    ["met5", 3016.000, 1370.880],
+    ["met5", 3017.380, 1370.880],
     ["met5", 12.640, 1425.280],
-    ["met5", 3016.000, 1425.280],
+    ["met5", 3017.380, 1425.280],
     ["met5", 12.640, 1479.680],
-    ["met5", 3016.000, 1479.680],
+    ["met5", 3017.380, 1479.680],
     ["met5", 12.640, 1534.080],
-    ["met5", 3016.000, 1534.080],
+    ["met5", 3017.380, 1534.080],
     ["met5", 12.640, 1588.480],
-    ["met5", 3016.000, 1588.480],
+    ["met5", 3017.380, 1588.480],
     ["met5", 12.640, 1642.880],
-    ["met5", 3016.000, 1642.880],
+    ["met5", 3017.380, 1642.880],
     ["met5", 12.640, 1697.280],
-    ["met5", 3016.000, 1697.280],
+    ["met5", 3017.380, 1697.280],
     ["met5", 12.640, 1751.680],
-    ["met5", 3016.000, 1751.680],
+    ["met5", 3017.380, 1751.680],
     ["met5", 12.640, 1806.080],
-    ["met5", 3016.000, 1806.080],
+    ["met5", 3017.380, 1806.080],
     ["met5", 12.640, 1860.480],
-    ["met5", 3016.000, 1860.480],
+    ["met5", 3017.380, 1860.480],
     ["met5", 12.640, 1914.880],
-    ["met5", 3016.000, 1914.880],
+    ["met5", 3017.380, 1914.880],
     ["met5", 12.640, 1969.280],
-    ["met5", 3016.000, 1969.280],
+    ["met5", 3017.380, 1969.280],
 ]
 sources.VSS = [
     ["met5", 12.640, 38.080],
-    ["met5", 3016.000, 38.080],
+    ["met5", 3017.380, 38.080],
     ["met5", 12.640, 92.480],
-    ["met5", 3016.000, 92.480],
+    ["met5", 3017.380, 92.480],
     ["met5", 12.640, 146.880],
-    ["met5", 3016.000, 146.880],
+    ["met5", 3017.380, 146.880],
     ["met5", 12.640, 201.280],
-    ["met5", 3016.000, 201.280],
+    ["met5", 3017.380, 201.280],
     ["met5", 12.640, 255.680],
-    ["met5", 3016.000, 255.680],
+    ["met5", 3017.380, 255.680],
     ["met5", 12.640, 310.080],
-    ["met5", 3016.000, 310.080],
+    ["met5", 3017.380, 310.080],
     ["met5", 12.640, 364.480],
-    ["met5", 3016.000, 364.480],
+    ["met5", 3017.380, 364.480],
     ["met5", 12.640, 418.880],
-    ["met5", 3016.000, 418.880],
+    ["met5", 3017.380, 418.880],
     ["met5", 12.640, 473.280],
-    ["met5", 3016.000, 473.280],
+    ["met5", 3017.380, 473.280],
     ["met5", 12.640, 527.680],
-    ["met5", 3016.000, 527.680],
+    ["met5", 3017.380, 527.680],
     ["met5", 12.640, 582.080],
-    ["met5", 3016.000, 582.080],
+    ["met5", 3017.380, 582.080],
     ["met5", 12.640, 636.480],
-    ["met5", 3016.000, 636.480],
+    ["met5", 3017.380, 636.480],
     ["met5", 12.640, 690.880],
-    ["met5", 3016.000, 690.880],
+    ["met5", 3017.380, 690.880],
     ["met5", 12.640, 745.280],
-    ["met5", 3016.000, 745.280],
+    ["met5", 3017.380, 745.280],
     ["met5", 12.640, 799.680],
-    ["met5", 3016.000, 799.680],
+    ["met5", 3017.380, 799.680],
     ["met5", 12.640, 854.080],
-    ["met5", 3016.000, 854.080],
+    ["met5", 3017.380, 854.080],
     ["met5", 12.640, 908.480],
-    ["met5", 3016.000, 908.480],
+    ["met5", 3017.380, 908.480],
     ["met5", 12.640, 962.880],
-    ["met5", 3016.000, 962.880],
+    ["met5", 3017.380, 962.880],
     ["met5", 12.640, 1017.280],
-    ["met5", 3016.000, 1017.280],
+    ["met5", 3017.380, 1017.280],
     ["met5", 12.640, 1071.680],
-    ["met5", 3016.000, 1071.680],
+    ["met5", 3017.380, 1071.680],
     ["met5", 12.640, 1126.080],
-    ["met5", 3016.000, 1126.080],
+    ["met5", 3017.380, 1126.080],
     ["met5", 12.640, 1180.480],
-    ["met5", 3016.000, 1180.480],
+    ["met5", 3017.380, 1180.480],
     ["met5", 12.640, 1234.880],
-    ["met5", 3016.000, 1234.880],
+    ["met5", 3017.380, 1234.880],
     ["met5", 12.640, 1289.280],
-    ["met5", 3016.000, 1289.280],
+    ["met5", 3017.380, 1289.280],
     ["met5", 12.640, 1343.680],
-    ["met5", 3016.000, 1343.680],
+    ["met5", 3017.380, 1343.680],
     ["met5", 12.640, 1398.080],
-    ["met5", 3016.000, 1398.080],
+    ["met5", 3017.380, 1398.080],
     ["met5", 12.640, 1452.480],
-    ["met5", 3016.000, 1452.480],
+    ["met5", 3017.380, 1452.480],
     ["met5", 12.640, 1506.880],
-    ["met5", 3016.000, 1506.880],
+    ["met5", 3017.380, 1506.880],
     ["met5", 12.640, 1561.280],
-    ["met5", 3016.000, 1561.280],
+    ["met5", 3017.380, 1561.280],
     ["met5", 12.640, 1615.680],
-    ["met5", 3016.000, 1615.680],
+    ["met5", 3017.380, 1615.680],
     ["met5", 12.640, 1670.080],
-    ["met5", 3016.000, 1670.080],
+    ["met5", 3017.380, 1670.080],
     ["met5", 12.640, 1724.480],
-    ["met5", 3016.000, 1724.480],
+    ["met5", 3017.380, 1724.480],
     ["met5", 12.640, 1778.880],
-    ["met5", 3016.000, 1778.880],
+    ["met5", 3017.380, 1778.880],
     ["met5", 12.640, 1833.280],
-    ["met5", 3016.000, 1833.280],
+    ["met5", 3017.380, 1833.280],
     ["met5", 12.640, 1887.680],
-    ["met5", 3016.000, 1887.680],
+    ["met5", 3017.380, 1887.680],
     ["met5", 12.640, 1942.080],
-    ["met5", 3016.000, 1942.080],
+    ["met5", 3017.380, 1942.080],
     ["met5", 12.640, 1996.480],
-    ["met5", 3016.000, 1996.480],
+    ["met5", 3017.380, 1996.480],
 ]
 
 # Workload power at tt, and the block's own share of it without the 8 mW
