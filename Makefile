@@ -438,12 +438,13 @@ GATE_CHECK = $(BUILD)/clock_gate_check
 clock-gate-check:
 	scripts/clock_gate_check.sh $(GATE_CHECK)/rtl
 
-# The same on two faulty copies of the RTL, which must each fail: the FIR
-# gate's test enable inverted, and the enable of the ring's port 1 gates
-# tied high. The copies run one after the other to keep to four simulations.
+# The same on three faulty copies of the RTL, which must each fail: the FIR
+# gate's test enable inverted, the enable of the ring's port 1 gates tied
+# high, and the solver gate's enable tied high. The copies run one after the
+# other to keep to four simulations.
 clock-gate-test:
-	rm -rf $(GATE_CHECK)/inverted_sce $(GATE_CHECK)/stuck_enable
-	mkdir -p $(GATE_CHECK)/inverted_sce $(GATE_CHECK)/stuck_enable
+	rm -rf $(GATE_CHECK)/inverted_sce $(GATE_CHECK)/stuck_enable $(GATE_CHECK)/stuck_logic
+	mkdir -p $(GATE_CHECK)/inverted_sce $(GATE_CHECK)/stuck_enable $(GATE_CHECK)/stuck_logic
 	cp -r rtl $(GATE_CHECK)/inverted_sce/rtl
 	sed -i '/clock_gate u_fir_gate/,/);/s/(scan_en)/(!scan_en)/' $(GATE_CHECK)/inverted_sce/rtl/roughy_irc.sv
 	test $$(grep -c "(!scan_en)" $(GATE_CHECK)/inverted_sce/rtl/roughy_irc.sv) -eq 1
@@ -458,6 +459,14 @@ clock-gate-test:
 	scripts/clock_gate_check.sh $(GATE_CHECK)/stuck_enable $(GATE_CHECK)/stuck_enable/rtl || status=$$?; \
 	test $$status -eq 1
 	grep -q "u_clock1_gate: gated clock runs with csb1 high" $(GATE_CHECK)/stuck_enable/run.test=workload.log
+	cp -r rtl $(GATE_CHECK)/stuck_logic/rtl
+	sed -i "/clock_gate u_solver_gate/,/);/s/(solver_enable)/(1'b1)/" $(GATE_CHECK)/stuck_logic/rtl/roughy_irc.sv
+	test $$(grep -c "\.GATE (1'b1)" $(GATE_CHECK)/stuck_logic/rtl/roughy_irc.sv) -eq 1
+	status=0; \
+	scripts/clock_gate_check.sh $(GATE_CHECK)/stuck_logic $(GATE_CHECK)/stuck_logic/rtl > $(GATE_CHECK)/stuck_logic/check.log || status=$$?; \
+	cat $(GATE_CHECK)/stuck_logic/check.log; \
+	test $$status -eq 1
+	grep -q "never stopped or never ran: u_solver_gate:" $(GATE_CHECK)/stuck_logic/check.log
 
 # ----------------------------------------------------------------------------
 # Sign-off

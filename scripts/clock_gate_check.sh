@@ -69,6 +69,22 @@ if [ "$ports" -eq 0 ]; then
   exit 1
 fi
 
+# Logic gate activity of the workload run: each gate must run in some cycles
+# and stop in others, so that an enable stuck high or low is caught
+gates=$build/gate_activity.txt
+grep "^gate " "$build/run.test=workload.log" > "$gates" 2>/dev/null || true
+cat "$gates"
+if [ "$(wc -l < "$gates")" -ne 8 ]; then
+  echo "clock gate check: FAIL: $(wc -l < "$gates") of 8 logic gates reported in the workload run"
+  exit 1
+fi
+constant=$(awk '$5 == 0 || $5 >= $7' "$gates" | wc -l)
+if [ "$constant" -ne 0 ]; then
+  awk '$5 == 0 || $5 >= $7 { print "never stopped or never ran:", $2 }' "$gates"
+  echo "clock gate check: FAIL: $constant logic gates run in no cycle or in every cycle of operation"
+  exit 1
+fi
+
 # A selected cycle without its clock edge is a port that was never accessed
 unclocked=$(awk '$5 != $NF' "$activity" | wc -l)
 if [ "$unclocked" -ne 0 ]; then
@@ -76,4 +92,4 @@ if [ "$unclocked" -ne 0 ]; then
   echo "clock gate check: FAIL: $unclocked ports have selected cycles and gated edges that differ"
   exit 1
 fi
-echo "clock gate check: PASS: $runs runs, $ports ports in $activity, $seconds s"
+echo "clock gate check: PASS: $runs runs, $ports ports in $activity, 8 logic gates in $gates, $seconds s"

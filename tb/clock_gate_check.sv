@@ -32,6 +32,7 @@ module clock_gate_check;
   longint           cycles          = 0;
   longint           selected [PORTS];
   longint           port_edges [PORTS];
+  longint           logic_edges [LOGIC_GATES];
 
   // ----------------------------------------------------------------------------
   // Logic gates
@@ -149,6 +150,14 @@ module clock_gate_check;
     end
   end
 
+  // Edges of each logic gate in operation, which the script compares with
+  // the cycles of the workload run: an enable stuck high never stops
+  for (genvar g = 0; g < LOGIC_GATES; g++) begin : g_logic_activity
+    always @(posedge gated[g])
+      if (operating)
+        logic_edges[g]++;
+  end
+
   // Running at every edge of a shift
   always @(posedge roughy_irc_tb.shifting)
     foreach (edges[g])
@@ -175,9 +184,12 @@ module clock_gate_check;
           selected[p]++;
     end
 
-  final
+  final begin
     foreach (ports[p])
       $display("port %s: selected %0d of %0d cycles in operation, gated edges %0d",
                ports[p], selected[p], cycles, port_edges[p]);
+    foreach (logic_edges[g])
+      $display("gate %s: gated edges %0d of %0d cycles in operation", names[g], logic_edges[g], cycles);
+  end
 
 endmodule
