@@ -208,7 +208,10 @@ $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha | $(SRAM_LIBS)
 # Hold repair on the routed layout
 # ----------------------------------------------------------------------------
 
-# Hold at ff and removal in capture, on parasitics extracted as sign-off does
+# Hold at ff and removal in capture, on parasitics that the layout tool
+# extracts with sign-off's rules and cut resistances. They differ from
+# sign-off's own extraction (4% more capacitance at tt), so the margin is
+# judged on other parasitics than sign-off's
 ECO_HOLD_MARGIN = 0.06
 
 eco: $(BUILD)/eco/$(DESIGN).def

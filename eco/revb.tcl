@@ -4,8 +4,10 @@
 
 set_thread_count $::env(LAYOUT_THREADS)
 
-# Parasitics at both corners, extracted as sign-off does and read back, since
-# the timer sees extracted wires only from a SPEF
+# Parasitics at both corners, extracted with sign-off's rules and cut
+# resistances and read back, since the timer sees extracted wires only from
+# a SPEF. The layout tool's extractor gives somewhat more capacitance than
+# sign-off's (4% at tt)
 proc extract_corners {label} {
   foreach {corner rules} [list ss $::env(SLOW_RC) ff $::env(FAST_RC)] {
     define_process_corner -ext_model_index 0 X
