@@ -14,20 +14,19 @@ database, so its clock tree, macros and every other pin are those of A.
 
 Every view below is written by ``make views``, which builds
 ``build/flow/views_a`` from revision A's routed database and
-``build/flow/views_b`` from revision B's. Release 1.1 keeps the layouts of
-release 1.0, and the final DEF of its release run has the same SHA-256 as
-that of release 1.0. The views and the clock tables of section 6 come from
-``make views`` on that layout with the clock script of release 1.1. The
-other figures of revision A come from the closure run of commit 34577c3
-(run record "Closure runs"), and those of revision B from its run at commit
-18a130e, in which ``eco/revb.tcl`` rebuilt B on the same database of A.
-The release runs of commit 8657a9f (run record "Release 1.1") gave the same
-figures. A figure marked "views run" comes from the views of its revision,
+``build/flow/views_b`` from revision B's. The figures below are those of
+release 1.2, whose layouts gate the clock of every SRAM port. They come from
+the second release 1.2 run, in a clean clone of commit e086909 (run record
+"Release 1.2", section 8): the sign-off figures from its record runs, and
+the views, clock and port tables from ``make views`` in the same clone,
+whose insertion and port reports equal those of the main checkout's views
+of the same commit line for line. A figure marked "views run" comes from the views of its revision,
 and one marked "sign-off" from the sign-off report of its revision.
 
-Both revisions passed the sign-off command in the release 1.1 runs, A with
+Both revisions passed the sign-off command in the release 1.2 runs, A with
 29 checks and B with 30, its frozen check included, and every check of the
-project, the clock insertion from the pin of section 6 included.
+project, the clock insertion from the pin of section 6 and the view checks
+of section 2.5 included.
 
 2. Views
 ========
@@ -64,8 +63,10 @@ both.
 -----------
 
 Each corner reads the libraries and extraction rules in the next table.
-Parasitics are extracted with the via resistances that sign-off uses
-(``flow/extract.tcl``).
+Parasitics are extracted in OpenROAD from the final DEF with the via
+resistances that sign-off uses (``flow/extract.tcl``), as the sign-off
+command extracts them. Revision A's tt SPEF equals the sign-off command's
+line for line, but for its date.
 
 ======  ===================================  =============================  =========================================
 Corner  Standard cells                       SRAMs, typical view only       Extraction rules
@@ -75,12 +76,14 @@ tt      ``sky130_fd_sc_hd__tt_025C_1v80``    ``*_TT_1p8V_25C``              ``ru
 ff      ``sky130_fd_sc_hd__ff_n40C_1v95``    ``*_TT_1p8V_25C``              ``rules.openrcx.sky130A.min.calibre``
 ======  ===================================  =============================  =========================================
 
-The SPEFs of revision A hold 709.6, 634.1 and 563.9 pF of wire capacitance
-at ss, tt and ff, and those of revision B 0.5 pF more at each corner (views
-runs). The sign-off command's own extraction reports 661.5, 607.8 and
-545.4 pF for A and 662.1, 608.3 and 545.9 pF for B, so the views are 3 to
-7% heavier. In both revisions the worst port hold slack at ff is 0.088 ns
-in the views run and 0.069 ns in sign-off, both at ``reg_wdata[6]``.
+The SPEFs of revision A hold 682.3, 626.7 and 561.8 pF of wire capacitance
+at ss, tt and ff, the sign-off command's figures, and those of revision B
+0.1 to 0.2 pF more (views runs). In both revisions the worst port hold slack
+at ff is 0.069 ns at ``reg_addr[5]``, in the views run and in sign-off.
+Before commit 64ef73d the views took their parasitics from the layout tool's
+own extraction, which gave 4% more capacitance in all and from 33% less to
+37% more on single nets of 10 fF or more. Models timed on it read
+``reg_clk``'s tree up to 0.081 ns early, and ``make views`` failed on it.
 
 2.3 Timing models
 -----------------
@@ -99,7 +102,8 @@ The setup and hold checks of the model carry the block's OCV derates (5% on
 cells and nets, 10% on the SRAMs). Its clock-to-output and clock tree path
 arcs are nominal. The top must therefore derate the model's cell delays by
 the block's 5%, as below. Without that, the outputs read up to 0.22 ns
-optimistic at ss for setup and for hold in revision A, and 0.23 ns in B::
+optimistic at ss for setup and for hold in revision A, and 0.23 ns in B
+(views runs of release 1.1, not measured again on release 1.2)::
 
    set_timing_derate -early 0.95 -cell_delay [get_lib_cells roughy_irc_*/roughy_irc]
    set_timing_derate -late  1.05 -cell_delay [get_lib_cells roughy_irc_*/roughy_irc]
@@ -111,10 +115,9 @@ netlist and SPEF, or left to the block's own sign-off at 20 MHz.
 The resets are bounded by a maximum delay of 13.333 ns that ignores clock
 latency. A model's check arc is counted from the clock pin and cannot carry
 that bound, so the model overstates the reset slack. Under the model's
-constraints at ss the block reads 11.83 ns for ``rst_n`` and 11.40 ns for
-``reg_rst_n``, where the model reads 13.00 and 12.82 ns (views runs, the
-same in both revisions). The reset paths inside the block take at most
-1.93 ns at ss.
+constraints at ss the block reads 10.87 ns for ``rst_n`` and 11.40 ns for
+``reg_rst_n``, where the model reads 11.81 and 12.96 ns (views runs, the
+same in both revisions, from the logs of the check in section 2.5).
 
 2.4 Constraints
 ---------------
@@ -158,9 +161,9 @@ revisions have the same port checks and the same nets without parasitics.
 ======  ===========  ==========================  ==========================  =============================
 Corner  Port checks  Largest difference, A (ns)  Largest difference, B (ns)  Nets without parasitics
 ======  ===========  ==========================  ==========================  =============================
-ss      436          0.0040                      0.0045                      204 drivers, none with a load
-tt      436          0.0034                      0.0045                      204 drivers, none with a load
-ff      436          0.0019                      0.0019                      204 drivers, none with a load
+ss      436          0.0052                      0.0060                      146 drivers, none with a load
+tt      436          0.0029                      0.0034                      146 drivers, none with a load
+ff      436          0.0027                      0.0022                      146 drivers, none with a load
 ======  ===========  ==========================  ==========================  =============================
 
 The limit is 0.010 ns. Run on a copy with a LEF that kept its met5
@@ -210,11 +213,12 @@ every 54.40 um, and the nets alternate every 27.20 um, ``VSS`` first. The
 strap positions are those of the pin table in section 3. The straps join
 the met4 grid of the block and every SRAM's met4 supply pins.
 
-The static drop was analysed with each strap fed at x = 12.64 um at its
-west end and at x = 3,016.00 um, 1.38 um inside its east end, where the
-top's straps are to enter. The feed points were written for the die of
-release 1.1, which was 1.38 um narrower. The figures are given in the next
-table.
+The static drop was analysed with each strap fed at its two ends, at
+x = 12.64 um and x = 3,017.38 um, where the top's straps are to enter
+(``scripts/power_sources.py``, which ``make signoff`` also runs to check
+both configurations against the layout). The figures are given in the next
+table. They equal those of the first release 1.2 run, whose east feed
+points lay 1.38 um inside the straps' ends.
 
 ==================================  ==============================  ==============================  ===========================
 Figure                              Revision A                      Revision B                      Source
@@ -297,24 +301,21 @@ Clock        Corner  Pin arrival  Latest  Mean
 The timing models give the tree from the pin as the minimum and maximum
 clock tree path of each clock, tabled against the pin's transition. Read at
 the transitions above, they are compared with the midway arrivals of
-section 6.1 in the next table. They leave out the derates. For ``clk`` they
-agree within 0.041 ns. For ``reg_clk`` at ss and tt the models read up to
-0.081 ns early, beyond the 0.05 ns that ``make views`` allows, so that step
-fails. The models interpolate linearly between the transitions of 0.224 and
-0.630 ns of their tables, which lie on either side of the pin's transition,
-and a top that uses them should add 0.08 ns to ``reg_clk``'s latency at ss
-and 0.06 ns at tt.
+section 6.1 in the next table. They leave out the derates. Both clocks agree
+within 0.001 ns at every corner in both revisions, against the 0.01 ns that
+``make views`` allows, so a top can take the models' clock tree paths as
+they stand.
 
 ===========  ======  =================  =================
 Clock        Corner  Model max against  Model min against
                      latest (ns)        earliest (ns)
 ===========  ======  =================  =================
-``clk``      ss      3.434 / 3.411      2.622 / 2.582
-``clk``      tt      1.895 / 1.929      1.448 / 1.463
-``clk``      ff      1.290 / 1.323      0.981 / 0.997
-``reg_clk``  ss      1.103 / 1.161      1.054 / 1.135
-``reg_clk``  tt      0.635 / 0.681      0.603 / 0.660
-``reg_clk``  ff      0.441 / 0.472      0.415 / 0.457
+``clk``      ss      3.410 / 3.411      2.581 / 2.582
+``clk``      tt      1.929 / 1.929      1.462 / 1.463
+``clk``      ff      1.322 / 1.323      0.997 / 0.997
+``reg_clk``  ss      1.160 / 1.161      1.134 / 1.135
+``reg_clk``  tt      0.680 / 0.681      0.660 / 0.660
+``reg_clk``  ff      0.472 / 0.472      0.456 / 0.457
 ===========  ======  =================  =================
 
 7. Port budgets
@@ -330,13 +331,13 @@ runs, ``run/ports_*.rpt``).
 =================  =============  ==========  ==========  =========  =========  =========  =========
 Ports              Budget         Setup ss A  Setup ss B  Hold ss A  Hold ss B  Hold ff A  Hold ff B
 =================  =============  ==========  ==========  =========  =========  =========  =========
-``samp_*``         7.3 ns in      2.556       2.556       0.863      0.863      0.270      0.270
-``eq_*``           6.7 ns out     4.294       3.997       0.896      0.887      0.256      0.252
-``reg_*`` inputs   18.0 ns in     19.549      19.549      0.408      0.408      0.085      0.085
-``reg_*`` outputs  18.0 ns out    19.423      19.423      1.407      1.407      0.427      0.427
-``scan_in[0:6]``   7.3 ns in      2.608       2.608       0.973      0.973      0.271      0.271
-``scan_in[7]``     18.0 ns in     19.429      19.429      1.478      1.478      0.468      0.468
-Resets             13.333 ns max  10.770      10.770      none       none       none       none
+``samp_*``         7.3 ns in      2.600       2.600       0.850      0.850      0.250      0.250
+``eq_*``           6.7 ns out     4.292       4.018       0.872      0.864      0.250      0.247
+``reg_*`` inputs   18.0 ns in     19.476      19.476      0.371      0.371      0.069      0.069
+``reg_*`` outputs  18.0 ns out    19.445      19.445      1.373      1.373      0.433      0.433
+``scan_in[0:6]``   7.3 ns in      2.652       2.652       0.961      0.961      0.256      0.256
+``scan_in[7]``     18.0 ns in     19.418      19.418      1.474      1.474      0.477      0.477
+Resets             13.333 ns max  10.804      10.804      none       none       none       none
 =================  =============  ==========  ==========  =========  =========  =========  =========
 
 ``scan_out`` is held low in ``func`` by ``scan_mode`` and is not timed
@@ -396,8 +397,8 @@ These are the following:
 - the models' minimum period and every inner slack of the block, since
   inner paths run through the SRAMs,
 - the hold figures at ff and the setup figures at ss on SRAM paths,
-- the power of 127.8 mW on the workload in both revisions, 94.8 mW of it
-  in the SRAMs.
+- the power of 98.8 mW on the workload in both revisions, 65.6 mW of it
+  in the SRAMs, 64 mW of which the specification sets.
 
 No port arc of the models passes through an SRAM, because every port is
 registered at its pin, so the port budgets of section 7 rest on the

@@ -429,9 +429,10 @@ instances may be added, resized or moved.
 Measured figures
 ================
 
-The figures below come from the release 1.2 run (runs/, record
-release_1_2.rst), the whole sign-off of the layout that the flow of commit
-db771f5 builds, unless the table names another source.
+The figures below come from the release 1.2 runs (runs/, record
+release_1_2.rst, sections 4 and 8), the whole sign-off of the layout that
+the flow of commits db771f5 and e086909 builds (the same final DEF), unless
+the table names another source.
 
 ==========================================  ==========================  ===================================
 Figure                                      Planned                     Measured

@@ -44,6 +44,7 @@ rows 16 and 17.
 22  Release 1.1, layout of row 19         final       1.009      0.000     0.343 / 0.018     0          0      0.720
 23  SRAM port gates, five feeds tried      tree        not read   not read  not read          n/a        n/a    not read
 24  Release 1.2, gates on the taps         final       0.687      0.000     0.371 / 0.069     7          0      0.723
+25  Release 1.2 again, same layout         final       0.687      0.000     0.371 / 0.069     7          0      0.723
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -63,6 +64,8 @@ as are those of row 21, a trial recorded in ``clock_structure.rst``
 ``release_1_1.rst``. Row 23 is recorded in ``clock_structure.rst``
 (section 5) and row 24, whose slacks are sign-off's, in
 ``release_1_2.rst``, with its power in ``power.rst`` and its cells in
-``cell_growth.rst`` (section 8);
+``cell_growth.rst`` (section 8). Row 25 is the second release run of the
+same layout, with sign-off's extraction for the views and the power feed
+points on the strap ends (``release_1_2.rst``, section 8);
 the placement change of row 19 comes from ``cell_growth.rst``, and the ECO
 of row 20 from ``revision_b.rst``.

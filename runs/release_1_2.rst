@@ -6,6 +6,12 @@
 Release 1.2
 ===========
 
+Sections 2 to 7 record the first release run, in a clean clone of commit
+db771f5. Section 8 records the second, of commit e086909, which takes the
+views' parasitics from sign-off's extraction, puts the power feed points on
+the straps' ends and adds a clock gate check. Its layouts are those of the
+first run, and it is the release.
+
 1. Change
 ---------
 
@@ -194,5 +200,131 @@ the models. The failure stays listed (README).
 ----------
 
 Glitch power was not estimated. The reg_clk model disagreement was not
-traced to its cause. The two mutant survivors were not given better tests,
-because the sign-off bench is locked and sees only the ports.
+traced to its cause in this run (section 8 gives it). The two mutant
+survivors were not given better tests, because the sign-off bench is locked
+and sees only the ports.
+
+8. Second release run
+---------------------
+
+8.1 Changes
+~~~~~~~~~~~
+
+Three faults of the first run were mended, with no change to the design or
+to the layout flow's results:
+
+- Views (commit 64ef73d). The models' disagreement with the measured
+  ``reg_clk`` tree came from the parasitics, not from the models. The views'
+  SPEF was written by the layout tool's own extractor, while the sign-off
+  command and ``scripts/clock_insertion.py`` extract in OpenROAD. With the
+  same rules and cut resistances, the layout tool's tt SPEF held 653.6 pF
+  against sign-off's 626.7 pF, and on the 14,019 nets of 10 fF or more it
+  read from 0.67 to 1.37 times sign-off's capacitance (median 1.04); the
+  root net of ``reg_clk``'s tree read 0.127 pF against 0.173 pF. Timed on
+  the first run's tt SPEF, in either timer, the ``reg_clk`` tree read 0.60
+  to 0.64 ns, as the model did; on sign-off's SPEF it read 0.66 to 0.68 ns,
+  as measured. ``flow/extract.tcl`` now also reads a DEF, and ``make
+  views`` runs it in OpenROAD on the final DEF. The new tt SPEF of revision
+  A equals sign-off's line for line but for its date. The tolerance of the
+  model comparison fell from 0.05 to 0.01 ns.
+- Power feed points (commit 6e6ea08). Both configurations fed the east
+  ends of the straps at x = 3,016.000 um, the strap ends of release 1.1,
+  1.38 um inside the wider die's. They now hold the strap ends that
+  ``scripts/power_sources.py`` finds (x = 3,017.380 um). Its new
+  ``--check`` compares a configuration with the layout, and ``make
+  signoff`` runs it on both revisions. On the old files it failed::
+
+     power_sources: FAIL signoff/roughy_irc.toml: sources.VDD has 72 points, the layout 72; 36 not on a strap end, 36 strap ends not fed
+       given, not a strap end: ['met5', 3016.0, 65.28]
+       strap end, not given:   ['met5', 3017.38, 65.28]
+
+  ``make power-sources-test`` moves one point of a copy by 1 um and fails
+  as it must.
+- Clock gates (commit e086909). The workload run prints the edges of each
+  logic gate in operation, and ``scripts/clock_gate_check.sh`` fails on a
+  gate that never stops or never runs. With ``u_solver_gate``'s enable tied
+  high, all 11 bench runs pass and the check fails with 208,887 edges in
+  208,887 cycles (tb/README.rst).
+
+In the main checkout, the change of ``flow/extract.tcl`` reran the hold
+repair stage, which uses it. Its output had the same content as before, so
+the later stages were not redone, and the final DEFs of both revisions kept
+the SHA-256 of the first run's (fdef580c... for A, 666b7e7c... for B).
+
+8.2 Runs
+~~~~~~~~
+
+In a clean clone of commit e086909, ``make signoff SIGNOFF_FLAGS=--record``
+rebuilt revision A from synthesis in about ten minutes, to a final DEF of
+the same SHA-256, and ran every project check and both record runs.
+Revision A's ended::
+
+   SIGNOFF PASS roughy_irc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Revision B's ended::
+
+   SIGNOFF PASS roughy_irc_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Then ``make release`` ran both release runs. Revision A's ended::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS roughy_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Revision B's ended::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS roughy_irc_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+signoff/pending is empty and there is no tb/pending, so the release bars
+judged the whole design, and both revisions are signed off at release 1.2.
+Each sign-off run ran alone: ``make signoff`` took 74 minutes with both
+record runs, and ``make release`` 71.
+
+The record runs left runs/signoff.csv as the first run had written it, so
+every recorded figure repeated. The project checks of ``make signoff`` gave
+the results of section 3 again, with the new ones: the feed points of both
+configurations are the strap ends, and the clock gate check passed 11 runs
+with the 8 logic gates running in 3 to 149,820 of 208,887 cycles. ``make
+clock-gate-test`` and ``make power-sources-test`` were run in the main
+checkout at the same commit, and each failed as it must. ``make ci`` in a
+fresh clone of commit e086909, with an empty home folder, ended with 6
+passed and 0 failed in 5 min 47 s.
+
+8.3 Figures
+~~~~~~~~~~~
+
+Every figure of section 4 repeated. The static IR drop stayed at 0.297% on
+``VDD`` and 0.310% on ``VSS``, at the ring macros in the middle of the die,
+with the east feed points moved to the strap ends.
+
+8.4 Views
+~~~~~~~~~
+
+``make views`` came last in the clone (17 minutes) and passed every check
+on both revisions::
+
+   views: every check passed in build/flow/views_a
+   views: every check passed in build/flow/views_b
+
+The revision A tt SPEF of the clone's views equals the clone's sign-off
+parasitics line for line but for its date. The main checkout's views of the
+same commit gave the same insertion and port reports, line for line. The
+models' clock tree paths agree with the measured arrivals within 0.001 ns
+at every corner, for both clocks and both revisions::
+
+   reg_clk: 250 register and 0 macro clock pins, ss
+     model max_clock_tree_path    1.160 ns, agrees with the latest 1.161 ns (-0.001)
+     model min_clock_tree_path    1.134 ns, agrees with the earliest 1.135 ns (-0.001)
+
+The port arcs of the models agree with the netlist and SPEF within 0.0060 ns
+(limit 0.01 ns), and the worst port hold slack at ff is 0.069 ns at
+``reg_addr[5]``, the sign-off command's worst hold path. The integration
+notes' tables of insertion, models and port slack come from these views.
+
+8.5 Not run
+~~~~~~~~~~~
+
+The hold repair on the routed layout and revision B's ECO still time the
+layout on the layout tool's extraction; they were not moved to sign-off's,
+because that would change the layout after its release runs. Glitch power
+was not estimated.

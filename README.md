@@ -29,15 +29,20 @@ and `make signoff` rebuilds them from a clean checkout: revision A from
 synthesis, revision B as an ECO script on A's routed database. Release 1.2
 gates the clock of every SRAM port on its select, which brought the
 block's own workload power from 63.8 mW to 34.8 mW. The figures below come
-from the release 1.2 runs (runs/release_1_2.rst) in a clean clone of commit
-db771f5, whose design and flow later commits keep. Release 1.2 is commit
-820f551 (tag release-1.2), which records those runs. **Both revisions are signed off.**
+from the second release 1.2 run (runs/release_1_2.rst, section 8) in a
+clean clone of commit e086909, whose design, flow and checks later commits
+keep; they change documents, records and comments only. That run built the
+same final DEF as the first, of commit db771f5, and repeated its figures,
+with the hand-off views now passing their checks and the power feed points
+on the straps' ends. Release 1.2 is the commit that records it (tag
+release-1.2). **Both revisions are signed off.**
 
 | Item | Revision A | Revision B |
 |---|---|---|
 | Sign-off command, whole run with `--record` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | Sign-off command, `--release` (`make release`) | SIGNOFF PASS, 30 checks, record 18 of 18 | SIGNOFF PASS, 31 checks, record 19 of 19 |
-| Project checks (clock insertion, clock gates, scan shift, four-state, floorplan, equivalence) | pass | pass |
+| Project checks (clock insertion, clock gates, scan shift, four-state, floorplan, equivalence, power feed points) | pass | pass |
+| Hand-off views (`make views`), every read-back check | pass | pass |
 | B against A: equivalence, clock tree, pins, macros, ECO count, budgets | | pass; 0 of 1,500 instances changed |
 | signoff/pending | empty | empty |
 | Signed off | **yes** | **yes** |
@@ -56,11 +61,12 @@ which the top counts as its source latency.
 
 Open items and known weaknesses:
 
-- `make views` fails on one of its own checks: the Liberty models of both
-  revisions give `reg_clk`'s clock tree paths up to 0.081 ns (ss) and
-  0.057 ns (tt) below the measured arrivals, beyond the 0.05 ns that the
-  check allows. Every other view check passes. The cause was not found
-  (runs/release_1_2.rst, section 6; doc/integration.rst, section 6.2).
+- The hold repair on the routed layout (`make eco`) and revision B's ECO
+  time the layout on the layout tool's own extraction, which gives 4% more
+  wire capacitance than sign-off's, and from 33% less to 37% more on single
+  nets of 10 fF or more. Sign-off passes on its own parasitics (hold
+  +0.069 ns), but the repair's margin is set on other ones. The views now
+  use sign-off's extraction (runs/release_1_2.rst, section 8).
 - In slots with a strong interferer the output level is set from the
   factored matrix, which the bounded pivot changes where the matrix is
   indefinite, so up to 7.6% of the outputs saturate at the default loading
@@ -72,8 +78,9 @@ Open items and known weaknesses:
   limits' 8 mW each plus their Liberty clock pin energy.
 - Two mutants in the solver survive in the sign-off command's draw, because
   its testbench sees only the ports (tb/README.rst). The clock gate checks
-  (`make clock-gate-check`) find an enable stuck high only at the sixteen
-  SRAM port gates, not at the eight logic gates.
+  (`make clock-gate-check`) find an enable stuck high or low at every gate,
+  but at the eight logic gates not one that is high in a few cycles too
+  many.
 - The clock insertion misses the plan's 3.0 ns target by 0.41 ns. The far
   SRAM port gates stretched the south-west tap's tree by two levels, and
   four other ways of feeding the gates were worse
@@ -83,13 +90,13 @@ Open items and known weaknesses:
   tree later (3.859 ns).
 - The die grew by 1.38 um in width with the new RTL freeze, within the
   locked outline goal, so the pins of the south and north edges moved by
-  up to 0.9 um against release 1.1, and the power feed points of the
-  east ends lie 1.38 um inside the straps' ends.
+  up to 0.9 um against release 1.1.
 - The cell count is well above the planned 38,000 (doc/plan.rst, section
   12), and the layout adds 26% to it (runs/cell_growth.rst).
 
 The targets of the specification and the measured results are listed
-below, from the release 1.2 runs of commit db771f5 (runs/release_1_2.rst).
+below, from the second release 1.2 run, of commit e086909 (runs/release_1_2.rst,
+sections 4 and 8).
 Every figure is the sign-off command's unless the source says otherwise.
 
 | Target | Specification | Revision A | Revision B | Source |
@@ -142,7 +149,8 @@ steps that passed and failed. `.ci/run` installs what it needs and calls it.
 `make` rebuilds every result from the committed files, from synthesis to
 the final DEF and GDS. `make signoff` builds everything and runs the whole
 sign-off and the project's own checks (scan shift through every chain,
-four-state reset check, clock insertion from the pin, clock gate checks) on
+four-state reset check, clock insertion from the pin, clock gate checks,
+the configuration's power feed points against the layout's strap ends) on
 revision A, then builds revision B (`make revb`) and runs its sign-off and
 checks, including the comparison with A and the equivalence of the two
 netlists. A release runs `make signoff SIGNOFF_FLAGS=--record`, which
