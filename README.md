@@ -34,8 +34,9 @@ clean clone of commit e086909, whose design, flow and checks later commits
 keep; they change documents, records and comments only. That run built the
 same final DEF as the first, of commit db771f5, and repeated its figures,
 with the hand-off views now passing their checks and the power feed points
-on the straps' ends. Release 1.2 is the commit that records it (tag
-release-1.2). **Both revisions are signed off.**
+on the straps' ends. Release 1.2 is commit f50e4c2 (tag release-1.2), which
+records it; the first run is recorded at commit 820f551. **Both revisions
+are signed off.**
 
 | Item | Revision A | Revision B |
 |---|---|---|
