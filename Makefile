@@ -472,6 +472,53 @@ clock-gate-test:
 	grep -q "never stopped or never ran: u_solver_gate:" $(GATE_CHECK)/stuck_logic/check.log
 
 # ----------------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------------
+
+# The estimator, covariance, FIR and solver units, each against the reference
+# model, with the kit's SRAM models and a behavioural clock gate cell
+UNITS = $(BUILD)/units
+
+.PHONY: units units-mutant-test
+units:
+	@mkdir -p $(UNITS)
+	@status=0; \
+	for unit in estimator covariance fir; do \
+	  if sh tests/units/$$unit/run.sh $(UNITS)/$$unit > $(UNITS)/$$unit.log 2>&1; then echo "units: $$unit pass"; \
+	  else echo "units: $$unit FAIL, see $(UNITS)/$$unit.log"; status=1; fi; \
+	done; \
+	if python3 tests/units/solver/run_solver_bench.py --work $(UNITS)/solver > $(UNITS)/solver.log 2>&1; \
+	then echo "units: solver pass"; else echo "units: solver FAIL, see $(UNITS)/solver.log"; status=1; fi; \
+	exit $$status
+
+# The two solver faults that no input at the ports shows, each on a copy of
+# the RTL: the scan taking in the diagonals' imaginary parts, and a length of
+# 49 for a highest bit of 32. The solver bench must fail on each, in the case
+# written for it and in no other
+units-mutant-test:
+	rm -rf $(UNITS)/mutants
+	mkdir -p $(UNITS)/mutants/diagonal $(UNITS)/mutants/bit_32
+	cp -r rtl $(UNITS)/mutants/diagonal/rtl
+	sed -i "s/(tag_data.bank_index == 5'd\([02]\))/((tag_data.bank_index | 5'd1) == 5'd\1)/g" \
+	  $(UNITS)/mutants/diagonal/rtl/solver.sv
+	test $$(grep -c "bank_index | 5'd1" $(UNITS)/mutants/diagonal/rtl/solver.sv) -eq 1
+	cp -r rtl $(UNITS)/mutants/bit_32/rtl
+	sed -i "s/scale <= 6'sd28 - 6'(length_of({7'd0, magnitude_or}));/scale <= 6'sd28 - \
+	  ((magnitude_or[34:32] == 3'b001) ? 6'd49 : 6'(length_of({7'd0, magnitude_or})));/" \
+	  $(UNITS)/mutants/bit_32/rtl/solver.sv
+	test $$(grep -c "6'd49" $(UNITS)/mutants/bit_32/rtl/solver.sv) -eq 1
+	for fault in diagonal bit_32; do \
+	  status=0; \
+	  python3 tests/units/solver/run_solver_bench.py --work $(UNITS)/mutants/$$fault/work \
+	    --rtl $(UNITS)/mutants/$$fault/rtl > $(UNITS)/mutants/$$fault.log 2>&1 || status=$$?; \
+	  grep -E "^[a-z_0-9]+ +FAIL" $(UNITS)/mutants/$$fault.log; \
+	  test $$status -eq 1 || exit 1; \
+	  test $$(grep -c -E "^[a-z_0-9]+ +FAIL" $(UNITS)/mutants/$$fault.log) -eq 1 || exit 1; \
+	done
+	grep -q -E "^diagonal_imaginary +FAIL" $(UNITS)/mutants/diagonal.log
+	grep -q -E "^bit_32 +FAIL" $(UNITS)/mutants/bit_32.log
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -25,6 +25,7 @@ step() {
 }
 
 step model        python3 model/test_model.py
+step units        make units
 step function     make function
 step placement    make place
 step floorplan    make check

@@ -26,7 +26,7 @@ for lanes in 6 8 12; do
     "$root/rtl/scrambling_code.sv" "$root/rtl/residual_window.sv" \
     --top-module residual_window
   verilator --lint-only -Wall -GLANES=$lanes "$here/lint.vlt" \
-    "$root/rtl/roughy_irc_pkg.sv" "$here/clock_gate_cell.sv" "$root/rtl/clock_gate.sv" \
+    "$root/rtl/roughy_irc_pkg.sv" "$root/tests/units/clock_gate_cell.sv" "$root/rtl/clock_gate.sv" \
     "$root/rtl/covariance_bank.sv" --top-module covariance_bank
   verilator --lint-only -Wall -GLANES=$lanes "$here/lint.vlt" \
     "$root/rtl/roughy_irc_pkg.sv" "$root/rtl/covariance_lane.sv" --top-module covariance_lane
@@ -42,7 +42,7 @@ for lanes in 6 8 12; do
     "$work/sram.vlt" \
     "$root/rtl/roughy_irc_pkg.sv" "$root/rtl/scrambling_code_pkg.sv" "$sram" \
     "$root/rtl/buffer_ram.sv" "$root/rtl/sample_buffer.sv" "$root/rtl/scrambling_code.sv" \
-    "$here/clock_gate_cell.sv" "$root/rtl/clock_gate.sv" \
+    "$root/tests/units/clock_gate_cell.sv" "$root/rtl/clock_gate.sv" \
     "$root/rtl/residual_window.sv" "$root/rtl/covariance_lane.sv" "$root/rtl/covariance_bank.sv" \
     "$here/covariance_bench.sv" > "$work/build_$lanes.log" 2>&1
 

@@ -23,6 +23,7 @@ EOF
 # Lint of the units, every warning fatal
 verilator --lint-only -Wall --timing "$work/sram.vlt" "$root/tests/units/fir/lint.vlt" \
   "$root/rtl/roughy_irc_pkg.sv" "$sram" \
+  "$root/tests/units/clock_gate_cell.sv" "$root/rtl/clock_gate.sv" \
   "$root/rtl/buffer_ram.sv" "$root/rtl/sample_buffer.sv" "$root/rtl/equalizer_fir.sv" \
   --top-module sample_buffer
 verilator --lint-only -Wall "$root/tests/units/fir/lint.vlt" \
@@ -33,6 +34,7 @@ verilator --binary --timing --timescale 1ns/1ps --assert -j 4 \
   -Mdir "$work/obj_bench" --top-module fir_bench -GWEIGHT_LATENCY="$weight_latency" \
   "$work/sram.vlt" \
   "$root/rtl/roughy_irc_pkg.sv" "$sram" \
+  "$root/tests/units/clock_gate_cell.sv" "$root/rtl/clock_gate.sv" \
   "$root/rtl/buffer_ram.sv" "$root/rtl/sample_buffer.sv" "$root/rtl/equalizer_fir.sv" \
   "$root/tests/units/fir/fir_bench.sv" > "$work/build.log" 2>&1
 

@@ -17,6 +17,8 @@ from model.roughy import solver as reference  # noqa: E402
 
 SOURCES = [
     "rtl/roughy_irc_pkg.sv",
+    "tests/units/clock_gate_cell.sv",
+    "rtl/clock_gate.sv",
     "rtl/reciprocal_sqrt.sv",
     "rtl/solver_ram.sv",
     "rtl/solver.sv",
@@ -79,6 +81,28 @@ def review_case():
     return values
 
 
+def diagonal_imaginary_case(rng):
+    """Small correlations, with large imaginary parts on R0(0,0) and R0(1,1).
+
+    A lane forms the diagonals as e conj(e), so their imaginary parts are
+    zero and the normalization scan leaves them out. Here they are set far
+    above every other value, so that a scan that took them in would choose
+    another exponent."""
+    values = [(int(v), int(w)) for v, w in rng.integers(-(1 << 20), 1 << 20, size=(23, 2))]
+    values[0] = (abs(values[0][0]) + (1 << 21), 1 << 30)
+    values[2] = (abs(values[2][0]) + (1 << 21), -(1 << 30))
+    return values
+
+
+def bit_32_case(rng):
+    """The largest correlation has bit 32 as its highest bit, just above the
+    2^32 that the bound on residual power keeps every slot below."""
+    values = [(int(v), int(w)) for v, w in rng.integers(-(1 << 31), 1 << 31, size=(23, 2))]
+    values[0] = ((1 << 32) + (1 << 31), 0)
+    values[2] = ((1 << 32) + (1 << 30), 0)
+    return values
+
+
 def build_cases(seed):
     rng = np.random.default_rng(seed)
     cases = []
@@ -93,6 +117,9 @@ def build_cases(seed):
     for index in range(6):
         corr = [(int(v), int(w)) for v, w in rng.integers(-(1 << 35), 1 << 35, size=(23, 2))]
         cases.append((f"random_{index}", corr, random_h(rng, 10000), int(rng.integers(0, 65536)), int(rng.integers(2, 11)), index % 2))
+    # Inputs that no slot at the ports produces, for the scan's own rules
+    cases.append(("diagonal_imaginary", diagonal_imaginary_case(rng), random_h(rng, 300), 64, 10, 0))
+    cases.append(("bit_32", bit_32_case(rng), random_h(rng, 300), 64, 10, 1))
     return cases
 
 
@@ -110,10 +137,11 @@ def write_case(path, corr, h, loading, units, bank):
     path.write_text("\n".join(lines) + "\n")
 
 
-def build(work, pdk_root):
+def build(work, pdk_root, rtl):
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-STMTDLY", "-Wno-TIMESCALEMOD", "--top-module", "solver_tb", "-Mdir", str(work / "obj")]
-    command += [str(ROOT / s) for s in SOURCES] + [str(pathlib.Path(pdk_root) / MACRO)]
+    command += [str(rtl / s[len("rtl/"):]) if s.startswith("rtl/") else str(ROOT / s) for s in SOURCES]
+    command += [str(pathlib.Path(pdk_root) / MACRO)]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return work / "obj" / "Vsolver_tb"
 
@@ -166,11 +194,12 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "solver" / "bench"))
     parser.add_argument("--pdk-root", default="/opt/pdk")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL, for a faulty copy")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    binary = build(work, args.pdk_root)
+    binary = build(work, args.pdk_root, pathlib.Path(args.rtl))
 
     passed = True
     for name, corr, h, loading, units, bank in build_cases(args.seed):

@@ -78,7 +78,8 @@ Open items and known weaknesses:
   gives the macros a typical view only, and the power of the macros is the
   limits' 8 mW each plus their Liberty clock pin energy.
 - Two mutants in the solver survive in the sign-off command's draw, because
-  its testbench sees only the ports (tb/README.rst). The clock gate checks
+  its testbench sees only the ports; the solver's unit bench shows both
+  (`make units-mutant-test`, tb/README.rst). The clock gate checks
   (`make clock-gate-check`) find an enable stuck high or low at every gate,
   but at the eight logic gates not one that is high in a few cycles too
   many.
@@ -141,7 +142,9 @@ Every figure is the sign-off command's unless the source says otherwise.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the
-sign-off command's lock, design, bench, coverage and mutant checks, the
+unit testbenches of the estimator, covariance, FIR and solver units (`make
+units`), the sign-off command's lock, design, bench, coverage and mutant
+checks, the
 flow through global placement, the floorplan and placed-layout checks, the
 equivalence proof of the placed netlist against the RTL and the sign-off
 command's early check on the placed layout, and ends with a count of the
