@@ -288,7 +288,10 @@ with the 8 logic gates running in 3 to 149,820 of 208,887 cycles. ``make
 clock-gate-test`` and ``make power-sources-test`` were run in the main
 checkout at the same commit, and each failed as it must. ``make ci`` in a
 fresh clone of commit e086909, with an empty home folder, ended with 6
-passed and 0 failed in 5 min 47 s.
+passed and 0 failed in 5 min 47 s. After the release, commit 41f09d3 made
+the unit testbenches build again and added them to ``make ci``
+(tb/README.rst); in a fresh clone of it, with an empty home folder, ``make
+ci`` ended with 7 passed and 0 failed in 7 min 18 s.
 
 8.3 Figures
 ~~~~~~~~~~~

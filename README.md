@@ -30,13 +30,13 @@ synthesis, revision B as an ECO script on A's routed database. Release 1.2
 gates the clock of every SRAM port on its select, which brought the
 block's own workload power from 63.8 mW to 34.8 mW. The figures below come
 from the second release 1.2 run (runs/release_1_2.rst, section 8) in a
-clean clone of commit e086909, whose design, flow and checks later commits
-keep; they change documents, records and comments only. That run built the
-same final DEF as the first, of commit db771f5, and repeated its figures,
-with the hand-off views now passing their checks and the power feed points
-on the straps' ends. Release 1.2 is commit f50e4c2 (tag release-1.2), which
-records it; the first run is recorded at commit 820f551. **Both revisions
-are signed off.**
+clean clone of commit e086909, whose design, flow and sign-off checks later
+commits keep; they change documents, records, comments and the unit
+testbenches. That run built the same final DEF as the first, of commit
+db771f5, and repeated its figures, with the hand-off views now passing
+their checks and the power feed points on the straps' ends. Release 1.2 is
+commit f50e4c2 (tag release-1.2), which records it; the first run is
+recorded at commit 820f551. **Both revisions are signed off.**
 
 | Item | Revision A | Revision B |
 |---|---|---|
