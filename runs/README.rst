@@ -45,6 +45,7 @@ rows 16 and 17.
 23  SRAM port gates, five feeds tried      tree        not read   not read  not read          n/a        n/a    not read
 24  Release 1.2, gates on the taps         final       0.687      0.000     0.371 / 0.069     7          0      0.723
 25  Release 1.2 again, same layout         final       0.687      0.000     0.371 / 0.069     7          0      0.723
+26  Hold repair on sign-off's extraction   final       0.687      0.000     0.386 / 0.114     not read   n/r    not read
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -66,6 +67,8 @@ as are those of row 21, a trial recorded in ``clock_structure.rst``
 ``release_1_2.rst``, with its power in ``power.rst`` and its cells in
 ``cell_growth.rst`` (section 8). Row 25 is the second release run of the
 same layout, with sign-off's extraction for the views and the power feed
-points on the strap ends (``release_1_2.rst``, section 8);
+points on the strap ends (``release_1_2.rst``, section 8). Row 26 is a
+trial after it, not taken, whose slacks are sign-off's and whose DRC was
+not run (n/r) (``release_1_2.rst``, section 8.5);
 the placement change of row 19 comes from ``cell_growth.rst``, and the ECO
 of row 20 from ``revision_b.rst``.

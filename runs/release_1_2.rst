@@ -324,10 +324,31 @@ The port arcs of the models agree with the netlist and SPEF within 0.0060 ns
 ``reg_addr[5]``, the sign-off command's worst hold path. The integration
 notes' tables of insertion, models and port slack come from these views.
 
-8.5 Not run
+8.5 Trial after the release: hold repair on sign-off's parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold repair on the routed layout (``make eco``) and revision B's ECO
+still time the layout on the layout tool's extraction. In a scratch clone
+of commit 3ee3639, with the synthesis to routing stages of the main
+checkout, each of the repair's two rounds instead wrote its input layout as
+a DEF and extracted it with ``flow/extract.tcl`` in OpenROAD, as ``make
+views`` does; the rest of the flow was unchanged. The repair then added or
+resized 377 cells in ``func`` and 74 in ``capture``, against 259 and 46,
+and the sign-off command's slack and electrical checks (``--only
+slack,electrical``, 3 minutes) passed::
+
+   PASS  electrical   28 of 28 items passed, 192 s
+   PASS  slack        66 of 66 items passed, 192 s
+   figures: period_ns=13.333 setup_slack_ns=0.6869 hold_slack_ns=0.1142
+
+The worst hold path stays ``reg_addr[5]`` to ``u_registers.address[5]`` at
+ff, now +0.114 ns against the release's +0.069 ns, and setup is unchanged.
+The change was not taken into the flow: it changes the layout, and a new
+release run of both revisions (about 2 h 45 min) did not fit in the time
+left. Its DRC, LVS and revision B were not run. It is the next step for the
+hold margin (runs/README.rst, row 26).
+
+8.6 Not run
 ~~~~~~~~~~~
 
-The hold repair on the routed layout and revision B's ECO still time the
-layout on the layout tool's extraction; they were not moved to sign-off's,
-because that would change the layout after its release runs. Glitch power
-was not estimated.
+Glitch power was not estimated.

@@ -67,7 +67,10 @@ Open items and known weaknesses:
   wire capacitance than sign-off's, and from 33% less to 37% more on single
   nets of 10 fF or more. Sign-off passes on its own parasitics (hold
   +0.069 ns), but the repair's margin is set on other ones. The views now
-  use sign-off's extraction (runs/release_1_2.rst, section 8).
+  use sign-off's extraction (runs/release_1_2.rst, section 8). A trial of
+  the repair on sign-off's extraction gave +0.114 ns hold with setup
+  unchanged and 146 more repair cells; it needs a new release run and is
+  not taken yet (runs/release_1_2.rst, section 8.5).
 - In slots with a strong interferer the output level is set from the
   factored matrix, which the bounded pivot changes where the matrix is
   indefinite, so up to 7.6% of the outputs saturate at the default loading
