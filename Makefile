@@ -208,22 +208,24 @@ $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha | $(SRAM_LIBS)
 # Hold repair on the routed layout
 # ----------------------------------------------------------------------------
 
-# Hold at ff and removal in capture, on parasitics that the layout tool
-# extracts with sign-off's rules and cut resistances. They differ from
-# sign-off's own extraction (4% more capacitance at tt), so the margin is
-# judged on other parasitics than sign-off's
+# Hold at ff and removal in capture, each round on parasitics that OpenROAD
+# extracts from the round's input layout, written as a DEF, with sign-off's
+# rules and cut resistances. The layout tool's own extraction gives 4% more
+# capacitance at tt and differs by up to 37% on single nets
 ECO_HOLD_MARGIN = 0.06
 
 eco: $(BUILD)/eco/$(DESIGN).def
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).def constraints/func.sdc constraints/capture.sdc \
-                         flow/extract.tcl flow/eco_hold.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
+                         flow/extract.tcl flow/write_def.tcl flow/eco_hold.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 # $(call eco_round,MODE,IN_DB,OUT_DB): extraction and repair at ff
 define eco_round
-	$(call layout_script,flow/extract.tcl,$(BUILD)/eco/extract_$(1).log,\
-	  LAYOUT_DB=$(2) RC_RULES=$(FAST_RC) SPEF_FILE=$(BUILD)/eco/$(1)_ff.spef)
+	$(call layout_script,flow/write_def.tcl,$(BUILD)/eco/write_def_$(1).log,\
+	  LAYOUT_DB=$(2) LAYOUT_DEF=$(BUILD)/eco/$(1)_in.def)
+	env DEF_FILE=$(BUILD)/eco/$(1)_in.def LEF_FILES="$(LEF_FILES)" RC_RULES=$(FAST_RC) SPEF_FILE=$(BUILD)/eco/$(1)_ff.spef \
+	  openroad -exit -no_init flow/extract.tcl > $(BUILD)/eco/extract_$(1).log 2>&1 || (tail -30 $(BUILD)/eco/extract_$(1).log; false)
 	$(call layout_script,flow/eco_hold.tcl,$(BUILD)/eco/eco_$(1).log,\
 	  LAYOUT_DB=$(2) ECO_DB=$(3) ECO_DIR=$(BUILD)/eco ECO_SDC=constraints/$(1).sdc \
 	  LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \

@@ -6,7 +6,7 @@
 revb: $(BUILD)/revb/$(DESIGN).gds
 
 REVB_DIR    = $(BUILD)/revb
-REVB_INPUTS = $(BUILD)/final/$(DESIGN).odb eco/revb.tcl eco/revb.mk constraints/func.sdc \
+REVB_INPUTS = $(BUILD)/final/$(DESIGN).odb eco/revb.tcl eco/revb.mk constraints/func.sdc flow/extract.tcl \
               flow/global_route.tcl flow/cell_padding.tcl flow/gds_pins.py tools/tools.mk $(SRAM_VIEWS)
 REVB_GDS    = $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
@@ -22,7 +22,7 @@ $(REVB_DIR)/inputs.sha: $(REVB_INPUTS) .FORCE
 $(REVB_DIR)/$(DESIGN).gds: $(REVB_DIR)/inputs.sha | $(SRAM_LIBS)
 	$(call layout_script,eco/revb.tcl,$(REVB_DIR)/revb.log,\
 	  LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_DB=$(BUILD)/final/$(DESIGN).odb ECO_DIR=$(REVB_DIR) \
-	  ECO_SDC=constraints/func.sdc SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  ECO_SDC=constraints/func.sdc SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" LEF_FILES="$(LEF_FILES)" \
 	  SLOW_RC=$(SLOW_RC) FAST_RC=$(FAST_RC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow)
 	grep -h "^revb:" $(REVB_DIR)/revb.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \

@@ -4,16 +4,22 @@
 
 set_thread_count $::env(LAYOUT_THREADS)
 
-# Parasitics at both corners, extracted with sign-off's rules and cut
-# resistances and read back, since the timer sees extracted wires only from
-# a SPEF. The layout tool's extractor gives somewhat more capacitance than
-# sign-off's (4% at tt)
+# Parasitics at both corners, extracted as sign-off extracts them: in
+# OpenROAD, from the layout written as a DEF, with sign-off's rules and cut
+# resistances, and read back. The layout tool's own extractor gives 4% more
+# capacitance at tt and differs by up to 37% on single nets
 proc extract_corners {label} {
+  set def $::env(ECO_DIR)/${label}.def
+  write_def $def
   foreach {corner rules} [list ss $::env(SLOW_RC) ff $::env(FAST_RC)] {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $::env(ECO_DIR)/${label}_${corner}.spef
-    read_spef -corner $corner $::env(ECO_DIR)/${label}_${corner}.spef
+    set spef $::env(ECO_DIR)/${label}_${corner}.spef
+    set ::env(DEF_FILE)  $def
+    set ::env(RC_RULES)  $rules
+    set ::env(SPEF_FILE) $spef
+    if {[catch {exec openroad -exit -no_init $::env(FLOW_DIR)/extract.tcl > $::env(ECO_DIR)/extract_${label}_${corner}.log 2>@1} message]} {
+      error "revb: extraction of $label at $corner failed: $message"
+    }
+    read_spef -corner $corner $spef
   }
 }
 

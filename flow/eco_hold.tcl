@@ -36,7 +36,8 @@ global_route -start_incremental
 # The drivers of long wires keep their cells through the repair. Hold repair
 # otherwise swapped a scan net's driver for a delay cell that could not carry
 # its 585 um wire, which read 1.41 ns at ss against the 0.75 ns limit, and
-# this session at ff does not see that
+# this session at ff does not see that. A delay cell on a 281 um wire read
+# 0.92 ns, so every wire of 150 um or more keeps its driver
 set dbu  [$block getDbUnitsPerMicron]
 set held {}
 foreach net [$block getNets] {
@@ -44,7 +45,7 @@ foreach net [$block getNets] {
     continue
   }
   set box [$net getTermBBox]
-  if {([$box dx] + [$box dy]) / double($dbu) < 300.0} {
+  if {([$box dx] + [$box dy]) / double($dbu) < 150.0} {
     continue
   }
   foreach iterm [$net getITerms] {

@@ -2,15 +2,16 @@
 # extract.tcl : parasitics of a routed stage at one corner
 # ----------------------------------------------------------------------------
 
-# From the layout tool's database (LAYOUT_DB), or from a DEF with its LEFs
-# (DEF_FILE, LEF_FILES) in OpenROAD, whose extraction is that of sign-off
-if {[info exists ::env(LAYOUT_DB)]} {
-  read_db $::env(LAYOUT_DB)
-} else {
+# From a DEF with its LEFs (DEF_FILE, LEF_FILES) in OpenROAD, whose
+# extraction is that of sign-off, or else from the layout tool's database
+# (LAYOUT_DB)
+if {[info exists ::env(DEF_FILE)]} {
   foreach lef $::env(LEF_FILES) {
     read_lef $lef
   }
   read_def $::env(DEF_FILE)
+} else {
+  read_db $::env(LAYOUT_DB)
 }
 
 # Cut resistances in ohms, as sign-off sets them
