@@ -110,8 +110,8 @@ $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha | $(SRAM_LIBS)
 place: $(BUILD)/place/$(DESIGN).def
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).def constraints/func.sdc flow/config.mk \
-                           flow/global_place.tcl flow/scan_stitch.tcl flow/cell_padding.tcl \
-                           flow/report_timing.tcl tools/tools.mk .FORCE
+                           flow/global_place.tcl flow/sram_gates.tcl flow/detail_place.tcl flow/scan_stitch.tcl \
+                           flow/cell_padding.tcl flow/spares.tcl scripts/spare_plan.py scripts/unit_map.py flow/report_timing.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha | $(SRAM_LIBS)
@@ -119,6 +119,7 @@ $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha | $(SRAM_LIBS)
 	cp constraints/func.sdc $(RESULTS)/2_floorplan.sdc
 	$(LAYOUT_MAKE) do-place
 	cp $(RESULTS)/3_place.odb $(BUILD)/place/$(DESIGN).odb
+	cp $(RESULTS)/spare_sites.tsv $(BUILD)/place/spare_sites.tsv
 	$(call layout_script,flow/write_def.tcl,$(BUILD)/place/write_def.log,\
 	  LAYOUT_DB=$(BUILD)/place/$(DESIGN).odb LAYOUT_DEF=$@)
 	$(call layout_script,flow/report_timing.tcl,$(BUILD)/place/timing.rpt,\
@@ -176,7 +177,7 @@ FAST_RC = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calib
 grt: $(BUILD)/grt/$(DESIGN).def
 
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).def constraints/func.sdc flow/config.mk flow/global_route.tcl \
-                         flow/antenna.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
+                         flow/antenna.tcl flow/decap.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 $(BUILD)/grt/$(DESIGN).def: $(BUILD)/grt/inputs.sha | $(SRAM_LIBS)
@@ -331,6 +332,44 @@ clock-test: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views_a/$(DESIGN)_ff.lib
 	grep "FAIL" $(CLOCK_TEST)/fast_model.rpt; \
 	test $$status -eq 1 && grep -q "FAIL disagrees" $(CLOCK_TEST)/fast_model.rpt
 
+# Spare cells of the final layout: complete clusters, inputs on their tie
+# nets, outputs open, and every register within reach of each kind
+SPARE_REACH  ?= 250
+SPARES_CHECK  = python3 scripts/check_spares.py --lef $(LEF_FILES) --reach $(SPARE_REACH)
+SPARES_TEST   = $(BUILD)/spares_test
+
+.PHONY: spares-check spares-test
+spares-check: $(BUILD)/final/$(DESIGN).gds $(SRAM_VIEWS)
+	$(SPARES_CHECK) --def $(BUILD)/final/$(DESIGN).def --list $(BUILD)/final/spares.tsv
+
+# The spare check on a copy of the final layout with input A of
+# spare_c000_nand0 moved from its tie net onto the first net that a flop's Q
+# drives, which must fail with exit 1 and name that input
+spares-test: $(BUILD)/final/$(DESIGN).gds $(SRAM_VIEWS)
+	mkdir -p $(SPARES_TEST)
+	awk -v moved="( spare_c000_nand0 A )" ' \
+	  FNR == 1 { nets = 0 } \
+	  /^NETS / { nets = 1 } \
+	  /^END NETS/ { nets = 0 } \
+	  NR == FNR { \
+	    if (nets && $$1 == "-") net = $$2; \
+	    if (nets && target == "" && /\( [^ ]+ Q \)/ && !/\( spare_c[^ ]* Q \)/) target = net; \
+	    next \
+	  } \
+	  nets && index($$0, moved) { sub(/ \( spare_c000_nand0 A \)/, "") } \
+	  nets && $$1 == "-" && $$2 == target { sub(/^ *- [^ ]+/, "& " moved) } \
+	  { print }' $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def > $(SPARES_TEST)/moved_input.def
+	diff $(BUILD)/final/$(DESIGN).def $(SPARES_TEST)/moved_input.def > $(SPARES_TEST)/moved_input.diff || true
+	test $$(grep -c "^[<>]" $(SPARES_TEST)/moved_input.diff) -eq 4
+	test $$(grep "^<" $(SPARES_TEST)/moved_input.diff | grep -c "( spare_c000_nand0 A )") -eq 1
+	test $$(grep "^>" $(SPARES_TEST)/moved_input.diff | grep -c "^> *- [^ ]* ( spare_c000_nand0 A )") -eq 1
+	status=0; \
+	$(SPARES_CHECK) --def $(SPARES_TEST)/moved_input.def --list $(SPARES_TEST)/spares.tsv \
+	  > $(SPARES_TEST)/check.log 2>&1 || status=$$?; \
+	grep FAIL $(SPARES_TEST)/check.log; \
+	test $$status -eq 1 && grep -q "^FAIL spare_c000_nand0 A: input on net .* driven by .* Q, not by a spare tie" \
+	  $(SPARES_TEST)/check.log
+
 # ----------------------------------------------------------------------------
 # Pictures and supply feed points
 # ----------------------------------------------------------------------------
@@ -415,7 +454,7 @@ DFT_NETLIST  = $(BUILD)/dft/$(DESIGN)_$(DFT_STAGE).v
 
 .PHONY: scan-check xcheck xcheck-rtl
 
-$(DFT_NETLIST): $(BUILD)/$(DFT_STAGE)/$(DESIGN).def $(SRAM_VIEWS)
+$(BUILD)/dft/$(DESIGN)_%.v: $(BUILD)/%/$(DESIGN).def $(SRAM_VIEWS)
 	@mkdir -p $(@D)
 	printf 'read_lef %s\n' $(LEF_FILES) > $(@D)/write_netlist.tcl
 	printf 'read_def %s\nwrite_verilog %s\n' $< $@ >> $(@D)/write_netlist.tcl
@@ -429,6 +468,22 @@ xcheck: $(DFT_NETLIST)
 
 xcheck-rtl:
 	tools/xcheck.sh $(BUILD)/dft/xcheck_rtl rtl
+
+# The four-state check on a copy of the final netlist with the reset of
+# spare_c000_dff0 tied off, so that its Q stays unknown. It must fail and
+# name that flop
+XCHECK_SPARES_TEST = $(BUILD)/dft/xcheck_spares_test
+
+.PHONY: xcheck-spares-test
+xcheck-spares-test: $(BUILD)/dft/$(DESIGN)_final.v
+	mkdir -p $(XCHECK_SPARES_TEST)
+	sed "/ spare_c000_dff0 (/,/;/s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $< > $(XCHECK_SPARES_TEST)/$(DESIGN).v
+	test $$(diff $< $(XCHECK_SPARES_TEST)/$(DESIGN).v | grep -c "^> *\.RESET_B(1'b1)") -eq 1
+	test $$(diff $< $(XCHECK_SPARES_TEST)/$(DESIGN).v | grep -c "^[<>]") -eq 2
+	status=0; \
+	tools/xcheck.sh $(XCHECK_SPARES_TEST) $(XCHECK_SPARES_TEST)/$(DESIGN).v > $(XCHECK_SPARES_TEST)/xcheck.log 2>&1 || status=$$?; \
+	cat $(XCHECK_SPARES_TEST)/xcheck.log; \
+	test $$status -eq 1 && grep -q "^x check: spare spare_c000_dff0.Q is" $(XCHECK_SPARES_TEST)/xcheck.log
 
 # ----------------------------------------------------------------------------
 # Clock gate checks
@@ -547,6 +602,7 @@ signoff: final power
 	$(MAKE) --no-print-directory scan-check DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory xcheck DFT_STAGE=final     || status=1; \
 	$(MAKE) --no-print-directory power-sources               || status=1; \
+	$(MAKE) --no-print-directory spares-check                || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory revb                          || status=1; \
 	$(MAKE) --no-print-directory revisions                     || status=1; \
@@ -556,6 +612,7 @@ signoff: final power
 	$(MAKE) --no-print-directory scan-check DFT_STAGE=revb     || status=1; \
 	$(MAKE) --no-print-directory xcheck DFT_STAGE=revb         || status=1; \
 	$(POWER_SOURCES) --def $(BUILD)/revb/$(DESIGN).def --check signoff/$(DESIGN)_revb.toml || status=1; \
+	$(SPARES_CHECK) --def $(BUILD)/revb/$(DESIGN).def --list $(BUILD)/revb/spares.tsv || status=1; \
 	signoff run signoff/$(DESIGN)_revb.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb || status=1; \
 	exit $$status
 

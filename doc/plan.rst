@@ -17,7 +17,7 @@ every chip that enters it.
 The block is one flat hard macro in sky130 (sky130hd cells) at 75 MHz. It
 contains about 50,300 standard cells by synthesis (with six covariance lanes
 and scan registers) and eight SRAM macros of the kit. The requirements
-planned about 38,000, and section 12 gives the measured counts. Two
+planned about 38,000, and section 14 gives the measured counts. Two
 instances sit on the uplink baseband ASIC, one for each scheduled high-rate
 user. Revision A ships with the base I/O budgets. Revision B moves the output
 bus to the north edge and tightens the I/O budgets, and is made as an ECO on
@@ -273,7 +273,7 @@ Core at 46%                             5.663
 ======================================  ===============
 
 At 1.5:1 the core is about 2.915 x 1.943 mm. The outline is fixed at RTL
-freeze from the measured cell and tap area (section 12).
+freeze from the measured cell and tap area (section 14).
 
 The layout follows the data flow from west to east, as the next table shows.
 
@@ -319,7 +319,7 @@ both ends with a uniform load drops I x R / 8 at its middle. Across a
 height (the grid script's pitch is that of one net). Each strap carries
 about 1.8 mA, and the met5 drop is about 6 mV. The met4
 straps (1.6 um at a pitch of 40.48 um) and the rails add their own share.
-The measured drop is given in section 12.
+The measured drop is given in section 14.
 
 Clock tree
 ==========
@@ -425,6 +425,148 @@ the same order, and tightens the port budgets as listed in section 9. It is
 a script on revision A's routed database with the RTL unchanged. The clock
 tree, the macro placement and every other pin stay frozen, and at most 1,500
 instances may be added, resized or moved.
+
+Spare cells
+===========
+
+The block carries spare cells for a functional fix after tape-out that
+changes metal only. They are sized from two representative fixes, each
+built from spares close to the logic that it changes:
+
+- an 8-bit saturating status counter read on the register port: 8
+  flip-flops, 8 XOR for the increment, 4 NAND and 4 NOR for the carry
+  chain and the saturation term, 8 multiplexers for hold and clear, 8
+  AND-OR-invert gates to merge the count into the read data, and a few
+  inverters and buffers;
+- a changed condition in one unit's control, such as a state transition
+  that gains a term: one or two gates beside the state register, with an
+  inverter or a buffer.
+
+A cluster holds the following, all of sky130_fd_sc_hd, in 140 um2:
+
+==================  ===========  =====
+Cell                Kind         Count
+==================  ===========  =====
+``dfrtp_1``         flip-flop    2
+``mux2_1``          multiplexer  2
+``nand2_1``         NAND         2
+``nor2_1``          NOR          2
+``xor2_1``          XOR          2
+``a21oi_1``         AND-OR-inv.  2
+``inv_1``           inverter     1
+``inv_4``           inverter     1
+``buf_1``           buffer       1
+``buf_4``           buffer       1
+``conb_1``          tie          1
+==================  ===========  =====
+
+Four clusters build the counter, so every unit gets at least four. Beyond
+that each unit gets one cluster for every 500 of its cells at global
+placement, at the cells nearest the centres of a k-means split of the
+unit's cells, each in the least crowded free 10 um bin within 30 um. Where
+a register is then more than 200 um (Manhattan) from every cluster, the
+farthest such register gets a cluster of its own, until none is left. The
+distance rule is checked on the final layout: every register of the design
+within 250 um, Manhattan between cell centres, of a spare flip-flop and of a
+spare of each gate kind. The margin of 50 um covers legalisation.
+
+The clusters are inserted by ``flow/spares.tcl`` after global placement,
+from the sites that ``scripts/spare_plan.py`` finds on that placement, and
+the legaliser settles them with the logic. Every input, the flip-flops' D,
+clock and reset included, is tied to the cluster's tie cell, whose LO pin
+drives one net for the cluster, and every output is left open, so that a
+metal change frees any of them. The flip-flops are therefore held in reset
+at 0, and their clock pins are never sinks of the clock tree; the
+four-state check requires every spare output known after reset.
+
+The gates, tie cells and tie nets are dont_touch from insertion on, so that
+repair, sizing and removal leave them alone. A dont_touch register stops the
+tree builder, so the flip-flops are marked only after the tree is built
+(``flow/post_cts.tcl``), which also checks that each flip-flop's clock pin is
+still on its tie net. Before that they are on no timing path and no repair
+step touches them.
+
+The spare flip-flops are plain ``dfrtp_1``, not scan cells, and are in no
+chain. Held in reset with their inputs tied, they have no function that a
+scan test could check, and plain cells keep the chains of the taped-out
+design as they are: a fix that uses a spare register reconnects its D, clock
+and reset in metal, and that register is then not scanned, which a repair
+after tape-out accepts.
+
+The flow writes the sites to ``build/flow/place/spare_sites.tsv``, and
+``make spares-check`` writes the list of every spare cell, with its name,
+type and place, to ``build/flow/final/spares.tsv``. That check, run by
+``make signoff`` on both revisions, fails unless every spare input is on a
+net that a spare tie alone drives, every spare output is open, no spare pin
+is on a clock net, and the distance rule holds. On a copy of the final
+layout with one spare input moved onto a signal net it fails
+(``make spares-test``).
+
+In the release 1.3 layout (runs/, record release_1_3.rst) there are 131
+clusters, 2,227 cells and 18,360 um2 of cell area:
+
+===========  ========  ===========  ========
+Unit         Clusters  Unit         Clusters
+===========  ========  ===========  ========
+top          6         u_fir        8
+u_bank       7         u_lane       17
+u_buffer     14        u_registers  5
+u_crossing   4         u_residual   22
+u_estimator  12        u_solver     36
+===========  ========  ===========  ========
+
+The farthest register, ``u_buffer.u_ram[3].p0_rdata[16]``, stands 192 um
+from a spare flip-flop and 216 um from a spare buffer, within the rule of
+250 um.
+
+Decoupling capacitance
+======================
+
+The decap is sized from the charge that one cycle switches, taken from the
+workload power at tt of release 1.2, C = P / (V\ :sup:`2` f) at 1.8 V and
+75 MHz:
+
+=============================  =========  ================
+Load                           Power      Switched per cycle
+=============================  =========  ================
+Block's own logic              34.75 mW   143 pF
+Each accessed SRAM macro       8 mW       33 pF
+=============================  =========  ================
+
+The on-die capacitance should supply one cycle's charge with a droop of at
+most 10% of the supply, so the block needs ten times its switched
+capacitance, 1,430 pF. The nets that do not switch in a cycle hold about
+half their capacitance between the rails; with 627 pF of wire at tt in
+release 1.2, that is (627 - 143) / 2 = 242 pF, which leaves 1,190 pF of decap
+for the logic. Each macro's own array capacitance, which the kit's views do
+not give, supplies most of its read current; the plan adds its switched
+capacitance once more, 33 pF, within 20 um of each macro. The total is
+1,454 pF on the VDD-VSS pair.
+
+The capacitance of a cell is an estimate from the gate oxide of its two
+transistors. The kit's cell netlists give ``decap_12`` a high-Vt p-channel
+device of 0.87 by 4.73 um and an n-channel device of 0.55 by 4.73 um, and
+``decap_8`` the same widths at a length of 2.89 um. With the oxide
+thickness of the kit's device models (4.23 nm p-channel, 4.148 nm
+n-channel), that gives 55.3 fF for ``decap_12`` and 33.8 fF for ``decap_8``.
+Overlap and junction capacitance and the channel's series resistance are
+left out.
+
+``flow/decap.tcl`` places them after global routing and antenna repair,
+before detailed routing, so that the router works round them. The core is
+split into 40 um bins, each weighted by its cells' area and twice for a bin
+that holds a covariance lane, the solver, the ring's read-capture registers
+or a clock gate; those bins are filled first. The amounts follow the
+weights and meet the total. A bin gives decap at most half of its free
+sites, and each gap between cells keeps two sites clear at both ends. That
+leaves the whitespace for the hold repair on the routed layout (233 cells in
+release 1.3), revision B's ECO (at most 1,500 instances) and a metal-only
+fix, which uses the spares and needs no sites.
+
+In the release 1.3 layout there are 29,267 decap cells (21,618
+``decap_12`` and 7,649 ``decap_8``), 1,454 pF estimated. They take 13.7% of
+the free sites after global routing; 86.3%, 2.54 mm2, remains for the
+repairs and is filled with plain fill.
 
 Measured figures
 ================

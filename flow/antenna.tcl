@@ -7,3 +7,6 @@
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas
+
+# Decap goes in before detailed routing, which then routes clear of it
+source $::env(FLOW_DIR)/decap.tcl

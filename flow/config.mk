@@ -74,6 +74,7 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/cell_padding.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -15,3 +15,23 @@ repair_timing_helper
 
 detailed_placement
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Spare flip-flops
+# ----------------------------------------------------------------------------
+
+# Held as dont_touch only now that the tree stands. A clock pin of a spare
+# must still be on its cluster's tie net
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(spare_c[0-9]+)_dff[0-9]+$} [$inst getName] -> cluster]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [$net getName] ne "${cluster}_lo"} {
+    error "post_cts: clock pin of [$inst getName] is not on ${cluster}_lo"
+  }
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+puts "post_cts: $spare_flops spare flip-flops held, their clock pins tied"

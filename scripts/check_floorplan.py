@@ -20,6 +20,7 @@ CORE_CHAINS     = 7
 CHAIN_SPREAD    = 1
 OUTPUT_REACH    = 300
 SIGNAL_LAYERS   = ("met1", "met2", "met3", "met4")
+SPARE_FLOP      = re.compile(r"^spare_c\d+_dff\d+$")
 SUPPLY_LAYER    = "met5"
 
 RING_SRAM       = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -377,8 +378,13 @@ def check_chains(design, masters, settings):
         return None
 
     scan = [name for name, entry in design["components"].items() if re.search(r"__s\w*df", entry[0])]
+    # Spare flip-flops are plain registers held in reset, outside the chains
     plain = [name for name, entry in design["components"].items()
              if re.search(r"__e?df\w+$", entry[0]) and not re.search(r"__s\w*df", entry[0])]
+    spares = [name for name in plain if SPARE_FLOP.match(name)]
+    plain = [name for name in plain if not SPARE_FLOP.match(name)]
+    if spares:
+        print(f"note {len(spares)} spare flip-flops without scan, outside the chains")
     if plain:
         fail(f"{len(plain)} registers without scan, such as {plain[0]}")
     if not scan:

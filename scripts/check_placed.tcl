@@ -45,6 +45,16 @@ sta::redirect_file_end
 set handle [open $setup_log]
 set lines [lsearch -all -inline -not [split [read $handle] "\n"] {}]
 close $handle
+
+# Spare flip-flops have their clock pins tied and are the only unclocked
+# registers allowed; their lines and the count above them are set aside
+set spare_pins [lsearch -all -inline -regexp $lines {^\s+spare_c[0-9]+_dff[0-9]+/CLK$}]
+set lines      [lsearch -all -inline -not -regexp $lines {^\s+spare_c[0-9]+_dff[0-9]+/CLK$}]
+set header     "Warning: There are [llength $spare_pins] unclocked register/latch pins."
+if {[llength $spare_pins] && [lindex $lines 0] eq $header} {
+  set lines [lrange $lines 1 end]
+  puts "note [llength $spare_pins] spare flip-flop clock pins tied, unclocked"
+}
 if {[llength $lines]} {
   fail "check_setup reports [llength $lines] lines (see $setup_log)"
 }

@@ -28,6 +28,7 @@ INVERTERS     = re.compile(r"^(inv|bufinv|clkinv|clkinvlp)$")
 CLOCK_GATES   = re.compile(r"^(sdlclkp|dlclkp)$")
 SCAN_FLOPS    = re.compile(r"^se?df")
 PLAIN_FLOPS   = re.compile(r"^(e?df|dl[rx])")
+SPARE_FLOP    = re.compile(r"^\\?spare_c\d+_dff\d+ ?$")
 
 
 class CheckFailed(Exception):
@@ -164,12 +165,16 @@ def describe(driver):
 def trace_chains(netlist):
     errors = []
     scan_flops = []
+    # Spare flip-flops are plain registers held in reset, outside the chains
+    spare_flops = 0
     for name, (cell, pins) in netlist.instances.items():
         base = base_cell(cell)
         if base is None:
             continue
         if SCAN_FLOPS.match(base):
             scan_flops.append(name)
+        elif PLAIN_FLOPS.match(base) and SPARE_FLOP.match(name):
+            spare_flops += 1
         elif PLAIN_FLOPS.match(base):
             errors.append(f"{name} ({cell}) is a register without scan")
 
@@ -260,6 +265,8 @@ def trace_chains(netlist):
     if max(core_lengths) - min(core_lengths) > 1:
         errors.append(f"chains 0 to {CORE_CHAINS - 1} are not balanced: lengths {core_lengths}")
 
+    if spare_flops:
+        print(f"{spare_flops} spare flip-flops without scan, outside the chains")
     return chains, scan_flops, errors
 
 

@@ -97,7 +97,7 @@ Open items and known weaknesses:
   locked outline goal, so the pins of the south and north edges moved by
   up to 0.9 um against release 1.1.
 - The cell count is well above the planned 38,000 (doc/plan.rst, section
-  12), and the layout adds 26% to it (runs/cell_growth.rst).
+  14), and the layout adds 26% to it (runs/cell_growth.rst).
 
 The targets of the specification and the measured results are listed
 below, from the second release 1.2 run, of commit e086909 (runs/release_1_2.rst,
