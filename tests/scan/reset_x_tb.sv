@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// reset_x_tb.sv : outputs known and idle after reset from X
+// reset_x_tb.sv : outputs and spares known after reset from X
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -96,6 +96,21 @@ module reset_x_tb;
     end
   endtask
 
+  // Spare cell outputs of a netlist, listed by the run script
+  int spare_unknown [string];
+
+  task automatic sample_spare(input logic value, input string name);
+    if ($isunknown(value)) begin
+      if (!spare_unknown.exists(name)) begin
+        $display("x check: spare %s is %b at %0.3f ns", name, value, $realtime);
+        spare_unknown[name] = 0;
+      end
+      spare_unknown[name]++;
+    end
+  endtask
+
+  `include "spare_outputs.svh"
+
   // Samples between edges of each output's clock
   always @(negedge clk) begin
     if (released) begin
@@ -103,6 +118,7 @@ module reset_x_tb;
         sample(group);
       end
       sample(6);
+      sample_spares();
     end
   end
 
@@ -146,8 +162,16 @@ module reset_x_tb;
         errors++;
       end
     end
+    if (SPARE_OUTPUTS == 0) begin
+      $display("x check: the design holds no spare cells");
+    end else if (spare_unknown.num() != 0) begin
+      $display("x check: %0d of %0d spare outputs unknown", spare_unknown.num(), SPARE_OUTPUTS);
+      errors += spare_unknown.num();
+    end else begin
+      $display("x check: %0d spare outputs known", SPARE_OUTPUTS);
+    end
     if (errors != 0) begin
-      $fatal(1, "x check: %0d output groups unknown or active after reset", errors);
+      $fatal(1, "x check: %0d output groups or spare outputs failed after reset", errors);
     end
     $display("x check: every output known and idle for %0d cycles after reset", cycles);
     $finish;
