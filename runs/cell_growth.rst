@@ -289,3 +289,46 @@ cause of both, but the repair cells were not traced to their paths. Hold repair 
 more cells, and the repair after global routing 289 cells named ``remap*``,
 which the script lists as other because its rules do not name them. The
 final layout holds 63,379 cells, within the locked ceiling of 76,000.
+
+9. Spare cells and decap (release 1.3)
+--------------------------------------
+
+Release 1.3 adds two kinds of cells of its own: the spare clusters, which
+``flow/spares.tcl`` inserts after global placement (names ``spare_c*``), and
+the decap, which ``flow/decap.tcl`` places after global routing (names
+``decap_*``, cells ``decap_12`` and ``decap_8``). Decap was counted as fill
+before and now has its own kind. ``scripts/cell_growth.py`` was run on the
+layout that the flow of commit 9cab22c builds at eight threads, whose final
+DEF is that of the release 1.3 runs (runs/, record release_1_3.rst)::
+
+   synthesis: 50382 cells, 8 macros
+   final: 95326 cells without fill, taps and macros, +44944 (+89.2%)
+
+==========  =========  ======  ==========  ===========  =====  ====  ======
+Kind        floorplan  place   cts         grt          route  eco   Final
+==========  =========  ======  ==========  ===========  =====  ====  ======
+synthesis   -239       0       -1,485      -44          0      0     48,614
+clock tree  0          0       +1,081      0            0      0     1,081
+slew/cap    0          +5,593  -1,924      +50/-119     0      0     3,600
+setup       +391       0       +7,785/-68  +1,036/-230  0      0     8,914
+hold        0          0       +248        +718         0      +344  1,310
+ports       0          +102    -1          0            0      0     101
+scan        0          +16     0           0            0      0     16
+ties        +45        -9      0           0            0      0     36
+antenna     0          0       0           +88          +138   0     226
+spares      0          +2,227  0           0            0      0     2,227
+decap       0          0       0           +29,201      0      0     29,201
+total       +197       +7,929  +5,636      +30,700      +138   +344  95,326
+==========  =========  ======  ==========  ===========  =====  ====  ======
+
+Without the spares and the decap the final layout holds 63,898 cells,
+against 63,379 in release 1.2 (section 8). The setup repair after global
+routing now adds 1,036 ``rebuffer*`` cells, which the rules of release 1.2
+did not name at that stage and which release 1.2's layout did not hold;
+they were not traced to their paths. The unit table of the script counts
+the 2,096 spare gates and flip-flops under top, since their tie nets reach
+no unit, and the 131 spare tie cells and the decap under no unit.
+
+The final layout holds 368,797 fill cells and 50,810 taps. Synthesis gives
+50,382 cells, within the locked ceiling of 76,000; the spares and decap
+are layout cells and are not part of that count.

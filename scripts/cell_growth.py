@@ -18,7 +18,8 @@ STAGES = ("floorplan", "place", "cts", "grt", "route", "eco", "final")
 REPEATER = r"__(buf|clkbuf|inv|clkinv|bufinv|bufbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$"
 TRUNK    = r"clk_(entry|root|branch_[ew]|tap_[ns][ew]|balance_[ns][ew]|gate_\d+)_(inv|buf)"
 TAP      = r"__tapvpwrvgnd_\d+$"
-FILL     = r"__(fill|decap)_\d+$"
+FILL     = r"__fill_\d+$"
+SPARE    = r"__(dfrtp_1|mux2_1|nand2_1|nor2_1|xor2_1|a21oi_1|inv_[14]|buf_[14]|conb_1)$"
 MACRO    = r"^sky130_sram_"
 
 # Names that the flow's steps give the cells they add, each with the stages
@@ -30,7 +31,7 @@ RULES = [
     ("clock tree",  ("cts",),                   r"clkbuf_\w+",                          r"__clk(inv|buf)_"),
     ("placement",   ("place",),                 r"rebuffer\d+",                         REPEATER),
     ("slew/cap",    ("place", "grt"),           r"(load_slew|max_cap|wire)\d+",         REPEATER),
-    ("setup",       ("floorplan", "cts"),       r"rebuffer\d+",                         REPEATER),
+    ("setup",       ("floorplan", "cts", "grt"), r"rebuffer\d+",                        REPEATER),
     ("setup",       ("cts",),                   r"remap\d+",                            r"__"),
     ("hold",        ("cts", "grt", "eco"),      r"hold\d+",                             REPEATER),
     ("ports",       ("place",),                 r"(input|output)\d+",                   REPEATER),
@@ -39,9 +40,12 @@ RULES = [
     ("ties",        ("floorplan",),             r".+",                                  r"__conb_1$"),
     ("antenna",     ("grt", "route"),           r"ANTENNA_\d+",                         r"__diode_2$"),
     ("antenna",     ("grt", "route"),           r"ant(buf|load)\d+",                    REPEATER),
+    ("spares",      ("place",),                 r"spare_c\d+_\w+",                      SPARE),
+    ("decap",       ("grt",),                   r"decap_\d+",                           r"__decap_\d+$"),
 ]
 
-KINDS = ["clock tree", "placement", "slew/cap", "setup", "hold", "ports", "scan", "ties", "antenna", "other"]
+KINDS = ["clock tree", "placement", "slew/cap", "setup", "hold", "ports", "scan", "ties", "antenna", "spares",
+         "decap", "other"]
 
 UNITS = ["u_buffer"] + [f"u_lane[{lane}]" for lane in range(6)] + \
         ["u_bank", "u_solver", "u_fir", "u_estimator", "u_residual", "u_registers", "u_crossing", "top"]
