@@ -110,7 +110,7 @@ $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha | $(SRAM_LIBS)
 place: $(BUILD)/place/$(DESIGN).def
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).def constraints/func.sdc flow/config.mk \
-                           flow/global_place.tcl flow/sram_gates.tcl flow/detail_place.tcl flow/scan_stitch.tcl \
+                           flow/global_place.tcl flow/sram_gates.tcl flow/free_site.tcl flow/detail_place.tcl flow/scan_stitch.tcl \
                            flow/cell_padding.tcl flow/spares.tcl scripts/spare_plan.py scripts/unit_map.py flow/report_timing.tcl tools/tools.mk .FORCE
 	$(stamp)
 
@@ -218,7 +218,8 @@ ECO_HOLD_MARGIN = 0.06
 eco: $(BUILD)/eco/$(DESIGN).def
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).def constraints/func.sdc constraints/capture.sdc \
-                         flow/extract.tcl flow/write_def.tcl flow/eco_hold.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
+                         flow/extract.tcl flow/write_def.tcl flow/eco_hold.tcl flow/antenna_pins.tcl flow/eco_antenna.tcl \
+                         flow/free_site.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 # $(call eco_round,MODE,IN_DB,OUT_DB): extraction and repair at ff
@@ -236,9 +237,67 @@ endef
 
 $(BUILD)/eco/$(DESIGN).def: $(BUILD)/eco/inputs.sha | $(SRAM_LIBS)
 	$(call eco_round,func,$(BUILD)/route/$(DESIGN).odb,$(BUILD)/eco/func.odb)
-	$(call eco_round,capture,$(BUILD)/eco/func.odb,$(BUILD)/eco/$(DESIGN).odb)
+	$(call eco_round,capture,$(BUILD)/eco/func.odb,$(BUILD)/eco/capture.odb)
+	$(call layout_script,flow/write_def.tcl,$(BUILD)/eco/write_def_antenna.log,\
+	  LAYOUT_DB=$(BUILD)/eco/capture.odb LAYOUT_DEF=$(BUILD)/eco/antenna_in.def)
+	env DEF_FILE=$(BUILD)/eco/antenna_in.def LEF_FILES="$(LEF_FILES)" PIN_FILE=$(BUILD)/eco/antenna_pins.txt \
+	  openroad -exit -no_init flow/antenna_pins.tcl > $(BUILD)/eco/antenna_pins.log 2>&1 || (tail -30 $(BUILD)/eco/antenna_pins.log; false)
+	$(call layout_script,flow/eco_antenna.tcl,$(BUILD)/eco/eco_antenna.log,\
+	  LAYOUT_DB=$(BUILD)/eco/capture.odb ECO_DB=$(BUILD)/eco/$(DESIGN).odb ECO_DIR=$(BUILD)/eco FLOW_DIR=flow \
+	  PIN_FILE=$(BUILD)/eco/antenna_pins.txt)
+	grep -h "^eco_antenna:\|^antenna_pins:" $(BUILD)/eco/antenna_pins.log $(BUILD)/eco/eco_antenna.log
 	$(call layout_script,flow/write_def.tcl,$(BUILD)/eco/write_def.log,\
 	  LAYOUT_DB=$(BUILD)/eco/$(DESIGN).odb LAYOUT_DEF=$@)
+
+# Worst setup and hold of every mode at ss and ff, on the routed layout and
+# on the final one, extracted and timed in OpenROAD one mode and corner a
+# session as sign-off does. The table lists the worst hold endpoint of each
+HOLD_TABLE  = $(BUILD)/hold_table
+HOLD_STAGES = route final
+HOLD_MODES  = func shift capture
+HOLD_SPEFS  = $(foreach stage,$(HOLD_STAGES),$(foreach corner,ss ff,$(HOLD_TABLE)/$(stage)_$(corner).spef))
+HOLD_RUNS   = $(foreach stage,$(HOLD_STAGES),$(foreach mode,$(HOLD_MODES),$(foreach corner,ss ff,\
+                $(HOLD_TABLE)/$(stage)_$(mode)_$(corner).log)))
+
+# The stem is STAGE_CORNER for a SPEF and STAGE_MODE_CORNER for a run
+hold_stage  = $(word 1,$(subst _, ,$(1)))
+hold_corner = $(lastword $(subst _, ,$(1)))
+
+$(HOLD_TABLE)/%.spef:
+	env DEF_FILE=$(BUILD)/$(call hold_stage,$*)/$(DESIGN).def LEF_FILES="$(LEF_FILES)" \
+	  RC_RULES=$(if $(filter ss,$(call hold_corner,$*)),$(SLOW_RC),$(FAST_RC)) SPEF_FILE=$@ \
+	  openroad -exit -no_init flow/extract.tcl > $(HOLD_TABLE)/extract_$*.log 2>&1 \
+	  || (tail -30 $(HOLD_TABLE)/extract_$*.log; rm -f $@; false)
+
+$(HOLD_TABLE)/%.log: $(HOLD_SPEFS)
+	env DEF=$(BUILD)/$(call hold_stage,$*)/$(DESIGN).def LEF_FILES="$(LEF_FILES)" \
+	  LIB_FILES="$(if $(filter ss,$(call hold_corner,$*)),$(SLOW_LIBS),$(FAST_LIBS))" \
+	  SPEF=$(HOLD_TABLE)/$(call hold_stage,$*)_$(call hold_corner,$*).spef \
+	  SDC=constraints/$(word 2,$(subst _, ,$*)).sdc MODE=$(word 2,$(subst _, ,$*)) CORNER=$(call hold_corner,$*) \
+	  openroad -exit -no_init scripts/mode_slack.tcl > $@ 2>&1 || (tail -30 $@; false)
+
+# The layouts are taken as they stand: run with -o and the route DEF and
+# final GDS to keep make from rebuilding them. Every run is made before the
+# table, and a failed run or a result line that does not read fails it
+.PHONY: hold-table
+hold-table: $(BUILD)/route/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds | $(SRAM_LIBS) $(SRAM_VIEWS)
+	rm -rf $(HOLD_TABLE)
+	mkdir -p $(HOLD_TABLE)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j4 $(HOLD_SPEFS) $(HOLD_RUNS) || status=1; \
+	printf '%-6s %-8s %-6s %8s %8s  %s\n' stage mode corner setup hold "worst hold endpoint" > $(HOLD_TABLE)/hold_table.txt; \
+	for stage in $(HOLD_STAGES); do for mode in $(HOLD_MODES); do for corner in ss ff; do \
+	  run=$(HOLD_TABLE)/$${stage}_$${mode}_$${corner}.log; \
+	  awk -v stage=$$stage -v mode=$$mode -v corner=$$corner ' \
+	    $$1 == "mode" && $$2 == mode && $$3 == corner && $$4 == "setup" && $$6 == "hold" && \
+	    $$8 == "from" && $$10 == "to" && NF == 11 && \
+	    $$5 ~ /^-?[0-9]+\.[0-9][0-9][0-9]$$/ && $$7 ~ /^-?[0-9]+\.[0-9][0-9][0-9]$$/ { \
+	      printf "%-6s %-8s %-6s %8s %8s  %s\n", stage, mode, corner, $$5, $$7, $$11; found++ } \
+	    END { exit found != 1 }' $$run >> $(HOLD_TABLE)/hold_table.txt 2> /dev/null \
+	  || { echo "hold-table: no result in $$run"; status=1; }; \
+	done; done; done; \
+	cat $(HOLD_TABLE)/hold_table.txt; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Final layout
@@ -382,10 +441,11 @@ doc/images/$(DESIGN)_placed.png: $(BUILD)/place/$(DESIGN).def flow/save_image.tc
 	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CLOCK=0 \
 	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/place/image.log 2>&1 || (tail -20 $(BUILD)/place/image.log; false)
 
+# Revision A with its spare clusters and decap cells highlighted
 doc/images/$(DESIGN)_routed.png: $(BUILD)/final/$(DESIGN).gds flow/save_image.tcl
 	mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ IMAGE_CLOCK=1 \
-	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/final/image.log 2>&1 || (tail -20 $(BUILD)/final/image.log; false)
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ IMAGE_CLOCK=0 IMAGE_SPARES=1 \
+	  openroad -gui -exit -no_init flow/save_image.tcl > $(BUILD)/final/image.log 2>&1 || (tail -20 $(BUILD)/final/image.log; false)
 
 doc/images/$(DESIGN)_revb.png: $(BUILD)/revb/$(DESIGN).gds flow/save_image.tcl
 	mkdir -p $(@D)

@@ -55,6 +55,8 @@ proc sram_gate_point {gate} {
   return [list $x $y $edge "[$inst getName]/[[$iterm getMTerm] getName]"]
 }
 
+source $::env(FLOW_DIR)/free_site.tcl
+
 # Legalisation can push a gate tens of microns off its point, out of a
 # crowded row. Before the tree, each gate more than RETURN_UM off its point
 # moves to the nearest free legal site, found among the rows within
@@ -79,55 +81,10 @@ proc return_sram_gates {{return_um 10.0} {search_um 40.0}} {
     return
   }
 
-  # Cells by row, and the rows, within reach of every gate that moves
-  set reach [expr {round($search_um * $dbu)}]
-  set spans [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? 460 : 0}]
-    dict lappend spans [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}] $inst]
-  }
-
   foreach move $moves {
     lassign $move gate x y off
-    set width [[$gate getMaster] getWidth]
-    set want_x [expr {round($x * $dbu)}]
-    set want_y [expr {round($y * $dbu)}]
-    set best {}
-    foreach row [$block getRows] {
-      set box  [$row getBBox]
-      set site [[$row getSite] getWidth]
-      if {abs([$box yMin] - $want_y) > $reach || [$box xMax] < $want_x - $reach || [$box xMin] > $want_x + $reach} {
-        continue
-      }
-      set taken {}
-      foreach span [expr {[dict exists $spans [$box yMin]] ? [dict get $spans [$box yMin]] : {}}] {
-        if {[lindex $span 2] ne $gate} {
-          lappend taken $span
-        }
-      }
-      # Candidate sites one site apart across the reach
-      set first [expr {max([$box xMin], $want_x - $reach)}]
-      set first [expr {[$box xMin] + (($first - [$box xMin] + $site - 1) / $site) * $site}]
-      for {set left $first} {$left + $width <= min([$box xMax], $want_x + $reach + $width)} {incr left $site} {
-        set clear 1
-        foreach span $taken {
-          if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
-            set clear 0
-            break
-          }
-        }
-        if {$clear} {
-          set distance [expr {hypot($left - $want_x, [$box yMin] - $want_y)}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $left [$box yMin] [$row getOrient]]
-          }
-        }
-      }
-    }
+    set best [nearest_free_site [[$gate getMaster] getWidth] [expr {round($x * $dbu)}] \
+                [expr {round($y * $dbu)}] [expr {round($search_um * $dbu)}] $gate]
     if {$best eq ""} {
       puts [format "SRAM gate %s stays %.1f um off its point: no free site within %.0f um" [$gate getName] $off $search_um]
       continue
@@ -135,7 +92,6 @@ proc return_sram_gates {{return_um 10.0} {search_um 40.0}} {
     lassign $best distance left bottom orient
     $gate setOrient $orient
     $gate setLocation $left $bottom
-    dict lappend spans $bottom [list $left [expr {$left + $width}] $gate]
     puts [format "SRAM gate %s back from %.1f to %.1f um off its point" [$gate getName] $off [expr {$distance / double($dbu)}]]
   }
 }
