@@ -24,19 +24,25 @@ Revision B moves the output bus to the north edge (doc/images/roughy_irc_revb.pn
 
 ## Status
 
-Both revisions are built at full size from RTL to routed, streamed layouts,
-and `make signoff` rebuilds them from a clean checkout: revision A from
-synthesis, revision B as an ECO script on A's routed database. Release 1.2
-gates the clock of every SRAM port on its select, which brought the
-block's own workload power from 63.8 mW to 34.8 mW. The figures below come
-from the second release 1.2 run (runs/release_1_2.rst, section 8) in a
-clean clone of commit e086909, whose design, flow and sign-off checks later
-commits keep; they change documents, records, comments and the unit
-testbenches. That run built the same final DEF as the first, of commit
-db771f5, and repeated its figures, with the hand-off views now passing
-their checks and the power feed points on the straps' ends. Release 1.2 is
-commit f50e4c2 (tag release-1.2), which records it; the first run is
-recorded at commit 820f551. **Both revisions are signed off.**
+| Release | Commit | What changed | Signed off |
+|---|---|---|---|
+| 1.1 | 89a437f | First full release of both revisions | yes |
+| 1.2 | f50e4c2 (design and flow of e086909) | SRAM port clocks gated; block's own power 63.8 to 34.8 mW | **yes, both revisions** |
+| 1.3 run | 9cab22c | Spare clusters, decap, hold repair and B's ECO on sign-off's extraction | **no**: sign-off antenna check failed on one net in A and B (runs/release_1_3.rst) |
+| next | 1bc27ef | Antenna ECO on OpenROAD's check (0 violations by that check) | not yet run through sign-off |
+
+Release 1.2 stays the signed-off release. A release is rebuilt by checking
+out its commit in a clean clone and running `make signoff
+SIGNOFF_FLAGS=--record`, then `make release` and `make views`. The
+repository carries no tags: name a release by its commit. The figures
+below are those of release 1.2 (second run, runs/release_1_2.rst, section
+8); release 1.3's are in runs/release_1_3.rst.
+
+![Routed layout of revision A with spares and decap](doc/images/roughy_irc_routed.png)
+
+The picture (`make images`) shows the layout of commit 1bc27ef's flow: the
+131 spare cell clusters as yellow squares, the decap cells in cyan, logic in
+grey and the SRAM macros in pink.
 
 | Item | Revision A | Revision B |
 |---|---|---|
@@ -48,7 +54,7 @@ recorded at commit 820f551. **Both revisions are signed off.**
 | signoff/pending | empty | empty |
 | Signed off | **yes** | **yes** |
 
-Release 1.1 (tag release-1.1, commit 89a437f) is rebuilt by checking out
+Release 1.1 (commit 89a437f) is rebuilt by checking out
 that commit in a clean clone and running `make signoff` there; it stays
 signed off as released. A rebuild of its layout gave its recorded workload
 power of 127.779 mW again, and the flow repeats exactly at its pinned
