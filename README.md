@@ -68,15 +68,14 @@ which the top counts as its source latency.
 
 Open items and known weaknesses:
 
-- The hold repair on the routed layout (`make eco`) and revision B's ECO
-  time the layout on the layout tool's own extraction, which gives 4% more
-  wire capacitance than sign-off's, and from 33% less to 37% more on single
-  nets of 10 fF or more. Sign-off passes on its own parasitics (hold
-  +0.069 ns), but the repair's margin is set on other ones. The views now
-  use sign-off's extraction (runs/release_1_2.rst, section 8). A trial of
-  the repair on sign-off's extraction gave +0.114 ns hold with setup
-  unchanged and 146 more repair cells; it needs a new release run and is
-  not taken yet (runs/release_1_2.rst, section 8.5).
+- Release 1.3 is not signed off: its run failed sign-off's antenna check on
+  one SRAM input net, which the layout tool's check passed; the diode ECO of
+  commit 1bc27ef clears OpenROAD's check but has not been through sign-off.
+- The clock insertion of the release 1.3 layout is 3.476 ns, 0.024 ns
+  inside the limit, and the tree moved by up to 0.39 ns with small
+  placement changes in the trials (runs/release_1_3.rst, section 4).
+- The decap capacitance per cell is an estimate from the gate oxide alone,
+  and the macros' share rests on the limits' 8 mW (doc/plan.rst, section 13).
 - In slots with a strong interferer the output level is set from the
   factored matrix, which the bounded pivot changes where the matrix is
   indefinite, so up to 7.6% of the outputs saturate at the default loading
@@ -96,9 +95,6 @@ Open items and known weaknesses:
   SRAM port gates stretched the south-west tap's tree by two levels, and
   four other ways of feeding the gates were worse
   (runs/clock_structure.rst, section 5).
-- Two SRAM port gates between the solver macros stand 45 and 55 um from
-  their pins, where the legaliser moved them; fixing them in place made the
-  tree later (3.859 ns).
 - The die grew by 1.38 um in width with the new RTL freeze, within the
   locked outline goal, so the pins of the south and north edges moved by
   up to 0.9 um against release 1.1.
