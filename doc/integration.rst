@@ -15,15 +15,17 @@ database, so its clock tree, macros and every other pin are those of A.
 Every view below is written by ``make views``, which builds
 ``build/flow/views_a`` from revision A's routed database and
 ``build/flow/views_b`` from revision B's. The figures below are those of
-release 1.2, whose layouts gate the clock of every SRAM port. They come from
-the second release 1.2 run, in a clean clone of commit e086909 (run record
-"Release 1.2", section 8): the sign-off figures from its record runs, and
-the views, clock and port tables from ``make views`` in the same clone,
-whose insertion and port reports equal those of the main checkout's views
-of the same commit line for line. A figure marked "views run" comes from the views of its revision,
-and one marked "sign-off" from the sign-off report of its revision.
+release 1.3. Its RTL, which gates the clock of every SRAM port, is that of
+release 1.2. Its layout adds spare cell clusters and decap cells, and the
+hold repair and revision B's ECO take their timing from sign-off's
+extraction. The figures come from the release 1.3 runs, in a clean clone of
+commit b8a23d9 (run record "Release 1.3", section 5): the sign-off figures
+from its record runs, and the views, clock and port tables from ``make views`` on a
+copy of the layouts that those runs built. A figure marked "views run"
+comes from the views of its revision, and one marked "sign-off" from the
+sign-off report of its revision.
 
-Both revisions passed the sign-off command in the release 1.2 runs, A with
+Both revisions passed the sign-off command in the release 1.3 runs, A with
 29 checks and B with 30, its frozen check included, and every check of the
 project, the clock insertion from the pin of section 6 and the view checks
 of section 2.5 included.
@@ -55,9 +57,9 @@ File                               Content                                  Writ
                                                                             ``scripts/pin_table.py``
 =================================  =======================================  ======================================
 
-Both netlists leave out the fill and tap cells, which have supply pins only.
-They keep the antenna diodes and tie cells. The scan chains are stitched in
-both.
+Both netlists leave out the fill, decap and tap cells, which have supply
+pins only. They keep the antenna diodes, the tie cells and the spare cells.
+The scan chains are stitched in both.
 
 2.2 Corners
 -----------
@@ -65,8 +67,8 @@ both.
 Each corner reads the libraries and extraction rules in the next table.
 Parasitics are extracted in OpenROAD from the final DEF with the via
 resistances that sign-off uses (``flow/extract.tcl``), as the sign-off
-command extracts them. Revision A's tt SPEF equals the sign-off command's
-line for line, but for its date.
+command extracts them. Every SPEF of both revisions equals the sign-off
+command's line for line, but for its date.
 
 ======  ===================================  =============================  =========================================
 Corner  Standard cells                       SRAMs, typical view only       Extraction rules
@@ -76,10 +78,10 @@ tt      ``sky130_fd_sc_hd__tt_025C_1v80``    ``*_TT_1p8V_25C``              ``ru
 ff      ``sky130_fd_sc_hd__ff_n40C_1v95``    ``*_TT_1p8V_25C``              ``rules.openrcx.sky130A.min.calibre``
 ======  ===================================  =============================  =========================================
 
-The SPEFs of revision A hold 682.3, 626.7 and 561.8 pF of wire capacitance
-at ss, tt and ff, the sign-off command's figures, and those of revision B
-0.1 to 0.2 pF more (views runs). In both revisions the worst port hold slack
-at ff is 0.069 ns at ``reg_addr[5]``, in the views run and in sign-off.
+The SPEFs of revision A hold 686.9, 631.2 and 563.9 pF of wire capacitance
+at ss, tt and ff, and those of revision B 687.5, 631.8 and 564.4 pF (views
+runs, the same as sign-off's). In both revisions the worst port hold slack
+at ff is 0.092 ns at ``reg_wdata[7]``, in the views run and in sign-off.
 Before commit 64ef73d the views took their parasitics from the layout tool's
 own extraction, which gave 4% more capacitance in all and from 33% less to
 37% more on single nets of 10 fF or more. Models timed on it read
@@ -103,7 +105,7 @@ cells and nets, 10% on the SRAMs). Its clock-to-output and clock tree path
 arcs are nominal. The top must therefore derate the model's cell delays by
 the block's 5%, as below. Without that, the outputs read up to 0.22 ns
 optimistic at ss for setup and for hold in revision A, and 0.23 ns in B
-(views runs of release 1.1, not measured again on release 1.2)::
+(views runs of release 1.1, not measured again since)::
 
    set_timing_derate -early 0.95 -cell_delay [get_lib_cells roughy_irc_*/roughy_irc]
    set_timing_derate -late  1.05 -cell_delay [get_lib_cells roughy_irc_*/roughy_irc]
@@ -115,9 +117,9 @@ netlist and SPEF, or left to the block's own sign-off at 20 MHz.
 The resets are bounded by a maximum delay of 13.333 ns that ignores clock
 latency. A model's check arc is counted from the clock pin and cannot carry
 that bound, so the model overstates the reset slack. Under the model's
-constraints at ss the block reads 10.87 ns for ``rst_n`` and 11.40 ns for
-``reg_rst_n``, where the model reads 11.81 and 12.96 ns (views runs, the
-same in both revisions, from the logs of the check in section 2.5).
+constraints at ss the block reads 12.094 ns for ``rst_n`` and 12.014 ns
+for ``reg_rst_n``, where the model reads 14.190 and 13.535 ns (views runs,
+the same in both revisions, from the notes of the check in section 2.5).
 
 2.4 Constraints
 ---------------
@@ -145,9 +147,9 @@ back and fails on any miss. It checks the following:
   the die as its box. Its pin shapes equal the LEF's and are drawn on
   datatype 20 too, each pin has one label on it, and met5 holds the supply
   straps and nothing else.
-- The netlists have the DEF's ports and the layout's instances without fill
-  and tap cells, and every instance of ``roughy_irc_pg.v`` is on ``VDD``
-  and ``VSS``.
+- The netlists have the DEF's ports and the layout's instances without
+  fill, decap and tap cells, and every instance of ``roughy_irc_pg.v`` is
+  on ``VDD`` and ``VSS``.
 - The SDC copies equal the committed files, and the model's constraints are
   ``func.sdc`` without its ``set_driving_cell`` line.
 - In OpenSTA, the routed netlist with each corner's SPEF is timed against
@@ -161,14 +163,15 @@ revisions have the same port checks and the same nets without parasitics.
 ======  ===========  ==========================  ==========================  =============================
 Corner  Port checks  Largest difference, A (ns)  Largest difference, B (ns)  Nets without parasitics
 ======  ===========  ==========================  ==========================  =============================
-ss      436          0.0052                      0.0060                      146 drivers, none with a load
-tt      436          0.0029                      0.0034                      146 drivers, none with a load
-ff      436          0.0027                      0.0022                      146 drivers, none with a load
+ss      436          0.0050                      0.0050                      2390 drivers, none with a load
+tt      436          0.0025                      0.0033                      2390 drivers, none with a load
+ff      436          0.0030                      0.0025                      2390 drivers, none with a load
 ======  ===========  ==========================  ==========================  =============================
 
-The limit is 0.010 ns. Run on a copy with a LEF that kept its met5
-blockage, a setup value moved by 0.1 ns and a missing SPEF, the check
-failed on all three.
+Most of the drivers without parasitics are outputs of the spare cells,
+which are left open by design. The limit is 0.010 ns. Run on a copy with a
+LEF that kept its met5 blockage, a setup value moved by 0.1 ns and a
+missing SPEF, the check failed on all three.
 
 3. Outline and pins
 ===================
@@ -217,19 +220,18 @@ The static drop was analysed with each strap fed at its two ends, at
 x = 12.64 um and x = 3,017.38 um, where the top's straps are to enter
 (``scripts/power_sources.py``, which ``make signoff`` also runs to check
 both configurations against the layout). The figures are given in the next
-table. They equal those of the first release 1.2 run, whose east feed
-points lay 1.38 um inside the straps' ends.
+table.
 
 ==================================  ==============================  ==============================  ===========================
 Figure                              Revision A                      Revision B                      Source
 ==================================  ==============================  ==============================  ===========================
-Static IR drop, ``VDD``             0.30% (5.3 mV)                  0.30% (5.3 mV)                  Sign-off
-Static IR drop, ``VSS``             0.31% (5.6 mV)                  0.31% (5.6 mV)                  Sign-off
+Static IR drop, ``VDD``             0.297% (5.35 mV)                0.297% (5.35 mV)                Sign-off
+Static IR drop, ``VSS``             0.309% (5.57 mV)                0.309% (5.57 mV)                Sign-off
 SRAM power assumed in the analysis  8 mW per SRAM                   8 mW per SRAM                   Specification
 Limit, per rail, top and block      2.5% (45 mV)                    2.5% (45 mV)                    Specification
 Left for the top's own drop         2.19% per rail (39 mV)          2.19% per rail (39 mV)          2.5% less the block's 0.31%
-Power on the workload at tt         98.8 mW, 65.6 mW in the SRAMs   98.8 mW, 65.6 mW in the SRAMs   Sign-off, estimate
-Block's own power, less 64 mW       34.8 mW                         34.8 mW                         Sign-off goal, at most 38 mW
+Power on the workload at tt         98.21 mW, 65.6 mW in the SRAMs  98.22 mW, 65.6 mW in the SRAMs  Sign-off, estimate
+Block's own power, less 64 mW       34.21 mW                        34.22 mW                        Sign-off goal, at most 38 mW
 ==================================  ==============================  ==============================  ===========================
 
 The top's drop from its bumps to the strap ends adds to the block's own, so
@@ -264,20 +266,21 @@ Clock        Corner  Pin         Latest  Late    Mean      Earliest  Port offset
                      transition  (ns)    (ns)    (ns)      (ns)      (ns)
                      (ns)
 ===========  ======  ==========  ======  ======  ========  ========  ===========
-``clk``      ss      0.337       3.411   3.581   3.128     2.582     0.258
-``clk``      tt      0.208       1.929   2.026   1.777     1.463     0.134
-``clk``      ff      0.156       1.323   1.389   1.217     0.997     0.098
-``reg_clk``  ss      0.331       1.161   1.219   1.152     1.135     0.017
-``reg_clk``  tt      0.204       0.681   0.715   0.674     0.660     0.014
-``reg_clk``  ff      0.153       0.472   0.496   0.468     0.457     0.012
+``clk``      ss      0.337       3.476   3.650   3.066     2.540     0.099
+``clk``      tt      0.208       1.962   2.060   1.737     1.433     0.048
+``clk``      ff      0.156       1.337   1.404   1.187     0.978     0.032
+``reg_clk``  ss      0.188       1.273   1.337   1.255     1.203     0.053
+``reg_clk``  tt      0.116       0.745   0.783   0.734     0.702     0.032
+``reg_clk``  ff      0.087       0.520   0.546   0.513     0.487     0.026
 ===========  ======  ==========  ======  ======  ========  ========  ===========
 
-The latest ``clk`` sink at ss (``u_estimator.h_im[17]``) arrives 3.411 ns
+The latest ``clk`` sink at ss (``u_estimator.h_im[89]``) arrives 3.476 ns
 after the pin, within the specification's 3.5 ns and above the planned
 3.0 ns. The SRAM clock pins are sinks too, each behind its port's clock
-gate, and arrive between 2.81 and 3.23 ns. The port offset is the largest distance of a port register
-from the mean. Revision B keeps the clock tree of A and reads the same
-figures at every corner (views run of B, and ``make clock-revb`` at ss).
+gate. They arrived between 2.81 and 3.23 ns in release 1.2 (not measured
+again). The port offset is the largest distance of a port register from the
+mean. Revision B keeps the clock tree of A and reads the same figures at
+every corner (views run of B, and ``make clock-revb`` at ss).
 
 6.2 Source latency and timing models
 ------------------------------------
@@ -290,12 +293,12 @@ pin arrival is the driver's share, and it comes out the same at every sink.
 Clock        Corner  Pin arrival  Latest  Mean
                      (ns)         (ns)    (ns)
 ===========  ======  ===========  ======  ======
-``clk``      ss      0.243        3.653   3.371
-``clk``      tt      0.146        2.075   1.923
-``clk``      ff      0.106        1.429   1.324
-``reg_clk``  ss      0.239        1.399   1.391
-``reg_clk``  tt      0.144        0.825   0.818
-``reg_clk``  ff      0.105        0.577   0.573
+``clk``      ss      0.243        3.718   3.308
+``clk``      tt      0.146        2.108   1.883
+``clk``      ff      0.106        1.444   1.294
+``reg_clk``  ss      0.137        1.410   1.393
+``reg_clk``  tt      0.082        0.827   0.816
+``reg_clk``  ff      0.059        0.580   0.572
 ===========  ======  ===========  ======  ======
 
 The timing models give the tree from the pin as the minimum and maximum
@@ -310,12 +313,12 @@ they stand.
 Clock        Corner  Model max against  Model min against
                      latest (ns)        earliest (ns)
 ===========  ======  =================  =================
-``clk``      ss      3.410 / 3.411      2.581 / 2.582
-``clk``      tt      1.929 / 1.929      1.462 / 1.463
-``clk``      ff      1.322 / 1.323      0.997 / 0.997
-``reg_clk``  ss      1.160 / 1.161      1.134 / 1.135
-``reg_clk``  tt      0.680 / 0.681      0.660 / 0.660
-``reg_clk``  ff      0.472 / 0.472      0.456 / 0.457
+``clk``      ss      3.475 / 3.476      2.539 / 2.540
+``clk``      tt      1.962 / 1.962      1.433 / 1.433
+``clk``      ff      1.337 / 1.337      0.977 / 0.978
+``reg_clk``  ss      1.273 / 1.273      1.203 / 1.203
+``reg_clk``  tt      0.745 / 0.745      0.702 / 0.702
+``reg_clk``  ff      0.520 / 0.520      0.486 / 0.487
 ===========  ======  =================  =================
 
 7. Port budgets
@@ -331,19 +334,19 @@ runs, ``run/ports_*.rpt``).
 =================  =============  ==========  ==========  =========  =========  =========  =========
 Ports              Budget         Setup ss A  Setup ss B  Hold ss A  Hold ss B  Hold ff A  Hold ff B
 =================  =============  ==========  ==========  =========  =========  =========  =========
-``samp_*``         7.3 ns in      2.600       2.600       0.850      0.850      0.250      0.250
-``eq_*``           6.7 ns out     4.292       4.018       0.872      0.864      0.250      0.247
-``reg_*`` inputs   18.0 ns in     19.476      19.476      0.371      0.371      0.069      0.069
-``reg_*`` outputs  18.0 ns out    19.445      19.445      1.373      1.373      0.433      0.433
-``scan_in[0:6]``   7.3 ns in      2.652       2.652       0.961      0.961      0.256      0.256
-``scan_in[7]``     18.0 ns in     19.418      19.418      1.474      1.474      0.477      0.477
-Resets             13.333 ns max  10.804      10.804      none       none       none       none
+``samp_*``         7.3 ns in      3.326       3.326       0.658      0.658      0.158      0.158
+``eq_*``           6.7 ns out     4.473       4.409       1.035      1.090      0.254      0.280
+``reg_*`` inputs   18.0 ns in     19.471      19.471      0.424      0.424      0.092      0.092
+``reg_*`` outputs  18.0 ns out    19.464      19.464      1.390      1.390      0.418      0.418
+``scan_in[0:6]``   7.3 ns in      2.685       2.685       0.677      0.677      0.148      0.148
+``scan_in[7]``     18.0 ns in     19.487      19.487      1.398      1.398      0.450      0.450
+Resets             13.333 ns max  11.959      11.959      none       none       none       none
 =================  =============  ==========  ==========  =========  =========  =========  =========
 
 ``scan_out`` is held low in ``func`` by ``scan_mode`` and is not timed
 there. In ``shift`` and ``capture`` every port has 20 ns in and out. Over
-all paths of those modes sign-off read a setup slack of 11.18 ns, a hold
-slack of 0.069 ns and a removal slack of 0.281 ns in revision A.
+all paths of those modes sign-off read a setup slack of 11.19 ns, a hold
+slack of 0.092 ns and a removal slack of 0.162 ns in revision A.
 
 8. Resets and scan
 ==================
@@ -371,6 +374,9 @@ Chain  Clock        Input           Output           Registers
 7      ``reg_clk``  ``scan_in[7]``  ``scan_out[7]``  250
 =====  ===========  ==============  ===============  =========
 
+The 262 spare flip-flops have no scan and lie outside the chains, with
+their clock pins tied.
+
 The test modes are set by two pins, as the next table shows. In both, the
 tester drives ``clk`` and ``reg_clk`` at 20 MHz.
 
@@ -397,8 +403,8 @@ These are the following:
 - the models' minimum period and every inner slack of the block, since
   inner paths run through the SRAMs,
 - the hold figures at ff and the setup figures at ss on SRAM paths,
-- the power of 98.8 mW on the workload in both revisions, 65.6 mW of it
-  in the SRAMs, 64 mW of which the specification sets.
+- the power on the workload, 98.21 mW in revision A and 98.22 mW in B,
+  65.6 mW of it in the SRAMs, 64 mW of which the specification sets.
 
 No port arc of the models passes through an SRAM, because every port is
 registered at its pin, so the port budgets of section 7 rest on the

@@ -559,41 +559,41 @@ that holds a covariance lane, the solver, the ring's read-capture registers
 or a clock gate; those bins are filled first. The amounts follow the
 weights and meet the total. A bin gives decap at most half of its free
 sites, and each gap between cells keeps two sites clear at both ends. That
-leaves the whitespace for the hold repair on the routed layout (233 cells in
-release 1.3), revision B's ECO (at most 1,500 instances) and a metal-only
+leaves the whitespace for the hold repair on the routed layout (406 cells
+added or resized in release 1.3), revision B's ECO (at most 1,500 instances) and a metal-only
 fix, which uses the spares and needs no sites.
 
-In the release 1.3 layout there are 29,267 decap cells (21,618
-``decap_12`` and 7,649 ``decap_8``), 1,454 pF estimated. They take 13.7% of
-the free sites after global routing; 86.3%, 2.54 mm2, remains for the
-repairs and is filled with plain fill.
+In the release 1.3 layout there are 29,201 decap cells (21,721
+``decap_12`` and 7,480 ``decap_8``), 1,454 pF estimated on the VDD-VSS pair.
+They take 13.7% of the free sites after global routing; 86.3%, 2.529 mm2,
+remains for the repairs and is filled with plain fill.
 
 Measured figures
 ================
 
-The figures below come from the release 1.2 runs (runs/, record
-release_1_2.rst, sections 4 and 8), the whole sign-off of the layout that
-the flow of commits db771f5 and e086909 builds (the same final DEF), unless
-the table names another source.
+The figures below come from the second release 1.3 run (runs/, record
+release_1_3.rst, section 5), the whole sign-off of the layout that the flow
+of commit b8a23d9 builds in a clean clone, unless the table names another
+source.
 
 ==========================================  ==========================  ===================================
 Figure                                      Planned                     Measured
 ==========================================  ==========================  ===================================
 Lanes                                       8 (6 to 12)                 6, the count nearest 38,000 cells
 Cells by synthesis, with scan registers     about 38,000                50,382 (10,566 registers)
-Placed cells, with tree, repair and hold    none                        63,383
+Placed cells, with tree, repair and hold    none                        66,126 (2,227 spares, no decap)
 Standard-cell area after the scan swap      0.460 mm2                   0.613 mm2 (trial synthesis record)
 Core (width x height)                       2,920 x 1,940 um            3,007.94 x 2,004.64 um
 Die (width x height)                        none                        3,030.02 x 2,026.40 um (1.50:1)
 Utilization at the floorplan                46%                         46.0%
-Utilization of the final layout             none                        47.7%
-func setup slack at ss                      0 or more                   +0.687 ns
-Hold slack, every mode and corner           0 or more                   +0.069 ns (ff, every mode)
-clk insertion from the pin at ss            3.0 ns, at most 3.5         3.411 ns latest, 3.128 ns mean
-Port skew of clk at ss                      at most 0.5 ns              0.258 ns (0.262 ns in capture)
+Utilization of the final layout             none                        48.0%
+func setup slack at ss                      0 or more                   +1.172 ns
+Hold slack, every mode and corner           0 or more                   +0.092 ns (ff, every mode)
+clk insertion from the pin at ss            3.0 ns, at most 3.5         3.476 ns latest, 3.066 ns mean
+Port skew of clk at ss                      at most 0.5 ns              0.140 ns (0.390 ns in capture)
 Static IR drop                              at most 2.5%                0.30% VDD, 0.31% VSS
-Power on the workload at tt                 at most 102 mW              98.8 mW (65.6 mW SRAMs)
-Block's own power, less 8 mW per SRAM       at most 38 mW               34.8 mW (power.rst)
+Power on the workload at tt                 at most 102 mW              98.2 mW (65.6 mW SRAMs)
+Block's own power, less 8 mW per SRAM       at most 38 mW               34.2 mW
 Output delay                                8,736 cycles                8,736 cycles (bench)
 Cycles per equalized chip                   19.5                        19.5 (bench)
 ==========================================  ==========================  ===================================
@@ -605,8 +605,11 @@ element and normalizes 60-bit values. A lane costs about 2,400 cells against
 1,300. Six lanes are therefore used, and the outline is sized from the
 measured cell and tap area for 46% utilization at the floorplan.
 
-The clock insertion from the pin meets its limit with 0.09 ns to spare and
-misses the 3.0 ns target by 0.41 ns. The SRAM port gates added 0.11 ns,
+The clock insertion from the pin meets its limit with 0.024 ns to spare and
+misses the 3.0 ns target by 0.48 ns. In release 1.2 it was 3.411 ns, and
+the spares, the decap and the SRAM port gates back on their pins moved the
+latest sink (now ``u_estimator.h_im[89]``) 0.065 ns later, while the mean
+fell by 0.06 ns. The SRAM port gates added 0.11 ns,
 because the far gates stretched the south-west tap's tree by two levels
 (runs/, record clock_structure.rst, section 5). The latest sinks lie behind the
 estimator's and the solver's gates, whose trees take six levels because

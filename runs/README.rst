@@ -41,11 +41,13 @@ rows 16 and 17.
 19  Closure, placement without timing      final       1.009      0.000     0.343 / 0.018     0          0      0.720
 20  Revision B, ECO on row 19              final       1.009      0.000     0.343 / 0.018     n/a        0      0.720
 21  Gate clones, estimator and solver      final       1.085      0.000     not read / 0.068  not read   0      not read
-22  Release 1.1, layout of row 19         final       1.009      0.000     0.343 / 0.018     0          0      0.720
+22  Release 1.1, layout of row 19          final       1.009      0.000     0.343 / 0.018     0          0      0.720
 23  SRAM port gates, five feeds tried      tree        not read   not read  not read          n/a        n/a    not read
 24  Release 1.2, gates on the taps         final       0.687      0.000     0.371 / 0.069     7          0      0.723
 25  Release 1.2 again, same layout         final       0.687      0.000     0.371 / 0.069     7          0      0.723
 26  Hold repair on sign-off's extraction   final       0.687      0.000     0.386 / 0.114     not read   n/r    not read
+27  Release 1.3, spares and decap          final       1.172      0.000     0.404 / 0.092     6          0      0.744
+28  Release 1.3 again, antenna diode       final       1.172      0.000     0.404 / 0.092     6          0      0.744
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -70,5 +72,8 @@ same layout, with sign-off's extraction for the views and the power feed
 points on the strap ends (``release_1_2.rst``, section 8). Row 26 is a
 trial after it, not taken, whose slacks are sign-off's and whose DRC was
 not run (n/r) (``release_1_2.rst``, section 8.5);
+rows 27 and 28 are the two release 1.3 runs (``release_1_3.rst``), whose
+slacks are sign-off's; row 27 failed sign-off's antenna check on one net,
+and row 28, with one diode more, is the release;
 the placement change of row 19 comes from ``cell_growth.rst``, and the ECO
 of row 20 from ``revision_b.rst``.

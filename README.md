@@ -27,55 +27,57 @@ Revision B moves the output bus to the north edge (doc/images/roughy_irc_revb.pn
 | Release | Commit | What changed | Signed off |
 |---|---|---|---|
 | 1.1 | 89a437f | First full release of both revisions | yes |
-| 1.2 | f50e4c2 (design and flow of e086909) | SRAM port clocks gated; block's own power 63.8 to 34.8 mW | **yes, both revisions** |
-| 1.3 run | 9cab22c | Spare clusters, decap, hold repair and B's ECO on sign-off's extraction | **no**: sign-off antenna check failed on one net in A and B (runs/release_1_3.rst) |
-| next | 1bc27ef | Antenna ECO on OpenROAD's check (0 violations by that check) | not yet run through sign-off |
+| 1.2 | f50e4c2 (design and flow of e086909) | SRAM port clocks gated; block's own power 63.8 to 34.8 mW | yes, both revisions |
+| 1.3, first run | 9cab22c | Spare clusters, decap, hold repair and B's ECO on sign-off's extraction | no: one net failed sign-off's antenna check in A and B |
+| 1.3 | b8a23d9 (flow of 1bc27ef) | Antenna ECO on OpenROAD's check after the hold repair | **yes, both revisions** |
 
-Release 1.2 stays the signed-off release. A release is rebuilt by checking
-out its commit in a clean clone and running `make signoff
-SIGNOFF_FLAGS=--record`, then `make release` and `make views`. The
-repository carries no tags: name a release by its commit. The figures
-below are those of release 1.2 (second run, runs/release_1_2.rst, section
-8); release 1.3's are in runs/release_1_3.rst.
+Release 1.3 (commit b8a23d9) is the signed-off release. Its RTL is that of
+release 1.2, and its layout adds 131 spare cell clusters and 29,201 decap
+cells. A release is rebuilt by checking out its commit in a clean clone
+and running `make signoff SIGNOFF_FLAGS=--record`, then `make release` and
+`make views`. Release 1.2 is rebuilt so from commit f50e4c2, and release
+1.1 from commit 89a437f. The repository carries no tags, so a release is
+named by its commit. The flow repeats exactly at its pinned thread count
+(eight layout threads): two builds of release 1.2 gave the same final DEF,
+and the main checkout's build of release 1.3 gave the clean clone's
+figures. The figures below are those of the second release 1.3 run
+(runs/release_1_3.rst, section 5).
 
 ![Routed layout of revision A with spares and decap](doc/images/roughy_irc_routed.png)
 
-The picture (`make images`) shows the layout of commit 1bc27ef's flow: the
-131 spare cell clusters as yellow squares, the decap cells in cyan, logic in
-grey and the SRAM macros in pink.
+The picture (`make images`) shows the layout of commit 1bc27ef's flow,
+which is release 1.3's: the 131 spare cell clusters as yellow squares, the
+decap cells in cyan, logic in grey and the SRAM macros in pink.
 
 | Item | Revision A | Revision B |
 |---|---|---|
 | Sign-off command, whole run with `--record` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | Sign-off command, `--release` (`make release`) | SIGNOFF PASS, 30 checks, record 18 of 18 | SIGNOFF PASS, 31 checks, record 19 of 19 |
-| Project checks (clock insertion, clock gates, scan shift, four-state, floorplan, equivalence, power feed points) | pass | pass |
+| Project checks (clock insertion, clock gates, scan shift, four-state, spares, floorplan, equivalence, power feed points) | pass | pass |
 | Hand-off views (`make views`), every read-back check | pass | pass |
-| B against A: equivalence, clock tree, pins, macros, ECO count, budgets | | pass; 0 of 1,500 instances changed |
+| B against A: equivalence, clock tree, pins, macros, ECO count, budgets | | pass; 46 of 1,500 instances changed |
 | signoff/pending | empty | empty |
 | Signed off | **yes** | **yes** |
 
-Release 1.1 (commit 89a437f) is rebuilt by checking out
-that commit in a clean clone and running `make signoff` there; it stays
-signed off as released. A rebuild of its layout gave its recorded workload
-power of 127.779 mW again, and the flow repeats exactly at its pinned
-thread count (two builds of release 1.2 gave the same final DEF).
-
 The specification's core insertion delay is measured from the block's own
-clock pin (doc/plan.rst, clocking; doc/integration.rst, section 6): 3.411 ns
+clock pin (doc/plan.rst, clocking; doc/integration.rst, section 6): 3.476 ns
 at the latest `clk` sink at ss, within the 3.5 ns limit and above the
 planned 3.0 ns. The top's clock driver in front of the pin adds 0.243 ns,
 which the top counts as its source latency.
 
 Open items and known weaknesses:
 
-- Release 1.3 is not signed off: its run failed sign-off's antenna check on
-  one SRAM input net, which the layout tool's check passed; the diode ECO of
-  commit 1bc27ef clears OpenROAD's check but has not been through sign-off.
-- The clock insertion of the release 1.3 layout is 3.476 ns, 0.024 ns
-  inside the limit, and the tree moved by up to 0.39 ns with small
-  placement changes in the trials (runs/release_1_3.rst, section 4).
+- The clock insertion is 3.476 ns, 0.024 ns inside the limit, and the tree
+  moved by up to 0.39 ns with small placement changes in the trials
+  (runs/release_1_3.rst, section 4). A later layout change can break it.
+  It misses the plan's 3.0 ns target by 0.48 ns. The far SRAM port gates
+  stretched the south-west tap's tree by two levels, and four other ways
+  of feeding the gates were worse (runs/clock_structure.rst, section 5).
 - The decap capacitance per cell is an estimate from the gate oxide alone,
-  and the macros' share rests on the limits' 8 mW (doc/plan.rst, section 13).
+  the macros' share rests on the limits' 8 mW (doc/plan.rst, section 13),
+  and no dynamic drop analysis was run.
+- The spare flip-flops are not scan cells, so a fix that uses one adds an
+  unscanned register (doc/plan.rst, section 12).
 - In slots with a strong interferer the output level is set from the
   factored matrix, which the bounded pivot changes where the matrix is
   indefinite, so up to 7.6% of the outputs saturate at the default loading
@@ -84,52 +86,53 @@ Open items and known weaknesses:
   against the tables of 3GPP TS 25.211 (doc/units/estimator.rst).
 - Every figure that rests on an SRAM path is an estimate, because the kit
   gives the macros a typical view only, and the power of the macros is the
-  limits' 8 mW each plus their Liberty clock pin energy.
+  limits' 8 mW each plus their Liberty clock pin energy. Glitch power is
+  left out, since the workload's activity comes from a run without cell
+  delays.
 - Two mutants in the solver survive in the sign-off command's draw, because
   its testbench sees only the ports; the solver's unit bench shows both
   (`make units-mutant-test`, tb/README.rst). The clock gate checks
   (`make clock-gate-check`) find an enable stuck high or low at every gate,
   but at the eight logic gates not one that is high in a few cycles too
   many.
-- The clock insertion misses the plan's 3.0 ns target by 0.41 ns. The far
-  SRAM port gates stretched the south-west tap's tree by two levels, and
-  four other ways of feeding the gates were worse
-  (runs/clock_structure.rst, section 5).
-- The die grew by 1.38 um in width with the new RTL freeze, within the
-  locked outline goal, so the pins of the south and north edges moved by
-  up to 0.9 um against release 1.1.
+- The die grew by 1.38 um in width with the RTL freeze of release 1.2,
+  within the locked outline goal, so the pins of the south and north edges
+  moved by up to 0.9 um against release 1.1.
 - The cell count is well above the planned 38,000 (doc/plan.rst, section
-  14), and the layout adds 26% to it (runs/cell_growth.rst).
+  14), and the layout adds 27% to it without the spares and decap
+  (runs/cell_growth.rst).
 
 The targets of the specification and the measured results are listed
-below, from the second release 1.2 run, of commit e086909 (runs/release_1_2.rst,
-sections 4 and 8).
+below, from the second release 1.3 run, of commit b8a23d9
+(runs/release_1_3.rst, section 5).
 Every figure is the sign-off command's unless the source says otherwise.
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Core clock | 75 MHz, setup uncertainty 0.4 ns, 5% OCV | func setup slack +0.687 ns at ss | +0.687 ns at ss | sign-off, slack |
-| Hold | at ss and ff, uncertainty 50 ps | +0.069 ns worst (every mode, ff) | +0.069 ns worst | sign-off, slack |
-| Scan shift and capture | 20 MHz | setup +11.18 ns at ss | +11.18 ns at ss | sign-off, slack |
-| Core insertion delay | at most 3.5 ns (planned 3.0) | 3.411 ns latest, 3.128 ns mean, from the pin at ss | 3.411 ns, 3.128 ns | scripts/clock_insertion.py |
-| Port register skew | 0.5 ns of the mean (with macros) | 0.262 ns worst, 0.258 ns `clk` at ss | 0.262 ns worst, 0.258 ns `clk` at ss | sign-off, clocks |
+| Core clock | 75 MHz, setup uncertainty 0.4 ns, 5% OCV | func setup slack +1.172 ns at ss | +1.172 ns at ss | sign-off, slack |
+| Hold | at ss and ff, uncertainty 50 ps | +0.092 ns worst (every mode, ff) | +0.092 ns worst | sign-off, slack |
+| Scan shift and capture | 20 MHz | setup +11.19 ns at ss | +11.19 ns at ss | sign-off, slack |
+| Core insertion delay | at most 3.5 ns (planned 3.0) | 3.476 ns latest, 3.066 ns mean, from the pin at ss | 3.476 ns, 3.066 ns | scripts/clock_insertion.py |
+| Port register skew | 0.5 ns of the mean (with macros) | 0.140 ns `clk` in func at ss, 0.390 ns worst (capture, limit 1.5) | same | sign-off, clocks |
 | Sample input delay | 6.0 ns (7.3 ns in B) | met with 7.3 ns in the constraints | met with 7.3 ns | sign-off slack, scripts/check_budgets.py |
 | Output delay | 5.3 ns (6.7 ns in B) | met with 6.7 ns in the constraints | met with 6.7 ns | sign-off slack, scripts/check_budgets.py |
 | Output pins | east edge (north in B) | east edge | north edge, bus order, met2 at 4.6 um | scripts/compare_revisions.py |
 | Register port | 45% of 40 ns, in and out | met | met | sign-off, slack |
 | Output delay from a slot's last chip | at most 9,750 cycles | 8,736 cycles | 8,736 cycles | bench, latency |
 | Throughput | at most 19.5 cycles a chip | 19.5 | 19.5 | bench, workload |
-| Workload power at tt, the block's own | at most 38 mW (goal) | 34.75 mW | 34.75 mW | sign-off, power and goals |
-| Workload power at tt, `power_mw` | at most 102 mW (goal), with 8 mW per SRAM | 98.75 mW | 98.75 mW | sign-off, power and goals |
-| Utilization at the floorplan | 46% | 46.0% (47.7% final) | 47.7% final | floorplan script, sign-off placement |
+| Workload power at tt, the block's own | at most 38 mW (goal) | 34.21 mW | 34.22 mW | sign-off, power and goals |
+| Workload power at tt, `power_mw` | at most 102 mW (goal), with 8 mW per SRAM | 98.21 mW | 98.22 mW | sign-off, power and goals |
+| Utilization at the floorplan | 46% | 46.0% (48.0% final) | 48.0% final | floorplan script, sign-off placement |
 | Outline | about 1.5:1, fixed at RTL freeze | die 3,030.02 x 2,026.40 um (1.50:1) | same | sign-off, placement and goals |
 | Routing layers | signals met1 to met4, met5 supply | met | met | sign-off, routing |
 | Static IR drop | at most 2.5% per rail, 8 mW per SRAM | 0.30% VDD, 0.31% VSS | 0.30% VDD, 0.31% VSS | sign-off, ir |
-| Cells | about 38,000 (ceiling 76,000) | 50,382 by synthesis, 63,383 placed | 63,383 | sign-off, size and placement |
-| ECO size | at most 1,500 instances | | 0 changed | scripts/compare_revisions.py |
+| Cells | about 38,000 (ceiling 76,000) | 50,382 by synthesis, 66,126 placed | 66,126 | sign-off, size and placement |
+| Spare cells | a metal-only fix in every unit | 131 clusters, 2,227 cells, every register within 216 um of each kind | same | scripts/check_spares.py |
+| Decoupling capacitance | from the switched capacitance | 29,201 cells, 1,454 pF estimated | same | flow/decap.tcl log |
+| ECO size | at most 1,500 instances | | 46 changed | scripts/compare_revisions.py |
 | DRC, LVS, antennas | clean | 0 markers, pass, 0 | 0 markers, pass, 0 | sign-off, drc, lvs, antenna |
 | Full scan | 8 chains, 7 on `clk`, 1 on `reg_clk` | 7 x 1,473 to 1,474 and 250, flushed intact | same | scripts/scan_shift_check.py |
-| Known outputs after reset | no control output unknown | all known and idle | all known and idle | tools/xcheck.sh (four-state) |
+| Known outputs after reset | no control output unknown | all known and idle, 2,096 spare outputs known | same | tools/xcheck.sh (four-state) |
 
 ## Documents
 
