@@ -141,7 +141,7 @@ define insertion
 	openroad -python -exit scripts/clock_insertion.py --def $(1) --lef $(LEF_FILES) --lib $(SLOW_LIBS) \
 	  --sdc constraints/func.sdc --rc $(PLATFORM_DIR)/setRC.tcl $(if $(3),--rules $(3)) --limit 3.5 \
 	  > $(2) 2>&1 || (cat $(2); false)
-	grep -A13 "^clk:" $(2)
+	grep -A14 "^clk:" $(2)
 endef
 
 cts: $(BUILD)/cts/$(DESIGN).def

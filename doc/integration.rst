@@ -277,8 +277,9 @@ Clock        Corner  Pin         Latest  Late    Mean      Earliest  Port offset
 The latest ``clk`` sink at ss (``u_estimator.h_im[89]``) arrives 3.476 ns
 after the pin, within the specification's 3.5 ns and above the planned
 3.0 ns. The SRAM clock pins are sinks too, each behind its port's clock
-gate. They arrived between 2.81 and 3.23 ns in release 1.2 (not measured
-again). The port offset is the largest distance of a port register from the
+gate, and arrive between 2.879 and 3.126 ns at ss (``make clock`` on the
+release 1.3 layout, with the macro line that the report gained after the
+release runs). The port offset is the largest distance of a port register from the
 mean. Revision B keeps the clock tree of A and reads the same figures at
 every corner (views run of B, and ``make clock-revb`` at ss).
 

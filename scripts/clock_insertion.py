@@ -353,6 +353,9 @@ def main():
         print(f"  mean arrival          {pin['mean']:7.3f} ns")
         print(f"  earliest, latest      {pin['earliest']:7.3f} {max(middle.values()):7.3f} ns")
         print(f"  skew                  {max(middle.values()) - pin['earliest']:7.3f} ns")
+        macro_arrivals = [value[1] for value in pin_arrivals.values() if value[0] == "macro"]
+        if macro_arrivals:
+            print(f"  macro clock pins      {min(macro_arrivals):7.3f} {max(macro_arrivals):7.3f} ns")
         print(f"  port registers        {len(port_pins):7d} ({label})")
         print(f"  port offset from mean {worst_offset:7.3f} ns at {worst_pin}")
         print(f"  pin transition        {slews[clock][0]:7.3f} ns rise, {slews[clock][1]:.3f} ns fall")
