@@ -32,7 +32,8 @@ module equalizer_fir
   output logic [9:0]  eq_i,
   output logic [9:0]  eq_q,
   output logic        eq_valid,
-  output logic        eq_slot
+  output logic        eq_slot,
+  output logic [7:0]  saturations
 );
 
   localparam int RING_LATENCY = 3;
@@ -452,6 +453,35 @@ module equalizer_fir
       eq_slot  <= 1'b0;
       eq_i     <= '0;
       eq_q     <= '0;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Saturation count
+  // ----------------------------------------------------------------------------
+
+  // A clipped chip is flagged in the cycle after its output is registered
+  // and counted in the next, so that the count adds no logic to the output
+  // stage's paths. The count is cleared by the core reset only.
+  function automatic logic clips(input logic signed [31:0] value);
+    return (value > 32'sd511) || (value < -32'sd512);
+  endfunction
+
+  logic clipped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped <= 1'b0;
+    end else begin
+      clipped <= acc_done && !flush && (clips(shifted_re) || clips(shifted_im));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturations <= '0;
+    end else if (clipped && (saturations != 8'hFF)) begin
+      saturations <= saturations + 8'd1;
     end
   end
 

@@ -156,6 +156,7 @@ module register_port
       LENGTH_ERRORS_ADDR: read_value        = status.length_errors;
       OVERRUNS_ADDR:      read_value        = status.overruns;
       SLOTS_OUT_ADDR:     read_value        = status.slots_out;
+      SATURATIONS_ADDR:   read_value[7:0]   = status.saturations;
       ID_ADDR:            read_value        = ID_VALUE;
       default:            read_value        = '0;
     endcase

@@ -468,6 +468,7 @@ module roughy_irc
   logic [15:0] length_error_count;
   logic [15:0] overrun_count;
   logic [15:0] slots_out_count;
+  logic [7:0]  saturation_count;
   logic        length_error;
 
   assign length_error = slot_abort || orphan;
@@ -506,6 +507,7 @@ module roughy_irc
   assign status_live.length_errors = length_error_count;
   assign status_live.overruns      = overrun_count;
   assign status_live.slots_out     = slots_out_count;
+  assign status_live.saturations   = saturation_count;
 
   // ----------------------------------------------------------------------------
   // Clock gates
@@ -745,25 +747,26 @@ module roughy_irc
   // ----------------------------------------------------------------------------
 
   equalizer_fir u_fir (
-    .clk      (fir_clk),
-    .rst_n    (core_rst_n),
-    .start    (fir_start),
-    .desc     (work_desc),
-    .flush    (flush),
-    .ready    (fir_ready),
-    .active   (fir_active),
-    .rd_req   (fir_read),
-    .rd_addr  (fir_address),
-    .rd_grant (fir_grant),
-    .rd_data  (fir_data),
-    .wt_en    (weight_read),
-    .wt_bank  (weight_bank),
-    .wt_addr  (weight_address),
-    .wt_data  (weight_data),
-    .eq_i     (eq_i),
-    .eq_q     (eq_q),
-    .eq_valid (eq_valid),
-    .eq_slot  (eq_slot)
+    .clk         (fir_clk),
+    .rst_n       (core_rst_n),
+    .start       (fir_start),
+    .desc        (work_desc),
+    .flush       (flush),
+    .ready       (fir_ready),
+    .active      (fir_active),
+    .rd_req      (fir_read),
+    .rd_addr     (fir_address),
+    .rd_grant    (fir_grant),
+    .rd_data     (fir_data),
+    .wt_en       (weight_read),
+    .wt_bank     (weight_bank),
+    .wt_addr     (weight_address),
+    .wt_data     (weight_data),
+    .eq_i        (eq_i),
+    .eq_q        (eq_q),
+    .eq_valid    (eq_valid),
+    .eq_slot     (eq_slot),
+    .saturations (saturation_count)
   );
 
   // ----------------------------------------------------------------------------

@@ -67,6 +67,7 @@ package roughy_irc_pkg;
   localparam logic [7:0] LENGTH_ERRORS_ADDR = 8'h0B;
   localparam logic [7:0] OVERRUNS_ADDR      = 8'h0C;
   localparam logic [7:0] SLOTS_OUT_ADDR     = 8'h0D;
+  localparam logic [7:0] SATURATIONS_ADDR   = 8'h0E;
   localparam logic [7:0] ID_ADDR            = 8'h0F;
 
   localparam logic [15:0] ID_VALUE        = 16'h5249;
@@ -96,6 +97,7 @@ package roughy_irc_pkg;
   } config_t;
 
   typedef struct packed {
+    logic [7:0]  saturations;
     logic [15:0] strobes;
     logic [3:0]  slot_number;
     logic [15:0] clamps;
