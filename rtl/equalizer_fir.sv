@@ -33,7 +33,7 @@ module equalizer_fir
   output logic [9:0]  eq_q,
   output logic        eq_valid,
   output logic        eq_slot,
-  output logic [7:0]  saturations
+  output logic        clipped
 );
 
   localparam int RING_LATENCY = 3;
@@ -457,31 +457,21 @@ module equalizer_fir
   end
 
   // ----------------------------------------------------------------------------
-  // Saturation count
+  // Clip flag
   // ----------------------------------------------------------------------------
 
-  // A clipped chip is flagged in the cycle after its output is registered
-  // and counted in the next, so that the count adds no logic to the output
-  // stage's paths. The count is cleared by the core reset only.
+  // Raised for one cycle after an output chip whose I or Q was clipped. It
+  // is set only with eq_valid, which keeps the gated clock running for the
+  // edge that clears it.
   function automatic logic clips(input logic signed [31:0] value);
     return (value > 32'sd511) || (value < -32'sd512);
   endfunction
-
-  logic clipped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clipped <= 1'b0;
     end else begin
       clipped <= acc_done && !flush && (clips(shifted_re) || clips(shifted_im));
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      saturations <= '0;
-    end else if (clipped && (saturations != 8'hFF)) begin
-      saturations <= saturations + 8'd1;
     end
   end
 

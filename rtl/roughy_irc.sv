@@ -469,6 +469,7 @@ module roughy_irc
   logic [15:0] overrun_count;
   logic [15:0] slots_out_count;
   logic [7:0]  saturation_count;
+  logic        fir_clipped;
   logic        length_error;
 
   assign length_error = slot_abort || orphan;
@@ -481,6 +482,7 @@ module roughy_irc
       length_error_count <= '0;
       overrun_count      <= '0;
       slots_out_count    <= '0;
+      saturation_count   <= '0;
     end else begin
       if (strobe) begin
         strobe_count <= strobe_count + 16'd1;
@@ -497,6 +499,9 @@ module roughy_irc
       end
       if (solve_live && solver_done) begin
         slots_out_count <= slots_out_count + 16'd1;
+      end
+      if (fir_clipped && (saturation_count != 8'hFF)) begin
+        saturation_count <= saturation_count + 8'd1;
       end
     end
   end
@@ -766,7 +771,7 @@ module roughy_irc
     .eq_q        (eq_q),
     .eq_valid    (eq_valid),
     .eq_slot     (eq_slot),
-    .saturations (saturation_count)
+    .clipped     (fir_clipped)
   );
 
   // ----------------------------------------------------------------------------
