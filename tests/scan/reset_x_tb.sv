@@ -170,6 +170,26 @@ module reset_x_tb;
     end else begin
       $display("x check: %0d spare outputs known", SPARE_OUTPUTS);
     end
+
+    // SATURATIONS read once after the idle run, which the samples skip
+    released = 1'b0;
+    @(negedge reg_clk);
+    reg_addr = 8'h0E;
+    reg_req  = 1'b1;
+    for (int wait_cycles = 0; wait_cycles < 8 && reg_ack !== 1'b1; wait_cycles++) begin
+      @(negedge reg_clk);
+    end
+    if (reg_ack !== 1'b1) begin
+      $display("x check: no acknowledge of the SATURATIONS read");
+      errors++;
+    end else if (reg_rdata !== 16'h0000) begin
+      $display("x check: SATURATIONS reads %h after reset", reg_rdata);
+      errors++;
+    end else begin
+      $display("x check: SATURATIONS reads 0000 after reset");
+    end
+    reg_req = 1'b0;
+
     if (errors != 0) begin
       $fatal(1, "x check: %0d output groups or spare outputs failed after reset", errors);
     end
