@@ -76,7 +76,8 @@ else
   spare_line="^x check: $spares spare outputs known"
 fi
 if [ "$status" -ne 0 ] || ! grep -q "^x check: every output known and idle" "$build/run.log" \
-   || ! grep -q "$spare_line" "$build/run.log"; then
+   || ! grep -q "$spare_line" "$build/run.log" \
+   || ! grep -q "^x check: SATURATIONS reads 0000 after reset" "$build/run.log"; then
   grep -v "^x check" "$build/run.log" | grep -i -m 10 "error\|fatal" || true
   echo "xcheck: FAIL: $design, exit $status after $seconds s, see $build/run.log"
   exit 1
