@@ -21,6 +21,14 @@ at a rising edge, and an output changes just after a rising edge and is sampled
 by the testbench at the next one. "Edge t + n" is the n-th rising edge after
 edge t. Every output comes straight from a register.
 
+The block is built in three revisions. Revisions A and B (release 1.3) have
+the same ports and registers and differ only in the edge of the output pins
+and in the I/O budgets, which the integration notes give. Revision C adds the
+status register ``SATURATIONS`` at 0x0E and differs from revision B only in
+that register. It is made from revision B's layout by a metal-only change.
+What this document states holds for every revision, except where it is marked
+as revision C's.
+
 2. Ports
 ========
 
@@ -147,7 +155,8 @@ the new value of that edge, so it should read them between edges.
 
 While ``eq_valid`` is low, ``eq_i``, ``eq_q`` and ``eq_slot`` are 0.
 ``eq_slot`` is high only with chip 0. ``eq_i`` and ``eq_q`` are two's-complement
-values, saturated to the 10-bit range.
+values, saturated to the 10-bit range. Revision C counts the clipped chips
+(section 7).
 
 The output of a slot does not depend on later input. If the input stops after
 chip S - 1, every chip of the slot is still delivered on time.
@@ -224,6 +233,7 @@ Addr     Name             Access  Reset     Content
 0x0B     LENGTH_ERRORS    RO      0x0000    Slot length errors and orphans, saturates
 0x0C     OVERRUNS         RO      0x0000    Words dropped for spacing, saturates
 0x0D     SLOTS_OUT        RO      0x0000    Slots whose weights were written, wraps
+0x0E     SATURATIONS      RO      0x0000    Clipped output chips in bits 7:0, saturates (revision C only)
 0x0F     ID               RO      0x5249    Block identifier
 =======  ===============  ======  ========  ================================================
 
@@ -241,16 +251,18 @@ FRAME_OFFSET    Bits 3:0 equal to 15
 ==============  ====================================================
 
 Bits outside the fields are ignored on a write. Writes to the read-only
-registers and to unused addresses (0x07, 0x0E, 0x10 to 0xFF) are acknowledged
-and ignored, and reads of unused addresses return 0.
+registers and to unused addresses are acknowledged and ignored, and reads of
+unused addresses return 0. The unused addresses are 0x07, 0x0E and 0x10 to
+0xFF in revisions A and B, and 0x07 and 0x10 to 0xFF in revision C.
 
 CONTROL bit 0 starts an apply when written with 1 and always reads 0. Bit 1
 reads 1 from the edge at which an apply is written until the core has taken
 it at a strobe (section 6.3). Bit 2 reads 1 while the core side of the
 register crossing is held in reset (section 9.1). Bits 1 and 2 ignore writes.
 
-The counters saturate at 0xFFFF or wrap to 0 as the table shows. Every counter
-is cleared by the core reset and by nothing else.
+The 16-bit counters saturate at 0xFFFF or wrap to 0 as the table shows, and
+``SATURATIONS`` saturates at 0xFF. Every counter is cleared by the core reset
+and by nothing else.
 
 6. Configuration and apply
 ==========================
@@ -315,16 +327,26 @@ dropped slot whose solve was running at the strobe is free.
 7. Status
 =========
 
-The status registers 0x08 to 0x0D come from the core as a snapshot, which is
-refreshed continuously. Each read returns one register of the latest whole
-snapshot, never a mix of two. An event in the core is reflected in a read
-accepted at least 2 us after it. Two reads of different registers can come
-from different snapshots.
+The status registers 0x08 to 0x0D, and 0x0E in revision C, come from the core
+as a snapshot, which is refreshed continuously. Each read returns one register
+of the latest whole snapshot, never a mix of two. An event in the core is
+reflected in a read accepted at least 2 us after it. Two reads of different
+registers can come from different snapshots.
 
 ``STROBES`` counts every accepted strobe, with or without a configuration.
 ``SLOT_NUMBER`` holds the slot number of the last accepted strobe.
 ``SLOTS_OUT`` counts slots whose weights have been written to the solver
 memory, which is before their first equalized chip.
+
+``SATURATIONS`` (revision C) counts, from the core reset on, the equalized
+chips delivered on ``eq_valid`` whose I or Q part, or both, was clipped to the
+10-bit range of section 4.1. A part is clipped when its rounded filter
+output before saturation (rnd(acc, out_shift) in section 3.1 of the notes on
+the sample buffer and equalizer FIR) is above 511 or below -512. An output of
+exactly 511 or -512 is not clipped, so a port value of 511 or -512 alone does
+not show whether a chip counts. A chip counts once, even with both parts
+clipped. Chips of a dropped slot (section 6.5) that never leave the block are
+not counted.
 
 8. Shared resources
 ===================

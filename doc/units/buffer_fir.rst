@@ -185,29 +185,30 @@ memory.
 
 The ports of ``equalizer_fir`` are listed in the next table.
 
-=============  =====  ====  =============================================
-Port           Width  Dir   Function
-=============  =====  ====  =============================================
-``clk``        1      in    Core clock
-``rst_n``      1      in    Core reset, active low
-``start``      1      in    Start of a slot, taken only while ``ready``
-``desc``       67     in    Slot descriptor, sampled with ``start``
-``flush``      1      in    Drops all work at once
-``ready``      1      out   A ``start`` would be taken
-``active``     1      out   Work in progress or ``eq_valid`` high
-``rd_req``     1      out   Ring read request, held until ``rd_grant``
-``rd_addr``    12     out   Chip address of the ring read
-``rd_grant``   1      in    Ring read taken
-``rd_data``    32     in    Ring read data
-``wt_en``      1      out   Solver memory read
-``wt_bank``    1      out   Solver memory bank
-``wt_addr``    8      out   Solver memory word
-``wt_data``    32     in    Solver memory read data
-``eq_i``       10     out   Output I
-``eq_q``       10     out   Output Q
-``eq_valid``   1      out   Output valid, one cycle per output
-``eq_slot``    1      out   Output 0 of a slot
-=============  =====  ====  =============================================
+===============  =====  ====  =============================================
+Port             Width  Dir   Function
+===============  =====  ====  =============================================
+``clk``          1      in    Core clock
+``rst_n``        1      in    Core reset, active low
+``start``        1      in    Start of a slot, taken only while ``ready``
+``desc``         67     in    Slot descriptor, sampled with ``start``
+``flush``        1      in    Drops all work at once
+``ready``        1      out   A ``start`` would be taken
+``active``       1      out   Work in progress or ``eq_valid`` high
+``rd_req``       1      out   Ring read request, held until ``rd_grant``
+``rd_addr``      12     out   Chip address of the ring read
+``rd_grant``     1      in    Ring read taken
+``rd_data``      32     in    Ring read data
+``wt_en``        1      out   Solver memory read
+``wt_bank``      1      out   Solver memory bank
+``wt_addr``      8      out   Solver memory word
+``wt_data``      32     in    Solver memory read data
+``eq_i``         10     out   Output I
+``eq_q``         10     out   Output Q
+``eq_valid``     1      out   Output valid, one cycle per output
+``eq_slot``      1      out   Output 0 of a slot
+``clipped``      1      out   Output clipped, revision C only (section 3.7)
+===============  =====  ====  =============================================
 
 Every output except ``ready`` and ``active`` comes straight from a register.
 While ``eq_valid`` is 0, ``eq_i``, ``eq_q`` and ``eq_slot`` are 0.
@@ -256,6 +257,7 @@ Partial products                         7 + i
 Complex product                          8 + i
 Accumulator                              9 + i
 ``eq_*``                                 21
+``clipped`` (revision C)                 21
 =======================================  ==================================
 
 For ``WEIGHT_LATENCY`` = n the weight reads move to cycle 5 - n + i. The
@@ -275,6 +277,28 @@ A ``flush`` sampled at edge f drops the slot in progress and every output in
 the pipeline. No ``eq_valid`` is sampled at edge f + 1 or later until a new
 slot starts, a pending ``rd_req`` is withdrawn, and ``ready`` is 1 from edge
 f + 1. A ``start`` sampled together with ``flush`` is ignored.
+
+3.7 Saturation count
+--------------------
+
+Revision C counts the outputs that the output stage clips. A part (I or Q) is
+clipped when the shifted accumulator, rnd(acc, out_shift) of section 3.1, is
+above 511 or below -512. A value of exactly 511 or -512 passes unchanged and
+is not clipped.
+
+The flag ``clipped`` is loaded at the same edge as the output register, from
+the same condition (``acc_done`` without ``flush``) and a clip of either part,
+so an output sets it once however many parts are clipped. It is high for one
+cycle, since it is set only with ``eq_valid``, which holds the gated clock
+open for the edge that clears it. An output dropped by ``flush`` before its
+output register is loaded does not set it. The flag is cleared by the core
+reset.
+
+The count itself lies outside the FIR, beside the other status counters on
+the core clock. Its 8-bit counter adds one at each edge at which ``clipped``
+is 1, stops at 0xFF and is cleared by the core reset only. It is the top
+field of the status snapshot (``status_t.saturations``) and is read at
+address 0x0E.
 
 4. Unit testbench
 =================
@@ -311,7 +335,8 @@ Seed              ``WEIGHT_LATENCY``      Refused reads    Errors    Result
 The testbench was seen to fail on one corrupted expected value and on five
 altered designs: a write that does not win port 0, an output gap of 18
 cycles, rounding removed, a slot read 256 chips too far and the missing
-bypass of a late antenna 0 sample.
+bypass of a late antenna 0 sample. The testbench does not check
+``clipped``.
 
 5. Size
 =======
