@@ -48,7 +48,8 @@
       "+test=drain",
       "+test=pivots",
       "+test=tpc",
-      "+test=formats"
+      "+test=formats",
+      "+test=saturations"
     ]
   },
   "spec": "doc/plan.rst",

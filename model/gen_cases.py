@@ -80,9 +80,9 @@ def decision_tie(x, start, S, offset):
         x[start + n] = (i, q, sign * i, sign * q)
 
 
-def case(name, note, regs, slot_plans, scene, events=(), sent=None):
+def case(name, note, regs, slot_plans, scene, events=(), sent=None, clips=False):
     lines = lines_of(scene["x"], slot_plans, sent)
-    return dict(name=name, note=note, regs=regs, lines=lines, events=list(events))
+    return dict(name=name, note=note, regs=regs, lines=lines, events=list(events), clips=clips)
 
 
 def build_cases():
@@ -177,6 +177,22 @@ def build_cases():
     cases.append(case("format_sweep", "Formats 0 to 4 at S = 2048, applied in mid-traffic, a decision tie in format 2",
                       registers(code, offset=2, units=8, frame_offset=5), slot_plans, scene, events))
 
+    # Clipped outputs below the cap, with I or Q at 511, 512, -512 and -513.
+    # Seed 281 gives each of the four values with the other part in range,
+    # so a threshold that is one off changes the count.
+    slot_plans = plans(code, short)
+    scene = channel.scenario(slot_plans, 281, delays=(0, 1, 2), snr_db=3.0, interferer_db=28.0,
+                             interferer_delays=(-1, 1))
+    cases.append(case("saturation_count", "Interferer 28 dB, 97 clipped outputs, I or Q at 511, 512, -512 and -513",
+                      registers(code, offset=1), slot_plans, scene, clips=True))
+
+    # Clipped outputs past the cap, which is reached in slot 1
+    slot_plans = plans(code, [512] * 2)
+    scene = channel.scenario(slot_plans, 581, delays=(0, 1, 2), snr_db=3.0, interferer_db=31.0,
+                             interferer_delays=(-1, 1))
+    cases.append(case("saturation_cap", "Interferer 31 dB, 516 clipped outputs, SATURATIONS held at 0xFF",
+                      registers(code, offset=1), slot_plans, scene, clips=True))
+
     return cases
 
 
@@ -202,7 +218,7 @@ def write_lines(path, values):
 
 def write_case(folder, item, result):
     os.makedirs(folder, exist_ok=True)
-    for stale in ("events.hex", "status.hex"):
+    for stale in ("events.hex", "status.hex", "clips.hex"):
         if os.path.exists(os.path.join(folder, stale)):
             os.remove(os.path.join(folder, stale))
 
@@ -215,6 +231,9 @@ def write_case(folder, item, result):
     if item["events"]:
         write_lines(os.path.join(folder, "events.hex"),
                     [f"{line:08X}{address:02X}{value:04X}" for line, address, value in item["events"]])
+    if item["clips"]:
+        write_lines(os.path.join(folder, "clips.hex"),
+                    [f"{index:08X}" for index, clipped in enumerate(result["clipped"]) if clipped])
 
     status = dict(result["status"])
     status[CONTROL] = 0
@@ -261,6 +280,9 @@ File            Line
                 ``eq_i`` in bits 19:10 and ``eq_q`` in bits 9:0
 ``status.hex``  Register value after the run (AADDDD)
 ``counts.hex``  Lines of input, expect, regs and events, in that order
+``clips.hex``   Line of ``expect.hex`` of each output whose I or Q value
+                was clipped (IIIIIIII), only in the ``saturation_count``
+                and ``saturation_cap`` cases
 ==============  =============================================================
 
 Every case starts from a core reset. The expected values assume that input
@@ -269,6 +291,8 @@ words are presented 19 and 20 cycles apart alternately, 19 first, from line
 at least 8 lines later. Only the ``length_change`` case depends on the
 spacing, because its flush cuts an output in progress. Every case except
 ``workload`` writes LOADING, so only ``workload`` checks its reset value.
+``clips.hex`` lets a testbench bound SATURATIONS when it reads the register
+during traffic.
 
 2. Cases
 ========

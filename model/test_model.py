@@ -164,6 +164,26 @@ def test_fir_against_loops():
         assert output[k] == expected
 
 
+def test_fir_clipping_threshold():
+    sums = (np.array([511, 512, -512, -513, 0, 0, 0, 0, 900, 5]),
+            np.array([0, 0, 0, 0, 511, 512, -512, -513, -900, 5]))
+    assert fir.clipped(sums) == [False, True, False, True, False, True, False, True, True, False]
+    assert fir.saturated(sums)[1] == (511, 0) and fir.saturated(sums)[3] == (-512, 0)
+
+
+def test_fir_clipped_outputs():
+    cfg = config(S=512, offset=2)
+    x = random_chips(9, 512, limit=127)
+    rng = np.random.default_rng(10)
+    weights = [tuple(pair) for pair in rng.integers(-32768, 32768, (12, 2)).tolist()]
+    sums = fir.filtered(x, weights, 14, cfg)
+    flags = fir.clipped(sums)
+    assert 0 < sum(flags) < 512
+    for k, (i, q) in enumerate(fir.equalize(x, weights, 14, cfg)):
+        exact = (int(sums[0][k]), int(sums[1][k]))
+        assert flags[k] == ((i, q) != exact)
+
+
 # ----------------------------------------------------------------------------
 # Solver
 # ----------------------------------------------------------------------------
@@ -270,7 +290,9 @@ def test_chain_tracks_float_solution():
 # ----------------------------------------------------------------------------
 
 def fake_processor(chips, cfg):
-    return dict(output=[(cfg["slot_number"], n) for n in range(cfg["S"])], clamps=1)
+    """Chip n of a slot is clipped when n is a multiple of 5."""
+    return dict(output=[(cfg["slot_number"], n) for n in range(cfg["S"])], clamps=1,
+                clipped=[n % 5 == 0 for n in range(cfg["S"])])
 
 
 def words(count, strobes=()):
@@ -319,6 +341,29 @@ def test_stream_length_change_flush():
     assert emitted[0] == 512 and 0 < emitted[1] < 512 and emitted[2] == 0 and emitted[3] == 1024
     cut = result["flushes"][0]
     assert all(edge < cut for *_, edge in result["output"][:512 + emitted[1]])
+
+
+def test_stream_saturations():
+    regs = [(stream.SLOT_LENGTH, 2), (stream.CONTROL, 1)]
+    result = stream.run_stream(regs, words(512, strobes=(0,)), processor=fake_processor)
+    assert result["status"][stream.SATURATIONS] == 103
+    assert sum(result["clipped"]) == 103
+    result = stream.run_stream(regs, words(1024, strobes=(0, 512)), processor=fake_processor)
+    assert sum(result["clipped"]) == 206 and result["status"][stream.SATURATIONS] == 206
+    result = stream.run_stream(regs, words(1536, strobes=(0, 512, 1024)), processor=fake_processor)
+    assert sum(result["clipped"]) == 309 and result["status"][stream.SATURATIONS] == 0xFF
+
+
+def test_stream_saturations_after_flush():
+    regs = [(stream.SLOT_LENGTH, 2), (stream.CONTROL, 1)]
+    events = [(1200, stream.SLOT_LENGTH, 4), (1200, stream.CONTROL, 1)]
+    lines = words(1536 + 1024, strobes=(0, 512, 1024, 1536))
+    result = stream.run_stream(regs, lines, events, processor=fake_processor)
+    emitted = [record["emitted"] for record in result["slots"]]
+    expected = 103 + (emitted[1] + 4) // 5 + 205
+    assert len(result["clipped"]) == len(result["output"])
+    assert result["status"][stream.SATURATIONS] == min(expected, 0xFF)
+    assert sum(result["clipped"]) == expected
 
 
 def test_stream_apply_needs_lines():

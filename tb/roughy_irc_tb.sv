@@ -25,6 +25,8 @@ module roughy_irc_tb;
   localparam int REGS_LINES   = 32;
   localparam int EVENT_LINES  = 32;
   localparam int STATUS_LINES = 16;
+  localparam int CLIP_LINES   = EXPECT_LINES;
+  localparam int COUNT_CAP    = 255;
 
   localparam logic [7:0] CODE_LO       = 8'h00;
   localparam logic [7:0] CODE_HI       = 8'h01;
@@ -39,10 +41,12 @@ module roughy_irc_tb;
   localparam logic [7:0] LENGTH_ERRORS = 8'h0B;
   localparam logic [7:0] OVERRUNS      = 8'h0C;
   localparam logic [7:0] SLOTS_OUT     = 8'h0D;
+  localparam logic [7:0] SATURATIONS   = 8'h0E;
   localparam logic [7:0] ID            = 8'h0F;
 
-  localparam logic [7:0] UNUSED    [4] = '{8'h07, 8'h0E, 8'h10, 8'hFF};
-  localparam logic [7:0] READ_ONLY [6] = '{STROBES, SLOT_NUMBER, CLAMPS, LENGTH_ERRORS, OVERRUNS, SLOTS_OUT};
+  localparam logic [7:0] UNUSED    [3] = '{8'h07, 8'h10, 8'hFF};
+  localparam logic [7:0] READ_ONLY [7] = '{STROBES, SLOT_NUMBER, CLAMPS, LENGTH_ERRORS, OVERRUNS, SLOTS_OUT,
+                                           SATURATIONS};
 
   localparam string RESET_KINDS [3] = '{"core reset", "register reset", "both resets"};
 
@@ -203,11 +207,15 @@ module roughy_irc_tb;
   logic [56:0] event_words  [0:EVENT_LINES-1];
   logic [24:0] status_words [0:STATUS_LINES-1];
   logic [32:0] count_words  [0:3];
+  logic [32:0] clip_words   [0:CLIP_LINES-1];
+  bit          clip_flags   [0:EXPECT_LINES-1];
   int          input_count;
   int          expect_count;
   int          regs_count;
   int          event_count;
   int          status_count;
+  int          clip_count;
+  bit          clips_known;
 
   function automatic bit readable(input string path);
     int handle;
@@ -236,11 +244,17 @@ module roughy_irc_tb;
       event_words[i] = '1;
     foreach (status_words[i])
       status_words[i] = '1;
+    foreach (clip_words[i])
+      clip_words[i] = '1;
+    foreach (clip_flags[i])
+      clip_flags[i] = 0;
     input_count  = 0;
     expect_count = 0;
     regs_count   = 0;
     event_count  = 0;
     status_count = 0;
+    clip_count   = 0;
+    clips_known  = 0;
 
     if (!readable({folder, "/counts.hex"})) begin
       fail($sformatf("case %s: no counts.hex", name));
@@ -280,10 +294,39 @@ module roughy_irc_tb;
         fail($sformatf("case %s: status.hex is empty", name));
     end
 
+    if (readable({folder, "/clips.hex"}))
+      load_clips(folder);
+
     if (reg_words[regs_count - 1][23:0] != {CONTROL, APPLY})
       fail($sformatf("case %s: regs.hex does not end with an apply", name));
     checks++;
   endtask
+
+  // Clipped outputs, whose count must agree with the SATURATIONS row
+  task automatic load_clips(input string folder);
+    int last;
+
+    $readmemh({folder, "/clips.hex"}, clip_words);
+    last = -1;
+    while (clip_count < CLIP_LINES && !clip_words[clip_count][32]) begin
+      if (int'(clip_words[clip_count][31:0]) <= last || clip_words[clip_count][31:0] >= 32'(expect_count)) begin
+        fail($sformatf("case %s: clips.hex line %0d is out of order or beyond expect.hex", case_name, clip_count));
+        return;
+      end
+      last = int'(clip_words[clip_count][31:0]);
+      clip_flags[last] = 1;
+      clip_count++;
+    end
+    for (int i = 0; i < status_count; i++)
+      if (status_words[i][23:16] == SATURATIONS && int'(status_words[i][15:0]) != capped(clip_count))
+        fail($sformatf("case %s: %0d lines in clips.hex against SATURATIONS 0x%04h", case_name, clip_count,
+                       status_words[i][15:0]));
+    clips_known = 1;
+  endtask
+
+  function automatic int capped(input int count);
+    return count > COUNT_CAP ? COUNT_CAP : count;
+  endfunction
 
   task automatic load_file(input string folder, input string file, input int count);
     string path;
@@ -331,6 +374,8 @@ module roughy_irc_tb;
   // eq_valid is high, so an output sampled at edge T0 + n is n cycles after
   // the input sampled at T0.
   logic [20:0] expected_outputs [$];
+  bit          expected_clips   [$];
+  real         clip_times       [$];
   longint      slot_ends        [$];
   bit          judging          = 0;
   longint      last_output      = -1;
@@ -380,6 +425,8 @@ module roughy_irc_tb;
         output_mismatch($sformatf("output %06h with none expected", seen));
       else begin
         wanted = expected_outputs.pop_front();
+        if (expected_clips.pop_front())
+          clip_times.push_back($realtime);
         outputs_checked++;
         if (seen !== wanted)
           output_mismatch($sformatf("%s output %0d: %06h (slot %b, i %0d, q %0d), expected %06h (slot %b, i %0d, q %0d)",
@@ -517,6 +564,8 @@ module roughy_irc_tb;
     strobes_sent  = 0;
     strobe_times.delete();
     expected_outputs.delete();
+    expected_clips.delete();
+    clip_times.delete();
     slot_ends.delete();
     last_output = -1;
   endtask
@@ -680,6 +729,7 @@ module roughy_irc_tb;
       if (expect_words[outputs][20])
         seen_slots++;
       expected_outputs.push_back(expect_words[outputs][20:0]);
+      expected_clips.push_back(clip_flags[outputs]);
       outputs++;
     end
   endtask
@@ -892,6 +942,86 @@ module roughy_irc_tb;
       previous = seen;
       idle_ns(700.0 + $urandom_range(0, 400));
     end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Saturation count during traffic
+  // ----------------------------------------------------------------------------
+
+  // A read lies between the clipped outputs that left 2 us before its request
+  // was sampled and those that left before it. Where no output was clipped in
+  // between, the two bounds meet and the read is exact.
+  bit saturation_reading = 0;
+  bit saturation_idle    = 1;
+  int saturation_reads   = 0;
+  int exact_reads        = 0;
+  int partial_reads      = 0;
+  int held_reads         = 0;
+
+  function automatic int clips_before(input real time_ns);
+    int count;
+
+    count = 0;
+    foreach (clip_times[i])
+      if (clip_times[i] <= time_ns)
+        count++;
+    return count;
+  endfunction
+
+  task automatic saturation_reader();
+    logic [15:0] seen;
+    int          previous;
+    int          least;
+    int          most;
+    real         sampled;
+
+    saturation_idle = 0;
+    previous        = 0;
+    while (saturation_reading) begin
+      agent.read(SATURATIONS, seen);
+      sampled = agent.ack_time - 2 * REG_PERIOD_NS;
+      least   = clips_before(sampled - STATUS_NS);
+      most    = clips_before(sampled);
+      saturation_reads++;
+      if (seen < previous || seen < capped(least) || seen > capped(most))
+        fail($sformatf("case %s: SATURATIONS read 0x%04h during traffic, between %0d and %0d expected",
+                       case_name, seen, capped(least), capped(most)));
+      if (capped(least) == capped(most)) begin
+        exact_reads++;
+        if (seen > 0 && seen < capped(clip_count))
+          partial_reads++;
+      end
+      if (least > COUNT_CAP + 1)
+        held_reads++;
+      previous = seen;
+      idle_ns(700.0 + $urandom_range(0, 400));
+    end
+    saturation_idle = 1;
+  endtask
+
+  // Whole case with SATURATIONS read throughout
+  task automatic play_read_case(input string name);
+    $display("case %s, SATURATIONS read during traffic", name);
+    load_case(name);
+    expect_equal(clips_known, 1, {name, ": clips.hex present"});
+    write_case_registers(1);
+    idle_ns(STATUS_NS);
+    saturation_reads = 0;
+    exact_reads      = 0;
+    partial_reads    = 0;
+    held_reads       = 0;
+    saturation_reading = 1;
+    fork
+      saturation_reader();
+    join_none
+    play_loaded(0);
+    saturation_reading = 0;
+    wait (saturation_idle);
+    $display("case %s: %0d SATURATIONS reads, %0d exact, %0d exact below the final count, %0d beyond the cap",
+             name, saturation_reads, exact_reads, partial_reads, held_reads);
+    expect_equal(partial_reads > 0, 1, {name, ": exact SATURATIONS reads below the final count"});
+    if (clip_count > COUNT_CAP + 1)
+      expect_equal(held_reads > 0, 1, {name, ": SATURATIONS reads with more than 256 clipped outputs"});
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1208,6 +1338,41 @@ module roughy_irc_tb;
     agent.check(CONTROL, 16'h0000, "apply taken after a register reset");
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Saturation run
+  // ----------------------------------------------------------------------------
+
+  // The count of the first case is held through ignored writes and a register
+  // reset, and only the core reset clears it.
+  task automatic run_saturations();
+    fresh_start();
+    play_read_case("saturation_cap");
+    write_check(SATURATIONS, 16'h0000, 16'h00FF);
+    write_check(SATURATIONS, 16'hFFFF, 16'h00FF);
+
+    $display("register reset with SATURATIONS at the cap");
+    assert_resets(0, 1, RESET_NS);
+    idle_ns(4 * REG_PERIOD_NS);
+    agent.check(FORMAT, reset_value(FORMAT), "shadow after the register reset");
+    agent.check(SATURATIONS, 16'h00FF, "SATURATIONS after the register reset");
+
+    $display("core reset with SATURATIONS at the cap");
+    fork
+      assert_resets(1, 0, 4000.0);
+      begin
+        #(200.0);
+        agent.check(CONTROL, CORE_IN_RESET, "CONTROL during the core reset");
+        agent.check(SATURATIONS, 16'h0000, "SATURATIONS during the core reset");
+      end
+    join
+    idle_ns(STATUS_NS);
+    agent.check(SATURATIONS, 16'h0000, "SATURATIONS after the core reset");
+
+    play_read_case("saturation_count");
+    write_check(SATURATIONS, 16'hFFFF, 16'(capped(clip_count)));
+    write_check(SATURATIONS, 16'h0000, 16'(capped(clip_count)));
+  endtask
+
   task automatic check_reset_values_shadow();
     for (int address = 0; address < 6; address++)
       agent.check(8'(address), reset_value(8'(address)), "shadow after the register reset");
@@ -1436,6 +1601,13 @@ module roughy_irc_tb;
         join_none
         fresh_start();
         play_case("format_sweep");
+      end
+
+      "saturations": begin
+        fork
+          watchdog(2.5e6);
+        join_none
+        run_saturations();
       end
 
       default:

@@ -4,7 +4,7 @@
 
 from .covariance import correlations
 from .estimator import estimate
-from .fir import equalize
+from .fir import clipped, filtered, saturated
 from .residual import residual_arrays
 from .solver import solve
 
@@ -15,5 +15,6 @@ def process_slot(x, cfg):
     e_re, e_im = residual_arrays(x, (h_re, h_im), bits, cfg)
     corr = correlations(e_re, e_im, cfg["S"])
     solution = solve(corr, (h_re, h_im), cfg)
-    output = equalize(x, solution["weights"], solution["out_shift"], cfg)
-    return dict(h_re=h_re, h_im=h_im, bits=bits, corr=corr, output=output, **solution)
+    sums = filtered(x, solution["weights"], solution["out_shift"], cfg)
+    return dict(h_re=h_re, h_im=h_im, bits=bits, corr=corr, sums=sums, output=saturated(sums),
+                clipped=clipped(sums), **solution)

@@ -21,6 +21,7 @@ CLAMPS        = 0x0A
 LENGTH_ERRORS = 0x0B
 OVERRUNS      = 0x0C
 SLOTS_OUT     = 0x0D
+SATURATIONS   = 0x0E
 
 DEFAULT_LOADING = 0x0200
 
@@ -165,6 +166,7 @@ def run_stream(regs, lines, events=(), edges=None, processor=process_slot):
 def schedule(complete, flushes, counters, processor):
     """Output chips of the complete slots in time order, cut at each flush."""
     output = []
+    clipped = []
     records = []
     clamps = 0
     slots_out = 0
@@ -195,6 +197,7 @@ def schedule(complete, flushes, counters, processor):
             exact = False
 
         output.extend(emitted)
+        clipped.extend(result["clipped"][:len(emitted)])
         records.append(dict(cfg=slot["cfg"], first_line=slot["first_line"],
                             end_edge=slot["end_edge"], start_edge=start,
                             emitted=len(emitted), result=result))
@@ -206,6 +209,7 @@ def schedule(complete, flushes, counters, processor):
         LENGTH_ERRORS: min(counters["length_errors"], 0xFFFF),
         OVERRUNS:      0,
         SLOTS_OUT:     slots_out & 0xFFFF,
+        SATURATIONS:   min(sum(clipped), 0xFF),
     }
-    return dict(output=output, slots=records, status=status, status_exact=exact,
-                flushes=flushes)
+    return dict(output=output, clipped=clipped, slots=records, status=status,
+                status_exact=exact, flushes=flushes)
