@@ -23,7 +23,7 @@ include tools/tools.mk
 include tools/dft.mk
 
 .PHONY: all ci function early synth floorplan place cts grt route eco final check clock clock-revb images power equivalence signoff clean
-all: final check clock images power
+all: revc synth
 
 # The integration run: model tests, the sign-off command's function checks,
 # the flow through global placement and its checks, counted
@@ -252,8 +252,8 @@ $(BUILD)/eco/$(DESIGN).def: $(BUILD)/eco/inputs.sha | $(SRAM_LIBS)
 # Worst setup and hold of every mode at ss and ff, on the routed layout and
 # on the final one, extracted and timed in OpenROAD one mode and corner a
 # session as sign-off does. The table lists the worst hold endpoint of each
-HOLD_TABLE  = $(BUILD)/hold_table
-HOLD_STAGES = route final
+HOLD_TABLE ?= $(BUILD)/hold_table
+HOLD_STAGES ?= route final
 HOLD_MODES  = func shift capture
 HOLD_SPEFS  = $(foreach stage,$(HOLD_STAGES),$(foreach corner,ss ff,$(HOLD_TABLE)/$(stage)_$(corner).spef))
 HOLD_RUNS   = $(foreach stage,$(HOLD_STAGES),$(foreach mode,$(HOLD_MODES),$(foreach corner,ss ff,\
@@ -279,8 +279,11 @@ $(HOLD_TABLE)/%.log: $(HOLD_SPEFS)
 # The layouts are taken as they stand: run with -o and the route DEF and
 # final GDS to keep make from rebuilding them. Every run is made before the
 # table, and a failed run or a result line that does not read fails it
-.PHONY: hold-table
-hold-table: $(BUILD)/route/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds | $(SRAM_LIBS) $(SRAM_VIEWS)
+.PHONY: hold-table hold-table-run
+hold-table: $(BUILD)/route/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds
+	$(MAKE) --no-print-directory hold-table-run
+
+hold-table-run: | $(SRAM_LIBS) $(SRAM_VIEWS)
 	rm -rf $(HOLD_TABLE)
 	mkdir -p $(HOLD_TABLE)
 	status=0; \
@@ -401,10 +404,14 @@ SPARES_TEST   = $(BUILD)/spares_test
 spares-check: $(BUILD)/final/$(DESIGN).gds $(SRAM_VIEWS)
 	$(SPARES_CHECK) --def $(BUILD)/final/$(DESIGN).def --list $(BUILD)/final/spares.tsv
 
-# The spare check on a copy of the final layout with input A of
-# spare_c000_nand0 moved from its tie net onto the first net that a flop's Q
-# drives, which must fail with exit 1 and name that input
-spares-test: $(BUILD)/final/$(DESIGN).gds $(SRAM_VIEWS)
+# The spare check on a copy of a final layout (revision A's unless
+# SPARES_LAYOUT says) with input A of spare_c000_nand0 moved from its tie
+# net onto the first net that a flop's Q drives, which must fail with exit 1
+# and name that input
+SPARES_LAYOUT ?= $(BUILD)/final/$(DESIGN)
+SPARES_FLAGS  ?=
+
+spares-test: $(SPARES_LAYOUT).gds $(SRAM_VIEWS)
 	mkdir -p $(SPARES_TEST)
 	awk -v moved="( spare_c000_nand0 A )" ' \
 	  FNR == 1 { nets = 0 } \
@@ -417,13 +424,13 @@ spares-test: $(BUILD)/final/$(DESIGN).gds $(SRAM_VIEWS)
 	  } \
 	  nets && index($$0, moved) { sub(/ \( spare_c000_nand0 A \)/, "") } \
 	  nets && $$1 == "-" && $$2 == target { sub(/^ *- [^ ]+/, "& " moved) } \
-	  { print }' $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def > $(SPARES_TEST)/moved_input.def
-	diff $(BUILD)/final/$(DESIGN).def $(SPARES_TEST)/moved_input.def > $(SPARES_TEST)/moved_input.diff || true
+	  { print }' $(SPARES_LAYOUT).def $(SPARES_LAYOUT).def > $(SPARES_TEST)/moved_input.def
+	diff $(SPARES_LAYOUT).def $(SPARES_TEST)/moved_input.def > $(SPARES_TEST)/moved_input.diff || true
 	test $$(grep -c "^[<>]" $(SPARES_TEST)/moved_input.diff) -eq 4
 	test $$(grep "^<" $(SPARES_TEST)/moved_input.diff | grep -c "( spare_c000_nand0 A )") -eq 1
 	test $$(grep "^>" $(SPARES_TEST)/moved_input.diff | grep -c "^> *- [^ ]* ( spare_c000_nand0 A )") -eq 1
 	status=0; \
-	$(SPARES_CHECK) --def $(SPARES_TEST)/moved_input.def --list $(SPARES_TEST)/spares.tsv \
+	$(SPARES_CHECK) $(SPARES_FLAGS) --def $(SPARES_TEST)/moved_input.def --list $(SPARES_TEST)/spares.tsv \
 	  > $(SPARES_TEST)/check.log 2>&1 || status=$$?; \
 	grep FAIL $(SPARES_TEST)/check.log; \
 	test $$status -eq 1 && grep -q "^FAIL spare_c000_nand0 A: input on net .* driven by .* Q, not by a spare tie" \
@@ -529,13 +536,14 @@ xcheck: $(DFT_NETLIST)
 xcheck-rtl:
 	tools/xcheck.sh $(BUILD)/dft/xcheck_rtl rtl
 
-# The four-state check on a copy of the final netlist with the reset of
-# spare_c000_dff0 tied off, so that its Q stays unknown. It must fail and
-# name that flop
+# The four-state check on a copy of a final netlist (revision A's unless
+# XCHECK_STAGE says) with the reset of spare_c000_dff0 tied off, so that its
+# Q stays unknown. It must fail and name that flop
 XCHECK_SPARES_TEST = $(BUILD)/dft/xcheck_spares_test
+XCHECK_STAGE      ?= final
 
 .PHONY: xcheck-spares-test
-xcheck-spares-test: $(BUILD)/dft/$(DESIGN)_final.v
+xcheck-spares-test: $(BUILD)/dft/$(DESIGN)_$(XCHECK_STAGE).v
 	mkdir -p $(XCHECK_SPARES_TEST)
 	sed "/ spare_c000_dff0 (/,/;/s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $< > $(XCHECK_SPARES_TEST)/$(DESIGN).v
 	test $$(diff $< $(XCHECK_SPARES_TEST)/$(DESIGN).v | grep -c "^> *\.RESET_B(1'b1)") -eq 1
@@ -639,7 +647,7 @@ units-mutant-test:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF = signoff run signoff/$(DESIGN).toml
+SIGNOFF = signoff run signoff/$(DESIGN)_revc.toml
 
 # --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -648,44 +656,34 @@ function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 early: $(BUILD)/place/$(DESIGN).def
-	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/ci/early
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/ci/early
 
-# Every check runs even after one fails, so that the run lists all misses.
-# Revision A is signed off first, then revision B is built on it and signed
-# off with its own configuration
-signoff: final power
+# Revision C, built on revision B of release 1.3. Revisions A and B stand
+# as release 1.3 signed them off, and are rebuilt from its commit. Every
+# check runs even after one fails, so that the run lists all misses
+signoff: revc synth
 	status=0; \
-	$(MAKE) --no-print-directory check       || status=1; \
-	$(MAKE) --no-print-directory clock-gate-check || status=1; \
-	$(MAKE) --no-print-directory clock       || status=1; \
-	$(MAKE) --no-print-directory equivalence || status=1; \
-	$(MAKE) --no-print-directory scan-check DFT_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory xcheck DFT_STAGE=final     || status=1; \
-	$(MAKE) --no-print-directory power-sources               || status=1; \
-	$(MAKE) --no-print-directory spares-check                || status=1; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory revb                          || status=1; \
-	$(MAKE) --no-print-directory revisions                     || status=1; \
-	$(MAKE) --no-print-directory equivalence-revb              || status=1; \
-	python3 scripts/check_budgets.py signoff/$(DESIGN)_revb.toml || status=1; \
-	$(MAKE) --no-print-directory clock-revb                    || status=1; \
-	$(MAKE) --no-print-directory scan-check DFT_STAGE=revb     || status=1; \
-	$(MAKE) --no-print-directory xcheck DFT_STAGE=revb         || status=1; \
-	$(POWER_SOURCES) --def $(BUILD)/revb/$(DESIGN).def --check signoff/$(DESIGN)_revb.toml || status=1; \
-	$(SPARES_CHECK) --def $(BUILD)/revb/$(DESIGN).def --list $(BUILD)/revb/spares.tsv || status=1; \
-	signoff run signoff/$(DESIGN)_revb.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb || status=1; \
+	$(MAKE) --no-print-directory revc-patch-check                 || status=1; \
+	$(MAKE) --no-print-directory clock-gate-check                 || status=1; \
+	$(MAKE) --no-print-directory clock-revc                       || status=1; \
+	python3 scripts/check_budgets.py signoff/$(DESIGN)_revc.toml  || status=1; \
+	$(MAKE) --no-print-directory scan-check DFT_STAGE=revc        || status=1; \
+	$(MAKE) --no-print-directory xcheck DFT_STAGE=revc            || status=1; \
+	$(POWER_SOURCES) --def $(REVC_DIR)/$(DESIGN).def --check signoff/$(DESIGN)_revc.toml || status=1; \
+	$(SPARES_CHECK) --def $(REVC_DIR)/$(DESIGN).def --list $(REVC_DIR)/spares.tsv --used $(REVC_PATCH) || status=1; \
+	$(MAKE) --no-print-directory revc-hold-table                  || status=1; \
+	$(MAKE) --no-print-directory revc-masks                       || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revc || status=1; \
 	exit $$status
 
-# The release bars of both revisions. A run cannot both write the record
-# and be compared with it, so this follows make signoff with --record
+# The release bars of revision C. A run cannot both write the record and be
+# compared with it, so this follows make signoff with --record
 .PHONY: release
 release:
-	status=0; \
-	$(SIGNOFF) --release --out build/signoff/$(DESIGN)_release || status=1; \
-	signoff run signoff/$(DESIGN)_revb.toml --release --out build/signoff/$(DESIGN)_revb_release || status=1; \
-	exit $$status
+	$(SIGNOFF) --release --out build/signoff/$(DESIGN)_revc_release
 
 include eco/revb.mk
+include eco/revc.mk
 include scripts/revisions.mk
 include flow/views.mk
 

@@ -163,7 +163,7 @@ def find_spares(design):
 # Connections
 # ----------------------------------------------------------------------------
 
-def check_connections(design, masters, spares):
+def check_connections(design, masters, spares, used):
     cells, nets, ports = design["cells"], design["nets"], design["ports"]
     on_net = {}
     for net, (_, terminals) in nets.items():
@@ -193,7 +193,7 @@ def check_connections(design, masters, spares):
     before = len(failures)
     inputs = 0
     for name, (_, role) in sorted(spares.items()):
-        if role == TIE:
+        if role == TIE or name in used:
             continue
         for pin, (direction, use) in sorted(masters[cells[name][0]]["pins"].items()):
             if direction != "INPUT" or use in SUPPLIES:
@@ -238,7 +238,7 @@ def check_connections(design, masters, spares):
     before = len(failures)
     outputs = 0
     for name, (_, role) in sorted(spares.items()):
-        if role == TIE:
+        if role == TIE or name in used:
             continue
         for pin, (direction, use) in sorted(masters[cells[name][0]]["pins"].items()):
             if direction != "OUTPUT":
@@ -251,7 +251,8 @@ def check_connections(design, masters, spares):
         passed(f"{outputs} spare outputs unconnected")
 
     # No spare on a clock net
-    clocked = Counter(net for (cell, _), net in on_net.items() if cell in spares and nets[net][0] == "CLOCK")
+    clocked = Counter(net for (cell, _), net in on_net.items()
+                      if cell in spares and cell not in used and nets[net][0] == "CLOCK")
     for net, count in sorted(clocked.items()):
         fail(f"clock net {net} holds {count} spare pins")
     if not clocked:
@@ -286,7 +287,7 @@ def nearest(points, xs, x, y):
     return best
 
 
-def check_reach(design, masters, spares, reach):
+def check_reach(design, masters, spares, reach, used):
     registers = []
     kinds = Counter()
     for name, (master, at) in design["cells"].items():
@@ -307,7 +308,7 @@ def check_reach(design, masters, spares, reach):
     # Manhattan distance between cell centres, as the router draws wires
     points = defaultdict(list)
     for name, (_, role) in spares.items():
-        if role != TIE and design["cells"][name][1] is not None:
+        if role != TIE and name not in used and design["cells"][name][1] is not None:
             points[role.rstrip("0123456789")].append(centre(design, masters, name) + (name,))
     worst = {}
     for kind in KINDS:
@@ -330,9 +331,13 @@ def check_reach(design, masters, spares, reach):
         distance, register, spare = worst[kind]
         line = f"{kind:<5} {distance:7.1f} um from {register} to {spare}"
         print(f"check_spares: reach {line}")
-        if distance > reach:
+        # Spares left after a fix are reported, since a fix takes the
+        # nearest ones and the plan's reach then need not hold
+        if distance > reach and used:
+            print(f"NOTE reach of the spares left: {line}, over {reach:g} um")
+        elif distance > reach:
             fail(f"reach {line}, over {reach:g} um")
-    if len(failures) == before:
+    if len(failures) == before and not used:
         passed(f"every register within {reach:g} um of a spare of each kind")
     return worst
 
@@ -346,6 +351,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--list", required=True, help="TSV of the spare cells to write")
+    parser.add_argument("--used", help="patch file whose spares are taken by a fix and exempt from the tie rules")
     parser.add_argument("--reach", type=float, required=True,
                         help="largest distance in um from a register to a spare of each kind")
     args = parser.parse_args()
@@ -365,8 +371,22 @@ def main():
     if not spares:
         fail(f"no spare cells in {args.def_file}")
         sys.exit(1)
-    check_connections(design, masters, spares)
-    check_reach(design, masters, spares, args.reach)
+    used = set()
+    if args.used:
+        for line in Path(args.used).read_text().splitlines():
+            fields = line.split("\t")
+            if line.startswith("#") or len(fields) < 3 or fields[0] == "reconnect":
+                continue
+            if fields[2] not in spares:
+                fail(f"patch cell {fields[0]} takes {fields[2]}, which is not a spare")
+            used.add(fields[2])
+        if not used:
+            fail(f"no spare cells in {args.used}")
+        kinds = Counter(spares[name][1].rstrip("0123456789") for name in used if name in spares)
+        print(f"check_spares: {len(used)} spares used by the patch: "
+              + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    check_connections(design, masters, spares, used)
+    check_reach(design, masters, spares, args.reach, used)
 
     # Spare list
     units = design["units"]
@@ -380,6 +400,10 @@ def main():
     masters_used = Counter(design["cells"][name][0].removeprefix(KIT) for name in spares)
     print(f"check_spares: {len(clusters)} clusters, {len(spares)} cells: "
           + ", ".join(f"{master} {count}" for master, count in sorted(masters_used.items())))
+    if used:
+        left = Counter(design["cells"][name][0].removeprefix(KIT) for name in spares if name not in used)
+        print(f"check_spares: left after the patch: "
+              + ", ".join(f"{master} {count}" for master, count in sorted(left.items())))
     if failures:
         print(f"check_spares: {len(failures)} failures")
         sys.exit(1)
