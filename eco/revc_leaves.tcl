@@ -16,6 +16,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Arrivals are kept only once a full timing update has run
+report_worst_slack -max
+
 set out [open $::env(LEAVES_FILE) w]
 puts $out "leaf driver sinks earliest_ns latest_ns"
 foreach net [get_nets clknet_leaf_*] {
@@ -33,10 +36,13 @@ foreach net [get_nets clknet_leaf_*] {
     $paths finish
     incr sinks
   }
-  if {$latest < 0} {
-    error "revc_leaves: no arrival on [get_full_name $net]"
-  }
+  # A leaf whose sinks have no rising arrival in the functional mode (one
+  # that only scan clocks) is listed without one and never chosen
   set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {$latest < 0} {
+    puts $out [format "%s %s %d - -" [get_full_name $net] [get_full_name $driver] $sinks]
+    continue
+  }
   puts $out [format "%s %s %d %.4f %.4f" [get_full_name $net] [get_full_name $driver] $sinks \
                [expr {$earliest * 1e9}] [expr {$latest * 1e9}]]
 }

@@ -25,8 +25,7 @@ IMPLEMENTATIONS = {
     "AOI21": [("a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "Y": "Y"})],
     "MUX2":  [("mux2_1", {"A0": "A0", "A1": "A1", "S": "S", "X": "X"})],
     "XOR2":  [("xor2_1", {"A": "A", "B": "B", "X": "X"})],
-    "BUF":   [("buf_4", {"A": "A", "X": "X"}),
-              ("buf_1", {"A": "A", "X": "X"})],
+    "BUF":   [("buf_4", {"A": "A", "X": "X"})],
     "DFF":   [("dfrtp_1", {"D": "D", "CLK": "CLK", "RESET_B": "RESET_B", "Q": "Q"})],
 }
 
@@ -73,18 +72,22 @@ def logic():
     for bit in range(8):
         add(f"count_{bit}", "DFF", "count", D=f"revc_count_next_{bit}", CLK="CLOCK:clk",
             RESET_B=COUNT_RESET, Q=f"revc_count_{bit}")
+    # Carries as a prefix tree, each AND a multiplexer with a tie-low input,
+    # so that no carry passes more than four cells
     for low in range(0, 8, 2):
-        add(f"full_{low}{low + 1}", "NAND2", "count", A=f"revc_count_{low}", B=f"revc_count_{low + 1}",
-            Y=f"revc_full_{low}{low + 1}_n")
-    add("full_low", "NOR2", "count", A="revc_full_01_n", B="revc_full_23_n", Y="revc_full_low")
-    add("full_high", "NOR2", "count", A="revc_full_45_n", B="revc_full_67_n", Y="revc_full_high")
-    add("not_full", "NAND2", "count", A="revc_full_low", B="revc_full_high", Y="revc_not_full")
-    add("step_0_n", "NAND2", "count", A="revc_clipped_far", B="revc_not_full", Y="revc_step_0_n")
-    add("step_0", "INV", "count", A="revc_step_0_n", Y="revc_step_0")
-    for bit in range(1, 8):
-        add(f"step_{bit}_n", "NAND2", "count", A=f"revc_step_{bit - 1}", B=f"revc_count_{bit - 1}",
-            Y=f"revc_step_{bit}_n")
-        add(f"step_{bit}", "INV", "count", A=f"revc_step_{bit}_n", Y=f"revc_step_{bit}")
+        add(f"pair_{low}{low + 1}_n", "NAND2", "count", A=f"revc_count_{low}", B=f"revc_count_{low + 1}",
+            Y=f"revc_pair_{low}{low + 1}_n")
+    add("low_full", "NOR2", "count", A="revc_pair_01_n", B="revc_pair_23_n", Y="revc_low_full")
+    add("high_full", "NOR2", "count", A="revc_pair_45_n", B="revc_pair_67_n", Y="revc_high_full")
+    add("not_full", "NAND2", "count", A="revc_low_full", B="revc_high_full", Y="revc_not_full")
+    add("step_0", "MUX2", "count", S="revc_clipped_far", A0="LO", A1="revc_not_full", X="revc_step_0")
+    add("step_1", "MUX2", "count", S="revc_count_0", A0="LO", A1="revc_step_0", X="revc_step_1")
+    add("step_2", "MUX2", "count", S="revc_pair_01_n", A0="revc_step_0", A1="LO", X="revc_step_2")
+    add("step_3", "MUX2", "count", S="revc_count_2", A0="LO", A1="revc_step_2", X="revc_step_3")
+    add("step_4", "MUX2", "count", S="revc_low_full", A0="LO", A1="revc_step_0", X="revc_step_4")
+    add("step_5", "MUX2", "count", S="revc_count_4", A0="LO", A1="revc_step_4", X="revc_step_5")
+    add("step_6", "MUX2", "count", S="revc_pair_45_n", A0="revc_step_4", A1="LO", X="revc_step_6")
+    add("step_7", "MUX2", "count", S="revc_count_6", A0="LO", A1="revc_step_6", X="revc_step_7")
     for bit in range(8):
         add(f"count_next_{bit}", "XOR2", "count", A=f"revc_count_{bit}", B=f"revc_step_{bit}",
             X=f"revc_count_next_{bit}")
@@ -116,8 +119,9 @@ def logic():
 # The read data registers leave their old D nets for the new ones
 RECONNECT = [(f"u_registers.reg_rdata[{bit}]$_DFF_PP0_", "D", f"revc_rdata_next_{bit}") for bit in range(8)]
 
-# Cells placed from the anchor of their group, in this order
-GROUP_ORDER = ["read", "status", "snapshot", "count", "fir"]
+# Cells placed from the anchor of their group, in this order: the count,
+# whose carries must settle in one core clock cycle, takes the nearest spares
+GROUP_ORDER = ["count", "snapshot", "status", "read", "fir"]
 GROUP_ANCHORS = {
     "read": r"u_registers\.reg_rdata\[[0-7]\]",
     "status": r"u_crossing\.status\[\d+\]",
@@ -183,7 +187,7 @@ def read_leaves(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 5 and fields[0] != "leaf":
+            if len(fields) == 5 and fields[0] != "leaf" and fields[4] != "-":
                 leaves[fields[0]] = (fields[1].split("/")[0], int(fields[2]), float(fields[4]))
     return leaves
 
@@ -304,10 +308,10 @@ def main():
         placed.append(cell)
         source = sink
 
-    # Clock leaves: the nearest leaf of the register's tree whose latest
-    # sink is at least 0.3 ns earlier than the latest sink of its clock, so
-    # that the added load cannot set the insertion delay. Every tree but
-    # reg_clk's is clk's
+    # Clock leaves: the nearest leaf of the register's tree, and on clk one
+    # whose latest sink is at least 0.3 ns earlier than the latest sink of
+    # clk, so that the added load cannot set the insertion delay, which has
+    # a limit on clk only. Every tree but reg_clk's is clk's
     latest = {}
     for clock in CLOCKS:
         arrivals = [arrival for leaf, (_, _, arrival) in leaves.items()
@@ -326,7 +330,7 @@ def main():
                     continue
                 _, x, y = components[driver]
                 distance = abs(x - cell["x"]) + abs(y - cell["y"])
-                early = arrival <= latest[clock] - 0.3
+                early = clock == "reg_clk" or arrival <= latest[clock] - 0.3
                 candidates.append((not early, distance, leaf, arrival))
             candidates.sort()
             _, distance, leaf, arrival = candidates[0]
@@ -369,6 +373,19 @@ def main():
     near = Counter(cell["kind"] for cell, _ in rows if cell["distance"] <= args.reach)
     for kind in sorted(kinds):
         print(f"revc_patch:   {kind:<8} {near[kind]:3d} / {kinds[kind]:3d}")
+    print("revc_patch: by group, spares used by kind / spares of that kind within reach of the group's anchor")
+    for group in GROUP_ORDER + ["repeater"]:
+        used_kinds = Counter(cell["kind"] for cell, _ in rows if cell["group"] == group)
+        at = anchors.get(group)
+        parts = []
+        for kind, count in sorted(used_kinds.items()):
+            if at is None:
+                parts.append(f"{kind} {count}")
+                continue
+            near_count = sum(1 for _, x, y, _ in free[kind] if abs(x - at[0]) + abs(y - at[1]) <= args.reach)
+            parts.append(f"{kind} {count}/{near_count}")
+        where = f" at ({at[0]:.0f}, {at[1]:.0f})" if at else ""
+        print(f"revc_patch:   {group:<9}{where}: " + ", ".join(parts))
     print(f"revc_patch: {len(rows)} cells, worst distance "
           f"{max(cell['distance'] for cell, _ in rows):.0f} um, {repeaters} repeaters over {length:.0f} um")
     for cell, _ in rows:

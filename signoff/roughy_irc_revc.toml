@@ -35,13 +35,14 @@ sdc  = ["constraints/capture.sdc"]
 # ----------------------------------------------------------------------------
 
 # Revision C starts from revision B's final layout of release 1.3, built
-# from its commit. The patch takes spare cells where they stand and changes
-# wires on met1 to met3 and their vias only
+# from its commit. The patch takes spare cells where they stand and routes
+# its nets on met1 to met3. Six of those nets had met4 spans in revision B,
+# which go with their old wires, so met4 and via3 change too
 [frozen]
 start  = "build/base/src/build/flow/revb/roughy_irc.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["via3", "met4", "via4", "met5"]
-reason = "Revision C adds the SATURATIONS register from spare cells of revision B and new wiring on met1 to met3, so every cell keeps its place and met4, met5 and the cuts above met3 stay as in revision B."
+layers = ["li1", "via4", "met5"]
+reason = "Revision C adds the SATURATIONS register from spare cells of revision B and new wiring on met1 to met3, so every cell keeps its place and li1, via4 and met5 stay as in revision B."
 
 [[goal]]
 figure = "nets_rerouted"
@@ -313,5 +314,5 @@ reason = "The configuration set and the status snapshot are held while their req
 # (eco/revc_patch.tsv), so they are named by instance
 [[crossing]]
 scheme = "qualified"
-from   = ["spare_c016_dff0", "spare_c016_dff1", "spare_c017_dff0", "spare_c017_dff1", "spare_c018_dff0", "spare_c018_dff1", "spare_c021_dff0", "spare_c021_dff1"]
+from   = ["spare_c001_dff0", "spare_c001_dff1", "spare_c016_dff0", "spare_c016_dff1", "spare_c018_dff0", "spare_c018_dff1", "spare_c021_dff0", "spare_c021_dff1"]
 reason = "The SATURATIONS bits of the status snapshot are held and taken like the other snapshot bits, behind the synchronized status request."
