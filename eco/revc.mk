@@ -69,7 +69,7 @@ revc-patch-check: $(REVC_DIR)/leaves.txt eco/revc_patch.py
 
 revc: $(REVC_DIR)/$(DESIGN).gds
 
-$(REVC_DIR)/inputs.sha: .FORCE | base
+$(REVC_DIR)/inputs.sha: .FORCE | base $(SRAM_VIEWS)
 	@mkdir -p $(@D)
 	@sha256sum $(REVC_BASE).def $(REVC_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -113,3 +113,10 @@ revc-hold-table: $(REVC_DIR)/$(DESIGN).gds
 revc-masks: $(REVC_DIR)/$(DESIGN).gds eco/revc_masks.py
 	$(PYTHON_EXE) eco/revc_masks.py --before $(REVC_BASE).gds --after $(REVC_DIR)/$(DESIGN).gds \
 	  --threads $(LAYOUT_THREADS) | tee $(REVC_DIR)/masks.rpt
+
+# Revision C with the patch's cells and wires highlighted
+doc/images/$(DESIGN)_revc.png: $(REVC_DIR)/$(DESIGN).gds eco/revc_image.tcl
+	mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$(REVC_DIR)/$(DESIGN).def IMAGE_PNG=$@ \
+	  PATCH=$(REVC_PATCH) NETS=$(REVC_DIR)/rerouted_nets.txt \
+	  openroad -gui -exit -no_init eco/revc_image.tcl > $(REVC_DIR)/image.log 2>&1 || (tail -20 $(REVC_DIR)/image.log; false)
