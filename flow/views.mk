@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.mk : hand-off views of revisions A and B
+# views.mk : hand-off views of revisions A, B and C
 # ----------------------------------------------------------------------------
 
 VIEWS_THREADS  = 4
@@ -9,6 +9,7 @@ VIEWS_MODES    = func shift capture
 # Routed layout of each revision
 VIEWS_LAYOUT_a = $(BUILD)/final
 VIEWS_LAYOUT_b = $(BUILD)/revb
+VIEWS_LAYOUT_c = $(BUILD)/revc
 
 # Libraries and extraction rules by corner, with the SRAMs' typical view at
 # every corner
@@ -19,8 +20,10 @@ VIEWS_RULES_ss = $(SLOW_RC)
 VIEWS_RULES_tt = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 VIEWS_RULES_ff = $(FAST_RC)
 
-.PHONY: views views-a views-b
-views: views-a views-b
+# Revisions A and B stand at release 1.3, whose commit writes their views
+# from the base build. This commit writes revision C's
+.PHONY: views views-a views-b views-c
+views: views-c base-views
 
 # ----------------------------------------------------------------------------
 # Views of one revision
@@ -116,4 +119,4 @@ $(BUILD)/views_$(1)/check.rpt: $(BUILD)/views_$(1)/$(DESIGN).gds $(BUILD)/views_
 	tail -1 $$@
 endef
 
-$(foreach rev,a b,$(eval $(call revision_views,$(rev))))
+$(foreach rev,a b c,$(eval $(call revision_views,$(rev))))
