@@ -519,6 +519,53 @@ The farthest register, ``u_buffer.u_ram[3].p0_rdata[16]``, stands 192 um
 from a spare flip-flop and 216 um from a spare buffer, within the rule of
 250 um.
 
+Revision C uses the spares for the ``SATURATIONS`` register (interface notes,
+section 5.2). The counter example above counts 8 flip-flops, but a count
+read on the register port also passes the status snapshot, whose core end
+and register clock end each hold every bit again. The fix places its
+registers as follows:
+
+- the clip flag in the FIR, on the FIR's gated clock, set with the output
+  register from the FIR's own clip terms;
+- the 8-bit count beside the other status counters, on the core clock, so
+  that only the one-bit flag crosses the die (2.8 mm, with four ``buf_4``
+  repeaters) and the count is read where the snapshot is taken;
+- 8 snapshot bits on the core clock and 8 on the register clock, which
+  cross from ``clk`` to ``reg_clk`` like the other status bits, held and
+  taken behind the synchronized status request. The flag's path from the
+  FIR's gated clock to the count is within the core clock, so the fix adds
+  no new crossing scheme.
+
+That makes 25 flip-flops, of which 24 lie beside the status snapshot. The
+spares that the fix takes, by kind, against those within the plan's reach
+of 250 um of each group's logic (``eco/revc_patch.py``), are given in the
+next table. A group's spares within reach are shared with the neighbouring
+groups, since the count, the two snapshot ends and the read data lie within
+100 um of each other.
+
+===========  =====  ================================  ==============================
+Cell         Taken  Within reach of the south groups  Within reach of the FIR's flag
+===========  =====  ================================  ==============================
+``dfrtp_1``  25     16 for 24                         4 for 1
+``mux2_1``   25     16 for 24                         4 for 1
+``a21oi_1``  14     16 for 12                         4 for 2
+``xor2_1``   8      16 for 8
+``nand2_1``  6      16 for 6
+``nor2_1``   6      16 for 5                          4 for 1
+``inv_1``    2      8 for 1                           3 for 1
+``inv_4``    1      8 for 1
+``buf_4``    4      repeaters along the flag's route
+===========  =====  ================================  ==============================
+
+The spare plan falls short here: the eight clusters within 250 um of the
+status snapshot hold 16 flip-flops and 16 multiplexers, and the fix needs
+24 of each there. The count and the core end of the snapshot take the near
+ones, since the count's carries must settle within one core clock cycle,
+and the register clock end takes 8 flip-flops and 8 multiplexers from four
+clusters 310 to 352 um away, where its 40 ns period leaves ample slack
+(runs/release_1_4.rst). A later fix of this kind needs more than four
+clusters beside the status registers.
+
 Decoupling capacitance
 ======================
 

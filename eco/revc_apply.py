@@ -145,8 +145,10 @@ if misplaced:
 
 odb.write_db(design.getDb(), os.path.join(out_dir, "held.odb"))
 
+# Violations against a held wire cannot clear in later iterations, so a round
+# stops after ten and the next one releases those wires
 threads = env["LAYOUT_THREADS"]
-iterations = env.get("ROUTE_ITERATIONS", "64")
+iterations = env.get("ROUTE_ITERATIONS", "10")
 top = env["TOP_LAYER"]
 for command in [
     f"set_thread_count {threads}",
