@@ -27,7 +27,7 @@ set changed {}
 set released {}
 set list [open $::env(NETS)]
 while {[gets $list line] >= 0} {
-  lassign $line name kind
+  lassign [split $line " "] name kind
   if {$kind eq "changed"} {
     lappend changed $name
   } elseif {$kind eq "released"} {
@@ -43,8 +43,11 @@ foreach name $changed {
   incr net_count [select -type Net -name $name -highlight 2]
 }
 set released_count 0
+# Bus brackets are glob characters to select, so each escaped one matches
+# any two characters there
 foreach name $released {
-  incr released_count [select -type Net -name $name -highlight 3]
+  regsub -all {\\[][]} $name ?? pattern
+  incr released_count [select -type Net -name $pattern -highlight 3]
 }
 set cell_count 0
 foreach name $cells {
@@ -71,9 +74,9 @@ lassign [ord::get_die_area] x0 y0 x1 y1
 set column [expr {($x1 - $x0) / 4}]
 set y      [expr {$y0 - 45}]
 set entries [list \
-  yellow  "$frame patch cells ($cell_count spares)" \
-  cyan    "nets the patch changes ($net_count)" \
-  magenta "nets routed again beside them ($released_count)" \
+  yellow  "$frame patch cells ($cell_count)" \
+  cyan    "changed nets ($net_count)" \
+  magenta "rerouted beside them ($released_count)" \
   #f0a0a0 "SRAM macros"]
 set x $x0
 foreach {colour text} $entries {
