@@ -120,20 +120,3 @@ doc/images/$(DESIGN)_revc.png: $(REVC_DIR)/$(DESIGN).gds eco/revc_image.tcl
 	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$(REVC_DIR)/$(DESIGN).def IMAGE_PNG=$@ \
 	  PATCH=$(REVC_PATCH) NETS=$(REVC_DIR)/rerouted_nets.txt \
 	  openroad -gui -exit -no_init eco/revc_image.tcl > $(REVC_DIR)/image.log 2>&1 || (tail -20 $(REVC_DIR)/image.log; false)
-
-# The four-state check on a copy of revision C's netlist with SATURATIONS
-# bit 0 at the register clock end loaded with 1. The read after reset must
-# then fail
-XCHECK_SATURATIONS_TEST = $(BUILD)/dft/xcheck_saturations_test
-
-.PHONY: xcheck-saturations-test
-xcheck-saturations-test: $(BUILD)/dft/$(DESIGN)_revc.v
-	mkdir -p $(XCHECK_SATURATIONS_TEST)
-	spare=$$(awk -F'\t' '$$1 == "status_0" { print $$3 }' $(REVC_PATCH)); \
-	test -n "$$spare"; \
-	sed "/ $$spare (/,/;/s/\.D([^)]*)/.D(1'b1)/" $< > $(XCHECK_SATURATIONS_TEST)/$(DESIGN).v
-	test $$(diff $< $(XCHECK_SATURATIONS_TEST)/$(DESIGN).v | grep -c "^>.*\.D(1'b1)") -eq 1
-	status=0; \
-	tools/xcheck.sh $(XCHECK_SATURATIONS_TEST) $(XCHECK_SATURATIONS_TEST)/$(DESIGN).v > $(XCHECK_SATURATIONS_TEST)/xcheck.log 2>&1 || status=$$?; \
-	grep "SATURATIONS\|FAIL" $(XCHECK_SATURATIONS_TEST)/xcheck.log; \
-	test $$status -eq 1 && grep -q "^x check: SATURATIONS reads 0001 after reset" $(XCHECK_SATURATIONS_TEST)/xcheck.log

@@ -36,13 +36,14 @@ sdc  = ["constraints/capture.sdc"]
 
 # Revision C starts from revision B's final layout of release 1.3, built
 # from its commit. The patch takes spare cells where they stand and routes
-# its nets on met1 to met3. Six of those nets had met4 spans in revision B,
-# which go with their old wires, so met4 and via3 change too
+# its nets on met1 to met3. The router reaches the cells' pins through mcon
+# with small li1 patches, and the old spans of those nets on met4 go, so
+# only via4 and met5 are held
 [frozen]
 start  = "build/base/src/build/flow/revb/roughy_irc.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["li1", "via4", "met5"]
-reason = "Revision C adds the SATURATIONS register from spare cells of revision B and new wiring on met1 to met3, so every cell keeps its place and li1, via4 and met5 stay as in revision B."
+layers = ["via4", "met5"]
+reason = "Revision C adds the SATURATIONS register from spare cells of revision B and new wiring on met1 to met3, so every cell keeps its place and via4 and met5 stay as in revision B."
 
 [[goal]]
 figure = "nets_rerouted"
