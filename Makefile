@@ -570,6 +570,15 @@ xcheck-saturations-test: $(BUILD)/dft/$(DESIGN)_revc.v
 	grep "SATURATIONS\|FAIL" $(XCHECK_SATURATIONS_TEST)/xcheck.log; \
 	test $$status -eq 1 && grep -q "^x check: SATURATIONS reads 0001 after reset" $(XCHECK_SATURATIONS_TEST)/xcheck.log
 
+# Clock arrival at ss at every register of the patch, on the extraction of
+# the revision C hold table
+.PHONY: revc-sinks
+revc-sinks: $(BUILD)/revc/$(DESIGN).gds | $(SRAM_LIBS)
+	env DEF_FILE=$(REVC_DIR)/$(DESIGN).def LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" \
+	  SPEF_FILE=$(BUILD)/hold_table_revc/revc_ss.spef SDC_FILE=constraints/func.sdc PATCH=$(REVC_PATCH) \
+	  openroad -exit -no_init eco/revc_sinks.tcl > $(REVC_DIR)/sinks.log 2>&1 || (tail -20 $(REVC_DIR)/sinks.log; false)
+	grep "^revc_sinks:" $(REVC_DIR)/sinks.log
+
 # ----------------------------------------------------------------------------
 # Clock gate checks
 # ----------------------------------------------------------------------------
