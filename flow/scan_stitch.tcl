@@ -207,11 +207,64 @@ if {$scan_count != [llength $core] + [llength $register]} {
 # Strips of equal count from west to east
 set by_x [lsort -integer -index 0 [lmap inst $core {list [lindex [$inst getLocation] 0] $inst}]]
 set total [llength $by_x]
+set strips {}
+set strip_of [dict create]
 for {set index 0} {$index < $core_chains} {incr index} {
   set from [expr {$index * $total / $core_chains}]
   set to   [expr {($index + 1) * $total / $core_chains - 1}]
   set strip [lmap entry [lrange $by_x $from $to] {lindex $entry 1}]
-  stitch $index [move_end [join_stages [order_chain $strip] $no_end] $no_end]
+  lappend strips $strip
+  foreach inst $strip {
+    dict set strip_of $inst $index
+  }
+}
+
+# A synchronizer's second stage joins its first stage's strip where the
+# strip edge falls between them
+set joined [dict create]
+foreach inst $core {
+  if {![regexp $no_end [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set next [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "D" || ![dict exists $strip_of $next]} {
+      continue
+    }
+    set from [dict get $strip_of $next]
+    set to   [dict get $strip_of $inst]
+    if {$from != $to} {
+      # The register of the first stage's strip nearest the other strip
+      # goes the other way, so that the chains stay balanced
+      set swap ""
+      set best ""
+      foreach other [lindex $strips $to] {
+        if {[regexp $no_end [$other getName]] || [dict exists $joined $other]} {
+          continue
+        }
+        set x [lindex [$other getLocation] 0]
+        set score [expr {$from > $to ? -$x : $x}]
+        if {$best eq "" || $score < $best} {
+          set best $score
+          set swap $other
+        }
+      }
+      set strip [lindex $strips $from]
+      set strip [lreplace $strip [lsearch -exact $strip $next] [lsearch -exact $strip $next]]
+      lset strips $from [concat $strip [list $swap]]
+      set strip [lindex $strips $to]
+      set strip [lreplace $strip [lsearch -exact $strip $swap] [lsearch -exact $strip $swap]]
+      lset strips $to [concat $strip [list $next]]
+      dict set strip_of $next $to
+      dict set strip_of $swap $from
+    }
+    dict set joined $next 1
+    break
+  }
+}
+
+for {set index 0} {$index < $core_chains} {incr index} {
+  stitch $index [move_end [join_stages [order_chain [lindex $strips $index]] $no_end] $no_end]
 }
 stitch $core_chains [move_end [join_stages [order_chain $register] $no_end] $no_end]
 
