@@ -6,23 +6,25 @@ module config_crossing
   import roughy_irc_pkg::*;
 (
   // register clock end, cleared by the core reset only
-  input  logic    reg_clk,
-  input  logic    link_rst_n,
-  input  logic    apply,
-  input  config_t shadow,
-  output logic    apply_ready,
-  output logic    apply_pending,
-  output logic    core_ready,
-  output status_t status,
+  input  logic       reg_clk,
+  input  logic       link_rst_n,
+  input  logic       apply,
+  input  config_t    shadow,
+  output logic       apply_ready,
+  output logic       apply_pending,
+  output logic       core_ready,
+  output status_t    status,
+  output logic [7:0] saturations,
 
   // core end
-  input  logic    clk,
-  input  logic    rst_n,
-  input  logic    take,
-  input  status_t status_live,
-  output config_t slot_config,
-  output logic    slot_config_valid,
-  output logic    length_change
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       take,
+  input  status_t    status_live,
+  input  logic       clip_toggle,
+  output config_t    slot_config,
+  output logic       slot_config_valid,
+  output logic       length_change
 );
 
   // ----------------------------------------------------------------------------
@@ -197,6 +199,35 @@ module config_crossing
       status     <= snapshot;
     end else if (!status_request_synced) begin
       status_ack <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Saturation count, register clock end
+  // ----------------------------------------------------------------------------
+
+  // The FIR's clip toggle changes at most once in 19 core cycles, so each
+  // change passes the synchronizer. The count is a register of this clock,
+  // so a read never sees a mix of two values
+  logic clip_toggle_synced;
+  logic clip_toggle_seen;
+
+  synchronizer u_clip_sync (
+    .clk   (reg_clk),
+    .rst_n (link_rst_n),
+    .d     (clip_toggle),
+    .q     (clip_toggle_synced)
+  );
+
+  always_ff @(posedge reg_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      clip_toggle_seen <= 1'b0;
+      saturations      <= '0;
+    end else begin
+      clip_toggle_seen <= clip_toggle_synced;
+      if ((clip_toggle_synced != clip_toggle_seen) && (saturations != 8'hFF)) begin
+        saturations <= saturations + 8'd1;
+      end
     end
   end
 

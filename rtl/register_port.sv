@@ -20,7 +20,8 @@ module register_port
   input  logic        apply_ready,
   input  logic        apply_pending,
   input  logic        core_ready,
-  input  status_t     status
+  input  status_t     status,
+  input  logic [7:0]  saturations
 );
 
   // ----------------------------------------------------------------------------
@@ -156,7 +157,7 @@ module register_port
       LENGTH_ERRORS_ADDR: read_value        = status.length_errors;
       OVERRUNS_ADDR:      read_value        = status.overruns;
       SLOTS_OUT_ADDR:     read_value        = status.slots_out;
-      SATURATIONS_ADDR:   read_value[7:0]   = status.saturations;
+      SATURATIONS_ADDR:   read_value[7:0]   = saturations;
       ID_ADDR:            read_value        = ID_VALUE;
       default:            read_value        = '0;
     endcase

@@ -100,6 +100,9 @@ module roughy_irc
   logic    slot_config_valid;
   logic    length_change;
 
+  logic [7:0] saturations;
+  logic       clip_toggle;
+
   register_port u_registers (
     .clk           (reg_clk),
     .rst_n         (register_rst_n),
@@ -114,7 +117,8 @@ module roughy_irc
     .apply_ready   (apply_ready),
     .apply_pending (apply_pending),
     .core_ready    (core_ready),
-    .status        (status)
+    .status        (status),
+    .saturations   (saturations)
   );
 
   config_crossing u_crossing (
@@ -126,10 +130,12 @@ module roughy_irc
     .apply_pending     (apply_pending),
     .core_ready        (core_ready),
     .status            (status),
+    .saturations       (saturations),
     .clk               (clk),
     .rst_n             (core_rst_n),
     .take              (take),
     .status_live       (status_live),
+    .clip_toggle       (clip_toggle),
     .slot_config       (slot_config),
     .slot_config_valid (slot_config_valid),
     .length_change     (length_change)
@@ -468,8 +474,6 @@ module roughy_irc
   logic [15:0] length_error_count;
   logic [15:0] overrun_count;
   logic [15:0] slots_out_count;
-  logic [7:0]  saturation_count;
-  logic        fir_clipped;
   logic        length_error;
 
   assign length_error = slot_abort || orphan;
@@ -482,7 +486,6 @@ module roughy_irc
       length_error_count <= '0;
       overrun_count      <= '0;
       slots_out_count    <= '0;
-      saturation_count   <= '0;
     end else begin
       if (strobe) begin
         strobe_count <= strobe_count + 16'd1;
@@ -500,9 +503,6 @@ module roughy_irc
       if (solve_live && solver_done) begin
         slots_out_count <= slots_out_count + 16'd1;
       end
-      if (fir_clipped && (saturation_count != 8'hFF)) begin
-        saturation_count <= saturation_count + 8'd1;
-      end
     end
   end
 
@@ -512,7 +512,6 @@ module roughy_irc
   assign status_live.length_errors = length_error_count;
   assign status_live.overruns      = overrun_count;
   assign status_live.slots_out     = slots_out_count;
-  assign status_live.saturations   = saturation_count;
 
   // ----------------------------------------------------------------------------
   // Clock gates
@@ -771,7 +770,7 @@ module roughy_irc
     .eq_q        (eq_q),
     .eq_valid    (eq_valid),
     .eq_slot     (eq_slot),
-    .clipped     (fir_clipped)
+    .clip_toggle (clip_toggle)
   );
 
   // ----------------------------------------------------------------------------

@@ -97,7 +97,6 @@ package roughy_irc_pkg;
   } config_t;
 
   typedef struct packed {
-    logic [7:0]  saturations;
     logic [15:0] strobes;
     logic [3:0]  slot_number;
     logic [15:0] clamps;
