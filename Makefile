@@ -579,6 +579,12 @@ revc-sinks: $(BUILD)/revc/$(DESIGN).gds | $(SRAM_LIBS)
 	  openroad -exit -no_init eco/revc_sinks.tcl > $(REVC_DIR)/sinks.log 2>&1 || (tail -20 $(REVC_DIR)/sinks.log; false)
 	grep "^revc_sinks:" $(REVC_DIR)/sinks.log
 
+# The bench against nine faults in the SATURATIONS logic, each on a copy of
+# the project, which must each fail
+.PHONY: saturation-mutants
+saturation-mutants:
+	sh tests/mutants/saturation_mutants.sh $(BUILD)/saturation_mutants
+
 # ----------------------------------------------------------------------------
 # Clock gate checks
 # ----------------------------------------------------------------------------
@@ -686,7 +692,8 @@ early: $(BUILD)/place/$(DESIGN).def
 
 # Revision C, built on revision B of release 1.3. Revisions A and B stand
 # as release 1.3 signed them off, and are rebuilt from its commit. Every
-# check runs even after one fails, so that the run lists all misses
+# check runs even after one fails, so that the run lists all misses. The
+# mask XOR, which reads both GDS flat, runs beside the sign-off command
 signoff: revc synth
 	status=0; \
 	$(MAKE) --no-print-directory revc-patch-check                 || status=1; \
@@ -698,8 +705,12 @@ signoff: revc synth
 	$(POWER_SOURCES) --def $(REVC_DIR)/$(DESIGN).def --check signoff/$(DESIGN)_revc.toml || status=1; \
 	$(SPARES_CHECK) --def $(REVC_DIR)/$(DESIGN).def --list $(REVC_DIR)/spares.tsv --used $(REVC_PATCH) || status=1; \
 	$(MAKE) --no-print-directory revc-hold-table                  || status=1; \
-	$(MAKE) --no-print-directory revc-masks                       || status=1; \
+	($(MAKE) --no-print-directory revc-masks > $(REVC_DIR)/masks.log 2>&1; echo $$? > $(REVC_DIR)/masks.status) & \
+	masks=$$!; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revc || status=1; \
+	wait $$masks; \
+	cat $(REVC_DIR)/masks.log; \
+	test "$$(cat $(REVC_DIR)/masks.status)" = 0 || status=1; \
 	exit $$status
 
 # The release bars of revision C. A run cannot both write the record and be

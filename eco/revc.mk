@@ -35,7 +35,7 @@ base-views: base
 REVC_DIR    = $(BUILD)/revc
 REVC_BASE   = $(BASE_FLOW)/revb/$(DESIGN)
 REVC_PATCH  = eco/revc_patch.tsv
-REVC_TOP    = met3
+REVC_TOP    = met4
 REVC_INPUTS = $(REVC_PATCH) eco/revc.mk eco/revc_apply.py eco/revc_route.py eco/revc_splice.py \
               eco/revc_db.tcl flow/gds_pins.py tools/tools.mk $(SRAM_VIEWS)
 
@@ -74,7 +74,7 @@ $(REVC_DIR)/inputs.sha: .FORCE | base $(SRAM_VIEWS)
 	@sha256sum $(REVC_BASE).def $(REVC_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The changed nets are routed on met1 to met3 around every other wire, and
+# The changed nets are routed on met1 to met4 around every other wire, and
 # spliced into the patched layout, whose other wires are the base's
 $(REVC_DIR)/$(DESIGN).def: $(REVC_DIR)/inputs.sha | $(SRAM_LIBS)
 	env LEF_FILES="$(LEF_FILES)" BASE_DEF=$(REVC_BASE).def PATCH=$(REVC_PATCH) LAYOUT_THREADS=$(LAYOUT_THREADS) \

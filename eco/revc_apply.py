@@ -146,7 +146,11 @@ if misplaced:
 odb.write_db(design.getDb(), os.path.join(out_dir, "held.odb"))
 
 # Violations against a held wire cannot clear in later iterations, so a round
-# stops after ten and the next one releases those wires
+# stops after ten and the next one releases those wires. A metal-only change
+# cannot add a diode, so antenna rules are met with jumpers to a higher
+# layer, placed on the global routes. The global routes' estimate read only
+# two of the five nets that broke the rule after detailed routing, so every
+# net above a fifth of its limit gets a jumper
 threads = env["LAYOUT_THREADS"]
 iterations = env.get("ROUTE_ITERATIONS", "10")
 top = env["TOP_LAYER"]
@@ -154,7 +158,9 @@ for command in [
     f"set_thread_count {threads}",
     f"set_routing_layers -signal met1-{top}",
     "global_route -verbose",
+    "repair_antennas -jumper_only -iterations 5 -ratio_margin 80",
     f"detailed_route -verbose 1 -output_drc {out_dir}/route_drc.rpt -droute_end_iter {iterations}",
+    f"check_antennas -report_file {out_dir}/antenna.rpt",
 ]:
     log(command)
     design.evalTclString(command)

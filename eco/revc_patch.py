@@ -41,10 +41,7 @@ ADDRESS_X_C   = "_005349_"   # address[3:2] == 3
 READ_N        = "_022923_"   # no read accepted in this cycle
 
 CORE_RESET   = "@u_fir.eq_valid$_DFF_PP0_/RESET_B"
-COUNT_RESET  = "@strobe_count[0]$_DFFE_PP0P_/RESET_B"
 LINK_RESET   = "@u_crossing.status[0]$_DFFE_PP0P_/RESET_B"
-SNAPSHOT_EN  = "@u_crossing.snapshot[0]$_DFFE_PP_/DE"
-STATUS_TAKE  = "@u_crossing.status[0]$_DFFE_PP0P_/D>B2"
 
 # Clock tree of each new register, by the leaf names of the base tree
 CLOCKS = {
@@ -60,18 +57,30 @@ def logic():
     def add(name, function, group, **pins):
         cells.append({"name": name, "function": function, "group": group, "pins": pins})
 
-    # Clip flag in the FIR
+    # Clip toggle in the FIR, on its gated clock
     add("clip_i", "NAND2", "fir", A=CLIP_I_HIGH_N, B=CLIP_I_LOW_N, Y="revc_clip_i")
     add("clip_q_high_n", "INV", "fir", A=CLIP_Q_HIGH, Y="revc_clip_q_high_n")
     add("clip_q", "NAND2", "fir", A="revc_clip_q_high_n", B=CLIP_Q_LOW_N, Y="revc_clip_q")
     add("no_clip", "NOR2", "fir", A="revc_clip_i", B="revc_clip_q", Y="revc_no_clip")
     add("clip_event", "MUX2", "fir", S="revc_no_clip", A0=OUTPUT_STROBE, A1="LO", X="revc_clip_event")
-    add("clipped", "DFF", "fir", D="revc_clip_event", CLK="CLOCK:fir", RESET_B=CORE_RESET, Q="revc_clipped")
+    add("clip_toggle_next", "XOR2", "fir", A="revc_clip_toggle", B="revc_clip_event", X="revc_clip_toggle_next")
+    add("clip_toggle", "DFF", "fir", D="revc_clip_toggle_next", CLK="CLOCK:fir", RESET_B=CORE_RESET,
+        Q="revc_clip_toggle")
 
-    # Saturating count on the core clock
+    # Synchronizer and change detection on the register clock
+    add("clip_sync_first", "DFF", "sync", D="revc_clip_toggle_far", CLK="CLOCK:reg_clk", RESET_B=LINK_RESET,
+        Q="revc_clip_sync_first")
+    add("clip_sync", "DFF", "sync", D="revc_clip_sync_first", CLK="CLOCK:reg_clk", RESET_B=LINK_RESET,
+        Q="revc_clip_synced")
+    add("clip_seen", "DFF", "sync", D="revc_clip_synced", CLK="CLOCK:reg_clk", RESET_B=LINK_RESET,
+        Q="revc_clip_seen")
+    add("clip_change", "XOR2", "sync", A="revc_clip_synced", B="revc_clip_seen", X="revc_clip_change")
+
+    # Saturating count on the register clock
     for bit in range(8):
-        add(f"count_{bit}", "DFF", "count", D=f"revc_count_next_{bit}", CLK="CLOCK:clk",
-            RESET_B=COUNT_RESET, Q=f"revc_count_{bit}")
+        add(f"count_{bit}", "DFF", "count", D=f"revc_count_next_{bit}", CLK="CLOCK:reg_clk",
+            RESET_B=LINK_RESET, Q=f"revc_count_{bit}")
+
     # Carries as a prefix tree, each AND a multiplexer with a tie-low input,
     # so that no carry passes more than four cells
     for low in range(0, 8, 2):
@@ -80,7 +89,7 @@ def logic():
     add("low_full", "NOR2", "count", A="revc_pair_01_n", B="revc_pair_23_n", Y="revc_low_full")
     add("high_full", "NOR2", "count", A="revc_pair_45_n", B="revc_pair_67_n", Y="revc_high_full")
     add("not_full", "NAND2", "count", A="revc_low_full", B="revc_high_full", Y="revc_not_full")
-    add("step_0", "MUX2", "count", S="revc_clipped_far", A0="LO", A1="revc_not_full", X="revc_step_0")
+    add("step_0", "MUX2", "count", S="revc_clip_change", A0="LO", A1="revc_not_full", X="revc_step_0")
     add("step_1", "MUX2", "count", S="revc_count_0", A0="LO", A1="revc_step_0", X="revc_step_1")
     add("step_2", "MUX2", "count", S="revc_pair_01_n", A0="revc_step_0", A1="LO", X="revc_step_2")
     add("step_3", "MUX2", "count", S="revc_count_2", A0="LO", A1="revc_step_2", X="revc_step_3")
@@ -92,25 +101,11 @@ def logic():
         add(f"count_next_{bit}", "XOR2", "count", A=f"revc_count_{bit}", B=f"revc_step_{bit}",
             X=f"revc_count_next_{bit}")
 
-    # Status snapshot, core end (no reset, as the other snapshot bits)
-    for bit in range(8):
-        add(f"snapshot_next_{bit}", "MUX2", "snapshot", S=SNAPSHOT_EN, A0=f"revc_snapshot_{bit}",
-            A1=f"revc_count_{bit}", X=f"revc_snapshot_next_{bit}")
-        add(f"snapshot_{bit}", "DFF", "snapshot", D=f"revc_snapshot_next_{bit}", CLK="CLOCK:clk",
-            RESET_B="HI", Q=f"revc_snapshot_{bit}")
-
-    # Status snapshot, register clock end
-    for bit in range(8):
-        add(f"status_next_{bit}", "MUX2", "status", S=STATUS_TAKE, A0=f"revc_status_{bit}",
-            A1=f"revc_snapshot_{bit}", X=f"revc_status_next_{bit}")
-        add(f"status_{bit}", "DFF", "status", D=f"revc_status_next_{bit}", CLK="CLOCK:reg_clk",
-            RESET_B=LINK_RESET, Q=f"revc_status_{bit}")
-
     # Read data: the old value is 0 at address 0x0E, so the count is ORed in
     add("address_0e_n", "NAND2", "read", A=ADDRESS_0X_E, B=ADDRESS_X_C, Y="revc_address_0e_n")
     add("read_0e", "NOR2", "read", A="revc_address_0e_n", B=READ_N, Y="revc_read_0e")
     for bit in range(8):
-        add(f"rdata_next_{bit}_n", "AOI21", "read", A1="revc_read_0e", A2=f"revc_status_{bit}",
+        add(f"rdata_next_{bit}_n", "AOI21", "read", A1="revc_read_0e", A2=f"revc_count_{bit}",
             B1=f"@u_registers.reg_rdata[{bit}]$_DFF_PP0_/D", Y=f"revc_rdata_next_{bit}_n")
         add(f"rdata_next_{bit}", "INV", "read", A=f"revc_rdata_next_{bit}_n", Y=f"revc_rdata_next_{bit}")
     return cells
@@ -119,19 +114,19 @@ def logic():
 # The read data registers leave their old D nets for the new ones
 RECONNECT = [(f"u_registers.reg_rdata[{bit}]$_DFF_PP0_", "D", f"revc_rdata_next_{bit}") for bit in range(8)]
 
-# Cells placed from the anchor of their group, in this order: the count,
-# whose carries must settle in one core clock cycle, takes the nearest spares
-GROUP_ORDER = ["count", "snapshot", "status", "read", "fir"]
+# Cells placed from the anchor of their group, in this order: the read data
+# logic beside the read data registers, then the register clock's registers
+GROUP_ORDER = ["read", "sync", "count", "fir"]
 GROUP_ANCHORS = {
     "read": r"u_registers\.reg_rdata\[[0-7]\]",
-    "status": r"u_crossing\.status\[\d+\]",
-    "snapshot": r"u_crossing\.snapshot\[\d+\]",
-    "count": r"strobe_count\[\d+\]",
+    "sync": r"u_crossing\.status\[\d+\]",
+    "count": r"u_crossing\.status\[\d+\]",
     "fir": None,
 }
 FIR_ANCHOR_NETS = [CLIP_I_HIGH_N, CLIP_I_LOW_N, CLIP_Q_HIGH, CLIP_Q_LOW_N, OUTPUT_STROBE]
 
-# Repeaters on the clip flag from the FIR to the count, one every so many um
+# Repeaters on the clip toggle from the FIR to the synchronizer, one every so
+# many um
 REPEATER_SPACING = 900.0
 
 
@@ -285,13 +280,13 @@ def main():
             cell.update(spare=name, kind=kind, pin_map=pin_map, x=x, y=y, cluster=cluster, distance=distance)
             placed.append(cell)
 
-    # Repeaters on the clip flag, spaced along the route from the flag
-    # register to the count
-    flag = next(cell for cell in cells if cell["name"] == "clipped")
-    target = anchors["count"]
+    # Repeaters on the clip toggle, spaced along the route from its register
+    # to the synchronizer
+    flag = next(cell for cell in cells if cell["name"] == "clip_toggle")
+    target = anchors["sync"]
     length = abs(flag["x"] - target[0]) + abs(flag["y"] - target[1])
     repeaters = max(1, math.ceil(length / REPEATER_SPACING))
-    source = "revc_clipped"
+    source = "revc_clip_toggle"
     for index in range(repeaters):
         fraction = index / repeaters
         run = fraction * length
@@ -300,8 +295,8 @@ def main():
             point = (flag["x"] + math.copysign(run, target[0] - flag["x"]), flag["y"])
         else:
             point = (target[0], flag["y"] + math.copysign(run - horizontal, target[1] - flag["y"]))
-        sink = "revc_clipped_far" if index == repeaters - 1 else f"revc_clipped_{index + 1}"
-        cell = {"name": f"clipped_repeater_{index}", "function": "BUF", "group": "repeater",
+        sink = "revc_clip_toggle_far" if index == repeaters - 1 else f"revc_clip_toggle_{index + 1}"
+        cell = {"name": f"clip_repeater_{index}", "function": "BUF", "group": "repeater",
                 "pins": {"A": source, "X": sink}}
         distance, name, kind, pin_map, x, y, cluster = take("BUF", point)
         cell.update(spare=name, kind=kind, pin_map=pin_map, x=x, y=y, cluster=cluster, distance=distance)

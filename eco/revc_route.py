@@ -47,6 +47,15 @@ def main():
               f"{sum(k == 'released' for k in rerouted.values())} released nets routed, {violations} violations, "
               f"{len(held)} held nets in them")
         if violations == 0:
+            antenna = open(os.path.join(args.out, "antenna.rpt")).read()
+            nets = set()
+            for block in re.split(r"\n(?=Net: )", antenna):
+                if "VIOLATED" in block:
+                    nets.add(block.split()[1])
+            print(f"revc_route: round {round_number}: {len(nets)} nets break an antenna rule"
+                  + (": " + ", ".join(sorted(nets)) if nets else ""))
+            # The layout is written all the same, and the sign-off command's
+            # antenna check judges it
             return
         if not held:
             sys.exit("revc_route: violations among the routed nets only")

@@ -36,14 +36,14 @@ sdc  = ["constraints/capture.sdc"]
 
 # Revision C starts from revision B's final layout of release 1.3, built
 # from its commit. The patch takes spare cells where they stand and routes
-# its nets on met1 to met3. The router reaches the cells' pins through mcon
-# with small li1 patches, and the old spans of those nets on met4 go, so
-# only via4 and met5 are held
+# its nets on met1 to met4, the signal layers, where the router reaches the
+# cells' pins through mcon with small li1 patches, so only via4 and met5 are
+# held
 [frozen]
 start  = "build/base/src/build/flow/revb/roughy_irc.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["via4", "met5"]
-reason = "Revision C adds the SATURATIONS register from spare cells of revision B and new wiring on met1 to met3, so every cell keeps its place and via4 and met5 stay as in revision B."
+reason = "Revision C adds the SATURATIONS register from spare cells of revision B and new wiring on the signal layers, so every cell keeps its place and via4 and met5 stay as in revision B."
 
 [[goal]]
 figure = "nets_rerouted"
@@ -311,9 +311,9 @@ scheme = "qualified"
 from   = ["u_crossing.transfer", "u_crossing.snapshot"]
 reason = "The configuration set and the status snapshot are held while their request is up and taken only behind the synchronized request."
 
-# The SATURATIONS bits of the snapshot's core end stand in spare flip-flops
-# (eco/revc_patch.tsv), so they are named by instance
+# The clip toggle of the FIR stands in a spare flip-flop (eco/revc_patch.tsv),
+# so it is named by instance
 [[crossing]]
-scheme = "qualified"
-from   = ["spare_c001_dff0", "spare_c001_dff1", "spare_c016_dff0", "spare_c016_dff1", "spare_c018_dff0", "spare_c018_dff1", "spare_c021_dff0", "spare_c021_dff1"]
-reason = "The SATURATIONS bits of the status snapshot are held and taken like the other snapshot bits, behind the synchronized status request."
+scheme = "synchroniser"
+from   = ["spare_c037_dff0"]
+reason = "The FIR's clip toggle changes at most once in 19 core cycles and is taken through a two-stage synchronizer on the register clock, whose output is compared with its last value to count each change."
