@@ -11,6 +11,8 @@ carries two instances. Revision A keeps the base I/O budgets and puts the
 equalized output on the east edge. Revision B moves the output bus to the
 north edge and tightens the budgets. It is an ECO on revision A's routed
 database, so its clock tree, macros and every other pin are those of A.
+Revision C adds the status register ``SATURATIONS`` as a metal-only fix of
+revision B and is not signed off yet (section 10).
 
 Every view below is written by ``make views``, which builds
 ``build/flow/views_a`` from revision A's routed database and
@@ -412,3 +414,28 @@ registered at its pin, so the port budgets of section 7 rest on the
 standard-cell views alone. The clock figures of section 6 take only the load
 of the SRAMs' clock pins from their views. The IR drop rests on the
 specification's 8 mW for each SRAM, not on their views.
+
+10. Revision C
+==============
+
+Revision C is revision B with the status register ``SATURATIONS`` at 0x0E
+(interface notes, section 5.2), made as a metal-only fix of B's final
+layout of release 1.3. Its cells, their places, its ports, pins, outline,
+power grid, clock tree buffers and port budgets are those of revision B,
+as the sign-off command's frozen check confirms, so sections 3 to 8 hold
+for it. The register map differs in 0x0E only, which revision C reads as
+the count and revisions A and B as an unused address.
+
+The fix adds 12 registers on spare flip-flops: a toggle in the FIR on
+``clk``, and a synchronizer, a change register and the count on
+``reg_clk``, each on a leaf of its clock's tree. The one new crossing, from
+``clk`` to ``reg_clk``, is a two-stage synchronizer, and it falls under the
+constraints' 13.333 ns maximum delay between the clocks. The clock
+insertion from the pin reads 3.475 ns at ss, and the worst port offset
+from the mean stays within 0.1 ns of revision B's (runs/release_1_4.rst,
+section 5).
+
+Revision C is not signed off at this commit (runs/release_1_4.rst,
+section 6), so ``make views`` writes its folder ``build/flow/views_c``
+for integration trials only; the views of revisions A and B come from the
+base build of release 1.3 and are those of section 2.

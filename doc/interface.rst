@@ -327,11 +327,13 @@ dropped slot whose solve was running at the strobe is free.
 7. Status
 =========
 
-The status registers 0x08 to 0x0D, and 0x0E in revision C, come from the core
-as a snapshot, which is refreshed continuously. Each read returns one register
-of the latest whole snapshot, never a mix of two. An event in the core is
-reflected in a read accepted at least 2 us after it. Two reads of different
-registers can come from different snapshots.
+The status registers 0x08 to 0x0D come from the core as a snapshot, which is
+refreshed continuously. Each read returns one register of the latest whole
+snapshot, never a mix of two. An event in the core is reflected in a read
+accepted at least 2 us after it. Two reads of different registers can come
+from different snapshots. ``SATURATIONS`` (revision C) obeys the same two
+rules: it is counted on ``reg_clk`` itself, so a read returns one whole
+value, and a clipped chip is counted within 0.2 us.
 
 ``STROBES`` counts every accepted strobe, with or without a configuration.
 ``SLOT_NUMBER`` holds the slot number of the last accepted strobe.
@@ -435,6 +437,7 @@ Handshake                     clk end          reg_clk end      Cleared by
 ============================  ===============  ===============  ========================
 Configuration to the core     ``rst_n``        ``rst_n``        ``rst_n``, both ends
 Status snapshot to registers  ``rst_n``        ``rst_n``        ``rst_n``, both ends
+Clip toggle (revision C)      ``rst_n``        ``rst_n``        ``rst_n``, both ends
 ============================  ===============  ===============  ========================
 
 Both ends of each handshake are cleared together when ``rst_n`` falls, and

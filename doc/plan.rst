@@ -521,50 +521,52 @@ from a spare flip-flop and 216 um from a spare buffer, within the rule of
 
 Revision C uses the spares for the ``SATURATIONS`` register (interface notes,
 section 5.2). The counter example above counts 8 flip-flops, but a count
-read on the register port also passes the status snapshot, whose core end
-and register clock end each hold every bit again. The fix places its
-registers as follows:
+kept on the core clock and read on the register port also passes the status
+snapshot, whose core end and register clock end each hold every bit again,
+25 flip-flops in all with the FIR's flag. The first layout of revision C was
+built so, and found the plan short: the eight clusters within 250 um of the
+status snapshot hold 16 flip-flops and 16 multiplexers, and that design
+needs 24 of each there. The register clock end then took its 8 flip-flops
+and 8 multiplexers from four clusters 310 to 352 um away, and its 300 um
+wires from ``dfrtp_1`` outputs broke the transition limit
+(runs/release_1_4.rst, section 2).
 
-- the clip flag in the FIR, on the FIR's gated clock, set with the output
-  register from the FIR's own clip terms;
-- the 8-bit count beside the other status counters, on the core clock, so
-  that only the one-bit flag crosses the die (2.8 mm, with four ``buf_4``
-  repeaters) and the count is read where the snapshot is taken;
-- 8 snapshot bits on the core clock and 8 on the register clock, which
-  cross from ``clk`` to ``reg_clk`` like the other status bits, held and
-  taken behind the synchronized status request. The flag's path from the
-  FIR's gated clock to the count is within the core clock, so the fix adds
-  no new crossing scheme.
+The fix as built therefore counts on the register clock:
 
-That makes 25 flip-flops, of which 24 lie beside the status snapshot. The
-spares that the fix takes, by kind, against those within the plan's reach
-of 250 um of each group's logic (``eco/revc_patch.py``), are given in the
-next table. A group's spares within reach are shared with the neighbouring
-groups, since the count, the two snapshot ends and the read data lie within
-100 um of each other.
+- a toggle register in the FIR, on the FIR's gated clock, changes state
+  with the output register of each clipped chip;
+- it crosses the die once (2.8 mm, four ``buf_4`` repeaters) to a two-stage
+  synchronizer on ``reg_clk`` beside the status snapshot, which is the
+  fix's only clock crossing;
+- a register of the synchronized value marks each change, and the 8-bit
+  count on ``reg_clk`` adds one at each change. It is read straight from
+  its registers, so no snapshot is needed.
+
+That makes 12 flip-flops, 11 of them beside the status snapshot. The spares
+that the fix takes, by kind, against those within the plan's reach of
+250 um of each group's logic (``eco/revc_patch.py``), are given in the next
+table, the south groups' counts taken at the read data registers for the
+gates and at the status snapshot for the rest. Every cell of the fix lies
+within reach of its group, and the repeaters lie along the toggle's route.
 
 ===========  =====  ================================  ==============================
-Cell         Taken  Within reach of the south groups  Within reach of the FIR's flag
+Cell         Taken  Within reach of the south groups  Within reach of the FIR's toggle
 ===========  =====  ================================  ==============================
-``dfrtp_1``  25     16 for 24                         4 for 1
-``mux2_1``   25     16 for 24                         4 for 1
-``a21oi_1``  14     16 for 12                         4 for 2
-``xor2_1``   8      16 for 8
-``nand2_1``  6      16 for 6
-``nor2_1``   6      16 for 5                          4 for 1
-``inv_1``    2      8 for 1                           3 for 1
-``inv_4``    1      8 for 1
-``buf_4``    4      repeaters along the flag's route
+``dfrtp_1``  12     16 for 11                         4 for 1
+``mux2_1``   9      16 for 8                          4 for 1
+``xor2_1``   10     16 for 9                          5 for 1
+``a21oi_1``  12     14 for 10                         4 for 2
+``nand2_1``  8      14 for 8
+``nor2_1``   6      14 for 5                          4 for 1
+``inv_1``    2      7 for 1                           3 for 1
+``inv_4``    1      7 for 1
+``buf_4``    4      repeaters along the toggle's route
 ===========  =====  ================================  ==============================
 
-The spare plan falls short here: the eight clusters within 250 um of the
-status snapshot hold 16 flip-flops and 16 multiplexers, and the fix needs
-24 of each there. The count and the core end of the snapshot take the near
-ones, since the count's carries must settle within one core clock cycle,
-and the register clock end takes 8 flip-flops and 8 multiplexers from four
-clusters 310 to 352 um away, where its 40 ns period leaves ample slack
-(runs/release_1_4.rst). A later fix of this kind needs more than four
-clusters beside the status registers.
+After the fix, the spares left by the spare check (``--used``) keep every
+register within 218 um of a spare of each gate kind and within 252 um of a
+spare flip-flop, 1.7 um over the rule at ``length_error_count[11]``, beside
+the status snapshot. The first layout had left 775 um there.
 
 Decoupling capacitance
 ======================

@@ -1,0 +1,519 @@
+..
+   ----------------------------------------------------------------------------
+   release_1_4.rst : revision C, the SATURATIONS register as a metal fix
+   ----------------------------------------------------------------------------
+
+Release 1.4
+===========
+
+Release 1.4 is revision C: the read-only register ``SATURATIONS`` at 0x0E,
+built from spare cells and new wiring on revision B's final layout of
+release 1.3, as a metal-only fix. Revisions A and B stand as release 1.3
+built and signed them off. Two designs of the fix were laid out. The first
+kept the count on the core clock and passed it through the status snapshot
+(section 2). The second, which this commit holds, counts on the register
+clock from a toggle of the FIR (section 3). Neither is signed off yet:
+both fail the sign-off command's antenna and electrical checks on nets of
+the patch, so release 1.3 stays the signed-off release (section 6).
+
+1. Base
+-------
+
+``make base`` extracts commit b8a23d9 into ``build/base/src`` and builds
+revision B there with its own Makefile. In a clean clone of commit 4eadbd1
+it ran from synthesis to revision B's GDS in about ten minutes at eight
+layout threads, and the final DEF equalled that of the release 1.3 run::
+
+   echo "1c841d1b...04d9ed54  build/base/src/build/flow/revb/roughy_irc.def" | sha256sum --check
+   build/base/src/build/flow/revb/roughy_irc.def: OK
+
+Every revision C build repeats that check before it reads the base.
+
+2. First design: count on the core clock
+----------------------------------------
+
+2.1 Trial
+~~~~~~~~~
+
+The first patch (91 spare cells) rippled the count's carries through 17
+cells spread over seven clusters, and a ``buf_1`` repeater drove the last
+700 um of the clip flag. The hold table of that layout read func setup
+-8.151 ns at ss, on the path from the flag to ``count_7``. Commit 7621ad3
+made the carries a prefix tree of multiplexers with a tie-low input, gave
+the count the nearest spares and used ``buf_4`` repeaters only.
+
+2.2 Clean-clone run
+~~~~~~~~~~~~~~~~~~~
+
+In a clean clone of commit 3eb1c48, ``make signoff SIGNOFF_FLAGS=--record``
+ran from 21:54. The routing took two rounds (the second released 13 held
+nets), and every project check passed::
+
+   revc_route: round 2: 140 changed and 13 released nets routed, 0 violations, 0 held nets in them
+   pass clk insertion 3.488 ns from the pin within the limit, above the target of 3.000 ns
+   scan shift check: PASS, 8 chains, 10566 registers, 7 s
+   xcheck: PASS: build/flow/dft/roughy_irc_revc.v, 1 s
+   revc_masks: PASS no front-end mask changed
+
+The sign-off command failed two checks::
+
+   FAIL  antenna      0 of 1 items passed, 140 s
+           fail nets: 5 nets break an antenna rule: _029718_ on met1 at spare_c056_aoi1/B1 (ratio 651.37,
+           at most 400.00), revc_count_1 on met2 at spare_c001_mux1/A1 (ratio 494.31, at most 400.00), ...
+   FAIL  electrical   13 of 28 items passed, 416 s
+           fail slew/func/ss_100C_1v60: 160 pins over; worst spare_c001_aoi1/A1 3.702 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 7 pins over; worst spare_c057_nor0/Y 130.6 fF (at most 50.36)
+   PASS  drc          3 of 3 items passed, 2150 s
+   SIGNOFF FAIL roughy_irc_revc (not signed off): 27 passed; failed: antenna, electrical
+
+The 16 flip-flops and 16 multiplexers within 250 um of the status snapshot
+did not hold the design's 24 of each there. The register clock end took
+its spares 310 to 352 um away, and its wires, driven by ``dfrtp_1``
+outputs, went over the 0.75 ns transition limit, as did the existing status
+registers' resets, whose net reached the far flip-flops. The run was not
+continued to ``make release``, and its record of figures is not kept.
+
+3. Second design: count on the register clock
+---------------------------------------------
+
+Commit 8beb45a moves the count to the register clock: a toggle register in
+the FIR, a two-stage synchronizer, a change register and the 8-bit count
+on ``reg_clk``, 12 flip-flops, 11 of them within reach beside the status
+snapshot. The patch (commit 831a8b4) has 64 spare cells. The changed nets
+route on met1 to met4, with jumpers from the global routes' antenna repair.
+This layout was built in the working checkout, not in a clean clone, and
+these checks were run on it::
+
+   revc_route: round 2: 100 changed and 10 released nets routed, 0 violations, 0 held nets in them
+   revc_route: round 2: 3 nets break an antenna rule: revc_clip_toggle_1, revc_clip_toggle_far, revc_step_4
+   PASS  structure    6 of 6 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  crossings    9 of 9 items passed, 167 s
+   PASS  frozen       7 of 7 items passed, 236 s
+   FAIL  antenna      0 of 1 items passed, 236 s
+           fail nets: 3 nets break an antenna rule: revc_clip_toggle_1 on met3 at spare_c091_buf1/A
+           (ratio 1454.13, at most 400.00), revc_clip_toggle_far on met3 at spare_c015_dff1/D (ratio
+           435.37), revc_step_4 on met2 at spare_c001_mux0/A0 (ratio 402.53)
+   FAIL  electrical   16 of 28 items passed, 387 s
+           fail slew/func/ss_100C_1v60: 62 pins over; worst spare_c001_aoi0/A1 2.62 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 2 pins over; worst spare_c057_nor0/Y 91.9 fF (at most 50.36)
+   PASS  slack        66 of 66 items passed, 388 s
+   PASS  clocks       24 of 24 items passed, 502 s
+
+The sign-off command's bench (16 of 16 items) passed on the RTL of this
+commit, and the clock insertion from the pin read 3.475 ns at ss. The
+remaining misses have these causes:
+
+- the read enable of 0x0E, from a ``nor2_1``, drives the eight
+  AND-OR-invert gates of the read data, 92 fF;
+- the toggle's four ``buf_4`` repeaters stand about 780 um apart, so each
+  drives a long met3 run (1.15 ns at the last one) and the gate at its end
+  collects the side area of that run;
+- several count nets run from a gate in one cluster to a flip-flop in
+  another, and two base nets that the patch taps (``_005349_`` from an
+  ``and2_0``, ``_024257_`` from an ``o31ai_2``) now reach 0.77 and 1.01 ns.
+
+The fix under work buffers the read enable with a spare ``buf_4``, spaces
+the repeaters at about 300 um with a jumper ahead of each gate, keeps each
+count bit's gates in its flip-flop's cluster, and buffers the two weak
+taps. The DRC, LVS, power, drop, gate-level simulation, coverage and
+mutant checks were not run on this layout.
+
+4. The patch
+------------
+
+The spare cells of the second design, by kind, are listed in the next
+table, from ``eco/revc_patch.tsv`` and the spare check.
+
+===========  =====  ===========  =====
+Cell         Used   Cell         Used
+===========  =====  ===========  =====
+``dfrtp_1``  12     ``nand2_1``  8
+``xor2_1``   10     ``nor2_1``   6
+``a21oi_1``  12     ``buf_4``    4
+``mux2_1``   9      ``inv_1``    2
+``inv_4``    1      total        64
+===========  =====  ===========  =====
+
+The patch taps these nets of the base netlist, each found by simulating
+the cone of the registers it joins against the RTL's condition:
+
+- ``_024262_`` and ``_024257_``: I above 511 and below -512, inverted, with
+  the output strobe; ``_024278_`` and ``_024275_`` the same for Q;
+- ``_017637_``: the output strobe, D of ``u_fir.eq_valid``;
+- ``_005326_`` and ``_005349_``: address bits 7:4 at 0 with bits 1:0 at 2,
+  and bits 3:2 at 3; ``_022923_``: no read accepted;
+- the old D nets of ``reg_rdata[7:0]``, which now drive the read data
+  gates, whose outputs are the registers' new D nets;
+- ``net4376`` (core reset of the FIR) and ``net92`` (core reset released on
+  ``reg_clk``) for the new registers' resets.
+
+The routing changed the connections of 100 nets (64 new, 10 spare tie
+nets, 26 base nets including 8 clock leaf nets) and routed 10 more again
+beside them: ``nets_rerouted`` = 110, with no cell added, removed, moved
+or resized. Every new register joins the nearest leaf net of its clock,
+on ``clk`` one whose latest sink is at least 0.3 ns earlier than the clock's
+latest. The arrivals at ss, in the timing of ``func.sdc`` with the top's
+driver and the 5% late derate (on which the latest ``clk`` sink reads
+3.917 ns), are given in the next table (``make revc-sinks``).
+
+===================  ===================  ===========================  =======
+Register             Spare                Leaf net                     Arrival
+===================  ===================  ===========================  =======
+``clip_toggle``      ``spare_c037_dff0``  ``clknet_leaf_34__000513_``  3.519
+``clip_sync_first``  ``spare_c015_dff1``  ``clknet_leaf_7_reg_clk``    1.494
+``clip_sync``        ``spare_c015_dff0``  ``clknet_leaf_6_reg_clk``    1.496
+``clip_seen``        ``spare_c058_dff1``  ``clknet_leaf_9_reg_clk``    1.483
+``count_0``          ``spare_c057_dff0``  ``clknet_leaf_8_reg_clk``    1.479
+``count_1``          ``spare_c001_dff0``  ``clknet_leaf_10_reg_clk``   1.483
+``count_2``          ``spare_c001_dff1``  ``clknet_leaf_10_reg_clk``   1.483
+``count_3``          ``spare_c058_dff0``  ``clknet_leaf_9_reg_clk``    1.483
+``count_4``          ``spare_c057_dff1``  ``clknet_leaf_8_reg_clk``    1.479
+``count_5``          ``spare_c016_dff0``  ``clknet_leaf_11_reg_clk``   1.480
+``count_6``          ``spare_c016_dff1``  ``clknet_leaf_11_reg_clk``   1.478
+``count_7``          ``spare_c017_dff0``  ``clknet_leaf_13_reg_clk``   1.480
+===================  ===================  ===========================  =======
+
+Each new register's reset is its group's tap: the toggle on the FIR's core
+reset, the synchronizer, change and count registers on the core reset as
+released on ``reg_clk``, as the status snapshot's register end. None of
+them is in a scan chain. The chains are unchanged (8 chains, 10,566
+registers, flushed intact in the first design's run), and the new
+registers, the clip flag and count's logic are left to the functional
+bench, untested by scan.
+
+The layer-by-layer XOR of the first design's GDS against revision B's
+changed these masks, and no front-end mask: li1 (0.1 um2 of new patches at
+pin access), mcon, met1, via, met2, via2, met3, via3 and met4. met5 and
+via4 are unchanged, as the frozen check also found. The same XOR of
+revision A's GDS against B's fails on diff, poly, licon1, psdm and npc, as
+it should, since B resized cells.
+
+5. Figures against revision B of release 1.3
+--------------------------------------------
+
+The figures of the sign-off command for revision B of release 1.3 and for
+the two revision C layouts are compared in the next table.
+
+=====================================  ================  ================  ================
+Figure                                 1.3, revision B   C, first design   C, second design
+=====================================  ================  ================  ================
+func setup slack at ss                 +1.172 ns         +1.172 ns         +1.171 ns
+Hold at ff, every mode                 +0.092 ns         +0.097 ns         +0.095 ns
+Hold at ss, func / shift / capture     +0.404 / 0.425 /  +0.407 / 0.436 /  +0.410 / 0.432 /
+                                       0.419 ns          0.411 ns          0.412 ns
+Shift and capture setup at ss          +11.19 ns         +9.53 ns          +8.00 ns
+clk insertion from the pin at ss       3.476 ns          3.488 ns          3.475 ns
+Port skew, worst mode                  0.390 ns          0.392 ns          0.390 ns
+Static IR drop                         0.31%             0.31%             not run
+power_mw / block's own                 98.22 / 34.22     98.32 / 34.32     not run
+Antenna                                0                 5 nets            3 nets
+Transition and capacitance             pass              167 pins over     64 pins over
+DRC, LVS                               0, pass           0, pass           not run
+Latency, cycles per chip               8,736, 19.5       8,736, 19.5       8,736, 19.5
+Spare cells used                       none              91                64
+nets_rerouted                          n/a               153               110
+=====================================  ================  ================  ================
+
+The shift and capture setup is now set by the patch's crossing path, timed
+against the crossing's 13.333 ns maximum delay. The latency and chip rate
+are the bench's on the RTL.
+
+6. Open items
+-------------
+
+``signoff/pending`` lists the antenna and electrical misses of revision C.
+Revision C is therefore not signed off, ``make release`` was not run and
+``make views`` was not run for it, and release 1.3 stays the signed-off
+release. The bench's own faults in the new logic (``make
+saturation-mutants``) catch eight of nine; a toggle that also counts a chip
+cut by a flush survives, since no case flushes a clipped chip in flight.
+
+7. Bench changes against release 1.3
+------------------------------------
+
+The testbench's changed lines against release 1.3 (``git diff b8a23d9 --
+tb/roughy_irc_tb.sv``) are listed below. The four-state bench
+(``tests/scan/reset_x_tb.sv``) adds one read of 0x0E after reset::
+
+   diff --git a/tb/roughy_irc_tb.sv b/tb/roughy_irc_tb.sv
+   index fd142cc..9fbe2b1 100644
+   --- a/tb/roughy_irc_tb.sv
+   +++ b/tb/roughy_irc_tb.sv
+   @@ -25,6 +25,8 @@ module roughy_irc_tb;
+      localparam int REGS_LINES   = 32;
+      localparam int EVENT_LINES  = 32;
+      localparam int STATUS_LINES = 16;
+   +  localparam int CLIP_LINES   = EXPECT_LINES;
+   +  localparam int COUNT_CAP    = 255;
+    
+      localparam logic [7:0] CODE_LO       = 8'h00;
+      localparam logic [7:0] CODE_HI       = 8'h01;
+   @@ -39,10 +41,12 @@ module roughy_irc_tb;
+      localparam logic [7:0] LENGTH_ERRORS = 8'h0B;
+      localparam logic [7:0] OVERRUNS      = 8'h0C;
+      localparam logic [7:0] SLOTS_OUT     = 8'h0D;
+   +  localparam logic [7:0] SATURATIONS   = 8'h0E;
+      localparam logic [7:0] ID            = 8'h0F;
+    
+   -  localparam logic [7:0] UNUSED    [4] = '{8'h07, 8'h0E, 8'h10, 8'hFF};
+   -  localparam logic [7:0] READ_ONLY [6] = '{STROBES, SLOT_NUMBER, CLAMPS, LENGTH_ERRORS, OVERRUNS, SLOTS_OUT};
+   +  localparam logic [7:0] UNUSED    [3] = '{8'h07, 8'h10, 8'hFF};
+   +  localparam logic [7:0] READ_ONLY [7] = '{STROBES, SLOT_NUMBER, CLAMPS, LENGTH_ERRORS, OVERRUNS, SLOTS_OUT,
+   +                                           SATURATIONS};
+    
+      localparam string RESET_KINDS [3] = '{"core reset", "register reset", "both resets"};
+    
+   @@ -203,11 +207,15 @@ module roughy_irc_tb;
+      logic [56:0] event_words  [0:EVENT_LINES-1];
+      logic [24:0] status_words [0:STATUS_LINES-1];
+      logic [32:0] count_words  [0:3];
+   +  logic [32:0] clip_words   [0:CLIP_LINES-1];
+   +  bit          clip_flags   [0:EXPECT_LINES-1];
+      int          input_count;
+      int          expect_count;
+      int          regs_count;
+      int          event_count;
+      int          status_count;
+   +  int          clip_count;
+   +  bit          clips_known;
+    
+      function automatic bit readable(input string path);
+        int handle;
+   @@ -236,11 +244,17 @@ module roughy_irc_tb;
+          event_words[i] = '1;
+        foreach (status_words[i])
+          status_words[i] = '1;
+   +    foreach (clip_words[i])
+   +      clip_words[i] = '1;
+   +    foreach (clip_flags[i])
+   +      clip_flags[i] = 0;
+        input_count  = 0;
+        expect_count = 0;
+        regs_count   = 0;
+        event_count  = 0;
+        status_count = 0;
+   +    clip_count   = 0;
+   +    clips_known  = 0;
+    
+        if (!readable({folder, "/counts.hex"})) begin
+          fail($sformatf("case %s: no counts.hex", name));
+   @@ -280,11 +294,40 @@ module roughy_irc_tb;
+            fail($sformatf("case %s: status.hex is empty", name));
+        end
+    
+   +    if (readable({folder, "/clips.hex"}))
+   +      load_clips(folder);
+   +
+        if (reg_words[regs_count - 1][23:0] != {CONTROL, APPLY})
+          fail($sformatf("case %s: regs.hex does not end with an apply", name));
+        checks++;
+      endtask
+    
+   +  // Clipped outputs, whose count must agree with the SATURATIONS row
+   +  task automatic load_clips(input string folder);
+   +    int last;
+   +
+   +    $readmemh({folder, "/clips.hex"}, clip_words);
+   +    last = -1;
+   +    while (clip_count < CLIP_LINES && !clip_words[clip_count][32]) begin
+   +      if (int'(clip_words[clip_count][31:0]) <= last || clip_words[clip_count][31:0] >= 32'(expect_count)) begin
+   +        fail($sformatf("case %s: clips.hex line %0d is out of order or beyond expect.hex", case_name, clip_count));
+   +        return;
+   +      end
+   +      last = int'(clip_words[clip_count][31:0]);
+   +      clip_flags[last] = 1;
+   +      clip_count++;
+   +    end
+   +    for (int i = 0; i < status_count; i++)
+   +      if (status_words[i][23:16] == SATURATIONS && int'(status_words[i][15:0]) != capped(clip_count))
+   +        fail($sformatf("case %s: %0d lines in clips.hex against SATURATIONS 0x%04h", case_name, clip_count,
+   +                       status_words[i][15:0]));
+   +    clips_known = 1;
+   +  endtask
+   +
+   +  function automatic int capped(input int count);
+   +    return count > COUNT_CAP ? COUNT_CAP : count;
+   +  endfunction
+   +
+      task automatic load_file(input string folder, input string file, input int count);
+        string path;
+        bit    short_file;
+   @@ -331,6 +374,8 @@ module roughy_irc_tb;
+      // eq_valid is high, so an output sampled at edge T0 + n is n cycles after
+      // the input sampled at T0.
+      logic [20:0] expected_outputs [$];
+   +  bit          expected_clips   [$];
+   +  real         clip_times       [$];
+      longint      slot_ends        [$];
+      bit          judging          = 0;
+      longint      last_output      = -1;
+   @@ -380,6 +425,8 @@ module roughy_irc_tb;
+            output_mismatch($sformatf("output %06h with none expected", seen));
+          else begin
+            wanted = expected_outputs.pop_front();
+   +        if (expected_clips.pop_front())
+   +          clip_times.push_back($realtime);
+            outputs_checked++;
+            if (seen !== wanted)
+              output_mismatch($sformatf("%s output %0d: %06h (slot %b, i %0d, q %0d), expected %06h (slot %b, i %0d, q %0d)",
+   @@ -517,6 +564,8 @@ module roughy_irc_tb;
+        strobes_sent  = 0;
+        strobe_times.delete();
+        expected_outputs.delete();
+   +    expected_clips.delete();
+   +    clip_times.delete();
+        slot_ends.delete();
+        last_output = -1;
+      endtask
+   @@ -680,6 +729,7 @@ module roughy_irc_tb;
+          if (expect_words[outputs][20])
+            seen_slots++;
+          expected_outputs.push_back(expect_words[outputs][20:0]);
+   +      expected_clips.push_back(clip_flags[outputs]);
+          outputs++;
+        end
+      endtask
+   @@ -894,6 +944,86 @@ module roughy_irc_tb;
+        end
+      endtask
+    
+   +  // ----------------------------------------------------------------------------
+   +  // Saturation count during traffic
+   +  // ----------------------------------------------------------------------------
+   +
+   +  // A read lies between the clipped outputs that left 2 us before its request
+   +  // was sampled and those that left before it. Where no output was clipped in
+   +  // between, the two bounds meet and the read is exact.
+   +  bit saturation_reading = 0;
+   +  bit saturation_idle    = 1;
+   +  int saturation_reads   = 0;
+   +  int exact_reads        = 0;
+   +  int partial_reads      = 0;
+   +  int held_reads         = 0;
+   +
+   +  function automatic int clips_before(input real time_ns);
+   +    int count;
+   +
+   +    count = 0;
+   +    foreach (clip_times[i])
+   +      if (clip_times[i] <= time_ns)
+   +        count++;
+   +    return count;
+   +  endfunction
+   +
+   +  task automatic saturation_reader();
+   +    logic [15:0] seen;
+   +    int          previous;
+   +    int          least;
+   +    int          most;
+   +    real         sampled;
+   +
+   +    saturation_idle = 0;
+   +    previous        = 0;
+   +    while (saturation_reading) begin
+   +      agent.read(SATURATIONS, seen);
+   +      sampled = agent.ack_time - 2 * REG_PERIOD_NS;
+   +      least   = clips_before(sampled - STATUS_NS);
+   +      most    = clips_before(sampled);
+   +      saturation_reads++;
+   +      if (seen < previous || seen < capped(least) || seen > capped(most))
+   +        fail($sformatf("case %s: SATURATIONS read 0x%04h during traffic, between %0d and %0d expected",
+   +                       case_name, seen, capped(least), capped(most)));
+   +      if (capped(least) == capped(most)) begin
+   +        exact_reads++;
+   +        if (seen > 0 && seen < capped(clip_count))
+   +          partial_reads++;
+   +      end
+   +      if (least > COUNT_CAP + 1)
+   +        held_reads++;
+   +      previous = seen;
+   +      idle_ns(700.0 + $urandom_range(0, 400));
+   +    end
+   +    saturation_idle = 1;
+   +  endtask
+   +
+   +  // Whole case with SATURATIONS read throughout
+   +  task automatic play_read_case(input string name);
+   +    $display("case %s, SATURATIONS read during traffic", name);
+   +    load_case(name);
+   +    expect_equal(clips_known, 1, {name, ": clips.hex present"});
+   +    write_case_registers(1);
+   +    idle_ns(STATUS_NS);
+   +    saturation_reads = 0;
+   +    exact_reads      = 0;
+   +    partial_reads    = 0;
+   +    held_reads       = 0;
+   +    saturation_reading = 1;
+   +    fork
+   +      saturation_reader();
+   +    join_none
+   +    play_loaded(0);
+   +    saturation_reading = 0;
+   +    wait (saturation_idle);
+   +    $display("case %s: %0d SATURATIONS reads, %0d exact, %0d exact below the final count, %0d beyond the cap",
+   +             name, saturation_reads, exact_reads, partial_reads, held_reads);
+   +    expect_equal(partial_reads > 0, 1, {name, ": exact SATURATIONS reads below the final count"});
+   +    if (clip_count > COUNT_CAP + 1)
+   +      expect_equal(held_reads > 0, 1, {name, ": SATURATIONS reads with more than 256 clipped outputs"});
+   +  endtask
+   +
+      // ----------------------------------------------------------------------------
+      // Slot number after a strobe
+      // ----------------------------------------------------------------------------
+   @@ -1208,6 +1338,41 @@ module roughy_irc_tb;
+        agent.check(CONTROL, 16'h0000, "apply taken after a register reset");
+      endtask
+    
+   +  // ----------------------------------------------------------------------------
+   +  // Saturation run
+   +  // ----------------------------------------------------------------------------
+   +
+   +  // The count of the first case is held through ignored writes and a register
+   +  // reset, and only the core reset clears it.
+   +  task automatic run_saturations();
+   +    fresh_start();
+   +    play_read_case("saturation_cap");
+   +    write_check(SATURATIONS, 16'h0000, 16'h00FF);
+   +    write_check(SATURATIONS, 16'hFFFF, 16'h00FF);
+   +
+   +    $display("register reset with SATURATIONS at the cap");
+   +    assert_resets(0, 1, RESET_NS);
+   +    idle_ns(4 * REG_PERIOD_NS);
+   +    agent.check(FORMAT, reset_value(FORMAT), "shadow after the register reset");
+   +    agent.check(SATURATIONS, 16'h00FF, "SATURATIONS after the register reset");
+   +
+   +    $display("core reset with SATURATIONS at the cap");
+   +    fork
+   +      assert_resets(1, 0, 4000.0);
+   +      begin
+   +        #(200.0);
+   +        agent.check(CONTROL, CORE_IN_RESET, "CONTROL during the core reset");
+   +        agent.check(SATURATIONS, 16'h0000, "SATURATIONS during the core reset");
+   +      end
+   +    join
+   +    idle_ns(STATUS_NS);
+   +    agent.check(SATURATIONS, 16'h0000, "SATURATIONS after the core reset");
+   +
+   +    play_read_case("saturation_count");
+   +    write_check(SATURATIONS, 16'hFFFF, 16'(capped(clip_count)));
+   +    write_check(SATURATIONS, 16'h0000, 16'(capped(clip_count)));
+   +  endtask
+   +
+      task automatic check_reset_values_shadow();
+        for (int address = 0; address < 6; address++)
+          agent.check(8'(address), reset_value(8'(address)), "shadow after the register reset");
+   @@ -1438,6 +1603,13 @@ module roughy_irc_tb;
+            play_case("format_sweep");
+          end
+    
+   +      "saturations": begin
+   +        fork
+   +          watchdog(2.5e6);
+   +        join_none
+   +        run_saturations();
+   +      end
+   +
+          default:
+            fail($sformatf("unknown test %s", test));
+        endcase

@@ -21,6 +21,9 @@ the colour of their unit. The black line is the clock trunk (`clk` to
 clock tree.
 
 Revision B moves the output bus to the north edge (doc/images/roughy_irc_revb.png).
+Revision C adds the status register SATURATIONS at 0x0E, a count of clipped
+output chips, as a metal-only fix of revision B's layout built from its
+spare cells.
 
 ## Status
 
@@ -30,8 +33,28 @@ Revision B moves the output bus to the north edge (doc/images/roughy_irc_revb.pn
 | 1.2 | f50e4c2 (design and flow of e086909) | SRAM port clocks gated; block's own power 63.8 to 34.8 mW | yes, both revisions |
 | 1.3, first run | 9cab22c | Spare clusters, decap, hold repair and B's ECO on sign-off's extraction | no: one net failed sign-off's antenna check in A and B |
 | 1.3 | b8a23d9 (flow of 1bc27ef) | Antenna ECO on OpenROAD's check after the hold repair | **yes, both revisions** |
+| 1.4, first design | 3eb1c48 | Revision C: SATURATIONS counted on the core clock, through the status snapshot | no: antenna (5 nets) and transition limits |
+| 1.4 | 831a8b4 | Revision C: SATURATIONS counted on the register clock from a clip toggle | no: antenna (3 nets) and transition limits, open |
 
-Release 1.3 (commit b8a23d9) is the signed-off release. Its RTL is that of
+Release 1.3 (commit b8a23d9) is the signed-off release of revisions A and
+B, and stays the signed-off release. At this commit revisions A and B are
+not built or signed off again: `make base` builds revision B of release 1.3
+from its commit under `build/base` (its final DEF is checked against the
+release run's), and `make base-views` writes their views as release 1.3
+does. Revision C is built on that base by `make revc` and judged by `make
+signoff`, and it is not signed off: the sign-off command fails its antenna
+and electrical checks on nets of the patch, which `signoff/pending` lists
+(runs/release_1_4.rst). Every other check run on it passed.
+
+![Revision C with the patch highlighted](doc/images/roughy_irc_revc.png)
+
+The picture (`make doc/images/roughy_irc_revc.png`) shows revision C of
+commit 831a8b4: the 64 spare cells of the patch in yellow, the 100 nets
+whose connections it changes in cyan, among them the clip toggle's route
+from the FIR in the north-east to the register port in the south, and the
+10 nets routed again beside them in magenta.
+
+Release 1.3 has the RTL of
 release 1.2, and its layout adds 131 spare cell clusters and 29,201 decap
 cells. A release is rebuilt by checking out its commit in a clean clone
 and running `make signoff SIGNOFF_FLAGS=--record`, then `make release` and
@@ -66,6 +89,20 @@ planned 3.0 ns. The top's clock driver in front of the pin adds 0.243 ns,
 which the top counts as its source latency.
 
 Open items and known weaknesses:
+
+- Revision C is not signed off. Its patch leaves 3 nets over the antenna
+  side-area rule (worst 1,454 against 400, a 780 um met3 run between
+  repeaters) and 62 pins over the 0.75 ns transition limit at ss (the read
+  enable of 0x0E on a `nor2_1`, the repeater spans, two weak base drivers
+  that the patch taps). DRC, LVS, power and drop were run on the first
+  design of revision C (pass) and not on this one (runs/release_1_4.rst).
+- The spare plan fell short for the first design of the fix: 16 spare
+  flip-flops and multiplexers within reach of the status snapshot, where a
+  count on the core clock needs 24 of each (doc/plan.rst, spare cells).
+- A fault that lets the clip toggle also count a chip cut by a flush
+  survives the bench (`make saturation-mutants`, 8 of 9 caught), since no
+  case flushes a clipped chip in flight.
+- The revision C registers are not in a scan chain.
 
 - The clock insertion is 3.476 ns, 0.024 ns inside the limit, and the tree
   moved by up to 0.39 ns with small placement changes in the trials
@@ -102,8 +139,8 @@ Open items and known weaknesses:
   14), and the layout adds 27% to it without the spares and decap
   (runs/cell_growth.rst).
 
-The targets of the specification and the measured results are listed
-below, from the second release 1.3 run, of commit b8a23d9
+The targets of the specification and the measured results of revisions A
+and B are listed below, from the second release 1.3 run, of commit b8a23d9
 (runs/release_1_3.rst, section 5).
 Every figure is the sign-off command's unless the source says otherwise.
 
@@ -158,19 +195,22 @@ equivalence proof of the placed netlist against the RTL and the sign-off
 command's early check on the placed layout, and ends with a count of the
 steps that passed and failed. `.ci/run` installs what it needs and calls it.
 
-`make` rebuilds every result from the committed files, from synthesis to
-the final DEF and GDS. `make signoff` builds everything and runs the whole
-sign-off and the project's own checks (scan shift through every chain,
-four-state reset check, clock insertion from the pin, clock gate checks,
-the configuration's power feed points against the layout's strap ends) on
-revision A, then builds revision B (`make revb`) and runs its sign-off and
-checks, including the comparison with A and the equivalence of the two
-netlists. A release runs `make signoff SIGNOFF_FLAGS=--record`, which
-writes the record of figures (runs/signoff.csv), and then `make release`,
-which runs the sign-off command with `--release` on both revisions, since
-one run cannot both write the record and be compared with it. `make views`
-writes the hand-off views of both revisions, and `make power-breakdown`
-gives a sign-off run's workload power by unit and class. Results go to
+`make` rebuilds every result from the committed files: the base (revision
+B of release 1.3, from its commit, under `build/base`), the synthesis of
+the RTL with SATURATIONS, and revision C on the base (`make revc`, which
+applies `eco/revc_patch.tsv` and routes the changed nets around every
+other wire). `make signoff` runs the project's checks on revision C (the
+patch file against its generator, clock gates, clock insertion from the
+pin, budgets, scan shift, four-state reset with a read of SATURATIONS,
+power feed points, spares with the patch's exempt, hold by mode, and the
+mask XOR against revision B) and the sign-off command with
+`signoff/roughy_irc_revc.toml`. A release runs `make signoff
+SIGNOFF_FLAGS=--record`, then `make release` (`--release`) and `make
+views`, which writes revision C's views and, from the base, those of A and
+B. The flow targets from synthesis to `final` and `revb` build a revision
+A and B of this commit's RTL, which are not releases. `make
+saturation-mutants` runs the bench on faults of the new logic, and `make
+power-breakdown` gives a sign-off run's workload power by unit and class. Results go to
 `build/`, which should be a link to a cache folder outside the checkout.
 
 ## Tools
@@ -178,7 +218,8 @@ gives a sign-off run's workload power by unit and class. Results go to
 The project needs these installed tools:
 
 - `signoff`, the sign-off command, configured in `signoff/roughy_irc.toml`
-  (revision A) and `signoff/roughy_irc_revb.toml` (revision B).
+  (revision A), `signoff/roughy_irc_revb.toml` (revision B) and
+  `signoff/roughy_irc_revc.toml` (revision C).
   Only its SIGNOFF PASS signs the design off.
 - The team's synthesis, layout, simulation and equivalence tools, named
   with their versions in tools/README.rst. Nothing outside `tools/` names
