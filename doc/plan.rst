@@ -535,7 +535,7 @@ The fix as built therefore counts on the register clock:
 
 - a toggle register in the FIR, on the FIR's gated clock, changes state
   with the output register of each clipped chip;
-- it crosses the die once (2.8 mm, four ``buf_4`` repeaters) to a two-stage
+- it crosses the die once (2.8 mm, ten ``buf_4`` repeaters) to a two-stage
   synchronizer on ``reg_clk`` beside the status snapshot, which is the
   fix's only clock crossing;
 - a register of the synchronized value marks each change, and the 8-bit
@@ -547,21 +547,22 @@ that the fix takes, by kind, against those within the plan's reach of
 250 um of each group's logic (``eco/revc_patch.py``), are given in the next
 table, the south groups' counts taken at the read data registers for the
 gates and at the status snapshot for the rest. Every cell of the fix lies
-within reach of its group, and the repeaters lie along the toggle's route.
+within reach of its group or of the base driver that it buffers, and the
+repeaters lie along the toggle's route.
 
-===========  =====  ================================  ==============================
+===========  =====  ================================  ================================
 Cell         Taken  Within reach of the south groups  Within reach of the FIR's toggle
-===========  =====  ================================  ==============================
+===========  =====  ================================  ================================
 ``dfrtp_1``  12     16 for 11                         4 for 1
 ``mux2_1``   9      16 for 8                          4 for 1
 ``xor2_1``   10     16 for 9                          5 for 1
-``a21oi_1``  12     14 for 10                         4 for 2
-``nand2_1``  8      14 for 8
+``a21oi_1``  11     14 for 9                          4 for 2
+``nand2_1``  9      14 for 9
 ``nor2_1``   6      14 for 5                          4 for 1
 ``inv_1``    2      7 for 1                           3 for 1
 ``inv_4``    1      7 for 1
-``buf_4``    4      repeaters along the toggle's route
-===========  =====  ================================  ==============================
+``buf_4``    13     7 for 2                           3 for 1, and 10 repeaters
+===========  =====  ================================  ================================
 
 After the fix, the spares left by the spare check (``--used``) keep every
 register within 218 um of a spare of each gate kind and within 252 um of a

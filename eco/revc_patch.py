@@ -54,11 +54,12 @@ CLOCKS = {
 def logic():
     cells = []
 
-    def add(name, function, group, **pins):
-        cells.append({"name": name, "function": function, "group": group, "pins": pins})
+    def add(name, function, group, near=None, **pins):
+        cells.append({"name": name, "function": function, "group": group, "near": near, "pins": pins})
 
     # Clip toggle in the FIR, on its gated clock
-    add("clip_i", "NAND2", "fir", A=CLIP_I_HIGH_N, B=CLIP_I_LOW_N, Y="revc_clip_i")
+    add("clip_i_low_n", "BUF", "fir", near=f"driver:{CLIP_I_LOW_N}", A=CLIP_I_LOW_N, X="revc_clip_i_low_n")
+    add("clip_i", "NAND2", "fir", A=CLIP_I_HIGH_N, B="revc_clip_i_low_n", Y="revc_clip_i")
     add("clip_q_high_n", "INV", "fir", A=CLIP_Q_HIGH, Y="revc_clip_q_high_n")
     add("clip_q", "NAND2", "fir", A="revc_clip_q_high_n", B=CLIP_Q_LOW_N, Y="revc_clip_q")
     add("no_clip", "NOR2", "fir", A="revc_clip_i", B="revc_clip_q", Y="revc_no_clip")
@@ -84,26 +85,28 @@ def logic():
     # Carries as a prefix tree, each AND a multiplexer with a tie-low input,
     # so that no carry passes more than four cells
     for low in range(0, 8, 2):
-        add(f"pair_{low}{low + 1}_n", "NAND2", "count", A=f"revc_count_{low}", B=f"revc_count_{low + 1}",
-            Y=f"revc_pair_{low}{low + 1}_n")
+        add(f"pair_{low}{low + 1}_n", "NAND2", "count", near=f"count_{low}", A=f"revc_count_{low}",
+            B=f"revc_count_{low + 1}", Y=f"revc_pair_{low}{low + 1}_n")
     add("low_full", "NOR2", "count", A="revc_pair_01_n", B="revc_pair_23_n", Y="revc_low_full")
     add("high_full", "NOR2", "count", A="revc_pair_45_n", B="revc_pair_67_n", Y="revc_high_full")
     add("not_full", "NAND2", "count", A="revc_low_full", B="revc_high_full", Y="revc_not_full")
     add("step_0", "MUX2", "count", S="revc_clip_change", A0="LO", A1="revc_not_full", X="revc_step_0")
-    add("step_1", "MUX2", "count", S="revc_count_0", A0="LO", A1="revc_step_0", X="revc_step_1")
-    add("step_2", "MUX2", "count", S="revc_pair_01_n", A0="revc_step_0", A1="LO", X="revc_step_2")
-    add("step_3", "MUX2", "count", S="revc_count_2", A0="LO", A1="revc_step_2", X="revc_step_3")
-    add("step_4", "MUX2", "count", S="revc_low_full", A0="LO", A1="revc_step_0", X="revc_step_4")
-    add("step_5", "MUX2", "count", S="revc_count_4", A0="LO", A1="revc_step_4", X="revc_step_5")
-    add("step_6", "MUX2", "count", S="revc_pair_45_n", A0="revc_step_4", A1="LO", X="revc_step_6")
-    add("step_7", "MUX2", "count", S="revc_count_6", A0="LO", A1="revc_step_6", X="revc_step_7")
+    add("step_1", "MUX2", "count", near="count_1", S="revc_count_0", A0="LO", A1="revc_step_0", X="revc_step_1")
+    add("step_2", "MUX2", "count", near="count_2", S="revc_pair_01_n", A0="revc_step_0", A1="LO", X="revc_step_2")
+    add("step_3", "MUX2", "count", near="count_3", S="revc_count_2", A0="LO", A1="revc_step_2", X="revc_step_3")
+    add("step_4", "MUX2", "count", near="count_4", S="revc_low_full", A0="LO", A1="revc_step_0", X="revc_step_4")
+    add("step_5", "MUX2", "count", near="count_5", S="revc_count_4", A0="LO", A1="revc_step_4", X="revc_step_5")
+    add("step_6", "MUX2", "count", near="count_6", S="revc_pair_45_n", A0="revc_step_4", A1="LO", X="revc_step_6")
+    add("step_7", "MUX2", "count", near="count_7", S="revc_count_6", A0="LO", A1="revc_step_6", X="revc_step_7")
     for bit in range(8):
-        add(f"count_next_{bit}", "XOR2", "count", A=f"revc_count_{bit}", B=f"revc_step_{bit}",
-            X=f"revc_count_next_{bit}")
+        add(f"count_next_{bit}", "XOR2", "count", near=f"count_{bit}", A=f"revc_count_{bit}",
+            B=f"revc_step_{bit}", X=f"revc_count_next_{bit}")
 
     # Read data: the old value is 0 at address 0x0E, so the count is ORed in
-    add("address_0e_n", "NAND2", "read", A=ADDRESS_0X_E, B=ADDRESS_X_C, Y="revc_address_0e_n")
-    add("read_0e", "NOR2", "read", A="revc_address_0e_n", B=READ_N, Y="revc_read_0e")
+    add("address_x_c", "BUF", "read", near=f"driver:{ADDRESS_X_C}", A=ADDRESS_X_C, X="revc_address_x_c")
+    add("address_0e_n", "NAND2", "read", A=ADDRESS_0X_E, B="revc_address_x_c", Y="revc_address_0e_n")
+    add("read_0e_n", "NOR2", "read", A="revc_address_0e_n", B=READ_N, Y="revc_read_0e_unbuffered")
+    add("read_0e", "BUF", "read", near="read_0e_n", A="revc_read_0e_unbuffered", X="revc_read_0e")
     for bit in range(8):
         add(f"rdata_next_{bit}_n", "AOI21", "read", A1="revc_read_0e", A2=f"revc_count_{bit}",
             B1=f"@u_registers.reg_rdata[{bit}]$_DFF_PP0_/D", Y=f"revc_rdata_next_{bit}_n")
@@ -127,7 +130,7 @@ FIR_ANCHOR_NETS = [CLIP_I_HIGH_N, CLIP_I_LOW_N, CLIP_Q_HIGH, CLIP_Q_LOW_N, OUTPU
 
 # Repeaters on the clip toggle from the FIR to the synchronizer, one every so
 # many um
-REPEATER_SPACING = 900.0
+REPEATER_SPACING = 300.0
 
 
 # ----------------------------------------------------------------------------
@@ -276,7 +279,16 @@ def main():
         for cell in cells:
             if cell["group"] != group:
                 continue
-            distance, name, kind, pin_map, x, y, cluster = take(cell["function"], anchors[group])
+            at = anchors[group]
+            near = cell.get("near")
+            if near and near.startswith("driver:"):
+                tap = near.split(":", 1)[1]
+                drivers = [components[inst][1:] for inst, pin in nets[tap] if pin in ("X", "Y", "Q") and inst in components]
+                at = drivers[0]
+            elif near:
+                other = next(c for c in cells if c["name"] == near)
+                at = (other["x"], other["y"])
+            distance, name, kind, pin_map, x, y, cluster = take(cell["function"], at)
             cell.update(spare=name, kind=kind, pin_map=pin_map, x=x, y=y, cluster=cluster, distance=distance)
             placed.append(cell)
 

@@ -51,6 +51,7 @@ rows 16 and 17.
 29  Revision C, core clock count, ripple   revc        -8.151     n/r       0.416 / 0.094     n/a        n/r    0.744
 30  Revision C, core clock count           revc        1.172      0.000     0.407 / 0.097     n/a        0      0.744
 31  Revision C, register clock count       revc        1.171      0.000     0.410 / 0.095     n/a        n/r    0.744
+32  Revision C, jumpers and buffers       revc        1.171      0.000     0.411 / 0.096     n/a        n/r    0.744
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -79,9 +80,10 @@ rows 27 and 28 are the two release 1.3 runs (``release_1_3.rst``), whose
 slacks are sign-off's; row 27 failed sign-off's antenna check on one net,
 and row 28, with one diode more, is the release;
 the placement change of row 19 comes from ``cell_growth.rst``, and the ECO
-of row 20 from ``revision_b.rst``. Rows 29 to 31 are the revision C layouts
+of row 20 from ``revision_b.rst``. Rows 29 to 32 are the revision C layouts
 of ``release_1_4.rst``, metal-only fixes on row 28's revision B, so they
-have no global route of their own: row 29 from the hold table on
-OpenROAD's extraction, rows 30 and 31 from sign-off, which failed both on
-antenna and electrical checks; row 31 is the layout of the current
-commit, on which DRC was not run.
+have no global route of their own. Row 29 comes from the hold table on
+OpenROAD's extraction and rows 30 to 32 from sign-off. Rows 30 and 31
+failed the antenna and electrical checks, and row 32, the layout of the
+current commit, fails the electrical check only. DRC was not run on rows
+31 and 32.

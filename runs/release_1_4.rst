@@ -12,9 +12,10 @@ release 1.3, as a metal-only fix. Revisions A and B stand as release 1.3
 built and signed them off. Two designs of the fix were laid out. The first
 kept the count on the core clock and passed it through the status snapshot
 (section 2). The second, which this commit holds, counts on the register
-clock from a toggle of the FIR (section 3). Neither is signed off yet:
-both fail the sign-off command's antenna and electrical checks on nets of
-the patch, so release 1.3 stays the signed-off release (section 6).
+clock from a toggle of the FIR (section 3), in two layouts. None is signed
+off: the last layout passes the antenna check and every other check that
+was run on it, and still has 43 pins over the transition limit at ss, so
+release 1.3 stays the signed-off release (section 6).
 
 1. Base
 -------
@@ -76,6 +77,9 @@ continued to ``make release``, and its record of figures is not kept.
 3. Second design: count on the register clock
 ---------------------------------------------
 
+3.1 First layout
+~~~~~~~~~~~~~~~~
+
 Commit 8beb45a moves the count to the register clock: a toggle register in
 the FIR, a two-stage synchronizer, a change register and the 8-bit count
 on ``reg_clk``, 12 flip-flops, 11 of them within reach beside the status
@@ -113,66 +117,106 @@ remaining misses have these causes:
   another, and two base nets that the patch taps (``_005349_`` from an
   ``and2_0``, ``_024257_`` from an ``o31ai_2``) now reach 0.77 and 1.01 ns.
 
-The fix under work buffers the read enable with a spare ``buf_4``, spaces
-the repeaters at about 300 um with a jumper ahead of each gate, keeps each
-count bit's gates in its flip-flop's cluster, and buffers the two weak
-taps. The DRC, LVS, power, drop, gate-level simulation, coverage and
-mutant checks were not run on this layout.
+3.2 Second layout, this commit's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch of this commit (73 spare cells) buffers the read enable and the
+two weak taps with spare ``buf_4`` cells, spaces the toggle's repeaters at
+about 300 um (ten of them), places each count bit's carry and sum gates
+beside its flip-flop, and has the global routes' antenna repair put a
+jumper on every net above a fifth of its limit. It was built in the
+working checkout and checked so::
+
+   revc_route: round 2: 115 changed and 12 released nets routed, 0 violations, 0 held nets in them
+   revc_route: round 2: 0 nets break an antenna rule
+   PASS  structure    6 of 6 items passed, 41 s
+   PASS  crossings    9 of 9 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 102 s
+   PASS  frozen       7 of 7 items passed, 150 s
+   FAIL  antenna      1 of 2 items passed, 212 s
+           fail pending/*: nothing fails under the pending row roughy_irc_revc:antenna: remove the row
+   OPEN  electrical   22 of 28 items passed, 226 s
+           fail slew/func/ss_100C_1v60: 43 pins over; worst spare_c015_nand0/A 1.306 ns (at most 0.75)
+           fail slew/func/tt_025C_1v80: 3 pins over; worst spare_c015_nand0/A 0.7557 ns (at most 0.75)
+   PASS  slack        66 of 66 items passed, 227 s
+   PASS  clocks       24 of 24 items passed, 328 s
+
+The antenna check failed only on its pending row, which this commit
+removes. No capacitance limit is broken any more. The 43 pins over the
+transition limit at ss (3 at tt, none at ff) have these causes:
+
+- four of the read data's AND-OR-invert gates drive their inverter in the
+  next cluster (up to 1.31 ns);
+- the count's carry terms from ``nor2_1`` gates reach multiplexers of two
+  clusters (1.25 ns);
+- the FIR's tap ``_024257_``, an ``o31ai_2`` output, now also reaches the
+  nearest spare buffer, 125 um away (1.05 ns on the base net);
+- the toggle crosses the SRAM rows in one 650 um span, since no spare
+  stands between them (0.97 ns at the repeater's output, 1.08 ns at the
+  next one's input).
+
+The clock insertion from the pin read 3.475 ns at ss, and the spare check
+passed with the patch's 73 spares exempt. The DRC, LVS, power, drop,
+gate-level simulation, coverage and mutant checks of the sign-off command
+were not run on either layout of the second design, nor the four-state,
+scan shift and mask checks of the project.
 
 4. The patch
 ------------
 
-The spare cells of the second design, by kind, are listed in the next
-table, from ``eco/revc_patch.tsv`` and the spare check.
+The spare cells of the second design's second layout, by kind, are listed
+in the next table, from ``eco/revc_patch.tsv`` and the spare check.
 
 ===========  =====  ===========  =====
 Cell         Used   Cell         Used
 ===========  =====  ===========  =====
-``dfrtp_1``  12     ``nand2_1``  8
+``dfrtp_1``  12     ``nand2_1``  9
 ``xor2_1``   10     ``nor2_1``   6
-``a21oi_1``  12     ``buf_4``    4
+``a21oi_1``  11     ``buf_4``    13
 ``mux2_1``   9      ``inv_1``    2
-``inv_4``    1      total        64
+``inv_4``    1      total        73
 ===========  =====  ===========  =====
 
 The patch taps these nets of the base netlist, each found by simulating
 the cone of the registers it joins against the RTL's condition:
 
 - ``_024262_`` and ``_024257_``: I above 511 and below -512, inverted, with
-  the output strobe; ``_024278_`` and ``_024275_`` the same for Q;
+  the output strobe; ``_024278_`` and ``_024275_`` the same for Q
+  (``_024257_`` through a spare buffer);
 - ``_017637_``: the output strobe, D of ``u_fir.eq_valid``;
 - ``_005326_`` and ``_005349_``: address bits 7:4 at 0 with bits 1:0 at 2,
-  and bits 3:2 at 3; ``_022923_``: no read accepted;
+  and bits 3:2 at 3 (through a spare buffer); ``_022923_``: no read
+  accepted;
 - the old D nets of ``reg_rdata[7:0]``, which now drive the read data
   gates, whose outputs are the registers' new D nets;
 - ``net4376`` (core reset of the FIR) and ``net92`` (core reset released on
   ``reg_clk``) for the new registers' resets.
 
-The routing changed the connections of 100 nets (64 new, 10 spare tie
-nets, 26 base nets including 8 clock leaf nets) and routed 10 more again
-beside them: ``nets_rerouted`` = 110, with no cell added, removed, moved
-or resized. Every new register joins the nearest leaf net of its clock,
+The routing changed the connections of 115 nets (base nets, among them 8
+clock leaf nets, spare tie nets and the patch's own) and routed 12 more
+again beside them: ``nets_rerouted`` = 127, with no cell added, removed,
+moved or resized. Every new register joins the nearest leaf net of its clock,
 on ``clk`` one whose latest sink is at least 0.3 ns earlier than the clock's
 latest. The arrivals at ss, in the timing of ``func.sdc`` with the top's
 driver and the 5% late derate (on which the latest ``clk`` sink reads
-3.917 ns), are given in the next table (``make revc-sinks``).
+3.904 ns), are given in the next table (``make revc-sinks``).
 
-===================  ===================  ===========================  =======
-Register             Spare                Leaf net                     Arrival
-===================  ===================  ===========================  =======
-``clip_toggle``      ``spare_c037_dff0``  ``clknet_leaf_34__000513_``  3.519
+===================  ===================  ===========================  ============
+Register             Spare                Leaf net                     Arrival (ns)
+===================  ===================  ===========================  ============
+``clip_toggle``      ``spare_c037_dff0``  ``clknet_leaf_34__000513_``  3.525
 ``clip_sync_first``  ``spare_c015_dff1``  ``clknet_leaf_7_reg_clk``    1.494
 ``clip_sync``        ``spare_c015_dff0``  ``clknet_leaf_6_reg_clk``    1.496
-``clip_seen``        ``spare_c058_dff1``  ``clknet_leaf_9_reg_clk``    1.483
-``count_0``          ``spare_c057_dff0``  ``clknet_leaf_8_reg_clk``    1.479
-``count_1``          ``spare_c001_dff0``  ``clknet_leaf_10_reg_clk``   1.483
-``count_2``          ``spare_c001_dff1``  ``clknet_leaf_10_reg_clk``   1.483
+``clip_seen``        ``spare_c058_dff1``  ``clknet_leaf_9_reg_clk``    1.484
+``count_0``          ``spare_c057_dff0``  ``clknet_leaf_8_reg_clk``    1.477
+``count_1``          ``spare_c001_dff0``  ``clknet_leaf_10_reg_clk``   1.489
+``count_2``          ``spare_c001_dff1``  ``clknet_leaf_10_reg_clk``   1.489
 ``count_3``          ``spare_c058_dff0``  ``clknet_leaf_9_reg_clk``    1.483
-``count_4``          ``spare_c057_dff1``  ``clknet_leaf_8_reg_clk``    1.479
+``count_4``          ``spare_c057_dff1``  ``clknet_leaf_8_reg_clk``    1.477
 ``count_5``          ``spare_c016_dff0``  ``clknet_leaf_11_reg_clk``   1.480
-``count_6``          ``spare_c016_dff1``  ``clknet_leaf_11_reg_clk``   1.478
-``count_7``          ``spare_c017_dff0``  ``clknet_leaf_13_reg_clk``   1.480
-===================  ===================  ===========================  =======
+``count_6``          ``spare_c016_dff1``  ``clknet_leaf_11_reg_clk``   1.479
+``count_7``          ``spare_c017_dff0``  ``clknet_leaf_13_reg_clk``   1.478
+===================  ===================  ===========================  ============
 
 Each new register's reset is its group's tap: the toggle on the FIR's core
 reset, the synchronizer, change and count registers on the core reset as
@@ -192,27 +236,28 @@ it should, since B resized cells.
 5. Figures against revision B of release 1.3
 --------------------------------------------
 
-The figures of the sign-off command for revision B of release 1.3 and for
-the two revision C layouts are compared in the next table.
+The figures of the sign-off command for revision B of release 1.3, for the
+first design's layout and for this commit's are compared in the next
+table.
 
 =====================================  ================  ================  ================
-Figure                                 1.3, revision B   C, first design   C, second design
+Figure                                 1.3, revision B   C, first design   C, this commit
 =====================================  ================  ================  ================
 func setup slack at ss                 +1.172 ns         +1.172 ns         +1.171 ns
-Hold at ff, every mode                 +0.092 ns         +0.097 ns         +0.095 ns
-Hold at ss, func / shift / capture     +0.404 / 0.425 /  +0.407 / 0.436 /  +0.410 / 0.432 /
-                                       0.419 ns          0.411 ns          0.412 ns
-Shift and capture setup at ss          +11.19 ns         +9.53 ns          +8.00 ns
+Hold at ff, every mode                 +0.092 ns         +0.097 ns         +0.096 ns
+Hold at ss, func / shift / capture     +0.404 / 0.425 /  +0.407 / 0.436 /  +0.411 / 0.434 /
+                                       0.419 ns          0.411 ns          0.415 ns
+Shift and capture setup at ss          +11.19 ns         +9.53 ns          +6.62 ns
 clk insertion from the pin at ss       3.476 ns          3.488 ns          3.475 ns
-Port skew, worst mode                  0.390 ns          0.392 ns          0.390 ns
+Port skew, worst mode                  0.390 ns          0.392 ns          0.389 ns
 Static IR drop                         0.31%             0.31%             not run
 power_mw / block's own                 98.22 / 34.22     98.32 / 34.32     not run
-Antenna                                0                 5 nets            3 nets
-Transition and capacitance             pass              167 pins over     64 pins over
+Antenna                                0                 5 nets            0
+Transition and capacitance             pass              167 pins over     43 pins over
 DRC, LVS                               0, pass           0, pass           not run
 Latency, cycles per chip               8,736, 19.5       8,736, 19.5       8,736, 19.5
-Spare cells used                       none              91                64
-nets_rerouted                          n/a               153               110
+Spare cells used                       none              91                73
+nets_rerouted                          n/a               153               127
 =====================================  ================  ================  ================
 
 The shift and capture setup is now set by the patch's crossing path, timed
@@ -222,12 +267,18 @@ are the bench's on the RTL.
 6. Open items
 -------------
 
-``signoff/pending`` lists the antenna and electrical misses of revision C.
-Revision C is therefore not signed off, ``make release`` was not run and
-``make views`` was not run for it, and release 1.3 stays the signed-off
-release. The bench's own faults in the new logic (``make
-saturation-mutants``) catch eight of nine; a toggle that also counts a chip
-cut by a flush survives, since no case flushes a clipped chip in flight.
+``signoff/pending`` lists the transition misses of revision C. Three
+different, well-founded attempts were made: the count on the core clock
+through the snapshot, the count on the register clock, and that design
+with antenna jumpers, buffered weak nets and shorter repeater spans. The
+best figure is that of this commit's layout, 43 pins over the 0.75 ns
+limit at ss, worst 1.31 ns, limited by the four causes of section 3.2, the
+last of them by the spare plan, which leaves no spare between the SRAM
+rows. Revision C is therefore not signed off, ``make release`` and ``make
+views`` were not run for it, and release 1.3 stays the signed-off release.
+The bench's own faults in the new logic (``make saturation-mutants``)
+catch eight of nine; a toggle that also counts a chip cut by a flush
+survives, since no case flushes a clipped chip in flight.
 
 7. Bench changes against release 1.3
 ------------------------------------

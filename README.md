@@ -34,7 +34,8 @@ spare cells.
 | 1.3, first run | 9cab22c | Spare clusters, decap, hold repair and B's ECO on sign-off's extraction | no: one net failed sign-off's antenna check in A and B |
 | 1.3 | b8a23d9 (flow of 1bc27ef) | Antenna ECO on OpenROAD's check after the hold repair | **yes, both revisions** |
 | 1.4, first design | 3eb1c48 | Revision C: SATURATIONS counted on the core clock, through the status snapshot | no: antenna (5 nets) and transition limits |
-| 1.4 | 831a8b4 | Revision C: SATURATIONS counted on the register clock from a clip toggle | no: antenna (3 nets) and transition limits, open |
+| 1.4, second design | 831a8b4 | Revision C: SATURATIONS counted on the register clock from a clip toggle | no: antenna (3 nets) and transition limits |
+| 1.4 | this commit (see runs/release_1_4.rst) | The same, with jumpers, buffered weak nets and 300 um repeater spans | no: 43 pins over the transition limit, open |
 
 Release 1.3 (commit b8a23d9) is the signed-off release of revisions A and
 B, and stays the signed-off release. At this commit revisions A and B are
@@ -42,17 +43,18 @@ not built or signed off again: `make base` builds revision B of release 1.3
 from its commit under `build/base` (its final DEF is checked against the
 release run's), and `make base-views` writes their views as release 1.3
 does. Revision C is built on that base by `make revc` and judged by `make
-signoff`, and it is not signed off: the sign-off command fails its antenna
-and electrical checks on nets of the patch, which `signoff/pending` lists
-(runs/release_1_4.rst). Every other check run on it passed.
+signoff`, and it is not signed off: 43 pins of the patch's nets are over
+the transition limit at ss, which `signoff/pending` lists after three
+attempts (runs/release_1_4.rst). Every other check run on it passed, the
+antenna check included.
 
 ![Revision C with the patch highlighted](doc/images/roughy_irc_revc.png)
 
 The picture (`make doc/images/roughy_irc_revc.png`) shows revision C of
-commit 831a8b4: the 64 spare cells of the patch in yellow, the 100 nets
-whose connections it changes in cyan, among them the clip toggle's route
-from the FIR in the north-east to the register port in the south, and the
-10 nets routed again beside them in magenta.
+this commit: the 73 spare cells of the patch in yellow, the 115 nets whose
+connections it changes in cyan, among them the clip toggle's route from
+the FIR in the north-east to the register port in the south, and the 12
+nets routed again beside them in magenta.
 
 Release 1.3 has the RTL of
 release 1.2, and its layout adds 131 spare cell clusters and 29,201 decap
@@ -90,12 +92,13 @@ which the top counts as its source latency.
 
 Open items and known weaknesses:
 
-- Revision C is not signed off. Its patch leaves 3 nets over the antenna
-  side-area rule (worst 1,454 against 400, a 780 um met3 run between
-  repeaters) and 62 pins over the 0.75 ns transition limit at ss (the read
-  enable of 0x0E on a `nor2_1`, the repeater spans, two weak base drivers
-  that the patch taps). DRC, LVS, power and drop were run on the first
-  design of revision C (pass) and not on this one (runs/release_1_4.rst).
+- Revision C is not signed off. Its patch leaves 43 pins over the 0.75 ns
+  transition limit at ss, worst 1.31 ns (read data inverters a cluster
+  away from their gates, the count's carry terms, a weak FIR net that the
+  patch taps, and the toggle's 650 um span across the SRAM rows, where no
+  spare stands). DRC, LVS, power, drop, gate-level simulation, four-state
+  and scan checks were run on the first design of revision C (pass) and
+  not on this commit's layout (runs/release_1_4.rst).
 - The spare plan fell short for the first design of the fix: 16 spare
   flip-flops and multiplexers within reach of the status snapshot, where a
   count on the core clock needs 24 of each (doc/plan.rst, spare cells).
