@@ -117,10 +117,10 @@ remaining misses have these causes:
   another, and two base nets that the patch taps (``_005349_`` from an
   ``and2_0``, ``_024257_`` from an ``o31ai_2``) now reach 0.77 and 1.01 ns.
 
-3.2 Second layout, this commit's
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+3.2 Second layout, commit a2e2d8c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch of this commit (73 spare cells) buffers the read enable and the
+The patch of commit a2e2d8c (73 spare cells) buffers the read enable and the
 two weak taps with spare ``buf_4`` cells, spaces the toggle's repeaters at
 about 300 um (ten of them), places each count bit's carry and sum gates
 beside its flip-flop, and has the global routes' antenna repair put a
@@ -241,7 +241,7 @@ first design's layout and for this commit's are compared in the next
 table.
 
 =====================================  ================  ================  ================
-Figure                                 1.3, revision B   C, first design   C, this commit
+Figure                                 1.3, revision B   C, first design   C, a2e2d8c
 =====================================  ================  ================  ================
 func setup slack at ss                 +1.172 ns         +1.172 ns         +1.171 ns
 Hold at ff, every mode                 +0.092 ns         +0.097 ns         +0.096 ns

@@ -35,7 +35,7 @@ spare cells.
 | 1.3 | b8a23d9 (flow of 1bc27ef) | Antenna ECO on OpenROAD's check after the hold repair | **yes, both revisions** |
 | 1.4, first design | 3eb1c48 | Revision C: SATURATIONS counted on the core clock, through the status snapshot | no: antenna (5 nets) and transition limits |
 | 1.4, second design | 831a8b4 | Revision C: SATURATIONS counted on the register clock from a clip toggle | no: antenna (3 nets) and transition limits |
-| 1.4 | this commit (see runs/release_1_4.rst) | The same, with jumpers, buffered weak nets and 300 um repeater spans | no: 43 pins over the transition limit, open |
+| 1.4 | a2e2d8c | The same, with jumpers, buffered weak nets and 300 um repeater spans | no: 43 pins over the transition limit, open |
 
 Release 1.3 (commit b8a23d9) is the signed-off release of revisions A and
 B, and stays the signed-off release. At this commit revisions A and B are
@@ -51,7 +51,7 @@ antenna check included.
 ![Revision C with the patch highlighted](doc/images/roughy_irc_revc.png)
 
 The picture (`make doc/images/roughy_irc_revc.png`) shows revision C of
-this commit: the 73 spare cells of the patch in yellow, the 115 nets whose
+commit a2e2d8c: the 73 spare cells of the patch in yellow, the 115 nets whose
 connections it changes in cyan, among them the clip toggle's route from
 the FIR in the north-east to the register port in the south, and the 12
 nets routed again beside them in magenta.
