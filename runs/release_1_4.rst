@@ -155,11 +155,13 @@ transition limit at ss (3 at tt, none at ff) have these causes:
   stands between them (0.97 ns at the repeater's output, 1.08 ns at the
   next one's input).
 
-The clock insertion from the pin read 3.475 ns at ss, and the spare check
-passed with the patch's 73 spares exempt. The DRC, LVS, power, drop,
-gate-level simulation, coverage and mutant checks of the sign-off command
-were not run on either layout of the second design, nor the four-state,
-scan shift and mask checks of the project.
+The clock insertion from the pin read 3.475 ns at ss, the spare check
+passed with the patch's 73 spares exempt, and the mask XOR against revision
+B changed li1, mcon, met1, via, met2, via2, met3, via3 and met4 and no
+front-end mask. The DRC, LVS, power, drop, gate-level simulation, coverage
+and mutant checks of the sign-off command were not run on either layout of
+the second design, nor the four-state and scan shift checks of the
+project.
 
 4. The patch
 ------------
