@@ -19,6 +19,9 @@ DONT_USE_CELLS = sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* \
 
 MACRO_KEEPOUT  = $(shell sed -n 's/^export MACRO_KEEPOUT *= *//p' flow/config.mk)
 
+# Revision B's die, which the 92.16 MHz grade keeps (um)
+OUTLINE        = 3030.020 2026.400
+
 include tools/tools.mk
 include tools/dft.mk
 
@@ -88,7 +91,7 @@ $(BUILD)/floorplan/inputs.sha: $(FLOORPLAN_INPUTS) .FORCE
 	$(stamp)
 
 $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha | $(SRAM_LIBS)
-	python3 flow/floorplan.py --netlist $(BUILD)/synth/$(DESIGN).v --keepout $(MACRO_KEEPOUT) \
+	python3 flow/floorplan.py --netlist $(BUILD)/synth/$(DESIGN).v --die $(OUTLINE) --keepout $(MACRO_KEEPOUT) \
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) \
 	  --out $(BUILD)/floorplan
 	mkdir -p $(RESULTS)

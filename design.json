@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "clk", "period_ns": 10.850, "target_ns": 10.850},
     {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

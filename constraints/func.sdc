@@ -8,7 +8,7 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period 13.333 [get_ports clk]
+create_clock -name clk     -period 10.850 [get_ports clk]
 create_clock -name reg_clk -period 40.0   [get_ports reg_clk]
 
 set_clock_uncertainty -setup 0.40 [all_clocks]
@@ -97,8 +97,8 @@ set_output_delay {*}$reg_edge -min 0.0  $reg_outputs
 # Every crossing goes through a two-stage synchronizer or is data held stable
 # by a synchronized handshake, so only its wire and gate delay is bounded, to
 # one core period, and hold is not checked across the asynchronous boundary
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 10.850 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
+set_max_delay 10.850 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
@@ -109,7 +109,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Both resets are asserted asynchronously and released through reset
 # synchronizers in their own domain, so the pin path is bounded and has no hold
 set reset_ports [get_ports {rst_n reg_rst_n}]
-set_max_delay 13.333 -ignore_clock_latency -from $reset_ports
+set_max_delay 10.850 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ----------------------------------------------------------------------------

@@ -99,8 +99,8 @@ set_output_delay {*}$reg_edge -min 0.0  $reg_outputs
 # Every crossing goes through a two-stage synchronizer or is data held stable
 # by a synchronized handshake, so only its wire and gate delay is bounded, to
 # one core period, and hold is not checked across the asynchronous boundary
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 10.850 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
+set_max_delay 10.850 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 

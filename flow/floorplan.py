@@ -53,16 +53,19 @@ SOLVER_SRAM    = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # ----------------------------------------------------------------------------
 
 WEST_PINS  = ["samp_data[*]", "samp_valid", "samp_slot"]
-EAST_PINS  = ["eq_valid", "eq_slot", "eq_i[*]", "eq_q[*]"]
+OUTPUT_PINS = ["eq_valid", "eq_slot", "eq_i[*]", "eq_q[*]"]
 REG_PINS   = ["reg_clk", "reg_rst_n", "reg_req", "reg_write", "reg_addr[*]",
               "reg_wdata[*]", "reg_ack", "reg_rdata[*]"]
 CLOCK_PINS = ["rst_n", "clk"]
 SCAN_PINS  = ["scan_mode", "scan_en", "scan_in[*]", "scan_out[*]"]
 
 WEST_PITCH  = 8 * MET3_PITCH
-EAST_PITCH  = 6 * MET3_PITCH
 SOUTH_PITCH = 10 * MET2_PITCH
 SCAN_PITCH  = 40 * MET2_PITCH
+
+# Output bus on the north edge where revision B placed it, eq_valid first
+NORTH_START = 2859.130
+NORTH_PITCH = 10 * MET2_PITCH
 
 
 def snap(value, pitch, offset=0.0):
@@ -113,6 +116,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--cell-area", type=float)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--keepout", type=float, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -142,6 +146,11 @@ def main():
 
     core_w = snap(math.sqrt(core_area * ASPECT), SITE_W)
     core_h = snap(core_w / ASPECT, ROW_H)
+
+    # The outline frozen with revision B's, whatever the netlist's area
+    if args.die:
+        core_w = round(args.die[0] - 2 * CORE_MARGIN_X, 3)
+        core_h = round(args.die[1] - 2 * CORE_MARGIN_Y, 3)
     die_w = round(core_w + 2 * CORE_MARGIN_X, 3)
     die_h = round(core_h + 2 * CORE_MARGIN_Y, 3)
     x0, y0 = CORE_MARGIN_X, CORE_MARGIN_Y
@@ -194,8 +203,7 @@ def main():
     # Output register region
     # ------------------------------------------------------------------------
 
-    # At the north-east corner, near both the east pins of revision A and
-    # the north pins of revision B
+    # At the north-east corner, under the output pins
     output_box = (x0 + core_w - OUTPUT_BOX, y0 + core_h - OUTPUT_BOX, x0 + core_w, y0 + core_h)
 
     # ------------------------------------------------------------------------
@@ -203,7 +211,6 @@ def main():
     # ------------------------------------------------------------------------
 
     west_start = snap(y0 + core_h / 2 + 17 * WEST_PITCH, MET3_PITCH, MET3_OFFSET)
-    east_start = snap(y0 + core_h - 20.0, MET3_PITCH, MET3_OFFSET)
     reg_start = snap(x0 + WEST_BAND + 60.0, MET2_PITCH, MET2_OFFSET)
     clock_start = snap(die_w / 2 - SOUTH_PITCH, MET2_PITCH, MET2_OFFSET)
     scan_start = snap(die_w / 2 + 40.0, MET2_PITCH, MET2_OFFSET)
@@ -222,7 +229,7 @@ def main():
 
     lines = ["# pins"]
     lines.append(f"place_edge west  met3 {west_start:.3f} {-WEST_PITCH:.3f} {{{tcl_list(WEST_PINS)}}}")
-    lines.append(f"place_edge east  met3 {east_start:.3f} {-EAST_PITCH:.3f} {{{tcl_list(EAST_PINS)}}}")
+    lines.append(f"place_edge north met2 {NORTH_START:.3f} {NORTH_PITCH:.3f} {{{tcl_list(OUTPUT_PINS)}}}")
     lines.append(f"place_edge south met2 {reg_start:.3f} {SOUTH_PITCH:.3f} {{{tcl_list(REG_PINS)}}}")
     lines.append(f"place_edge south met2 {clock_start:.3f} {SOUTH_PITCH:.3f} {{{tcl_list(CLOCK_PINS)}}}")
     lines.append(f"place_edge south met2 {scan_start:.3f} {SCAN_PITCH:.3f} {{{tcl_list(SCAN_PINS)}}}")
@@ -238,7 +245,7 @@ def main():
     lines.append("")
     lines.append("# output registers")
     corners = " ".join(f"{v:.3f}" for v in output_box)
-    lines.append(f"place_region output {{{corners}}} {{{tcl_list(EAST_PINS)}}}")
+    lines.append(f"place_region output {{{corners}}} {{{tcl_list(OUTPUT_PINS)}}}")
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
 
     print(f"floorplan: core {core_w:.2f} x {core_h:.2f} um, die {die_w:.2f} x {die_h:.2f} um, "
