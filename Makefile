@@ -25,8 +25,8 @@ OUTLINE        = 3030.020 2026.400
 include tools/tools.mk
 include tools/dft.mk
 
-.PHONY: all ci function early synth floorplan place cts grt route eco final check clock clock-revb images power equivalence signoff clean
-all: revc synth
+.PHONY: all ci function early synth floorplan place cts grt route eco final check clock images power equivalence signoff clean
+all: final check clock power
 
 # The integration run: model tests, the sign-off command's function checks,
 # the flow through global placement and its checks, counted
@@ -361,18 +361,45 @@ check-test: $(BUILD)/place/$(DESIGN).def
 	grep FAIL $(BUILD)/check_test/placed.log; \
 	test $$status -eq 1 && grep -q "^FAIL gate .*u_clock0_gate" $(BUILD)/check_test/placed.log
 
+# The pins of the final layout against revision B's, as the integration
+# notes list them: edge, layer, order, positions, pitch and the die
+PINS_CHECK = $(BUILD)/pins_check
+PINS_TABLE = python3 scripts/pin_table.py --revision b
+
+.PHONY: pins-check pins-test
+pins-check: $(BUILD)/final/$(DESIGN).gds
+	mkdir -p $(PINS_CHECK)
+	$(PINS_TABLE) --def $(BUILD)/final/$(DESIGN).def | tail -n +3 > $(PINS_CHECK)/pins.rst
+	tail -n +3 doc/integration_pins_b.rst > $(PINS_CHECK)/pins_b.rst
+	diff $(PINS_CHECK)/pins_b.rst $(PINS_CHECK)/pins.rst && echo "pins-check: pass, the pins of revision B"
+
+# The same on a copy of the final layout with eq_slot moved one track east,
+# which must fail
+pins-test: $(BUILD)/final/$(DESIGN).gds
+	mkdir -p $(PINS_CHECK)
+	awk '/^PINS /{pins = 1} /^END PINS/{pins = 0} \
+	  pins && /^ *- eq_slot /{moved = 1} \
+	  moved && / PLACED \(/{ $$(NF - 3) += 460; moved = 0 } { print }' \
+	  $(BUILD)/final/$(DESIGN).def > $(PINS_CHECK)/moved_pin.def
+	test $$(diff $(BUILD)/final/$(DESIGN).def $(PINS_CHECK)/moved_pin.def | grep -c "^>") -eq 1
+	$(PINS_TABLE) --def $(PINS_CHECK)/moved_pin.def | tail -n +3 > $(PINS_CHECK)/moved_pin.rst
+	tail -n +3 doc/integration_pins_b.rst > $(PINS_CHECK)/pins_b.rst
+	! diff $(PINS_CHECK)/pins_b.rst $(PINS_CHECK)/moved_pin.rst
+	diff $(PINS_CHECK)/pins_b.rst $(PINS_CHECK)/moved_pin.rst | grep -q "eq_slot"
+
 # The placed netlist, scan chains stitched, against the RTL
 equivalence: $(BUILD)/place/$(DESIGN).def
 	$(call check_equivalence,$(BUILD))
+
+# The final netlist against the placed one, registers paired by name. With
+# the placed netlist proved equal to the RTL, the final one is too
+equivalence-final: $(BUILD)/final/$(DESIGN).gds
+	$(call check_revisions,$(BUILD)/place/$(DESIGN).odb,$(BUILD)/final/$(DESIGN).odb,$(BUILD)/equivalence_final,$(SLOW_LIBS))
 
 # clk insertion delay and port register skew of the final layout, extracted;
 # the placement estimate after the tree reads about 1.5 ns later
 clock: $(BUILD)/final/$(DESIGN).gds
 	$(call insertion,$(BUILD)/final/$(DESIGN).def,$(BUILD)/final/insertion.rpt,$(SLOW_RC))
-
-# The same of revision B, whose tree is revision A's
-clock-revb: $(BUILD)/revb/$(DESIGN).gds
-	$(call insertion,$(BUILD)/revb/$(DESIGN).def,$(BUILD)/revb/insertion.rpt,$(SLOW_RC))
 
 # The insertion check on faulty inputs: the final layout with its root
 # inverter weakened to clkinv_1 must exceed the limit, and the fast model
@@ -382,7 +409,7 @@ CLOCK_INSERTION = openroad -python -exit scripts/clock_insertion.py --lef $(LEF_
                   --sdc constraints/func.sdc --rc $(PLATFORM_DIR)/setRC.tcl --rules $(SLOW_RC)
 
 .PHONY: clock-test
-clock-test: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views_a/$(DESIGN)_ff.lib
+clock-test: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views_d/$(DESIGN)_ff.lib
 	mkdir -p $(CLOCK_TEST)
 	sed 's/^\( *- clk_root_inv sky130_fd_sc_hd__\)clkinv_16 /\1clkinv_1 /' $(BUILD)/final/$(DESIGN).def \
 	  > $(CLOCK_TEST)/weak_root.def
@@ -392,7 +419,7 @@ clock-test: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views_a/$(DESIGN)_ff.lib
 	grep "FAIL" $(CLOCK_TEST)/weak_root.rpt; \
 	test $$status -eq 1 && grep -q "^FAIL clk insertion" $(CLOCK_TEST)/weak_root.rpt
 	status=0; \
-	$(CLOCK_INSERTION) --def $(BUILD)/final/$(DESIGN).def --model $(BUILD)/views_a/$(DESIGN)_ff.lib \
+	$(CLOCK_INSERTION) --def $(BUILD)/final/$(DESIGN).def --model $(BUILD)/views_d/$(DESIGN)_ff.lib \
 	  > $(CLOCK_TEST)/fast_model.rpt 2>&1 || status=$$?; \
 	grep "FAIL" $(CLOCK_TEST)/fast_model.rpt; \
 	test $$status -eq 1 && grep -q "FAIL disagrees" $(CLOCK_TEST)/fast_model.rpt
@@ -443,30 +470,19 @@ spares-test: $(SPARES_LAYOUT).gds $(SRAM_VIEWS)
 # Pictures and supply feed points
 # ----------------------------------------------------------------------------
 
-images: doc/images/$(DESIGN)_placed.png doc/images/$(DESIGN)_routed.png doc/images/$(DESIGN)_revb.png \
-        doc/images/$(DESIGN)_units.png
+images: doc/images/$(DESIGN)_revd.png doc/images/$(DESIGN)_revd_units.png
 
-doc/images/$(DESIGN)_placed.png: $(BUILD)/place/$(DESIGN).def flow/save_image.tcl
-	mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CLOCK=0 \
-	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/place/image.log 2>&1 || (tail -20 $(BUILD)/place/image.log; false)
-
-# Revision A with its spare clusters and decap cells highlighted
-doc/images/$(DESIGN)_routed.png: $(BUILD)/final/$(DESIGN).gds flow/save_image.tcl
+# Revision D with its spare clusters and decap cells highlighted
+doc/images/$(DESIGN)_revd.png: $(BUILD)/final/$(DESIGN).gds flow/save_image.tcl
 	mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ IMAGE_CLOCK=0 IMAGE_SPARES=1 \
 	  openroad -gui -exit -no_init flow/save_image.tcl > $(BUILD)/final/image.log 2>&1 || (tail -20 $(BUILD)/final/image.log; false)
 
-doc/images/$(DESIGN)_revb.png: $(BUILD)/revb/$(DESIGN).gds flow/save_image.tcl
-	mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEF_FILES)" IMAGE_DEF=$(BUILD)/revb/$(DESIGN).def IMAGE_PNG=$@ IMAGE_CLOCK=1 \
-	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/revb/image.log 2>&1 || (tail -20 $(BUILD)/revb/image.log; false)
-
-# Standard cells of revision A by unit, from their names and their nets
+# Standard cells of revision D by unit, from their names and their nets
 $(BUILD)/final/units.tsv: $(BUILD)/final/$(DESIGN).gds scripts/unit_map.py
 	python3 scripts/unit_map.py --def $(BUILD)/final/$(DESIGN).def --lef $(LEF_FILES) --out $@
 
-doc/images/$(DESIGN)_units.png: $(BUILD)/final/units.tsv scripts/unit_image.py
+doc/images/$(DESIGN)_revd_units.png: $(BUILD)/final/units.tsv scripts/unit_image.py
 	mkdir -p $(@D)
 	python3 scripts/unit_image.py --def $(BUILD)/final/$(DESIGN).def --lef $(LEF_FILES) --units $< --out $@
 
@@ -481,12 +497,12 @@ POWER_SOURCES = python3 scripts/power_sources.py
 
 .PHONY: power-sources power-sources-test
 power-sources: $(BUILD)/final/$(DESIGN).gds
-	$(POWER_SOURCES) --def $(BUILD)/final/$(DESIGN).def --check signoff/$(DESIGN).toml
+	$(POWER_SOURCES) --def $(BUILD)/final/$(DESIGN).def --check signoff/$(DESIGN)_92mhz.toml
 
 power-sources-test: $(BUILD)/final/$(DESIGN).gds
 	mkdir -p $(BUILD)/power_test
-	sed '0,/"met5", 12.640,/s//"met5", 13.640,/' signoff/$(DESIGN).toml > $(BUILD)/power_test/moved_source.toml
-	test $$(diff signoff/$(DESIGN).toml $(BUILD)/power_test/moved_source.toml | grep -c '^>') -eq 1
+	sed '0,/"met5", 12.640,/s//"met5", 13.640,/' signoff/$(DESIGN)_92mhz.toml > $(BUILD)/power_test/moved_source.toml
+	test $$(diff signoff/$(DESIGN)_92mhz.toml $(BUILD)/power_test/moved_source.toml | grep -c '^>') -eq 1
 	status=0; \
 	$(POWER_SOURCES) --def $(BUILD)/final/$(DESIGN).def --check $(BUILD)/power_test/moved_source.toml || status=$$?; \
 	test $$status -eq 1
@@ -496,7 +512,7 @@ power-sources-test: $(BUILD)/final/$(DESIGN).gds
 # of the table and must fail with exit 1
 POWER_RUN       ?= build/signoff/$(DESIGN)
 POWER_BREAKDOWN  = python3 scripts/power_breakdown.py --def $(BUILD)/final/$(DESIGN).def --lef $(LEF_FILES) \
-                     --units $(BUILD)/final/units.tsv --limits signoff/$(DESIGN).limits.toml
+                     --units $(BUILD)/final/units.tsv --limits signoff/$(DESIGN)_92mhz.limits.toml
 
 .PHONY: power-breakdown power-test
 power-breakdown: $(BUILD)/final/units.tsv
@@ -555,31 +571,6 @@ xcheck-spares-test: $(BUILD)/dft/$(DESIGN)_$(XCHECK_STAGE).v
 	tools/xcheck.sh $(XCHECK_SPARES_TEST) $(XCHECK_SPARES_TEST)/$(DESIGN).v > $(XCHECK_SPARES_TEST)/xcheck.log 2>&1 || status=$$?; \
 	cat $(XCHECK_SPARES_TEST)/xcheck.log; \
 	test $$status -eq 1 && grep -q "^x check: spare spare_c000_dff0.Q is" $(XCHECK_SPARES_TEST)/xcheck.log
-
-# The four-state check on a copy of revision C's netlist with bit 0 of the
-# SATURATIONS count loaded with 1. The read after reset must then fail
-XCHECK_SATURATIONS_TEST = $(BUILD)/dft/xcheck_saturations_test
-
-.PHONY: xcheck-saturations-test
-xcheck-saturations-test: $(BUILD)/dft/$(DESIGN)_revc.v
-	mkdir -p $(XCHECK_SATURATIONS_TEST)
-	spare=$$(awk -F'\t' '$$1 == "count_0" { print $$3 }' $(REVC_PATCH)); \
-	test -n "$$spare"; \
-	sed "/ $$spare (/,/;/s/\.D([^)]*)/.D(1'b1)/" $< > $(XCHECK_SATURATIONS_TEST)/$(DESIGN).v
-	test $$(diff $< $(XCHECK_SATURATIONS_TEST)/$(DESIGN).v | grep -c "^>.*\.D(1'b1)") -eq 1
-	status=0; \
-	tools/xcheck.sh $(XCHECK_SATURATIONS_TEST) $(XCHECK_SATURATIONS_TEST)/$(DESIGN).v > $(XCHECK_SATURATIONS_TEST)/xcheck.log 2>&1 || status=$$?; \
-	grep "SATURATIONS\|FAIL" $(XCHECK_SATURATIONS_TEST)/xcheck.log; \
-	test $$status -eq 1 && grep -q "^x check: SATURATIONS reads 0001 after reset" $(XCHECK_SATURATIONS_TEST)/xcheck.log
-
-# Clock arrival at ss at every register of the patch, on the extraction of
-# the revision C hold table
-.PHONY: revc-sinks
-revc-sinks: $(BUILD)/revc/$(DESIGN).gds | $(SRAM_LIBS)
-	env DEF_FILE=$(REVC_DIR)/$(DESIGN).def LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" \
-	  SPEF_FILE=$(BUILD)/hold_table_revc/revc_ss.spef SDC_FILE=constraints/func.sdc PATCH=$(REVC_PATCH) \
-	  openroad -exit -no_init eco/revc_sinks.tcl > $(REVC_DIR)/sinks.log 2>&1 || (tail -20 $(REVC_DIR)/sinks.log; false)
-	grep "^revc_sinks:" $(REVC_DIR)/sinks.log
 
 # The bench against nine faults in the SATURATIONS logic, each on a copy of
 # the project, which must each fail
@@ -681,7 +672,7 @@ units-mutant-test:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF = signoff run signoff/$(DESIGN)_revc.toml
+SIGNOFF = signoff run signoff/$(DESIGN)_92mhz.toml
 
 # --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -690,40 +681,36 @@ function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 early: $(BUILD)/place/$(DESIGN).def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/ci/early
+	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out build/ci/early
 
-# Revision C, built on revision B of release 1.3. Revisions A and B stand
-# as release 1.3 signed them off, and are rebuilt from its commit. Every
-# check runs even after one fails, so that the run lists all misses. The
-# mask XOR, which reads both GDS flat, runs beside the sign-off command
-signoff: revc synth
+# Revision D, the 92.16 MHz grade, from the RTL to GDS. Revisions A and B
+# stand as release 1.3 signed them off and revision C as release 1.4, each
+# rebuilt from its commit (scripts/releases.mk). Every check runs even after
+# one fails, so that the run lists all misses
+signoff: final power
 	status=0; \
-	$(MAKE) --no-print-directory revc-patch-check                 || status=1; \
+	$(MAKE) --no-print-directory check                            || status=1; \
+	$(MAKE) --no-print-directory pins-check                       || status=1; \
 	$(MAKE) --no-print-directory clock-gate-check                 || status=1; \
-	$(MAKE) --no-print-directory clock-revc                       || status=1; \
-	python3 scripts/check_budgets.py signoff/$(DESIGN)_revc.toml  || status=1; \
-	$(MAKE) --no-print-directory scan-check DFT_STAGE=revc        || status=1; \
-	$(MAKE) --no-print-directory xcheck DFT_STAGE=revc            || status=1; \
-	$(POWER_SOURCES) --def $(REVC_DIR)/$(DESIGN).def --check signoff/$(DESIGN)_revc.toml || status=1; \
-	$(SPARES_CHECK) --def $(REVC_DIR)/$(DESIGN).def --list $(REVC_DIR)/spares.tsv --used $(REVC_PATCH) || status=1; \
-	$(MAKE) --no-print-directory revc-hold-table                  || status=1; \
-	($(MAKE) --no-print-directory revc-masks > $(REVC_DIR)/masks.log 2>&1; echo $$? > $(REVC_DIR)/masks.status) & \
-	masks=$$!; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revc || status=1; \
-	wait $$masks; \
-	cat $(REVC_DIR)/masks.log; \
-	test "$$(cat $(REVC_DIR)/masks.status)" = 0 || status=1; \
+	$(MAKE) --no-print-directory clock                            || status=1; \
+	$(MAKE) --no-print-directory equivalence                      || status=1; \
+	$(MAKE) --no-print-directory equivalence-final                || status=1; \
+	python3 scripts/check_budgets.py signoff/$(DESIGN)_92mhz.toml || status=1; \
+	$(MAKE) --no-print-directory scan-check DFT_STAGE=final       || status=1; \
+	$(MAKE) --no-print-directory xcheck DFT_STAGE=final           || status=1; \
+	$(MAKE) --no-print-directory power-sources                    || status=1; \
+	$(MAKE) --no-print-directory spares-check                     || status=1; \
+	$(MAKE) --no-print-directory -o $(BUILD)/route/$(DESIGN).def -o $(BUILD)/final/$(DESIGN).gds hold-table || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_92mhz || status=1; \
 	exit $$status
 
-# The release bars of revision C. A run cannot both write the record and be
+# The release bars of revision D. A run cannot both write the record and be
 # compared with it, so this follows make signoff with --record
 .PHONY: release
 release:
-	$(SIGNOFF) --release --out build/signoff/$(DESIGN)_revc_release
+	$(SIGNOFF) --release --out build/signoff/$(DESIGN)_92mhz_release
 
-include eco/revb.mk
-include eco/revc.mk
-include scripts/revisions.mk
+include scripts/releases.mk
 include flow/views.mk
 
 clean:

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.mk : hand-off views of revisions A, B and C
+# views.mk : hand-off views of revision D
 # ----------------------------------------------------------------------------
 
 VIEWS_THREADS  = 4
@@ -7,9 +7,7 @@ VIEWS_CORNERS  = ss tt ff
 VIEWS_MODES    = func shift capture
 
 # Routed layout of each revision
-VIEWS_LAYOUT_a = $(BUILD)/final
-VIEWS_LAYOUT_b = $(BUILD)/revb
-VIEWS_LAYOUT_c = $(BUILD)/revc
+VIEWS_LAYOUT_d = $(BUILD)/final
 
 # Libraries and extraction rules by corner, with the SRAMs' typical view at
 # every corner
@@ -20,10 +18,10 @@ VIEWS_RULES_ss = $(SLOW_RC)
 VIEWS_RULES_tt = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 VIEWS_RULES_ff = $(FAST_RC)
 
-# Revisions A and B stand at release 1.3, whose commit writes their views
-# from the base build. This commit writes revision C's
-.PHONY: views views-a views-b views-c
-views: views-c base-views
+# Revisions A and B stand at release 1.3 and revision C at release 1.4,
+# whose commits write their views (scripts/releases.mk)
+.PHONY: views views-d
+views: views-d
 
 # ----------------------------------------------------------------------------
 # Views of one revision
@@ -119,4 +117,4 @@ $(BUILD)/views_$(1)/check.rpt: $(BUILD)/views_$(1)/$(DESIGN).gds $(BUILD)/views_
 	tail -1 $$@
 endef
 
-$(foreach rev,a b c,$(eval $(call revision_views,$(rev))))
+$(foreach rev,d,$(eval $(call revision_views,$(rev))))

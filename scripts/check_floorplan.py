@@ -28,7 +28,7 @@ SOLVER_SRAM     = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 PIN_SIDES = [
     (r"samp_",                       "west",  "met3"),
-    (r"eq_",                         "east",  "met3"),
+    (r"eq_",                         "north", "met2"),
     (r"(reg_|clk|rst_n|scan_)",      "south", "met2"),
 ]
 
@@ -271,10 +271,10 @@ def check_pins(design):
         else:
             fail(f"pin {port} has no planned side")
 
-    # Output pins near the north-east corner, for revision B
-    eq_pins = [pin["box"][1] for port, pin in design["pins"].items() if port.startswith("eq_") and pin["at"]]
-    if eq_pins and min(eq_pins) < (die[1] + die[3]) / 2:
-        fail("eq_* pins reach below the middle of the east edge")
+    # Output pins near the north-east corner
+    eq_pins = [pin["box"][0] for port, pin in design["pins"].items() if port.startswith("eq_") and pin["at"]]
+    if eq_pins and min(eq_pins) < (die[0] + die[2]) / 2:
+        fail("eq_* pins reach west of the middle of the north edge")
     passed("pin sides and layers checked")
 
 
