@@ -209,6 +209,66 @@ def build_cases():
 
 
 # ----------------------------------------------------------------------------
+# Cases at 24 cycles a chip
+# ----------------------------------------------------------------------------
+
+RATE_SPACING = 24
+
+
+def build_rate_cases():
+    """Cases of the 92.16 MHz grade, whose words come exactly 24 cycles apart.
+
+    Only rate24_length_change depends on the spacing, because its flush cuts
+    an output in progress at a chip that the input edges decide. The others
+    give the same output at any spacing that keeps slots from queueing.
+    """
+    cases = []
+    code = 0x2A51C3
+    short = [512] * 3
+
+    # Workload, the slots of the 75 MHz workload
+    slot_plans = plans(code, [2560] * 3, format=0)
+    scene = channel.scenario(slot_plans, 11, delays=(0, 1, 3), snr_db=8.0, interferer_db=20.0)
+    cases.append(case("rate24_workload", "Three full slots, tap offset 1, interferer 20 dB over noise, LOADING at reset",
+                      registers(code, offset=1, units=10, loading=None), slot_plans, scene,
+                      spacing=RATE_SPACING))
+
+    # Strong interferer
+    slot_plans = plans(code, short)
+    scene = channel.scenario(slot_plans, 147, delays=(0, 1, 3), snr_db=3.0, interferer_db=30.0,
+                             interferer_delays=(-1, 2))
+    cases.append(case("rate24_interferer", "Interferer 30 dB over noise, tap offset 2, a raised pivot, 338 clipped outputs",
+                      registers(code, offset=2), slot_plans, scene, spacing=RATE_SPACING))
+
+    # Shortened slots, then a shorter length in mid-traffic. The flush of the
+    # strobe at line 2304 leaves 499 chips of slot 1 at this spacing, against
+    # 322 with words 19 and 20 cycles apart.
+    slot_plans = plans(code, [768] * 3 + [512] * 2)
+    scene = channel.scenario(slot_plans, 135, snr_db=10.0)
+    events = [(1700, SLOT_LENGTH, 2), (1700, *APPLY)]
+    cases.append(case("rate24_length_change", "S from 768 to 512 at slot 3, which drops slot 2 and cuts slot 1",
+                      registers(code, units=3), slot_plans, scene, events, spacing=RATE_SPACING))
+
+    # Apply in mid-traffic: code number, tap offset, loading and frame offset
+    new_code = 0x13579B
+    slot_plans = plans(code, [512] * 2) + plans(new_code, [512] * 2, first_slot=14)
+    scene = channel.scenario(slot_plans, 134, delays=(0, 1, 2), snr_db=10.0)
+    events = [(700, CODE_LO, new_code & 0xFFFF), (700, CODE_HI, new_code >> 16),
+              (700, FORMAT, 3 << 4), (700, LOADING, 0x0400), (700, FRAME_OFFSET, 12), (700, *APPLY)]
+    cases.append(case("rate24_apply", "Apply in slot 1 of code, tap offset 3, LOADING and FRAME_OFFSET 12, slots 14 and 0",
+                      registers(code, offset=1), slot_plans, scene, events, spacing=RATE_SPACING))
+
+    # Clipped outputs below the cap, with raised pivots
+    slot_plans = plans(code, short)
+    scene = channel.scenario(slot_plans, 416, delays=(0, 1, 2), snr_db=3.0, interferer_db=27.0,
+                             interferer_delays=(-1, 1))
+    cases.append(case("rate24_saturation", "Interferer 27 dB, tap offset 2, 112 clipped outputs and 4 raised pivots",
+                      registers(code, offset=2), slot_plans, scene, spacing=RATE_SPACING))
+
+    return cases
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -341,7 +401,7 @@ def main():
     arguments = parser.parse_args()
 
     rows = []
-    for item in build_cases():
+    for item in build_cases() + build_rate_cases():
         if arguments.names and item["name"] not in arguments.names:
             continue
         edges = None
@@ -350,7 +410,10 @@ def main():
         result = stream.run_stream(item["regs"], item["lines"], item["events"], edges)
         write_case(os.path.join(arguments.out, item["name"]), item, result)
         info = describe(item, result)
-        rows.append((item["name"], item["note"], info))
+        # The folder's table keeps to the 19 and 20 cycle cases, and the
+        # rate cases are listed with the testbench that plays them
+        if item["spacing"] != RATE_SPACING:
+            rows.append((item["name"], item["note"], info))
         print(f"{item['name']:<20} {info['lines']:6d} lines {info['outputs']:6d} outputs  slots {info['slots']}")
 
     if not arguments.names:
