@@ -631,6 +631,60 @@ clock-gate-test:
 	grep -q "never stopped or never ran: u_solver_gate:" $(GATE_CHECK)/stuck_logic/check.log
 
 # ----------------------------------------------------------------------------
+# Rate bench
+# ----------------------------------------------------------------------------
+
+# The cases of tests/cases/rate24_*, with words exactly 24 cycles apart as
+# the 92.16 MHz grade presents them, each in a run of its own
+RATE_BENCH  = $(BUILD)/rate_bench
+RATE_FAULTS = $(RATE_BENCH)/faults
+
+.PHONY: rate-bench rate-bench-test
+rate-bench:
+	tools/rate_bench.sh $(RATE_BENCH)/rtl
+
+# $(call rate_fault,FAULT,CASE,ERROR): the bench on the faulty copy in
+# FAULT must fail, with ERROR in the log of its run
+define rate_fault
+	status=0; \
+	tools/rate_bench.sh $(RATE_FAULTS)/$(1)/logs $(RATE_FAULTS)/$(1) $(2) > $(RATE_FAULTS)/$(1)/check.log 2>&1 || status=$$?; \
+	cat $(RATE_FAULTS)/$(1)/check.log; \
+	test $$status -eq 1
+	grep -q "$(3)" $(RATE_FAULTS)/$(1)/logs/$(2).log
+endef
+
+# The bench on six faulty copies of the vectors, one after the other: an
+# equalized value changed, a chip expected after a flush, a short input
+# file, a status value changed, an apply 4 lines before a strobe and a
+# missing case folder
+rate-bench-test:
+	rm -rf $(RATE_FAULTS)
+	mkdir -p $(RATE_FAULTS)/expect_value $(RATE_FAULTS)/extra_chip $(RATE_FAULTS)/short_input \
+	         $(RATE_FAULTS)/status_value $(RATE_FAULTS)/late_apply $(RATE_FAULTS)/missing_case
+	cp -r tests/cases/rate24_interferer $(RATE_FAULTS)/expect_value
+	sed -i '1001s/^\(..\)C/\1F/' $(RATE_FAULTS)/expect_value/rate24_interferer/expect.hex
+	test $$(diff tests/cases/rate24_interferer $(RATE_FAULTS)/expect_value/rate24_interferer | grep -c "^>") -eq 1
+	$(call rate_fault,expect_value,rate24_interferer,rate24_interferer output 1000: 04c0bf .*expected 04f0bf)
+	cp -r tests/cases/rate24_length_change $(RATE_FAULTS)/extra_chip
+	sed -i '1267p' $(RATE_FAULTS)/extra_chip/rate24_length_change/expect.hex
+	sed -i '2s/^000008F3$$/000008F4/' $(RATE_FAULTS)/extra_chip/rate24_length_change/counts.hex
+	test $$(diff tests/cases/rate24_length_change $(RATE_FAULTS)/extra_chip/rate24_length_change | grep -c "^>") -eq 2
+	$(call rate_fault,extra_chip,rate24_length_change,output 1267 (chip 499) due at edge [0-9]* did not come)
+	cp -r tests/cases/rate24_apply $(RATE_FAULTS)/short_input
+	sed -i '$$d' $(RATE_FAULTS)/short_input/rate24_apply/input.hex
+	$(call rate_fault,short_input,rate24_apply,input.hex does not hold the 2048 lines)
+	cp -r tests/cases/rate24_saturation $(RATE_FAULTS)/status_value
+	sed -i 's/^0D0003$$/0D0004/' $(RATE_FAULTS)/status_value/rate24_saturation/status.hex
+	test $$(diff tests/cases/rate24_saturation $(RATE_FAULTS)/status_value/rate24_saturation | grep -c "^>") -eq 1
+	$(call rate_fault,status_value,rate24_saturation,status read 0x0d gave 0x0003)
+	cp -r tests/cases/rate24_length_change $(RATE_FAULTS)/late_apply
+	sed -i 's/^000006A4/000008FC/' $(RATE_FAULTS)/late_apply/rate24_length_change/events.hex
+	test $$(diff tests/cases/rate24_length_change $(RATE_FAULTS)/late_apply/rate24_length_change | grep -c "^>") -eq 2
+	$(call rate_fault,late_apply,rate24_length_change,an apply meets the strobe at edge [0-9]* within 1 us)
+	$(call rate_fault,missing_case,rate24_workload,case rate24_workload: no counts.hex)
+	@echo "rate bench test: PASS: the bench failed on each of 6 faulty copies"
+
+# ----------------------------------------------------------------------------
 # Unit testbenches
 # ----------------------------------------------------------------------------
 

@@ -27,6 +27,7 @@ step() {
 step model        python3 model/test_model.py
 step units        make units
 step function     make function
+step rate_bench   make rate-bench
 step placement    make place
 step floorplan    make check
 step equivalence  make equivalence
