@@ -695,3 +695,149 @@ SRAM port's clock on its select in the ``buffer_ram`` and ``solver_ram``
 wrappers, and is the RTL freeze from release 1.2 on. It adds 16 gates and
 134 cells after synthesis, and leaves the function, the outline and the
 ports unchanged.
+
+92.16 MHz grade
+===============
+
+The 92.16 MHz grade runs the core at 24 cycles a chip. It is a new
+implementation on every layer, revision D, with revision B's outline, pins
+and budgets. The register clock, the scan clocks and every other target stay
+as they are, and one RTL serves both grades.
+
+Targets
+-------
+
+The targets of the grade are listed in the next table. The first group is the
+specification's, the second the block's own.
+
+==================================  ==========================================
+Item                                Target
+==================================  ==========================================
+``clk`` in func                     10.850 ns, uncertainty 0.05 / 0.4 ns
+``reg_clk`` in func                 40 ns
+Both clocks in shift and capture    50 ns
+Crossings and reset pins            within 10.850 ns
+``samp_*`` input delay              7.3 ns
+``eq_*`` output delay               6.7 ns
+``reg_*`` delays                    45% of the ``reg_clk`` period
+Cells                               at most 76,000
+Static IR drop                      at most 2.5% per rail
+Output delay                        at most 9,750 cycles
+Cycles per equalized chip           at most 19.5 in the sustained workload
+Die                                 3,030.02 x 2,026.40 um (revision B)
+clk insertion from the pin at ss    at most 3.5 ns at every sink
+Port register skew                  within 0.5 ns of the mean arrival
+Block's own workload power          at most 46.7 mW (38 mW x 92.16 / 75)
+Workload power at tt                at most 110.7 mW, with 8 mW a macro
+==================================  ==========================================
+
+The output delay stays at 8,736 cycles, so the chips leave 94.8 us after the
+slot's last chip instead of 116.5 us, and the ring bound of section 3.1 gets
+easier, because the next slot overwrites the ring at 24 cycles a chip.
+
+Stage budget
+------------
+
+The core period is 10.850 ns. After 0.4 ns of uncertainty, about 0.6 ns of
+clock-to-output, 0.5 ns of setup behind the scan multiplexer and the 5%
+derate, about 8.9 ns remains for logic and wire in one stage at ss, against
+11.3 ns at 13.333 ns. At 1.2 ns a full adder, one stage holds about seven
+full-adder delays instead of nine. A multiplier stage of the 75 MHz RTL that
+holds the operand selection and a partial-product tree in one cycle no
+longer fits.
+
+Paths at 10.850 ns before the RTL changes
+-----------------------------------------
+
+The RTL of release 1.4, with ``SATURATIONS`` counted on the register clock,
+was synthesized and placed at 10.850 ns on revision B's floorplan and pins
+(runs/, record grade_92mhz.rst). Before any repair, on ideal clocks and
+placement estimates, 302 endpoints missed, as the next table lists by
+unit and kind.
+
+=====================  ================================  ============  ===========
+Unit                   Path                              Below zero    Worst (ns)
+=====================  ================================  ============  ===========
+``u_lane``             Operand selection and multiplier  261           -1.455
+``u_solver.u_rsqrt``   Reciprocal square root multiply   5             -0.523
+``u_residual``         Code rotation multiplier          26            -0.268
+``u_fir``              FIR multiplier                    6             -0.188
+``u_solver``           Loading and pivot adder chain     2             -0.163
+``u_lane``             Product sum                       1             -0.042
+``u_estimator``        Despreading multiplier            1             -0.022
+=====================  ================================  ============  ===========
+
+The SRAM half-cycle reads (+2.33 ns), the clock-gate enables (more than
++3 ns), the crossings (+10.3 ns) and the ports (+2.19 ns at ``samp_*``,
++2.31 ns at ``eq_*``) met there. The flow's repair after the tree sized
+9,839 cells up and down and reached +0.60 ns at global routing, without
+overflow, and the same RTL routed to +0.511 ns at ss and +0.092 ns of hold
+at ff. Its clock insertion was 3.551 ns, over the limit, behind the
+estimator's gate, whose registers stand in two groups 1,650 um apart.
+
+RTL changes
+-----------
+
+Every stage that missed gets a pipeline register, so that each path meets
+with margin before repair and the repair does not buy the period with cell
+sizes. Each change keeps its unit's function and every memory's size. The
+port timing is fixed by the output timer, so a stage added inside the
+pipeline spends the margin of the slot schedule (section 3.1), not the
+output delay.
+
+.. RTL-CHANGES
+
+Floorplan
+---------
+
+Revision D keeps revision B's die (3,030.02 x 2,026.40 um), pins, pin order,
+edges and layers: ``samp_*`` on the west edge on met3, ``eq_*`` on the north
+edge on met2 from x = 2,859.13 um at a pitch of 4.60 um in the order
+``eq_valid``, ``eq_slot``, ``eq_i``, ``eq_q``, and the register port, clocks,
+reset and scan on the south edge on met2. ``make pins-check`` holds the pins
+of the final layout to revision B's table in the integration notes. The
+macro placement is kept, because no path of the trial ran through a macro
+beyond its half-cycle read, which met by 2.3 ns.
+
+The SRAM read data leaves the macro after the falling edge and is captured
+at the next rising edge, so a read has half a period, 5.425 ns, less the
+port gate's 0.33 to 0.40 ns. The kit's typical view gives the macros'
+falling-edge clock-to-data with the 10% derate, and the trial left 2.3 ns of
+that half cycle at placement, so the capture registers stay at the macro
+pins. The clock-gate enables settle within the cycle with more than 3 ns to
+spare. The crossings keep their two-stage synchronizers and are bounded to
+one core period of 10.850 ns. The I/O paths take revision B's budgets: an
+input register at the west pins has 10.850 - 7.3 - 0.4 ns less setup, about
+2.6 ns, for its wire, and an output register in the north-east region has
+10.850 - 6.7 - 0.4 ns less clock-to-output, about 3.2 ns.
+
+Clock tree
+----------
+
+The trunk of section 8 stays. A register gate whose registers form two
+groups more than 800 um apart gets a second gate with the same enables,
+placed in the farther group, so that each tree spans one group. In the
+trial that split the estimator's gate (409 and 1,119 registers, 1,653 um
+apart) and the FIR's (86 and 435), and the insertion fell from 3.551 to
+3.481 ns. The balancing buffer in front of each tap is a ``clkbuf_4`` in
+place of the ``clkbuf_2``, because the tap trees then carried the latest
+sinks.
+
+Spares, decap and expected figures
+----------------------------------
+
+Spares and decap follow sections 12 and 13 as in release 1.3. The decap
+is sized from the charge that one cycle switches, which the grade leaves as
+it is, since the same work takes the same energy a cycle, so the total stays
+at 1,454 pF. The figures that the plan expects are given in the next table.
+
+==========================================  ==============================
+Figure                                      Expected
+==========================================  ==============================
+Cells by synthesis, with scan registers     about 55,000
+func setup slack at ss                      0.3 ns or more
+clk insertion from the pin at ss            about 3.45 ns
+Block's own workload power                  about 42 mW (34.2 x 92.16 / 75)
+Output delay                                8,736 cycles
+Cycles per equalized chip                   19.5 (locked bench), 24 at the grade's input rate
+==========================================  ==============================

@@ -13,10 +13,10 @@ set ::keepout     $::env(MACRO_KEEPOUT)
 set ::trunk_cell  [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 
 # A gate delays its registers by about as much as this buffer, which stands
-# in front of each tap to balance the two kinds of branch. Its drive of 2
-# keeps the tap input's slew near half the limit at ss, where a drive of 1
-# read 0.79 ns
-set ::balance_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+# in front of each tap to balance the two kinds of branch. A drive of 1 read
+# 0.79 ns of slew at the tap input at ss. With a drive of 2 the tap trees
+# carried the latest sinks at 10.850 ns, and a drive of 4 took 0.04 ns off
+set ::balance_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 
 # A point moved out of every macro and its keep-out, to the nearest edge
 proc clear_of_macros {x y} {
@@ -149,6 +149,75 @@ proc drives_macro {inst} {
     }
   }
   return 0
+}
+
+# A register gate whose registers stand in two groups far apart gets a
+# second gate for the farther group, with the same enables. The estimator's
+# chip window sits at the west pins and its sums near the die centre,
+# 1,500 um apart, and one tree over both took eight levels below the gate
+set split_distance 800.0
+
+proc split_groups {iterms} {
+  set points [lmap iterm $iterms {iterm_xy $iterm}]
+  lassign [lindex [lsort -real -index 0 $points] 0] west_x west_y
+  lassign [lindex [lsort -real -index 0 $points] end] east_x east_y
+  for {set round 0} {$round < 10} {incr round} {
+    set west {}
+    set east {}
+    foreach iterm $iterms point $points {
+      lassign $point x y
+      if {abs($x - $west_x) + abs($y - $west_y) <= abs($x - $east_x) + abs($y - $east_y)} {
+        lappend west $iterm
+      } else {
+        lappend east $iterm
+      }
+    }
+    foreach side {west east} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm [set $side] {
+        lassign [iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [expr {max(1, [llength [set $side]])}]
+      set ${side}_x [expr {$sum_x / $count}]
+      set ${side}_y [expr {$sum_y / $count}]
+    }
+  }
+  return [list [expr {abs($west_x - $east_x) + abs($west_y - $east_y)}] $west $east]
+}
+
+foreach inst [$::block getInsts] {
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]] || [drives_macro $inst]} {
+    continue
+  }
+  set net    [[$inst findITerm GCLK] getNet]
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  lassign [split_groups $iterms] distance west east
+  if {$distance < $split_distance || [llength $west] < 50 || [llength $east] < 50} {
+    continue
+  }
+  set clone [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_east]
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set clone_net [odb::dbNet_create $::block [$net getName]_east]
+  $clone_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $clone_net
+  foreach iterm $east {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation {*}[$inst getLocation]
+  $clone setPlacementStatus PLACED
+  $clone setDoNotTouch [$inst isDoNotTouch]
+  puts [format "split %-36s %5d west, %5d east, %6.0f um apart" [$inst getName] [llength $west] [llength $east] $distance]
 }
 
 # Each other gate moves to the centre of its registers, so that its own tree
