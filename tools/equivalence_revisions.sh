@@ -75,16 +75,24 @@ echo "equivalence_revisions: netlists written in $(( $(date +%s) - start )) s"
 # Job
 # ----------------------------------------------------------------------------
 
-# Registers are paired by name, because the ECO renames none. Scan is held
-# off, so scan_out shows the last register of each chain in both designs.
-# Two clocks, so the pulse rule is off and crossings are unchecked here
+# Registers are paired by name, because the ECO renames none. The final
+# netlist against the placed one takes EQUIVALENCE_MODE=settled, because the
+# tree step adds copies of clock gates, which have no partner by name. Scan
+# is held off, so scan_out shows the last register of each chain in both
+# designs. Two clocks, so the pulse rule is off and crossings are unchecked
+mode=${EQUIVALENCE_MODE:-strict}
+if [ "$mode" = strict ]; then
+  pairing="registers: paired"
+else
+  pairing=""
+fi
 cat > job.yaml <<EOF
 input_paths: ['in/golden.v', 'in/candidate.v']
 verilog_design1_top: '$design'
 verilog_design2_top: '$design'
 liberty_files: [$(IFS=,; echo "${libraries[*]}")]
-mode: strict
-registers: paired
+mode: $mode
+$pairing
 clock: ['clk', 'reg_clk']
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
