@@ -394,7 +394,7 @@ equivalence: $(BUILD)/place/$(DESIGN).def
 # The final netlist against the placed one, registers paired by name. With
 # the placed netlist proved equal to the RTL, the final one is too
 equivalence-final: $(BUILD)/final/$(DESIGN).gds
-	$(call check_revisions,$(BUILD)/place/$(DESIGN).odb,$(BUILD)/final/$(DESIGN).odb,$(BUILD)/equivalence_final,$(SLOW_LIBS))
+	EQUIVALENCE_MODE=settled $(call check_revisions,$(BUILD)/place/$(DESIGN).odb,$(BUILD)/final/$(DESIGN).odb,$(BUILD)/equivalence_final,$(SLOW_LIBS))
 
 # clk insertion delay and port register skew of the final layout, extracted;
 # the placement estimate after the tree reads about 1.5 ns later
