@@ -379,7 +379,7 @@ pins-test: $(BUILD)/final/$(DESIGN).gds
 	mkdir -p $(PINS_CHECK)
 	awk '/^PINS /{pins = 1} /^END PINS/{pins = 0} \
 	  pins && /^ *- eq_slot /{moved = 1} \
-	  moved && / PLACED \(/{ $$(NF - 3) += 460; moved = 0 } { print }' \
+	  moved && / FIXED \(/{ $$(NF - 4) += 460; moved = 0 } { print }' \
 	  $(BUILD)/final/$(DESIGN).def > $(PINS_CHECK)/moved_pin.def
 	test $$(diff $(BUILD)/final/$(DESIGN).def $(PINS_CHECK)/moved_pin.def | grep -c "^>") -eq 1
 	$(PINS_TABLE) --def $(PINS_CHECK)/moved_pin.def | tail -n +3 > $(PINS_CHECK)/moved_pin.rst
