@@ -51,6 +51,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# The estimate leaves out the constraints' 5% late derate and the setup of
+# the scan registers swapped in after the floorplan, so paths that it just
+# meets missed by about 0.3 ns at placement
+set_layout_estimate -figures {derate 0.05}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
