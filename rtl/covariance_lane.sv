@@ -59,28 +59,51 @@ module covariance_lane
     end
   end
 
+  logic [RESIDUAL_W-1:0]    a_re_select;
+  logic [RESIDUAL_W-1:0]    a_im_select;
+  logic [RESIDUAL_W-1:0]    b_re_select;
+  logic [RESIDUAL_W-1:0]    b_im_select;
+
+  always_comb begin
+    a_re_select = win_e_re[first][0];
+    a_im_select = win_e_im[first][0];
+    b_re_select = '0;
+    b_im_select = '0;
+    for (int position = 0; position < TAPS; position++) begin
+      if (lag == 3'(position)) begin
+        b_re_select = win_e_re[second][position];
+        b_im_select = win_e_im[second][position];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Operands
+  // ----------------------------------------------------------------------------
+
+  // The operands are registered, so that the pass decode and the window
+  // multiplexer, whose select reaches every lane, stay out of the cycle of
+  // the multipliers.
+  logic [RESIDUAL_W-1:0]    a_re;
+  logic [RESIDUAL_W-1:0]    a_im;
   logic [RESIDUAL_W-1:0]    b_re;
   logic [RESIDUAL_W-1:0]    b_im;
-  logic signed [PART_W-1:0] a_re;
-  logic signed [PART_W-1:0] a_im;
+  logic signed [PART_W-1:0] a_re_wide;
+  logic signed [PART_W-1:0] a_im_wide;
   logic signed [PART_W-1:0] b_re_upper;
   logic signed [PART_W-1:0] b_re_lower;
   logic signed [PART_W-1:0] b_im_upper;
   logic signed [PART_W-1:0] b_im_lower;
 
-  always_comb begin
-    b_re = '0;
-    b_im = '0;
-    for (int position = 0; position < TAPS; position++) begin
-      if (lag == 3'(position)) begin
-        b_re = win_e_re[second][position];
-        b_im = win_e_im[second][position];
-      end
-    end
+  always_ff @(posedge clk) begin
+    a_re <= a_re_select;
+    a_im <= a_im_select;
+    b_re <= b_re_select;
+    b_im <= b_im_select;
   end
 
-  assign a_re       = PART_W'($signed(win_e_re[first][0]));
-  assign a_im       = PART_W'($signed(win_e_im[first][0]));
+  assign a_re_wide  = PART_W'($signed(a_re));
+  assign a_im_wide  = PART_W'($signed(a_im));
   assign b_re_upper = PART_W'($signed(b_re[RESIDUAL_W-1:HALF_W]));
   assign b_re_lower = PART_W'(b_re[HALF_W-1:0]);
   assign b_im_upper = PART_W'($signed(b_im[RESIDUAL_W-1:HALF_W]));
@@ -102,14 +125,14 @@ module covariance_lane
   logic signed [PART_W-1:0] re_im_lower;
 
   always_ff @(posedge clk) begin
-    re_re_upper <= a_re * b_re_upper;
-    re_re_lower <= a_re * b_re_lower;
-    im_im_upper <= a_im * b_im_upper;
-    im_im_lower <= a_im * b_im_lower;
-    im_re_upper <= a_im * b_re_upper;
-    im_re_lower <= a_im * b_re_lower;
-    re_im_upper <= a_re * b_im_upper;
-    re_im_lower <= a_re * b_im_lower;
+    re_re_upper <= a_re_wide * b_re_upper;
+    re_re_lower <= a_re_wide * b_re_lower;
+    im_im_upper <= a_im_wide * b_im_upper;
+    im_im_lower <= a_im_wide * b_im_lower;
+    im_re_upper <= a_im_wide * b_re_upper;
+    im_re_lower <= a_im_wide * b_re_lower;
+    re_im_upper <= a_re_wide * b_im_upper;
+    re_im_lower <= a_re_wide * b_im_lower;
   end
 
   // ----------------------------------------------------------------------------
@@ -131,10 +154,10 @@ module covariance_lane
   // Accumulator
   // ----------------------------------------------------------------------------
 
-  logic [1:0]       stage_valid;
-  logic [1:0]       stage_clear;
-  logic [1:0]       stage_last;
-  logic [1:0][1:0]  stage_pass;
+  logic [2:0]       stage_valid;
+  logic [2:0]       stage_clear;
+  logic [2:0]       stage_last;
+  logic [2:0][1:0]  stage_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,19 +168,19 @@ module covariance_lane
       acc_valid   <= 1'b0;
       acc_pass    <= '0;
     end else begin
-      stage_valid <= {stage_valid[0], valid};
-      stage_clear <= {stage_clear[0], clear};
-      stage_last  <= {stage_last[0], last};
-      stage_pass  <= {stage_pass[0], pass_index};
-      acc_valid   <= stage_valid[1] && stage_last[1];
-      acc_pass    <= stage_pass[1];
+      stage_valid <= {stage_valid[1:0], valid};
+      stage_clear <= {stage_clear[1:0], clear};
+      stage_last  <= {stage_last[1:0], last};
+      stage_pass  <= {stage_pass[1:0], pass_index};
+      acc_valid   <= stage_valid[2] && stage_last[2];
+      acc_pass    <= stage_pass[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      acc_re <= (stage_clear[1] ? '0 : acc_re) + ACC_W'(product_re);
-      acc_im <= (stage_clear[1] ? '0 : acc_im) + ACC_W'(product_im);
+    if (stage_valid[2]) begin
+      acc_re <= (stage_clear[2] ? '0 : acc_re) + ACC_W'(product_re);
+      acc_im <= (stage_clear[2] ? '0 : acc_im) + ACC_W'(product_im);
     end
   end
 

@@ -40,7 +40,7 @@ module residual_window
   localparam int PASSES       = (CORRELATIONS + LANES - 1) / LANES;
   localparam int COPIES       = (LANES + 1) / 2;
   localparam int READ_LATENCY = 3;
-  localparam int LANE_LATENCY = 3;
+  localparam int LANE_LATENCY = 4;
   localparam int CODE_START   = (READ_LATENCY > 2) ? READ_LATENCY - 2 : 0;
   localparam int READ_START   = (READ_LATENCY < 2) ? 2 - READ_LATENCY : 0;
   localparam int STREAM_TAIL  = (CODE_START > READ_START) ? CODE_START : READ_START;

@@ -39,7 +39,7 @@ SLOTS = [
 def pass_cycles(lanes, length_units, offset, slot_number):
     """Cycles from start to done, from the unit document."""
     passes = -(-CORRELATIONS // lanes)
-    return passes * (128 * length_units + offset // 2 + 5) + slot_number * length_units + 9
+    return passes * (128 * length_units + offset // 2 + 5) + slot_number * length_units + 10
 
 
 def signed_byte(value):
