@@ -46,7 +46,6 @@ module residual_window
   localparam int STREAM_TAIL  = (CODE_START > READ_START) ? CODE_START : READ_START;
   localparam int ROTATED_W    = 19;
   localparam int SUM_W        = 20;
-  localparam int CHIP_ENTRIES = 7;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -197,8 +196,8 @@ module residual_window
 
   // Each chip d = b j C is kept as (1 + j) rho with rho one of 1, -1, j, -j,
   // so every tap needs one signed term per part instead of two. rho is real
-  // when d_re equals d_im, and -j d_re otherwise. Entry 0 is the oldest chip,
-  // and an entry without its present bit is zero.
+  // when d_re equals d_im, and -j d_re otherwise. A chip outside the slot
+  // is zero.
   logic [10:0]             code_pair;
   logic                    symbol_bit;
   logic                    pair_present;
@@ -210,9 +209,12 @@ module residual_window
   logic [1:0]              entry_present;
   logic [1:0]              entry_negative;
   logic [1:0]              entry_real;
-  logic [CHIP_ENTRIES-1:0] chip_present;
-  logic [CHIP_ENTRIES-1:0] chip_negative;
-  logic [CHIP_ENTRIES-1:0] chip_real;
+  logic [1:0][ANTENNAS-1:0][TAPS-1:0] re_take_re;
+  logic [1:0][ANTENNAS-1:0][TAPS-1:0] re_take_im;
+  logic [1:0][ANTENNAS-1:0][TAPS-1:0] im_take_re;
+  logic [1:0][ANTENNAS-1:0][TAPS-1:0] im_take_im;
+  logic [1:0][ANTENNAS-1:0][TAPS-1:0] re_negate;
+  logic [1:0][ANTENNAS-1:0][TAPS-1:0] im_negate;
 
   always_comb begin
     symbol_bit = 1'b0;
@@ -246,15 +248,12 @@ module residual_window
     if (!rst_n) begin
       code_pair    <= '0;
       held_present <= 1'b0;
-      chip_present <= '0;
     end else if (load) begin
       code_pair    <= '0;
       held_present <= 1'b0;
-      chip_present <= '0;
     end else if (advance) begin
       code_pair    <= code_pair + 11'd1;
       held_present <= pair_present;
-      chip_present <= {entry_present, chip_present[CHIP_ENTRIES-1:2]};
     end
   end
 
@@ -262,8 +261,54 @@ module residual_window
     if (advance) begin
       held_negative <= pair_negative[1];
       held_real     <= pair_real[1];
-      chip_negative <= {entry_negative, chip_negative[CHIP_ENTRIES-1:2]};
-      chip_real     <= {entry_real, chip_real[CHIP_ENTRIES-1:2]};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Tap selects
+  // ----------------------------------------------------------------------------
+
+  // The flags of a chip are decoded into selects as it enters, and the
+  // selects shift with it. Select [c][a][k] serves tap k of chip c at antenna
+  // a, and each drives the 19 bits of one part. re_take_re equals im_take_im
+  // and re_take_im equals im_take_re on purpose, and the copies must not be
+  // merged, because one flag for all parts drove 76 loads.
+  function automatic logic [1:0][ANTENNAS-1:0][TAPS-1:0] shifted(
+      input logic [1:0][ANTENNAS-1:0][TAPS-1:0] select,
+      input logic [1:0]                         entry);
+    for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
+      shifted[1][antenna] = {select[1][antenna][TAPS-3:0], entry[0], entry[1]};
+      shifted[0][antenna] = {select[0][antenna][TAPS-3:0], select[1][antenna][0], entry[0]};
+    end
+  endfunction
+
+  logic [1:0] entry_negative_im;
+
+  assign entry_negative_im = ~(entry_real ^ entry_negative);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      re_take_re <= '0;
+      re_take_im <= '0;
+      im_take_re <= '0;
+      im_take_im <= '0;
+      re_negate  <= '0;
+      im_negate  <= '0;
+    end else if (load) begin
+      re_take_re <= '0;
+      re_take_im <= '0;
+      im_take_re <= '0;
+      im_take_im <= '0;
+      re_negate  <= '0;
+      im_negate  <= '0;
+    end else if (advance) begin
+      re_take_re <= shifted(re_take_re, entry_present & entry_real);
+      re_take_im <= shifted(re_take_im, entry_present & ~entry_real);
+      im_take_re <= shifted(im_take_re, entry_present & ~entry_real);
+      im_take_im <= shifted(im_take_im, entry_present & entry_real);
+      re_negate  <= shifted(re_negate, entry_present & entry_negative);
+      im_negate  <= shifted(im_negate, entry_present & entry_negative_im);
     end
   end
 
@@ -292,25 +337,21 @@ module residual_window
         carry_im = '0;
 
         for (int tap = 0; tap < TAPS; tap++) begin
-          logic                 present;
-          logic                 negative;
-          logic                 real_rho;
-          logic                 im_negative;
           logic [ROTATED_W-1:0] h_re_wide;
           logic [ROTATED_W-1:0] h_im_wide;
 
-          present     = chip_present[5 - tap + chip];
-          negative    = chip_negative[5 - tap + chip];
-          real_rho    = chip_real[5 - tap + chip];
-          im_negative = real_rho ? negative : ~negative;
-          h_re_wide   = ROTATED_W'($signed(h_re[antenna][tap]));
-          h_im_wide   = ROTATED_W'($signed(h_im[antenna][tap]));
+          h_re_wide = ROTATED_W'($signed(h_re[antenna][tap]));
+          h_im_wide = ROTATED_W'($signed(h_im[antenna][tap]));
 
           // h rho is d_re (h_re + j h_im) or d_re (h_im - j h_re)
-          sum_re   = sum_re + (((real_rho ? h_re_wide : h_im_wide) ^ {ROTATED_W{negative}}) & {ROTATED_W{present}});
-          sum_im   = sum_im + (((real_rho ? h_im_wide : h_re_wide) ^ {ROTATED_W{im_negative}}) & {ROTATED_W{present}});
-          carry_re = carry_re + {2'd0, present && negative};
-          carry_im = carry_im + {2'd0, present && im_negative};
+          sum_re   = sum_re + (((h_re_wide & {ROTATED_W{re_take_re[chip][antenna][tap]}})
+                              | (h_im_wide & {ROTATED_W{re_take_im[chip][antenna][tap]}}))
+                              ^ {ROTATED_W{re_negate[chip][antenna][tap]}});
+          sum_im   = sum_im + (((h_im_wide & {ROTATED_W{im_take_im[chip][antenna][tap]}})
+                              | (h_re_wide & {ROTATED_W{im_take_re[chip][antenna][tap]}}))
+                              ^ {ROTATED_W{im_negate[chip][antenna][tap]}});
+          carry_re = carry_re + {2'd0, re_negate[chip][antenna][tap]};
+          carry_im = carry_im + {2'd0, im_negate[chip][antenna][tap]};
         end
 
         rotated_re_next[chip][antenna] = sum_re + ROTATED_W'(carry_re);
