@@ -155,7 +155,9 @@ module covariance_lane
   // ----------------------------------------------------------------------------
 
   logic [2:0]       stage_valid;
-  logic [2:0]       stage_clear;
+  logic [1:0]       stage_clear;
+  logic             clear_re;
+  logic             clear_im;
   logic [2:0]       stage_last;
   logic [2:0][1:0]  stage_pass;
 
@@ -169,7 +171,7 @@ module covariance_lane
       acc_pass    <= '0;
     end else begin
       stage_valid <= {stage_valid[1:0], valid};
-      stage_clear <= {stage_clear[1:0], clear};
+      stage_clear <= {stage_clear[0], clear};
       stage_last  <= {stage_last[1:0], last};
       stage_pass  <= {stage_pass[1:0], pass_index};
       acc_valid   <= stage_valid[2] && stage_last[2];
@@ -177,11 +179,25 @@ module covariance_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      acc_re <= (stage_clear[2] ? '0 : acc_re) + ACC_W'(product_re);
-      acc_im <= (stage_clear[2] ? '0 : acc_im) + ACC_W'(product_im);
+  // One clear for each part, so that each drives 36 bits
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_re <= 1'b0;
+      clear_im <= 1'b0;
+    end else begin
+      clear_re <= stage_clear[1];
+      clear_im <= stage_clear[1];
     end
+  end
+
+  // The accumulators take no enable, which would put the multiplexer of a
+  // scan register with enable behind the adder. A pass reads the ring
+  // without a gap, and outside a pass the window head and so the products
+  // are zero.
+  always_ff @(posedge clk) begin
+    acc_re <= (clear_re ? '0 : acc_re) + ACC_W'(product_re);
+    acc_im <= (clear_im ? '0 : acc_im) + ACC_W'(product_im);
   end
 
 endmodule
