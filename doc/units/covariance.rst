@@ -117,6 +117,13 @@ r = (1 + j) sum in the residual stage. Negated terms enter the sums as
 ones' complement, and their carries are added once per sum. The result
 equals section 3.1 exactly.
 
+The flags of a chip (inside the slot, negated, rho real) are decoded into
+selects when the chip enters, and the selects shift with the chip. For each
+of the two sums they tell whether the term is h_re, whether it is h_im and
+whether it is negated. There is one copy for each chip of the pair, antenna
+and sum, so that a select drives the 19 bits of one sum. The copies are
+equal on purpose and are kept apart in synthesis.
+
 3.5 Intermediate widths
 -----------------------
 
@@ -166,20 +173,42 @@ pass.
 ================
 
 A lane selects its two operands by ``pass_index`` from its window copy,
-e_a(n) at position 0 and e_b(n - m) at position m, and forms
-e_a conj(e_b). The product takes two stages. The first forms the eight
-12 x 6 partial products from the upper and lower halves of e_b, and the
-second adds them into the 25-bit I and Q products. The accumulator loads
-the first product of a pass (``clear``) and adds the others. In the cycle
-after the last product, ``acc_valid`` is high for one cycle with the pass
-number on ``acc_pass``. Every lane flags its result in the same cycle.
+e_a(n) at position 0 and e_b(n - m) at position m, registers them and forms
+e_a conj(e_b). The product takes two more stages. The first forms the
+eight 12 x 6 partial products from the upper and lower halves of e_b, and
+the second adds them into the 25-bit I and Q products. The accumulator
+loads the first product of a pass (``clear``) and adds the others. It has
+no enable and adds a product in every cycle, because a pass reads the ring
+without a gap and the products outside a pass are zero, as position 0 of
+the window is. In the cycle after the last product, ``acc_valid`` is high
+for one cycle with the pass number on ``acc_pass``. Every lane flags its
+result in the same cycle.
 
-The bank holds the 23 results as 36-bit I and Q registers. The registers
-of pass p are clocked by a ``clock_gate`` of their own, which is opened by
-``acc_valid`` of lane 0 with ``acc_pass`` = p, so each register is written
-once per slot and needs no enable. ``scan_en`` opens every gate in scan
-shift. The read port returns correlation ``rd_index`` one cycle after the
-index, and zero for an index above 22.
+The bank holds the 23 results as 36-bit I and Q registers, in one group for
+each lane. Only the head register of a group reads its lane, so that an
+accumulator bit drives one bank register and not one for each pass. The
+groups are clocked by one ``clock_gate`` for each pass, opened by
+``acc_valid`` of lane 0. Gate 0 clocks the heads at the end of every pass.
+Gate p (p > 0) opens with ``acc_pass`` = p and clocks register p of every
+group, which takes the head while the head still holds the result of
+pass p - 1. A lane without a correlation in the last pass keeps its head in
+that pass. After the last pass the registers of lane l hold the results
+listed below, with P_l the passes in which lane l has a correlation.
+
+==========================  ==========================================
+Register of lane l          Correlation
+==========================  ==========================================
+Head                        (P_l - 1) ``LANES`` + l
+p, for p = 1 to P_l - 1     (p - 1) ``LANES`` + l
+==========================  ==========================================
+
+While the passes of a slot run, the bank holds a mix of old and new
+results, and it holds all 23 results of the slot from ``done`` on. The
+heads are written once per pass and the other registers once per slot, and
+none needs an enable but the heads of lanes without a correlation in the
+last pass. ``scan_en`` opens every gate in scan shift. The read port
+returns correlation ``rd_index`` one cycle after the index, and zero for an
+index above 22.
 
 6. Ports
 ========
@@ -266,10 +295,11 @@ Sum of h rho registered              3
 ``rd_data0``, ``rd_data1`` valid     3
 Residual register                    4
 Window (``win_valid``)               5
-Partial products                     6
-Products                             7
-Accumulator, ``acc_valid``           8
-Bank written, ``done``               9
+Operands                             6
+Partial products                     7
+Products                             8
+Accumulator, ``acc_valid``           9
+Bank written, ``done``               10
 ===================================  =====
 
 The regeneration runs a stage ahead of the ring data, because it needs
@@ -281,16 +311,18 @@ replay. The first pass jumps to the slot, so J = 2 + ``slot_number``
 chip-0 state, so J = 2. A pass then occupies S/2 + floor(offset / 2) + 3 + J
 cycles, and with ``start`` in cycle 0, ``done`` is high in cycle
 
-   P (S/2 + floor(offset / 2) + 5) + ``slot_number`` ``length_units`` + 9
+   P (S/2 + floor(offset / 2) + 5) + ``slot_number`` ``length_units`` + 10
 
-For a full slot at offset 5 this is 3,870 cycles in slot 0 and 4,010 cycles
-in slot 14 at 8 lanes, and 5,157 and 5,297 cycles at 6 lanes.
+For a full slot at offset 5 this is 3,871 cycles in slot 0 and 4,011 cycles
+in slot 14 at 8 lanes, and 5,158 and 5,298 cycles at 6 lanes. The lanes
+drain a pass while the next pass loads the code, so only the last pass of a
+slot waits for them.
 
 8. Reset
 ========
 
-``rst_n`` clears the pass control, ``busy``, the read address, the chip
-flags of the code, the valid pipeline and the lanes' flags. A pass in
+``rst_n`` clears the pass control, ``busy``, the read address, the tap
+selects, the valid pipeline and the lanes' flags. A pass in
 progress is abandoned, and the bank keeps its old contents. The residuals,
 the window, the sums, the lane datapath and the bank are not reset. The
 residual register is written with zero in every cycle without a read, so
@@ -312,18 +344,18 @@ It compares the 23 results with the reference model, checks the cycle
 count above, and resets the units in the middle of a pass. Sample writes
 to the ring go on beside every pass.
 
-The sizes below come from trial synthesis of each unit alone on the ss
-Liberty, with a 13.333 ns clock that every unit meets. They are cells
-before scan insertion, and the residual window is counted without its code
-replay (about 470 cells). The residual window grows with the number of
+The sizes below come from synthesis of each unit alone on the ss Liberty,
+with the 10.850 ns clock, which every unit meets. They are cells before
+scan insertion, and the residual window is counted without its code replay
+(617 cells and 147 flops). The residual window grows with the number of
 window copies, and the lane varies by a few tens of cells with its operand
 multiplexer.
 
 =====================  ========  ========  ========  ===========  =======
 Unit                   6 lanes   8 lanes   12 lanes  Area at 8    Flops
 =====================  ========  ========  ========  ===========  =======
-``residual_window``    5,870     6,120     6,720     62,150 µm²   1,022
-``covariance_lane``    2,330     2,300     2,400     21,470 µm²   279
-``covariance_bank``    2,580     2,580     2,570     42,080 µm²   1,728
-All units              22,420    27,100    38,030    276,010 µm²
+``residual_window``    5,741     6,086     6,693     64,870 µm²   1,147
+``covariance_lane``    2,565     2,602     2,595     23,709 µm²   333
+``covariance_bank``    2,804     2,874     2,936     44,055 µm²   1,728
+All units              23,935    29,776    40,769    298,597 µm²
 =====================  ========  ========  ========  ===========  =======
