@@ -11,8 +11,10 @@ each slot, measures the interference covariance of the slot, solves for 12
 MMSE-IRC weights and filters the buffered slot with them. Every slot leaves the
 block exactly 8,736 core cycles after its last chip entered it.
 
-The block has two clock domains. The core runs on ``clk`` at 75 MHz and the
-register port on ``reg_clk`` at 25 MHz. The clocks are asynchronous, and each
+The block has two clock domains. The core runs on ``clk`` at 75 MHz in
+revisions A to C and at 92.16 MHz in revision D, the 92.16 MHz grade, and the
+register port on ``reg_clk`` at 25 MHz. Every timing rule below is stated in
+cycles and holds at both core clocks. The clocks are asynchronous, and each
 has its own reset. Every number in this document that verification needs is
 given once, in the section that owns it.
 
@@ -38,7 +40,7 @@ are registered at the pins.
 ================  =====  ====  ========  ==============================================
 Port              Width  Dir   Clock     Function
 ================  =====  ====  ========  ==============================================
-``clk``           1      in              Core clock, 75 MHz (13.333 ns)
+``clk``           1      in              Core clock, 75 MHz (13.333 ns), or 92.16 MHz (10.850 ns)
 ``rst_n``         1      in    async     Core reset, active low
 ``samp_data``     32     in    clk       Sample word of both antennas
 ``samp_valid``    1      in    clk       ``samp_data`` holds a chip
@@ -90,8 +92,9 @@ is read only with ``samp_valid`` and marks chip 0 of a slot (the slot strobe).
 3.2 Spacing and overrun
 -----------------------
 
-The nominal chip rate of 3.84 Mchip/s is 19.53 cycles a chip, so a source
-normally presents words 19 and 20 cycles apart. A word sampled at edge t is
+The nominal chip rate of 3.84 Mchip/s is 19.53 cycles a chip at 75 MHz, so
+a source normally presents words 19 and 20 cycles apart, and 24 cycles a chip
+at 92.16 MHz. A word sampled at edge t is
 accepted when the previous accepted word was sampled at edge t - 19 or earlier.
 A word sampled sooner is dropped whole, strobe included, and counts one
 overrun (``OVERRUNS``). A dropped word does not move the reference, so the next
@@ -176,8 +179,10 @@ always does.
 -----------------
 
 The specification's limit from a slot's last chip to its first equalized chip
-is 500 chip periods (9,750 cycles). The block keeps 8,736 cycles (448 chip
-periods) in every slot, so it meets the limit with 1,014 cycles of margin.
+is 500 chip periods (9,750 cycles) at 75 MHz, and the 92.16 MHz grade keeps
+the same 9,750 cycles. The block keeps 8,736 cycles (448 chip periods at
+75 MHz, 364 at 92.16 MHz) in every slot, so it meets the limit with 1,014
+cycles of margin.
 
 5. Register port
 ================
