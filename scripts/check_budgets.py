@@ -2,10 +2,10 @@
 # check_budgets.py : revision B port budgets in its constraints
 # ----------------------------------------------------------------------------
 
-# The locked port entries match the sample and output ports first, so the
-# sign-off command holds revision B only to revision A's budgets. This script
-# reads the func mode's constraints of a configuration and requires the
-# tighter budgets of revision B there.
+# The func mode's constraints of a configuration must hold the tighter
+# budgets of revision B, which revision D keeps. Revision A's limits gave the
+# sign-off command only revision A's budgets, so this script read them from
+# the constraints themselves.
 
 import argparse
 import re
@@ -20,7 +20,7 @@ BUDGETS = {
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("config", help="sign-off configuration, e.g. signoff/roughy_irc_revb.toml")
+    parser.add_argument("config", help="sign-off configuration, e.g. signoff/roughy_irc_92mhz.toml")
     parser.add_argument("--mode", default="func")
     args = parser.parse_args()
 
