@@ -13,19 +13,13 @@ module reciprocal_sqrt (
   output logic signed [12:0] root_exponent
 );
 
-  typedef enum logic [3:0] {
+  // Each state holds one product in flight, four cycles long
+  typedef enum logic [2:0] {
     IDLE,
-    FIND,
     ALIGN,
-    SEED,
     SQUARE,
-    SQUARE_WAIT,
     SCALE,
-    SCALE_WAIT,
-    UPDATE,
-    UPDATE_WAIT,
-    STORE,
-    FINISH
+    UPDATE
   } state_t;
 
   state_t      state;
@@ -35,6 +29,8 @@ module reciprocal_sqrt (
   logic        [59:0] value_q;
   logic signed [12:0] exponent_q;
   logic        [5:0]  length;
+  logic        [5:0]  zeros;
+  logic signed [13:0] half_sum;
   logic        [17:0] mantissa;
   logic        [17:0] estimate;
 
@@ -65,38 +61,59 @@ module reciprocal_sqrt (
   // ----------------------------------------------------------------------------
 
   logic [5:0] length_next;
+  logic [5:0] zeros_next;
 
   always_comb begin
     length_next = 6'd0;
+    zeros_next  = 6'd60;
     for (int b = 0; b < 60; b++) begin
-      if (value_q[b]) begin
+      if (value[b]) begin
         length_next = 6'(b + 1);
+        zeros_next  = 6'(59 - b);
       end
     end
   end
 
-  logic signed [13:0] half_sum;
-  logic               odd;
-  logic        [59:0] aligned;
+  // The input registers follow the input in every cycle, so they hold the
+  // value of the start cycle in ALIGN
+  always_ff @(posedge clk) begin
+    value_q    <= value;
+    exponent_q <= exponent;
+    length     <= length_next;
+    zeros      <= zeros_next;
+    half_sum   <= 14'(signed'({1'b0, length})) + 14'(exponent_q) - 14'sd17;
+  end
 
-  assign half_sum = 14'(signed'({1'b0, length})) + 14'(exponent_q) - 14'sd17;
-  assign odd      = half_sum[0];
-  assign aligned  = value_q << (6'd60 - length);
+  logic        odd;
+  logic [59:0] aligned;
+  logic [17:0] mantissa_next;
+  logic [17:0] first_estimate;
+
+  assign odd            = ~(length[0] ^ exponent_q[0]);
+  assign aligned        = value_q << zeros;
+  assign mantissa_next  = odd ? aligned[59:42] : {1'b0, aligned[59:43]};
+  assign first_estimate = {1'b0, seed(mantissa_next[17:12]), 8'd0};
 
   // ----------------------------------------------------------------------------
-  // Multiplier, two stages
+  // Multiplier, three stages
   // ----------------------------------------------------------------------------
 
   logic [17:0] multiplicand;
   logic [17:0] multiplier;
-  logic [26:0] partial_low;
-  logic [26:0] partial_high;
+  logic [23:0] partial_low;
+  logic [23:0] partial_middle;
+  logic [23:0] partial_high;
+  logic [29:0] lower_sum;
+  logic [23:0] upper_partial;
   logic [35:0] product;
 
   always_ff @(posedge clk) begin
-    partial_low  <= multiplicand * multiplier[8:0];
-    partial_high <= multiplicand * multiplier[17:9];
-    product      <= 36'(partial_low) + (36'(partial_high) << 9);
+    partial_low    <= multiplicand * multiplier[5:0];
+    partial_middle <= multiplicand * multiplier[11:6];
+    partial_high   <= multiplicand * multiplier[17:12];
+    lower_sum      <= 30'(partial_low) + (30'(partial_middle) << 6);
+    upper_partial  <= partial_high;
+    product        <= 36'(lower_sum) + (36'(upper_partial) << 12);
   end
 
   // ----------------------------------------------------------------------------
@@ -104,8 +121,10 @@ module reciprocal_sqrt (
   // ----------------------------------------------------------------------------
 
   logic [19:0] correction;
+  logic        product_ready;
 
-  assign correction = 20'd196608 - 20'(product[35:17]);
+  assign correction    = 20'd196608 - 20'(product[35:17]);
+  assign product_ready = (wait_count == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,60 +133,34 @@ module reciprocal_sqrt (
       step       <= 1'b0;
       done       <= 1'b0;
     end else begin
-      done <= 1'b0;
+      done       <= (state == UPDATE) && step && (wait_count == 2'd2);
+      wait_count <= wait_count + 2'd1;
       case (state)
         IDLE: begin
           if (start) begin
-            state <= FIND;
+            state <= ALIGN;
           end
         end
-        FIND: begin
-          state <= ALIGN;
-        end
         ALIGN: begin
-          state <= SEED;
-        end
-        SEED: begin
-          step  <= 1'b0;
-          state <= SQUARE;
+          step       <= 1'b0;
+          wait_count <= 2'd0;
+          state      <= SQUARE;
         end
         SQUARE: begin
-          wait_count <= 2'd0;
-          state      <= SQUARE_WAIT;
-        end
-        SQUARE_WAIT: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd1) begin
+          if (product_ready) begin
             state <= SCALE;
           end
         end
         SCALE: begin
-          wait_count <= 2'd0;
-          state      <= SCALE_WAIT;
-        end
-        SCALE_WAIT: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd1) begin
+          if (product_ready) begin
             state <= UPDATE;
           end
         end
         UPDATE: begin
-          wait_count <= 2'd0;
-          state      <= UPDATE_WAIT;
-        end
-        UPDATE_WAIT: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd1) begin
-            state <= STORE;
+          if (product_ready) begin
+            step  <= 1'b1;
+            state <= step ? IDLE : SQUARE;
           end
-        end
-        STORE: begin
-          step  <= 1'b1;
-          state <= step ? FINISH : SQUARE;
-        end
-        FINISH: begin
-          done  <= 1'b1;
-          state <= IDLE;
         end
         default: begin
           state <= IDLE;
@@ -176,43 +169,44 @@ module reciprocal_sqrt (
     end
   end
 
-  // Operands and intermediate values
+  // Held values
+  always_ff @(posedge clk) begin
+    if (state == ALIGN) begin
+      mantissa <= mantissa_next;
+      estimate <= first_estimate;
+    end
+    if (state == SQUARE && wait_count == 2'd0 && !step) begin
+      root_exponent <= 13'(half_sum >>> 1);
+    end
+    if (state == UPDATE && product_ready) begin
+      estimate <= product[33:16];
+    end
+  end
+
+  // The operands load in every cycle. A product is read four cycles after its
+  // operands, so only those loaded in the last cycle of the one before count.
   always_ff @(posedge clk) begin
     case (state)
-      IDLE: begin
-        value_q    <= value;
-        exponent_q <= exponent;
-      end
-      FIND: begin
-        length <= length_next;
-      end
-      ALIGN: begin
-        root_exponent <= 13'(half_sum >>> 1);
-        mantissa      <= odd ? aligned[59:42] : {1'b0, aligned[59:43]};
-      end
-      SEED: begin
-        estimate <= {1'b0, seed(mantissa[17:12]), 8'd0};
-      end
       SQUARE: begin
-        multiplicand <= estimate;
-        multiplier   <= estimate;
-      end
-      SCALE: begin
         multiplicand <= mantissa;
         multiplier   <= product[34:17];
       end
-      UPDATE: begin
+      SCALE: begin
         multiplicand <= estimate;
         multiplier   <= {1'b0, correction[17:1]};
       end
-      STORE: begin
-        estimate <= product[33:16];
+      UPDATE: begin
+        multiplicand <= product[33:16];
+        multiplier   <= product[33:16];
       end
       default: begin
+        multiplicand <= first_estimate;
+        multiplier   <= first_estimate;
       end
     endcase
   end
 
-  assign root   = (estimate > 18'd131071) ? 17'd131071 : estimate[16:0];
+  // The last product stands in the product register in the cycle of done
+  assign root = product[33] ? 17'd131071 : product[32:16];
 
 endmodule
