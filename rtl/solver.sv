@@ -60,6 +60,13 @@ module solver
   localparam logic [3:0] TO_D00    = 4'd10;
   localparam logic [3:0] TO_D11    = 4'd11;
 
+  localparam logic [2:0] SHIFT_FIXED  = 3'd0;
+  localparam logic [2:0] SHIFT_SCALE  = 3'd1;
+  localparam logic [2:0] SHIFT_INIT   = 3'd2;
+  localparam logic [2:0] SHIFT_ROW    = 3'd3;
+  localparam logic [2:0] SHIFT_POWER  = 3'd4;
+  localparam logic [2:0] SHIFT_WEIGHT = 3'd5;
+
   localparam logic signed [12:0] ZERO_EXPONENT = -13'sd1024;
   localparam logic signed [12:0] LOWEST        = -13'sd4096;
 
@@ -173,11 +180,18 @@ module solver
   logic signed [12:0] y_max;
   logic signed [12:0] w_max;
   logic signed [12:0] row_max;
+  logic signed [12:0] row_exponent;
   logic signed [12:0] new_exponent;
   logic signed [12:0] top;
   logic        [4:0]  out_shift;
   logic        [29:0] ratio;
+  logic signed [12:0] power_offset;
+  logic signed [6:0]  power_shift;
   logic signed [12:0] power_exponent;
+  logic        [35:0] column_re;
+  logic        [35:0] column_im;
+  logic signed [13:0] weight_top;
+  logic               top_valid;
 
   // ----------------------------------------------------------------------------
   // Pipeline registers
@@ -201,9 +215,15 @@ module solver
 
   logic signed [35:0] bank_re;
   logic signed [35:0] bank_im;
+  logic signed [28:0] shifted_bank_re;
+  logic signed [28:0] shifted_bank_im;
   logic signed [36:0] init_re;
   logic signed [36:0] init_im;
 
+  logic signed [35:0] product_rr;
+  logic signed [35:0] product_ii;
+  logic signed [35:0] product_ri;
+  logic signed [35:0] product_ir;
   logic signed [36:0] product_re;
   logic signed [36:0] product_im;
   logic signed [41:0] aligned_re;
@@ -345,17 +365,11 @@ module solver
   // Exponent arithmetic for the next issue
   // ----------------------------------------------------------------------------
 
-  logic signed [12:0] exponent_row;
   logic signed [12:0] exponent_inner;
-  logic signed [13:0] row_scale;
-  logic signed [13:0] weight_shift;
   logic signed [12:0] power_max;
 
-  assign exponent_row   = exponents[row];
   assign exponent_inner = exponents[inner];
   assign power_max      = 13'(y_max <<< 1);
-  assign row_scale      = 14'(exponents[inner]) + 14'sd6 + 14'(signed'({1'b0, root_shift}));
-  assign weight_shift   = 14'sd18 + 14'(gain_exponent) - 14'(exponents[inner]) - 14'(signed'({1'b0, out_shift}));
 
   // ----------------------------------------------------------------------------
   // Sequencer
@@ -372,10 +386,12 @@ module solver
   logic [59:0] root_input;
   logic signed [12:0] root_input_exponent;
 
-  tag_t       issue;
-  logic       issue_read;
-  logic       issue_write;
-  logic [7:0] issue_address;
+  tag_t        issue;
+  logic signed [12:0] issue_exponent;
+  logic [2:0]  issue_kind;
+  logic        issue_read;
+  logic        issue_write;
+  logic [7:0]  issue_address;
   logic [31:0] issue_data;
 
   assign pipe_busy = tag_issue.active | tag_wait.active | tag_data.active
@@ -385,11 +401,13 @@ module solver
 
   // Issue decode
   always_comb begin
-    issue         = '0;
-    issue_read    = 1'b0;
-    issue_write   = 1'b0;
-    issue_address = 8'd0;
-    issue_data    = 32'd0;
+    issue          = '0;
+    issue_exponent = 13'sd0;
+    issue_kind     = SHIFT_FIXED;
+    issue_read     = 1'b0;
+    issue_write    = 1'b0;
+    issue_address  = 8'd0;
+    issue_data     = 32'd0;
     if (!drain && !write_request) begin
       case (state)
         SCAN: begin
@@ -405,7 +423,7 @@ module solver
           issue.bank_index = count[0] ? 5'd2 : 5'd0;
           issue.first      = 1'b1;
           issue.last       = 1'b1;
-          issue.distance   = 6'd6;
+          issue_exponent   = 13'sd6;
           issue.dest       = count[0] ? TO_D11 : TO_D00;
         end
         LOADING: begin
@@ -415,7 +433,7 @@ module solver
           issue.source_b = B_DELTA;
           issue.first    = 1'b1;
           issue.last     = 1'b1;
-          issue.distance = 6'd6;
+          issue_exponent = 13'sd6;
           issue.dest     = TO_LOAD;
         end
         ENTRY: begin
@@ -427,7 +445,7 @@ module solver
           issue.bank_diag  = entry_diag;
           issue.first      = 1'b1;
           issue.last       = (column == 4'd0);
-          issue.distance   = 6'd0;
+          issue_exponent   = 13'sd0;
           issue.dest       = (row == column) ? TO_DIAG : TO_COLUMN;
           issue.row        = row;
           issue.address    = 8'd80 + 8'(row);
@@ -445,7 +463,7 @@ module solver
           issue.conj_b   = 1'b1;
           issue.subtract = 1'b1;
           issue.last     = (inner == column - 4'd1);
-          issue.distance = 6'd0;
+          issue_exponent = 13'sd0;
           issue.dest     = (row == column) ? TO_DIAG : TO_COLUMN;
           issue.row      = row;
           issue.address  = 8'd80 + 8'(row);
@@ -459,7 +477,7 @@ module solver
           issue.source_b = B_THETA;
           issue.first    = 1'b1;
           issue.last     = 1'b1;
-          issue.distance = 6'd6;
+          issue_exponent = 13'sd6;
           issue.dest     = TO_BOUND;
         end
         ROOT_WRITE: begin
@@ -475,7 +493,8 @@ module solver
           issue.first    = 1'b1;
           issue.last     = 1'b1;
           issue.round    = 1'b1;
-          issue.distance = distance_of(row_scale + 14'sd5);
+          issue_exponent = exponent_inner;
+          issue_kind     = SHIFT_SCALE;
           issue.dest     = TO_WRITE;
           issue.address  = row_base(inner) + 8'(column);
           issue_read     = 1'b1;
@@ -496,13 +515,14 @@ module solver
           issue.dest     = TO_ROW;
           if (backward) begin
             issue.load_a   = 1'b1;
-            issue.distance = distance_of(14'(row_max) - 14'(exponent_row) + 14'sd15);
+            issue_exponent = row_exponent;
+            issue_kind     = SHIFT_INIT;
             issue_read     = 1'b1;
             issue_address  = 8'd96 + 8'(row);
           end else begin
             issue.source_a = A_H;
             issue.row      = row;
-            issue.distance = distance_of(14'(row_max) + 14'sd15);
+            issue_kind     = SHIFT_INIT;
           end
         end
         ROW_A: begin
@@ -518,7 +538,8 @@ module solver
           issue.conj_b   = backward;
           issue.subtract = 1'b1;
           issue.last     = backward ? (inner == 4'd11) : (inner == row - 4'd1);
-          issue.distance = distance_of(14'(row_max) - 14'(exponent_inner));
+          issue_exponent = exponent_inner;
+          issue_kind     = SHIFT_ROW;
           issue.dest     = TO_ROW;
           issue_read     = 1'b1;
           issue_address  = backward ? row_base(inner) + 8'(row) : 8'd96 + 8'(inner);
@@ -531,7 +552,7 @@ module solver
           issue.first    = 1'b1;
           issue.last     = 1'b1;
           issue.round    = 1'b1;
-          issue.distance = 6'd22;
+          issue_exponent = 13'sd22;
           issue.dest     = TO_WRITE;
           issue.address  = (backward ? 8'd112 : 8'd96) + 8'(row);
         end
@@ -548,7 +569,8 @@ module solver
           issue.conj_b   = 1'b1;
           issue.first    = (inner == 4'd0);
           issue.last     = (inner == 4'd11);
-          issue.distance = distance_of(14'(power_max) - 14'(exponent_inner <<< 1));
+          issue_exponent = exponent_inner;
+          issue_kind     = SHIFT_POWER;
           issue.dest     = TO_POWER;
           issue_read     = 1'b1;
           issue_address  = 8'd96 + 8'(inner);
@@ -560,7 +582,7 @@ module solver
           issue.source_b = B_RECIP;
           issue.first    = 1'b1;
           issue.last     = 1'b1;
-          issue.distance = 6'd6;
+          issue_exponent = 13'sd6;
           issue.dest     = TO_RATIO;
         end
         TOP: begin
@@ -570,7 +592,7 @@ module solver
           issue.source_b = B_GAIN;
           issue.first    = 1'b1;
           issue.last     = 1'b1;
-          issue.distance = 6'd6;
+          issue_exponent = 13'sd6;
           issue.dest     = TO_TOP;
           issue.row      = inner;
           issue_read     = 1'b1;
@@ -584,7 +606,8 @@ module solver
           issue.first    = 1'b1;
           issue.last     = 1'b1;
           issue.round    = 1'b1;
-          issue.distance = distance_of((weight_shift < 14'sd1 ? 14'sd1 : weight_shift) + 14'sd5);
+          issue_exponent = exponent_inner;
+          issue_kind     = SHIFT_WEIGHT;
           issue.dest     = TO_WRITE;
           issue.address  = 8'd240 + 8'(inner);
           issue_read     = 1'b1;
@@ -606,29 +629,36 @@ module solver
 
   assign advance = !drain && !write_request;
 
-  // Exponent and bound values computed between steps
+  // Values computed between steps
   logic        [5:0]  theta_length;
   logic        [4:0]  theta_drop;
-  logic        [35:0] pivot_magnitude;
-  logic        [59:0] pivot_floor;
-  logic signed [13:0] row_exponent_next;
   logic signed [13:0] shift_choice;
-  logic signed [13:0] weight_top;
-  logic signed [12:0] gain_input_exponent;
-
-  assign theta_length      = length_of({6'd0, theta});
-  assign theta_drop        = (theta_length > 6'd17) ? 5'(theta_length - 6'd17) : 5'd0;
-  assign pivot_magnitude   = magnitude(pivot_diag);
-  assign pivot_floor       = (bound > 60'(lambda)) ? bound : 60'(lambda);
-  assign row_exponent_next = 14'(row_max) + 14'sd11 - 14'(norm_shift) - 14'(signed'({1'b0, root_shift}));
-  assign weight_top        = 14'(signed'({1'b0, count_bits})) + 14'(exponents[term_count.row]);
-  assign shift_choice      = 14'sd33 + 14'(gain_exponent) - 14'(top);
   logic signed [28:0] diagonal_max;
   logic        [29:0] diagonal_sum;
+  logic        [35:0] pivot_magnitude;
+  logic        [59:0] pivot_floor;
+  logic signed [13:0] row_offset;
+  logic signed [13:0] row_exponent_next;
 
+  assign theta_length = length_of({6'd0, theta});
+  assign shift_choice = 14'sd33 + 14'(gain_exponent) - 14'(top);
   assign diagonal_max = (diag0 > diag1) ? diag0 : diag1;
-  assign diagonal_sum = (diagonal_max < 0 ? 30'd0 : 30'(diagonal_max)) + 30'(lambda);
-  assign gain_input_exponent = 13'(power_max - 13'(norm_shift) - 13'(scale) - 13'sd33);
+
+  // These registers follow their inputs in every cycle. Each input settles at
+  // least two cycles before the step that reads the result, because a drain
+  // or a memory read lies between them.
+  always_ff @(posedge clk) begin
+    delta             <= 17'((30'(diag0) + 30'(diag1)) >>> 13);
+    diagonal_sum      <= (diagonal_max < 0 ? 30'd0 : 30'(diagonal_max)) + 30'(lambda);
+    theta_drop        <= (theta_length > 6'd17) ? 5'(theta_length - 6'd17) : 5'd0;
+    theta_top         <= 17'(theta >> theta_drop);
+    bound_shift       <= 7'(signed'({1'b0, theta_drop, 1'b0})) - 7'(signed'({2'b0, gamma_bits}));
+    pivot_magnitude   <= magnitude(pivot_diag);
+    pivot_floor       <= (bound > 60'(lambda)) ? bound : 60'(lambda);
+    row_offset        <= 14'(row_max) + 14'sd11 - 14'(signed'({1'b0, root_shift}));
+    row_exponent_next <= 14'(row_offset) - 14'(norm_shift);
+    power_exponent    <= 13'(power_offset - 13'(power_shift));
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -868,9 +898,6 @@ module solver
 
     if (!drain) begin
       case (state)
-        LOADING: begin
-          delta <= 17'((30'(diag0) + 30'(diag1)) >>> 13);
-        end
         GAMMA: begin
           gamma_bits <= 5'(length_of(42'(diagonal_sum)));
           theta      <= 36'd0;
@@ -878,10 +905,6 @@ module solver
         end
         SCALE, ROOT_WRITE: begin
           theta <= 36'd0;
-        end
-        BOUND: begin
-          theta_top   <= 17'(theta >> theta_drop);
-          bound_shift <= 7'(signed'({1'b0, theta_drop, 1'b0})) - 7'(signed'({2'b0, gamma_bits}));
         end
         PIVOT: begin
           pivot <= (pivot_floor > 60'(pivot_magnitude)) ? pivot_floor : 60'(pivot_magnitude);
@@ -893,8 +916,11 @@ module solver
           end
         end
         ROW_ROOT: begin
+          row_exponent <= exponents[row];
+        end
+        ROW_INIT: begin
           if (backward) begin
-            row_max <= (14'(exponents[row]) - 14'sd15 > 14'(w_max)) ? 13'(exponents[row] - 13'sd15) : w_max;
+            row_max <= (14'(row_exponent) - 14'sd15 > 14'(w_max)) ? 13'(row_exponent - 13'sd15) : w_max;
           end else begin
             row_max <= (y_max > -13'sd15) ? y_max : -13'sd15;
           end
@@ -917,9 +943,14 @@ module solver
           top           <= LOWEST;
           gain_root     <= 17'd0;
           gain_exponent <= 13'sd0;
+          power_offset  <= 13'(power_max - 13'(scale) - 13'sd33);
         end
         RATIO: begin
-          power_exponent <= gain_input_exponent;
+          power_shift <= norm_shift;
+        end
+        // The gain root takes its input through the pivot register
+        GAIN: begin
+          pivot <= 60'(ratio);
         end
         GAIN_WAIT: begin
           if (root_done) begin
@@ -940,17 +971,6 @@ module solver
       case (term_result.dest)
         TO_DIAG: begin
           pivot_diag <= 36'(acc_re >>> 6);
-        end
-        TO_COLUMN: begin
-          if (magnitude(36'(acc_re >>> 6)) > theta) begin
-            if (magnitude(36'(acc_im >>> 6)) > magnitude(36'(acc_re >>> 6))) begin
-              theta <= magnitude(36'(acc_im >>> 6));
-            end else begin
-              theta <= magnitude(36'(acc_re >>> 6));
-            end
-          end else if (magnitude(36'(acc_im >>> 6)) > theta) begin
-            theta <= magnitude(36'(acc_im >>> 6));
-          end
         end
         TO_BOUND: begin
           if (bound_shift < 0) begin
@@ -992,14 +1012,40 @@ module solver
       diag1 <= 29'(init_re);
     end
 
+    // Largest part below the diagonal, from the magnitudes of the count stage
+    if (term_count.valid && term_count.dest == TO_COLUMN) begin
+      if (column_re > theta) begin
+        if (column_im > column_re) begin
+          theta <= column_im;
+        end else begin
+          theta <= column_re;
+        end
+      end else if (column_im > theta) begin
+        theta <= column_im;
+      end
+    end
+
     // Normalized column entries and the largest weight
     if (term_norm.valid && term_norm.dest == TO_COLUMN) begin
       exponents[term_norm.row] <= 13'(norm_shift);
     end
-    if (term_count.valid && term_count.dest == TO_TOP && count_bits != 6'd0) begin
-      if (weight_top > 14'(top)) begin
-        top <= 13'(weight_top);
-      end
+    if (top_valid && weight_top > 14'(top)) begin
+      top <= 13'(weight_top);
+    end
+  end
+
+  // Column magnitudes and weight exponents, one stage behind the accumulator
+  always_ff @(posedge clk) begin
+    column_re  <= magnitude(36'(acc_re >>> 6));
+    column_im  <= magnitude(36'(acc_im >>> 6));
+    weight_top <= 14'(signed'({1'b0, count_bits})) + 14'(exponents[term_count.row]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_valid <= 1'b0;
+    end else begin
+      top_valid <= term_count.valid && term_count.dest == TO_TOP && count_bits != 6'd0;
     end
   end
 
@@ -1007,7 +1053,7 @@ module solver
   // Reciprocal square root
   // ----------------------------------------------------------------------------
 
-  assign root_input          = (state == GAIN_WAIT) ? 60'(ratio) : pivot;
+  assign root_input          = pivot;
   assign root_input_exponent = (state == GAIN_WAIT) ? power_exponent : 13'sd0;
 
   reciprocal_sqrt u_rsqrt (
@@ -1025,6 +1071,47 @@ module solver
   // Port 0 and the tag pipeline
   // ----------------------------------------------------------------------------
 
+  // The issue passes on the exponent that it read. The next stage forms the
+  // alignment shift and the one after limits it, which keeps the exponent
+  // sums off the issue path. Their other operands stay fixed through the loop
+  // that issues them, and the row maximum is set in the cycle of its issue.
+  logic signed [12:0] exponent_issue;
+  logic [2:0]         kind_issue;
+  logic signed [13:0] shift_next;
+  logic signed [13:0] shift_wait;
+  logic               weight_wait;
+  logic signed [13:0] shift_limited;
+  tag_t               tag_placed;
+
+  always_comb begin
+    case (kind_issue)
+      SHIFT_SCALE: begin
+        shift_next = 14'(exponent_issue) + 14'sd11 + 14'(signed'({1'b0, root_shift}));
+      end
+      SHIFT_INIT: begin
+        shift_next = 14'(row_max) - 14'(exponent_issue) + 14'sd15;
+      end
+      SHIFT_ROW: begin
+        shift_next = 14'(row_max) - 14'(exponent_issue);
+      end
+      SHIFT_POWER: begin
+        shift_next = 14'(power_max) - 14'(exponent_issue <<< 1);
+      end
+      SHIFT_WEIGHT: begin
+        shift_next = 14'sd18 + 14'(gain_exponent) - 14'(exponent_issue) - 14'(signed'({1'b0, out_shift}));
+      end
+      default: begin
+        shift_next = 14'(exponent_issue);
+      end
+    endcase
+  end
+
+  always_comb begin
+    shift_limited       = weight_wait ? 14'((shift_wait < 14'sd1 ? 14'sd1 : shift_wait) + 14'sd5) : shift_wait;
+    tag_placed          = tag_wait;
+    tag_placed.distance = distance_of(shift_limited);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_en    <= 1'b0;
@@ -1037,8 +1124,16 @@ module solver
       ram_write <= write_request | issue_write;
       tag_issue <= issue;
       tag_wait  <= tag_issue;
-      tag_data  <= tag_wait;
+      tag_data  <= tag_placed;
     end
+  end
+
+  // Shift values load in every cycle and need no reset
+  always_ff @(posedge clk) begin
+    exponent_issue <= issue_exponent;
+    kind_issue     <= issue_kind;
+    shift_wait     <= shift_next;
+    weight_wait    <= (kind_issue == SHIFT_WEIGHT);
   end
 
   always_ff @(posedge clk) begin
@@ -1077,13 +1172,9 @@ module solver
           next_a_re = 18'(desc.loading);
           next_a_im = 18'sd0;
         end
-        A_MEMORY: begin
-          next_a_re = operand_a_re;
-          next_a_im = operand_a_im;
-        end
         default: begin
-          next_a_re = operand_a_re;
-          next_a_im = operand_a_im;
+          next_a_re = staged_a_re;
+          next_a_im = staged_a_im;
         end
       endcase
     end
@@ -1120,27 +1211,34 @@ module solver
           next_b_re = 18'(theta_top);
           next_b_im = 18'sd0;
         end
-        B_MEMORY: begin
-          next_b_re = operand_b_re;
-          next_b_im = operand_b_im;
-        end
         default: begin
-          next_b_re = operand_b_re;
-          next_b_im = operand_b_im;
         end
       endcase
     end
   end
 
+  // The operands load in every cycle, and only a launched term reads them.
+  // The first word of a product pair waits in the staging register for the
+  // second read. Every conjugated operand is a memory word, so its negation
+  // is formed from the read data ahead of the source select.
+  logic signed [17:0] staged_a_re;
+  logic signed [17:0] staged_a_im;
+  logic signed [17:0] memory_im_negated;
+
+  assign memory_im_negated = -18'(signed'(ram_rdata[31:16]));
+
   always_ff @(posedge clk) begin
-    if (tag_data.load_a || (tag_data.launch && !tag_data.bank_read)) begin
-      operand_a_re <= next_a_re;
-      operand_a_im <= next_a_im;
+    if (tag_data.load_a) begin
+      staged_a_re <= next_a_re;
+      staged_a_im <= next_a_im;
     end
-    if (tag_data.load_b || (tag_data.launch && !tag_data.bank_read)) begin
-      operand_b_re <= next_b_re;
-      operand_b_im <= tag_data.conj_b ? -next_b_im : next_b_im;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_a_re <= next_a_re;
+    operand_a_im <= next_a_im;
+    operand_b_re <= next_b_re;
+    operand_b_im <= tag_data.conj_b ? memory_im_negated : next_b_im;
   end
 
   // ----------------------------------------------------------------------------
@@ -1198,22 +1296,37 @@ module solver
   // Matrix entry from the bank
   // ----------------------------------------------------------------------------
 
-  logic bank_conj_q;
-  logic bank_diag_q;
+  logic       bank_conj_q;
+  logic       bank_diag_q;
+  logic       shifted_conj;
+  logic       shifted_diag;
+  logic [5:0] bank_distance;
   logic signed [63:0] bank_shift_re;
   logic signed [63:0] bank_shift_im;
 
-  assign bank_shift_re = (64'(bank_re) <<< 28) >>> (6'd28 - 6'(scale));
-  assign bank_shift_im = (64'(bank_im) <<< 28) >>> (6'd28 - 6'(scale));
+  assign bank_shift_re = (64'(bank_re) <<< 28) >>> bank_distance;
+  assign bank_shift_im = (64'(bank_im) <<< 28) >>> bank_distance;
 
+  // The scale is set two cycles before the first bank word reaches this stage
   always_ff @(posedge clk) begin
-    bank_re     <= signed'(rd_re);
-    bank_im     <= signed'(rd_im);
-    bank_conj_q <= term_operand.init && tag_conj_at_operand;
-    bank_diag_q <= term_operand.init && tag_diag_at_operand;
-    init_re     <= 37'(signed'(bank_shift_re[28:0])) + (bank_diag_q ? 37'(lambda) : 37'sd0);
-    init_im     <= bank_diag_q ? 37'sd0 : (bank_conj_q ? -37'(signed'(bank_shift_im[28:0])) : 37'(signed'(bank_shift_im[28:0])));
+    bank_distance <= 6'd28 - 6'(scale);
   end
+
+  // Read, then scale, then load and conjugate beside the complex sum in the
+  // alignment stage
+  always_ff @(posedge clk) begin
+    bank_re         <= signed'(rd_re);
+    bank_im         <= signed'(rd_im);
+    bank_conj_q     <= term_operand.init && tag_conj_at_operand;
+    bank_diag_q     <= term_operand.init && tag_diag_at_operand;
+    shifted_bank_re <= bank_shift_re[28:0];
+    shifted_bank_im <= bank_shift_im[28:0];
+    shifted_conj    <= bank_conj_q;
+    shifted_diag    <= bank_diag_q;
+  end
+
+  assign init_re = 37'(shifted_bank_re) + (shifted_diag ? 37'(lambda) : 37'sd0);
+  assign init_im = shifted_diag ? 37'sd0 : (shifted_conj ? -37'(shifted_bank_im) : 37'(shifted_bank_im));
 
   always_ff @(posedge clk) begin
     tag_conj_at_operand <= tag_data.bank_conj;
@@ -1221,66 +1334,83 @@ module solver
   end
 
   // ----------------------------------------------------------------------------
-  // Complex multiplier, two stages
+  // Complex multiplier, two stages and the sum in the alignment stage
   // ----------------------------------------------------------------------------
 
-  logic signed [26:0] partial_rr_low;
-  logic signed [26:0] partial_rr_high;
-  logic signed [26:0] partial_ii_low;
-  logic signed [26:0] partial_ii_high;
-  logic signed [26:0] partial_ri_low;
-  logic signed [26:0] partial_ri_high;
-  logic signed [26:0] partial_ir_low;
-  logic signed [26:0] partial_ir_high;
+  logic signed [23:0] partial_rr_low;
+  logic signed [23:0] partial_rr_middle;
+  logic signed [23:0] partial_rr_high;
+  logic signed [23:0] partial_ii_low;
+  logic signed [23:0] partial_ii_middle;
+  logic signed [23:0] partial_ii_high;
+  logic signed [23:0] partial_ri_low;
+  logic signed [23:0] partial_ri_middle;
+  logic signed [23:0] partial_ri_high;
+  logic signed [23:0] partial_ir_low;
+  logic signed [23:0] partial_ir_middle;
+  logic signed [23:0] partial_ir_high;
 
+  // Partial products over six-bit slices of the second operand
   always_ff @(posedge clk) begin
-    partial_rr_low  <= operand_a_re * signed'({1'b0, operand_b_re[8:0]});
-    partial_rr_high <= operand_a_re * signed'(operand_b_re[17:9]);
-    partial_ii_low  <= operand_a_im * signed'({1'b0, operand_b_im[8:0]});
-    partial_ii_high <= operand_a_im * signed'(operand_b_im[17:9]);
-    partial_ri_low  <= operand_a_re * signed'({1'b0, operand_b_im[8:0]});
-    partial_ri_high <= operand_a_re * signed'(operand_b_im[17:9]);
-    partial_ir_low  <= operand_a_im * signed'({1'b0, operand_b_re[8:0]});
-    partial_ir_high <= operand_a_im * signed'(operand_b_re[17:9]);
+    partial_rr_low    <= operand_a_re * signed'({1'b0, operand_b_re[5:0]});
+    partial_rr_middle <= operand_a_re * signed'({1'b0, operand_b_re[11:6]});
+    partial_rr_high   <= operand_a_re * signed'(operand_b_re[17:12]);
+    partial_ii_low    <= operand_a_im * signed'({1'b0, operand_b_im[5:0]});
+    partial_ii_middle <= operand_a_im * signed'({1'b0, operand_b_im[11:6]});
+    partial_ii_high   <= operand_a_im * signed'(operand_b_im[17:12]);
+    partial_ri_low    <= operand_a_re * signed'({1'b0, operand_b_im[5:0]});
+    partial_ri_middle <= operand_a_re * signed'({1'b0, operand_b_im[11:6]});
+    partial_ri_high   <= operand_a_re * signed'(operand_b_im[17:12]);
+    partial_ir_low    <= operand_a_im * signed'({1'b0, operand_b_re[5:0]});
+    partial_ir_middle <= operand_a_im * signed'({1'b0, operand_b_re[11:6]});
+    partial_ir_high   <= operand_a_im * signed'(operand_b_re[17:12]);
   end
 
+  // Four real products
   always_ff @(posedge clk) begin
-    product_re <= (37'(partial_rr_high) <<< 9) + 37'(partial_rr_low)
-                - (37'(partial_ii_high) <<< 9) - 37'(partial_ii_low);
-    product_im <= (37'(partial_ri_high) <<< 9) + 37'(partial_ri_low)
-                + (37'(partial_ir_high) <<< 9) + 37'(partial_ir_low);
+    product_rr <= (36'(partial_rr_high) <<< 12) + (36'(partial_rr_middle) <<< 6) + 36'(partial_rr_low);
+    product_ii <= (36'(partial_ii_high) <<< 12) + (36'(partial_ii_middle) <<< 6) + 36'(partial_ii_low);
+    product_ri <= (36'(partial_ri_high) <<< 12) + (36'(partial_ri_middle) <<< 6) + 36'(partial_ri_low);
+    product_ir <= (36'(partial_ir_high) <<< 12) + (36'(partial_ir_middle) <<< 6) + 36'(partial_ir_low);
   end
 
   // ----------------------------------------------------------------------------
   // Alignment and accumulator
   // ----------------------------------------------------------------------------
 
+  // A subtracted term leaves the alignment inverted, and the accumulator adds
+  // the carry that completes its negation
+  logic               negate_next;
   logic signed [42:0] widened_re;
   logic signed [42:0] widened_im;
 
-  assign widened_re = {(term_product.init ? init_re : product_re), 6'd0};
-  assign widened_im = {(term_product.init ? init_im : product_im), 6'd0};
+  assign product_re  = 37'(product_rr) - 37'(product_ii);
+  assign product_im  = 37'(product_ri) + 37'(product_ir);
+  assign negate_next = term_product.subtract & ~term_product.round;
+  assign widened_re  = {(term_product.init ? init_re : product_re), 6'd0};
+  assign widened_im  = {(term_product.init ? init_im : product_im), 6'd0};
 
   always_ff @(posedge clk) begin
-    aligned_re <= 42'(widened_re >>> term_product.distance);
-    aligned_im <= 42'(widened_im >>> term_product.distance);
+    aligned_re <= 42'(widened_re >>> term_product.distance) ^ {42{negate_next}};
+    aligned_im <= 42'(widened_im >>> term_product.distance) ^ {42{negate_next}};
   end
+
+  // One adder serves every case: a first or rounded term starts from zero, a
+  // subtracted term enters inverted with a carry, and rounding adds one
+  logic               restart;
+  logic               carry;
+  logic signed [41:0] sum_re;
+  logic signed [41:0] sum_im;
+
+  assign restart = term_aligned.first | term_aligned.round;
+  assign carry   = term_aligned.subtract | term_aligned.round;
+  assign sum_re  = (restart ? 42'sd0 : acc_re) + aligned_re + 42'(carry);
+  assign sum_im  = (restart ? 42'sd0 : acc_im) + aligned_im + 42'(carry);
 
   always_ff @(posedge clk) begin
     if (term_aligned.valid) begin
-      if (term_aligned.round) begin
-        acc_re <= (aligned_re + 42'sd1) >>> 1;
-        acc_im <= (aligned_im + 42'sd1) >>> 1;
-      end else if (term_aligned.first) begin
-        acc_re <= term_aligned.subtract ? -aligned_re : aligned_re;
-        acc_im <= term_aligned.subtract ? -aligned_im : aligned_im;
-      end else if (term_aligned.subtract) begin
-        acc_re <= acc_re - aligned_re;
-        acc_im <= acc_im - aligned_im;
-      end else begin
-        acc_re <= acc_re + aligned_re;
-        acc_im <= acc_im + aligned_im;
-      end
+      acc_re <= term_aligned.round ? (sum_re >>> 1) : sum_re;
+      acc_im <= term_aligned.round ? (sum_im >>> 1) : sum_im;
     end
   end
 
