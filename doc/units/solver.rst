@@ -353,13 +353,47 @@ narrowband interferer with lags of 1.00 and 1.02).
 ------------
 
 One complex multiplier serves every product. Its operands are 18-bit
-signed, and it takes two stages: the first forms the partial products of
-the upper and lower nine bits of the second operand, and the second adds
-them into the real and imaginary parts. An alignment stage applies
-term(P, e) and also serves rounding, because rnd(P, k) equals
-(shift(P, 1 - k) + 1) >> 1, with the increment and shift in the
-accumulator stage. The accumulator stage adds or subtracts.
-A normalizer of two stages follows the accumulator.
+signed. They load in every cycle and are read only by a launched term, and
+the first word of a product pair waits in a staging register for the second
+read. Every conjugated operand is a memory word, so its negation is formed
+from the read data. The multiplier takes two stages. The first forms twelve
+partial products, each part of the first operand with three six-bit slices
+of each part of the second, and the second sums them into the four real
+products. The alignment stage forms the real and imaginary parts, or takes
+the loaded matrix entry of a bank term, and applies term(P, e). It also
+serves rounding, because rnd(P, k) equals (shift(P, 1 - k) + 1) >> 1, with
+the increment and shift in the accumulator stage. A subtracted term leaves
+the alignment stage inverted, and the accumulator adds the carry that
+completes its negation. A normalizer of two stages follows the accumulator.
+
+The stages of a term are listed in the next table, one cycle each, counted
+from the cycle in which the sequencer issues it.
+
+=====  ==========================================  ===========================================
+Cycle  Registers loaded at the end of the cycle    Work
+=====  ==========================================  ===========================================
+t      ``tag_issue``, ``exponent_issue``           Memory address, exponent for the alignment
+t + 1  ``tag_wait``, ``shift_wait``                Alignment shift sum
+t + 2  ``tag_data``, ``rd_index``                  Shift limited to 0 to 63, bank index
+t + 3  ``operand_*``, ``staged_a_*``               Operand select
+t + 4  ``partial_*``, ``bank_re``                  Partial products, bank entry
+t + 5  ``product_rr`` to ``product_ir``            Real products, bank entry scaled by s
+t + 6  ``aligned_re``, ``aligned_im``              Complex parts or loaded entry, term(P, e)
+t + 7  ``acc_re``, ``acc_im``                      Accumulation
+t + 8  ``count_*``, ``column_re``                  Bit count, magnitudes of a column entry
+t + 9  ``norm_*``, ``weight_top``, ``theta``       Normalized mantissa and exponent, theta
+=====  ==========================================  ===========================================
+
+The operands of the shift sum in cycle t + 1 (the row maximum, the power
+exponent, the gain exponent, ``out_shift`` and q) stay fixed through the
+loop that issues them. The row maximum is set in the cycle of the row's
+first issue. Values that a step reads at its start are registered in every
+cycle from inputs that settle at least two cycles before that step, because
+a drain or a memory read lies between them. These are delta, the loaded
+diagonal, the bound's mantissa and shift, the pivot candidates, the row
+offset and exponent, and the gain exponent. The largest part below the
+diagonal (theta) is taken in cycle t + 9 and the largest weight exponent in
+cycle t + 10, both inside the drain that precedes the step that reads them.
 
 Memory port 0 takes one access per cycle. Writes of results have priority,
 and the sequencer waits for a cycle in which no result is written. Read
@@ -432,4 +466,18 @@ Every y zero (gain root skipped)    2,552
 
 The factorization takes most of the count, because each column waits for
 its pivot's reciprocal square root before it is scaled, and the next
-column reads the scaled entries.
+column reads the scaled entries. The reciprocal square root of a pivot
+starts 105 cycles after ``start`` for column 0, and each one takes 25 of
+the cycles of its column (section 6.4).
+
+6.4 Reciprocal square root
+--------------------------
+
+``reciprocal_sqrt`` takes ``value`` and ``exponent`` in the cycle in which
+``start`` is high, and must not see another ``start`` before ``done``. Its
+multiplier has three stages, partial products over six-bit slices of the
+second operand and then two sums, so each of the six products of section
+3.5 takes four cycles. The operands of the next product load in the cycle
+in which a product is ready. ``done`` is high for one cycle, 25 cycles after
+the cycle of ``start``. ``root`` and ``root_exponent`` are valid in that
+cycle only.
