@@ -155,8 +155,8 @@ the new value of that edge, so it should read them between edges.
 
 While ``eq_valid`` is low, ``eq_i``, ``eq_q`` and ``eq_slot`` are 0.
 ``eq_slot`` is high only with chip 0. ``eq_i`` and ``eq_q`` are two's-complement
-values, saturated to the 10-bit range. Revision C counts the clipped chips
-(section 7).
+values, saturated to the 10-bit range. ``SATURATIONS`` counts the clipped
+chips (section 7).
 
 The output of a slot does not depend on later input. If the input stops after
 chip S - 1, every chip of the slot is still delivered on time.
@@ -233,7 +233,7 @@ Addr     Name             Access  Reset     Content
 0x0B     LENGTH_ERRORS    RO      0x0000    Slot length errors and orphans, saturates
 0x0C     OVERRUNS         RO      0x0000    Words dropped for spacing, saturates
 0x0D     SLOTS_OUT        RO      0x0000    Slots whose weights were written, wraps
-0x0E     SATURATIONS      RO      0x0000    Clipped output chips in bits 7:0, saturates (revision C only)
+0x0E     SATURATIONS      RO      0x0000    Clipped output chips in bits 7:0, saturates (not in revisions A and B)
 0x0F     ID               RO      0x5249    Block identifier
 =======  ===============  ======  ========  ================================================
 
@@ -253,7 +253,7 @@ FRAME_OFFSET    Bits 3:0 equal to 15
 Bits outside the fields are ignored on a write. Writes to the read-only
 registers and to unused addresses are acknowledged and ignored, and reads of
 unused addresses return 0. The unused addresses are 0x07, 0x0E and 0x10 to
-0xFF in revisions A and B, and 0x07 and 0x10 to 0xFF in revision C.
+0xFF in revisions A and B, and 0x07 and 0x10 to 0xFF in the other revisions.
 
 CONTROL bit 0 starts an apply when written with 1 and always reads 0. Bit 1
 reads 1 from the edge at which an apply is written until the core has taken
@@ -327,28 +327,29 @@ dropped slot whose solve was running at the strobe is free.
 7. Status
 =========
 
-The status registers 0x08 to 0x0D come from the core as a snapshot, which is
-refreshed continuously. Each read returns one register of the latest whole
-snapshot, never a mix of two. An event in the core is reflected in a read
-accepted at least 2 us after it. Two reads of different registers can come
-from different snapshots. ``SATURATIONS`` (revision C) obeys the same two
-rules: it is counted on ``reg_clk`` itself, so a read returns one whole
-value, and a clipped chip is counted within 0.2 us.
+The status registers 0x08 to 0x0E come from the core as a snapshot, which is
+refreshed continuously. Their counters run on ``clk`` and keep counting
+while ``reg_clk`` is stopped. Each read returns one register of the latest
+whole snapshot, never a mix of two. An event in the core is reflected in a
+read accepted at least 2 us after it, provided that ``reg_clk`` has run
+through those 2 us. Two reads of different registers can come from
+different snapshots. Revision C counts ``SATURATIONS`` on ``reg_clk``
+instead, so there it counts only while ``reg_clk`` runs.
 
 ``STROBES`` counts every accepted strobe, with or without a configuration.
 ``SLOT_NUMBER`` holds the slot number of the last accepted strobe.
 ``SLOTS_OUT`` counts slots whose weights have been written to the solver
 memory, which is before their first equalized chip.
 
-``SATURATIONS`` (revision C) counts, from the core reset on, the equalized
-chips delivered on ``eq_valid`` whose I or Q part, or both, was clipped to the
-10-bit range of section 4.1. A part is clipped when its rounded filter
-output before saturation (rnd(acc, out_shift) in section 3.1 of the notes on
-the sample buffer and equalizer FIR) is above 511 or below -512. An output of
-exactly 511 or -512 is not clipped, so a port value of 511 or -512 alone does
-not show whether a chip counts. A chip counts once, even with both parts
-clipped. Chips of a dropped slot (section 6.5) that never leave the block are
-not counted.
+``SATURATIONS`` counts, from the core reset on, the equalized chips delivered
+on ``eq_valid`` whose I or Q part, or both, was clipped to the 10-bit range of
+section 4.1. A part is clipped when its rounded filter output before
+saturation (rnd(acc, out_shift) in section 3.1 of the notes on the sample
+buffer and equalizer FIR) is above 511 or below -512. An output of exactly
+511 or -512 is not clipped, so a port value of 511 or -512 alone does not
+show whether a chip counts. A chip counts once, even with both parts clipped.
+Chips of a dropped slot (section 6.5) that never leave the block are not
+counted.
 
 8. Shared resources
 ===================
@@ -437,7 +438,6 @@ Handshake                     clk end          reg_clk end      Cleared by
 ============================  ===============  ===============  ========================
 Configuration to the core     ``rst_n``        ``rst_n``        ``rst_n``, both ends
 Status snapshot to registers  ``rst_n``        ``rst_n``        ``rst_n``, both ends
-Clip toggle (revision C)      ``rst_n``        ``rst_n``        ``rst_n``, both ends
 ============================  ===============  ===============  ========================
 
 Both ends of each handshake are cleared together when ``rst_n`` falls, and

@@ -21,7 +21,7 @@ module config_crossing
   input  logic       rst_n,
   input  logic       take,
   input  status_t    status_live,
-  input  logic       clip_toggle,
+  input  logic [7:0] saturations_live,
   output config_t    slot_config,
   output logic       slot_config_valid,
   output logic       length_change
@@ -150,11 +150,17 @@ module config_crossing
   // Status snapshot, core end
   // ----------------------------------------------------------------------------
 
-  status_t snapshot;
-  logic    status_request;
-  logic    status_ack;
-  logic    status_ack_synced;
-  logic    status_request_synced;
+  // status counters and the saturation count
+  typedef struct packed {
+    logic [7:0] saturations;
+    status_t    counters;
+  } snapshot_t;
+
+  snapshot_t snapshot;
+  logic      status_request;
+  logic      status_ack;
+  logic      status_ack_synced;
+  logic      status_request_synced;
 
   synchronizer u_status_ack_sync (
     .clk   (clk),
@@ -175,7 +181,8 @@ module config_crossing
 
   always_ff @(posedge clk) begin
     if (!status_request && !status_ack_synced) begin
-      snapshot <= status_live;
+      snapshot.saturations <= saturations_live;
+      snapshot.counters    <= status_live;
     end
   end
 
@@ -192,42 +199,15 @@ module config_crossing
 
   always_ff @(posedge reg_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      status_ack <= 1'b0;
-      status     <= '0;
+      status_ack  <= 1'b0;
+      status      <= '0;
+      saturations <= '0;
     end else if (status_request_synced && !status_ack) begin
-      status_ack <= 1'b1;
-      status     <= snapshot;
+      status_ack  <= 1'b1;
+      status      <= snapshot.counters;
+      saturations <= snapshot.saturations;
     end else if (!status_request_synced) begin
       status_ack <= 1'b0;
-    end
-  end
-
-  // ----------------------------------------------------------------------------
-  // Saturation count, register clock end
-  // ----------------------------------------------------------------------------
-
-  // The FIR's clip toggle changes at most once in 19 core cycles, so each
-  // change passes the synchronizer. The count is a register of this clock,
-  // so a read never sees a mix of two values
-  logic clip_toggle_synced;
-  logic clip_toggle_seen;
-
-  synchronizer u_clip_sync (
-    .clk   (reg_clk),
-    .rst_n (link_rst_n),
-    .d     (clip_toggle),
-    .q     (clip_toggle_synced)
-  );
-
-  always_ff @(posedge reg_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      clip_toggle_seen <= 1'b0;
-      saturations      <= '0;
-    end else begin
-      clip_toggle_seen <= clip_toggle_synced;
-      if ((clip_toggle_synced != clip_toggle_seen) && (saturations != 8'hFF)) begin
-        saturations <= saturations + 8'd1;
-      end
     end
   end
 

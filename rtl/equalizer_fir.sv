@@ -33,7 +33,7 @@ module equalizer_fir
   output logic [9:0]  eq_q,
   output logic        eq_valid,
   output logic        eq_slot,
-  output logic        clip_toggle
+  output logic        clipped
 );
 
   localparam int RING_LATENCY = 3;
@@ -457,20 +457,21 @@ module equalizer_fir
   end
 
   // ----------------------------------------------------------------------------
-  // Clip toggle
+  // Clip flag
   // ----------------------------------------------------------------------------
 
-  // Changes state once for each output chip whose I or Q was clipped, so
-  // that the register clock counts the changes after a synchronizer
+  // Raised for one cycle after an output chip whose I or Q was clipped. It
+  // is set only with eq_valid, which keeps the gated clock running for the
+  // edge that clears it.
   function automatic logic clips(input logic signed [31:0] value);
     return (value > 32'sd511) || (value < -32'sd512);
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clip_toggle <= 1'b0;
-    end else if (acc_done && !flush && (clips(shifted_re) || clips(shifted_im))) begin
-      clip_toggle <= !clip_toggle;
+      clipped <= 1'b0;
+    end else begin
+      clipped <= acc_done && !flush && (clips(shifted_re) || clips(shifted_im));
     end
   end
 

@@ -101,7 +101,7 @@ module roughy_irc
   logic    length_change;
 
   logic [7:0] saturations;
-  logic       clip_toggle;
+  logic [7:0] saturation_count;
 
   register_port u_registers (
     .clk           (reg_clk),
@@ -135,7 +135,7 @@ module roughy_irc
     .rst_n             (core_rst_n),
     .take              (take),
     .status_live       (status_live),
-    .clip_toggle       (clip_toggle),
+    .saturations_live  (saturation_count),
     .slot_config       (slot_config),
     .slot_config_valid (slot_config_valid),
     .length_change     (length_change)
@@ -474,6 +474,7 @@ module roughy_irc
   logic [15:0] length_error_count;
   logic [15:0] overrun_count;
   logic [15:0] slots_out_count;
+  logic        fir_clipped;
   logic        length_error;
 
   assign length_error = slot_abort || orphan;
@@ -486,6 +487,7 @@ module roughy_irc
       length_error_count <= '0;
       overrun_count      <= '0;
       slots_out_count    <= '0;
+      saturation_count   <= '0;
     end else begin
       if (strobe) begin
         strobe_count <= strobe_count + 16'd1;
@@ -502,6 +504,9 @@ module roughy_irc
       end
       if (solve_live && solver_done) begin
         slots_out_count <= slots_out_count + 16'd1;
+      end
+      if (fir_clipped && (saturation_count != 8'hFF)) begin
+        saturation_count <= saturation_count + 8'd1;
       end
     end
   end
@@ -770,7 +775,7 @@ module roughy_irc
     .eq_q        (eq_q),
     .eq_valid    (eq_valid),
     .eq_slot     (eq_slot),
-    .clip_toggle (clip_toggle)
+    .clipped     (fir_clipped)
   );
 
   // ----------------------------------------------------------------------------

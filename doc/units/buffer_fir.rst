@@ -207,7 +207,7 @@ Port             Width  Dir   Function
 ``eq_q``         10     out   Output Q
 ``eq_valid``     1      out   Output valid, one cycle per output
 ``eq_slot``      1      out   Output 0 of a slot
-``clip_toggle``  1      out   Toggles per clipped output, revision C only (3.7)
+``clipped``      1      out   Output clipped, high for one cycle (3.7)
 ===============  =====  ====  =============================================
 
 Every output except ``ready`` and ``active`` comes straight from a register.
@@ -257,7 +257,7 @@ Partial products                         7 + i
 Complex product                          8 + i
 Accumulator                              9 + i
 ``eq_*``                                 21
-``clip_toggle`` (revision C)             21
+``clipped``                              21
 =======================================  ==================================
 
 For ``WEIGHT_LATENCY`` = n the weight reads move to cycle 5 - n + i. The
@@ -281,24 +281,24 @@ f + 1. A ``start`` sampled together with ``flush`` is ignored.
 3.7 Saturation count
 --------------------
 
-Revision C counts the outputs that the output stage clips. A part (I or Q) is
-clipped when the shifted accumulator, rnd(acc, out_shift) of section 3.1, is
-above 511 or below -512. A value of exactly 511 or -512 passes unchanged and
-is not clipped.
+The FIR flags the outputs that the output stage clips, for the
+``SATURATIONS`` count. A part (I or Q) is clipped when the shifted
+accumulator, rnd(acc, out_shift) of section 3.1, is above 511 or below -512.
+A value of exactly 511 or -512 passes unchanged and is not clipped.
 
-The register ``clip_toggle`` changes state at the same edge as the output
-register is loaded, from the same condition (``acc_done`` without ``flush``)
-and a clip of either part, so an output changes it once however many parts
-are clipped. An output dropped by ``flush`` before its output register is
-loaded does not change it. It is cleared by the core reset.
+The flag ``clipped`` is loaded at the same edge as the output register, from
+the same condition (``acc_done`` without ``flush``) and a clip of either part,
+so an output sets it once however many parts are clipped. It is high for one
+cycle, since it is set only with ``eq_valid``, which holds the gated clock
+open for the edge that clears it. An output dropped by ``flush`` before its
+output register is loaded does not set it. The flag is cleared by the core
+reset.
 
-The count lies in the register clock end of the configuration crossing. A
-two-stage synchronizer on ``reg_clk`` takes the toggle, and the 8-bit
-counter adds one at each ``reg_clk`` edge at which the synchronized toggle
-differs from its last value, stops at 0xFF and is cleared by the core reset
-(through its synchronized release on ``reg_clk``) only. The toggle changes at
-most once in 19 core cycles (253 ns), so no change is lost. The counter is
-read at address 0x0E.
+The count itself lies outside the FIR, beside the other status counters on
+the core clock. Its 8-bit counter adds one at each edge at which ``clipped``
+is 1, stops at 0xFF and is cleared by the core reset only. It crosses to the
+register clock as the top field of the status snapshot
+(``u_crossing.snapshot.saturations``) and is read at address 0x0E.
 
 4. Unit testbench
 =================
@@ -336,7 +336,7 @@ The testbench was seen to fail on one corrupted expected value and on five
 altered designs: a write that does not win port 0, an output gap of 18
 cycles, rounding removed, a slot read 256 chips too far and the missing
 bypass of a late antenna 0 sample. The testbench does not check
-``clip_toggle``.
+``clipped``.
 
 5. Size
 =======

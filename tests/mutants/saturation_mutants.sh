@@ -14,15 +14,15 @@ mkdir -p "$build"
 
 # name|file|sed expression
 cat > "$build/faults.txt" <<'FAULTS'
-cap_fe|rtl/config_crossing.sv|s/(saturations != 8'hFF)/(saturations != 8'hFE)/
+cap_fe|rtl/roughy_irc.sv|s/(saturation_count != 8'hFF)/(saturation_count != 8'hFE)/
 either_part|rtl/equalizer_fir.sv|s/clips(shifted_re) || clips(shifted_im)/clips(shifted_re) \&\& clips(shifted_im)/
-high_threshold|rtl/equalizer_fir.sv|s/(value > 32'sd511)/(value > 32'sd512)/
-low_threshold|rtl/equalizer_fir.sv|s/(value < -32'sd512)/(value < -32'sd511)/
+high_threshold|rtl/equalizer_fir.sv|s/return (value > 32'sd511)/return (value > 32'sd512)/
+low_threshold|rtl/equalizer_fir.sv|s/|| (value < -32'sd512)/|| (value < -32'sd511)/
 read_zero|rtl/register_port.sv|s/read_value\[7:0\]   = saturations;/read_value[7:0]   = '0;/
-wraps|rtl/config_crossing.sv|s/ \&\& (saturations != 8'hFF)//
-no_change|rtl/config_crossing.sv|s/(clip_toggle_synced != clip_toggle_seen)/(clip_toggle_synced == clip_toggle_seen)/
-level|rtl/config_crossing.sv|s/(clip_toggle_synced != clip_toggle_seen)/clip_toggle_synced/
-flush_counts|rtl/equalizer_fir.sv|s/end else if (acc_done \&\& !flush \&\& (clips/end else if (acc_done \&\& (clips/
+wraps|rtl/roughy_irc.sv|s/ \&\& (saturation_count != 8'hFF)//
+no_change|rtl/roughy_irc.sv|s/if (fir_clipped \&\& (saturation_count/if (!fir_clipped \&\& (saturation_count/
+level|rtl/equalizer_fir.sv|s/clipped <= acc_done/clipped <= clipped || acc_done/
+flush_counts|rtl/equalizer_fir.sv|s/clipped <= acc_done \&\& !flush \&\& (clips/clipped <= acc_done \&\& (clips/
 FAULTS
 
 status=0
@@ -36,7 +36,7 @@ while IFS='|' read -r name file expression; do
     status=1
     continue
   fi
-  (cd "$copy" && signoff run signoff/roughy_irc_revc.toml --only bench --out build/bench > run.log 2>&1) &
+  (cd "$copy" && signoff run signoff/roughy_irc_92mhz.toml --only bench --out build/bench > run.log 2>&1) &
 done < "$build/faults.txt"
 wait
 
