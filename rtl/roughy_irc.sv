@@ -41,7 +41,7 @@ module roughy_irc
   localparam int FIFO_DEPTH  = 8;
 
   // FIR start to its output 0
-  localparam int FIR_LEAD    = 22;
+  localparam int FIR_LEAD    = 27;
 
   // The timer is loaded one edge after T0 and the start register is set one
   // edge after it expires, so three edges of the delay are outside the count.

@@ -218,14 +218,14 @@ While ``eq_valid`` is 0, ``eq_i``, ``eq_q`` and ``eq_slot`` are 0.
 
 With ``start`` sampled at edge s, output k is sampled from ``eq_*`` at edge
 
-   s + 22 + 19 k + floor(k / 2)
+   s + 27 + 19 k + floor(k / 2)
 
-so output 0 follows ``start`` by 22 edges and the outputs are 19 and 20
-edges apart alternately, 19 first. The top level issues ``start`` 22 edges
+so output 0 follows ``start`` by 27 edges and the outputs are 19 and 20
+edges apart alternately, 19 first. The top level issues ``start`` 27 edges
 before an output 0 is due.
 
 ``ready`` is 0 from edge s + 1 and is 1 again for a ``start`` sampled at
-edge s + 19.5 S, two edges before the last output of the slot. That ``start`` gives
+edge s + 19.5 S, seven edges before the last output of the slot. That ``start`` gives
 its output 0 exactly 20 edges after the previous slot's last output, which
 continues the alternation, so slots can follow each other without a gap. A
 ``start`` sampled while ``ready`` is 0 is ignored. The next slot's own bank,
@@ -253,22 +253,36 @@ Step                                     Cycle after τ_k
 ``wt_en`` for weight i                   2 + i
 ``wt_data`` for weight i                 5 + i
 Operands of weight i                     6 + i
-Partial products                         7 + i
-Complex product                          8 + i
+Nibble products                          7 + i
+Sum and carry words of conj(w_i) x       8 + i
 Accumulator                              9 + i
-``eq_*``                                 21
-``clipped``                              21
+Sum of the accumulator, 7 bits a cycle   20 to 24
+``eq_*``                                 26
+``clipped``                              26
 =======================================  ==================================
 
 For ``WEIGHT_LATENCY`` = n the weight reads move to cycle 5 - n + i. The
 multiplier runs 12 of every 19 or 20 cycles, so outputs never compete for
-it. The product conj(w_i) x is formed in two stages. The first stage forms
-eight 16 x 4 partial products from the upper and lower halves of the I and
-Q samples, and the second adds them into a 25-bit real and imaginary part.
+it. No carry runs further than 7 bits in one cycle anywhere on the
+product's way, so that every stage meets the 92.16 MHz clock in its
+smallest form. The weight parts are cut into four nibbles and the sample
+parts into two, the lower ones unsigned and the top one signed, and the
+first stage forms the 32 nibble products. The second stage reduces the 16
+products of each part of conj(w_i) x to a sum and a carry word with full
+adders alone. Each product enters as 9 bits with its sign bit inverted, and
+the im x re products also with the other bits inverted, which subtracts
+them. The constants that this adds are taken out by the accumulator's start
+value. The accumulator keeps a sum and a carry word as well, and after the
+last weight the two words are added 7 bits a cycle, lowest first, in five
+cycles. The product stages have no load enable, and a product outside an
+output adds 0.
+
 The accumulator starts each output from 2^(out_shift - 1), which makes the
 rounding of section 3.1 a plain arithmetic shift in the output stage. The
-accumulator is 32 bits wide and cannot overflow, because the magnitude of acc stays below
-12 x 2^23 + 2^30.
+accumulator is 32 bits wide and cannot overflow, because the magnitude of acc
+stays below 12 x 2^23 + 2^30. The output stage takes ``out_shift`` as it was
+when the sum began, because a following slot's shift can arrive in the five
+cycles of the sum.
 
 3.6 Flush
 ---------
@@ -287,7 +301,7 @@ accumulator, rnd(acc, out_shift) of section 3.1, is above 511 or below -512.
 A value of exactly 511 or -512 passes unchanged and is not clipped.
 
 The flag ``clipped`` is loaded at the same edge as the output register, from
-the same condition (``acc_done`` without ``flush``) and a clip of either part,
+the same condition (a finished sum without ``flush``) and a clip of either part,
 so an output sets it once however many parts are clipped. It is high for one
 cycle, since it is set only with ``eq_valid``, which holds the gated clock
 open for the edge that clears it. An output dropped by ``flush`` before its
@@ -328,15 +342,18 @@ because the two flushes drop the rest.
 ================  ======================  ===============  ========  ======
 Seed              ``WEIGHT_LATENCY``      Refused reads    Errors    Result
 ================  ======================  ===============  ========  ======
-1 to 8            3                       1,198 to 1,512   0         Pass
-1, 2, 3, 4        1, 2, 3, 4              1,255 to 1,425   0         Pass
+1 to 8            3                       1,183 to 1,563   0         Pass
+1, 2, 3, 4        1, 2, 3, 4              1,224 to 1,513   0         Pass
 ================  ======================  ===============  ========  ======
 
-The testbench was seen to fail on one corrupted expected value and on five
+The testbench was seen to fail on one corrupted expected value and on seven
 altered designs: a write that does not win port 0, an output gap of 18
-cycles, rounding removed, a slot read 256 chips too far and the missing
-bypass of a late antenna 0 sample. The testbench does not check
-``clipped``.
+cycles, rounding removed, a slot read 256 chips too far, the missing bypass
+of a late antenna 0 sample, an output stage that takes ``out_shift`` as it
+stands at the output and a slot's constant that resets the accumulator
+during a sum. The last one shows only at ``WEIGHT_LATENCY`` 1 and 2, where
+the constant arrives in the five cycles of the sum. The testbench does not
+check ``clipped``.
 
 5. Size
 =======
@@ -349,12 +366,11 @@ before the team's synthesis, scan and repair.
 Unit                Cells     Registers   Plan
 ==================  ========  ==========  ============
 ``sample_buffer``   889       514         1,500
-``equalizer_fir``   4,541     517         3,000
+``equalizer_fir``   5,372     807         3,000
 ==================  ========  ==========  ============
 
-The four 16 x 8 real products of the FIR take about half of its cells. A
-timing check of the same mapping with prefix adders, without wires or
-fan-out repair, finds the partial products the slowest stage, at 12.8 ns
-against 12.4 ns available. An unbuffered register with 40 loads takes 1.6 ns
-of that path, so the stage is expected to close once fan-out is repaired,
-which only the team's synthesis can confirm.
+The figures for ``equalizer_fir`` are those of the 92.16 MHz pipeline of
+section 3.5. The same mapping of the 75 MHz design gave 4,531 cells and 518
+registers. The nibble products, the two sum and carry words and the pieces
+of the sum take the difference. At placement in the whole block every path
+that starts or ends in the FIR has more than 1.5 ns of slack at 10.850 ns.

@@ -21,8 +21,8 @@ low_threshold|rtl/equalizer_fir.sv|s/|| (value < -32'sd512)/|| (value < -32'sd51
 read_zero|rtl/register_port.sv|s/read_value\[7:0\]   = saturations;/read_value[7:0]   = '0;/
 wraps|rtl/roughy_irc.sv|s/ \&\& (saturation_count != 8'hFF)//
 no_change|rtl/roughy_irc.sv|s/if (fir_clipped \&\& (saturation_count/if (!fir_clipped \&\& (saturation_count/
-level|rtl/equalizer_fir.sv|s/clipped <= acc_done/clipped <= clipped || acc_done/
-flush_counts|rtl/equalizer_fir.sv|s/clipped <= acc_done \&\& !flush \&\& (clips/clipped <= acc_done \&\& (clips/
+level|rtl/equalizer_fir.sv|s/clipped <= result_valid/clipped <= clipped || result_valid/
+flush_counts|rtl/equalizer_fir.sv|s/clipped <= result_valid \&\& !flush \&\& (clips/clipped <= result_valid \&\& (clips/
 FAULTS
 
 status=0

@@ -10,7 +10,7 @@ module fir_bench
 
   localparam int MAX_SLOTS   = 16;
   localparam int MAX_OUTPUTS = 65536;
-  localparam int LATENCY     = 22;
+  localparam int LATENCY     = 27;
 
   // ----------------------------------------------------------------------------
   // Vectors
