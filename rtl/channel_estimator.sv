@@ -33,14 +33,12 @@ module channel_estimator
   localparam int ACC_BITS   = 21;
   localparam int P_BITS     = 10;
   localparam int B_BITS     = 11;
-  localparam int PART_BITS  = 27;
-  localparam int PROD_BITS  = 28;
   localparam int Z_BITS     = 36;
   localparam int CODE_DEPTH = TAPS + 1;
 
-  // The handover reads the ring in phase 5 of the round after the last one,
-  // when entry e sits in position (e - 5) mod 12.
-  localparam int HANDOVER_PHASE = 5;
+  // The handover reads the ring in phase 6 of the round after the last one,
+  // when entry e sits in position (e - 6) mod 12.
+  localparam int HANDOVER_PHASE = 6;
 
   // ----------------------------------------------------------------------------
   // Pilot patterns
@@ -323,19 +321,52 @@ module channel_estimator
   logic                     pilot_bit;
   logic                     sign_re;
   logic                     sign_im;
-  logic signed [P_BITS-1:0] chip_re;
-  logic signed [P_BITS-1:0] chip_im;
+  logic signed [P_BITS-1:0] early_sum;
+  logic signed [P_BITS-1:0] early_difference;
+  logic signed [P_BITS-1:0] chip_sum;
+  logic signed [P_BITS-1:0] chip_difference;
+  logic signed [P_BITS-1:0] chip_sum_negated;
+  logic signed [P_BITS-1:0] chip_difference_negated;
   logic signed [P_BITS-1:0] despread_re;
   logic signed [P_BITS-1:0] despread_im;
   logic [9:0]               symbol_bits;
 
-  assign pilot_bit   = pilot_round && symbol_bits[chip_index[11:8]];
-  assign sign_re     = chip_code[1] ^ pilot_bit;
-  assign sign_im     = chip_code[0] ^ pilot_bit;
-  assign chip_re     = P_BITS'($signed(window[0][7:0]));
-  assign chip_im     = P_BITS'($signed(window[0][15:8]));
-  assign despread_re = (sign_re ? -chip_im : chip_im) + (sign_im ? chip_re : -chip_re);
-  assign despread_im = (sign_re ? chip_re : -chip_re) + (sign_im ? chip_im : -chip_im);
+  assign pilot_bit = pilot_round && symbol_bits[chip_index[11:8]];
+  assign sign_re   = chip_code[1] ^ pilot_bit;
+  assign sign_im   = chip_code[0] ^ pilot_bit;
+
+  // Both parts are the sum or the difference of the chip's parts, either
+  // sign. They are formed from window position 2, which reaches position 0
+  // two cycles later, so that the late signs only select.
+  always_ff @(posedge clk) begin
+    early_sum               <= P_BITS'($signed(window[2][7:0])) + P_BITS'($signed(window[2][15:8]));
+    early_difference        <= P_BITS'($signed(window[2][15:8])) - P_BITS'($signed(window[2][7:0]));
+    chip_sum                <= early_sum;
+    chip_difference         <= early_difference;
+    chip_sum_negated        <= -early_sum;
+    chip_difference_negated <= -early_difference;
+  end
+
+  always_comb begin
+    case ({sign_re, sign_im})
+      2'b00: begin
+        despread_re = chip_difference;
+        despread_im = chip_sum_negated;
+      end
+      2'b01: begin
+        despread_re = chip_sum;
+        despread_im = chip_difference;
+      end
+      2'b10: begin
+        despread_re = chip_sum_negated;
+        despread_im = chip_difference_negated;
+      end
+      default: begin
+        despread_re = chip_difference_negated;
+        despread_im = chip_sum;
+      end
+    endcase
+  end
 
   // ----------------------------------------------------------------------------
   // Pipeline tags
@@ -357,12 +388,11 @@ module channel_estimator
 
   tag_t       tag_despread;
   tag_t       tag_multiply;
+  late_tag_t  tag_part;
   late_tag_t  tag_sum;
-  late_tag_t  tag_result;
-  logic       pair_combine;
-  logic       pair_first;
-  logic       pair_last;
-  logic [3:0] pair_symbol;
+  logic [2:0] convert_stage;
+  logic       metric_last;
+  logic [3:0] metric_symbol;
   logic       decide;
   logic [3:0] decide_symbol;
 
@@ -381,31 +411,30 @@ module channel_estimator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_multiply  <= '0;
+      tag_part      <= '0;
       tag_sum       <= '0;
-      tag_result    <= '0;
-      pair_combine  <= 1'b0;
-      pair_first    <= 1'b0;
-      pair_last     <= 1'b0;
-      pair_symbol   <= '0;
+      convert_stage <= '0;
+      metric_last   <= 1'b0;
+      metric_symbol <= '0;
       decide        <= 1'b0;
       decide_symbol <= '0;
     end else if (drop) begin
       // A dropped slot leaves nothing in flight that could reach the next one
-      tag_multiply <= '0;
-      tag_sum      <= '0;
-      tag_result   <= '0;
-      pair_combine <= 1'b0;
-      decide       <= 1'b0;
+      tag_multiply  <= '0;
+      tag_part      <= '0;
+      tag_sum       <= '0;
+      convert_stage <= '0;
+      metric_last   <= 1'b0;
+      decide        <= 1'b0;
     end else begin
       tag_multiply  <= tag_despread;
-      tag_sum       <= tag_multiply.late;
-      tag_result    <= tag_sum;
-      pair_combine  <= tag_result.combine;
-      pair_first    <= tag_result.symbol_first;
-      pair_last     <= tag_result.symbol_last;
-      pair_symbol   <= tag_result.symbol;
-      decide        <= pair_combine && pair_last;
-      decide_symbol <= pair_symbol;
+      tag_part      <= tag_multiply.late;
+      tag_sum       <= tag_part;
+      convert_stage <= {convert_stage[1:0], tag_sum.convert};
+      metric_last   <= tag_sum.combine && tag_sum.symbol_last;
+      metric_symbol <= tag_sum.symbol;
+      decide        <= metric_last;
+      decide_symbol <= metric_symbol;
     end
   end
 
@@ -435,21 +464,60 @@ module channel_estimator
   // Accumulator ring
   // ----------------------------------------------------------------------------
 
-  // Entry 6a + k passes position 0 in phase 6a + k, is accumulated on its way
-  // from position 11 to 10, and takes its scaled value on its way from 9 to 8.
+  // Entry 6a + k passes position 0 in phase 6a + k and takes its scaled
+  // value on its way from position 6 to 5. It is accumulated in three 7-bit
+  // pieces, each with the carry of the piece below: bits 6:0 on its way from
+  // 11 to 10, bits 13:7 from 10 to 9 and bits 20:14 from 9 to 8.
   logic signed [ACC_BITS-1:0]  ring_re [ENTRIES];
   logic signed [ACC_BITS-1:0]  ring_im [ENTRIES];
-  logic signed [ACC_BITS-1:0]  accumulated_re;
-  logic signed [ACC_BITS-1:0]  accumulated_im;
+  logic [7:0]                  low_re;
+  logic [7:0]                  low_im;
+  logic [7:0]                  middle_re;
+  logic [7:0]                  middle_im;
+  logic [6:0]                  top_re;
+  logic [6:0]                  top_im;
+  logic                        middle_accumulate;
+  logic                        middle_clear;
+  logic                        top_accumulate;
+  logic                        top_clear;
+  logic                        low_carry_re;
+  logic                        low_carry_im;
+  logic                        middle_carry_re;
+  logic                        middle_carry_im;
+  logic [3:0]                  middle_operand_re;
+  logic [3:0]                  middle_operand_im;
+  logic                        top_operand_re;
+  logic                        top_operand_im;
   logic signed [ACC_BITS-1:0]  scaled_re;
   logic signed [ACC_BITS-1:0]  scaled_im;
-  logic signed [PROD_BITS-1:0] sum_re;
-  logic signed [PROD_BITS-1:0] sum_im;
 
-  assign accumulated_re = (tag_multiply.clear ? ACC_BITS'(0) : ring_re[11]) + ACC_BITS'(operand_re);
-  assign accumulated_im = (tag_multiply.clear ? ACC_BITS'(0) : ring_im[11]) + ACC_BITS'(operand_im);
-  assign scaled_re      = ACC_BITS'($signed(sum_re[PROD_BITS-1:13]));
-  assign scaled_im      = ACC_BITS'($signed(sum_im[PROD_BITS-1:13]));
+  assign low_re    = tag_multiply.clear ? {1'b0, operand_re[6:0]}
+                                        : {1'b0, ring_re[11][6:0]} + {1'b0, operand_re[6:0]};
+  assign low_im    = tag_multiply.clear ? {1'b0, operand_im[6:0]}
+                                        : {1'b0, ring_im[11][6:0]} + {1'b0, operand_im[6:0]};
+  assign middle_re = middle_clear ? {1'b0, 7'($signed(middle_operand_re))}
+                                  : {1'b0, ring_re[10][13:7]} + {1'b0, 7'($signed(middle_operand_re))} + 8'(low_carry_re);
+  assign middle_im = middle_clear ? {1'b0, 7'($signed(middle_operand_im))}
+                                  : {1'b0, ring_im[10][13:7]} + {1'b0, 7'($signed(middle_operand_im))} + 8'(low_carry_im);
+  assign top_re    = top_clear ? {7{top_operand_re}}
+                               : ring_re[9][20:14] + {7{top_operand_re}} + 7'(middle_carry_re);
+  assign top_im    = top_clear ? {7{top_operand_im}}
+                               : ring_im[9][20:14] + {7{top_operand_im}} + 7'(middle_carry_im);
+
+  always_ff @(posedge clk) begin
+    middle_accumulate <= tag_multiply.accumulate;
+    middle_clear      <= tag_multiply.clear;
+    top_accumulate    <= middle_accumulate;
+    top_clear         <= middle_clear;
+    low_carry_re      <= low_re[7];
+    low_carry_im      <= low_im[7];
+    middle_carry_re   <= middle_re[7];
+    middle_carry_im   <= middle_im[7];
+    middle_operand_re <= operand_re[10:7];
+    middle_operand_im <= operand_im[10:7];
+    top_operand_re    <= middle_operand_re[3];
+    top_operand_im    <= middle_operand_im[3];
+  end
 
   always_ff @(posedge clk) begin
     for (int position = 0; position < ENTRIES - 1; position++) begin
@@ -460,13 +528,23 @@ module channel_estimator
     ring_im[11] <= ring_im[0];
 
     if (tag_multiply.accumulate) begin
-      ring_re[10] <= accumulated_re;
-      ring_im[10] <= accumulated_im;
+      ring_re[10][6:0] <= low_re[6:0];
+      ring_im[10][6:0] <= low_im[6:0];
     end
 
-    if (tag_result.convert) begin
-      ring_re[8] <= scaled_re;
-      ring_im[8] <= scaled_im;
+    if (middle_accumulate) begin
+      ring_re[9][13:7] <= middle_re[6:0];
+      ring_im[9][13:7] <= middle_im[6:0];
+    end
+
+    if (top_accumulate) begin
+      ring_re[8][20:14] <= top_re;
+      ring_im[8][20:14] <= top_im;
+    end
+
+    if (convert_stage[2]) begin
+      ring_re[5] <= scaled_re;
+      ring_im[5] <= scaled_im;
     end
   end
 
@@ -474,54 +552,251 @@ module channel_estimator
   // Multipliers
   // ----------------------------------------------------------------------------
 
-  // Both multipliers serve the scaling by RECIP and the combining with h. The
-  // operand is split into a low and a high part, which are added a stage later.
-  logic signed [5:0]           low_re;
-  logic signed [5:0]           low_im;
-  logic signed [5:0]           high_re;
-  logic signed [5:0]           high_im;
-  logic signed [PART_BITS-1:0] part_low_re;
-  logic signed [PART_BITS-1:0] part_low_im;
-  logic signed [PART_BITS-1:0] part_high_re;
-  logic signed [PART_BITS-1:0] part_high_im;
-  logic signed [PROD_BITS-1:0] rounding;
+  // Both multipliers serve the scaling by RECIP and the combining with h.
+  // The ring entry and the operand are cut into nibbles, unsigned but for
+  // the top ones, and the fifteen nibble products of each part are reduced
+  // to a sum and a carry word by full adders alone. Each product enters as 9
+  // bits with its sign bit inverted, which adds 256, and a sixteenth term
+  // takes those offsets away and adds the rounding of a scaling round. The
+  // words are as wide as the metric, so that both can be added into it.
+  localparam int TERMS = 16;
 
-  assign low_re     = $signed({1'b0, operand_re[4:0]});
-  assign low_im     = $signed({1'b0, operand_im[4:0]});
-  assign high_re    = operand_re[10:5];
-  assign high_im    = operand_im[10:5];
-  assign rounding   = tag_sum.convert ? PROD_BITS'(4096) : PROD_BITS'(0);
+  function automatic logic [Z_BITS-1:0] term_offset();
+    logic [Z_BITS-1:0] offset;
+    offset = '0;
+    for (int a = 0; a < 5; a++) begin
+      for (int b = 0; b < 3; b++) begin
+        offset = offset - (Z_BITS'(1) << (8 + 4 * (a + b)));
+      end
+    end
+    return offset;
+  endfunction
+
+  localparam logic [Z_BITS-1:0] OFFSET = term_offset();
+
+  function automatic logic [1:0][Z_BITS-1:0] carry_save(input logic [TERMS-1:0][Z_BITS-1:0] terms);
+    logic [TERMS-1:0][Z_BITS-1:0] rows;
+    logic [TERMS-1:0][Z_BITS-1:0] next;
+    int                           count;
+    int                           kept;
+    rows  = terms;
+    count = TERMS;
+    for (int layer = 0; layer < TERMS; layer++) begin
+      if (count > 2) begin
+        next = '0;
+        kept = 0;
+        for (int row = 0; row < TERMS; row += 3) begin
+          if (row + 2 < count) begin
+            next[kept]     = rows[row] ^ rows[row + 1] ^ rows[row + 2];
+            next[kept + 1] = ((rows[row] & rows[row + 1]) | (rows[row] & rows[row + 2])
+                            | (rows[row + 1] & rows[row + 2])) << 1;
+            kept           = kept + 2;
+          end else begin
+            for (int rest = row; rest < row + 2; rest++) begin
+              if (rest < count) begin
+                next[kept] = rows[rest];
+                kept       = kept + 1;
+              end
+            end
+          end
+        end
+        rows  = next;
+        count = kept;
+      end
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  logic signed [4:0]            ring_nibble_re    [5];
+  logic signed [4:0]            ring_nibble_im    [5];
+  logic signed [4:0]            operand_nibble_re [3];
+  logic signed [4:0]            operand_nibble_im [3];
+  logic signed [8:0]            nibbles_re        [5][3];
+  logic signed [8:0]            nibbles_im        [5][3];
+  logic [TERMS-1:0][Z_BITS-1:0] terms_re;
+  logic [TERMS-1:0][Z_BITS-1:0] terms_im;
+  logic [Z_BITS-1:0]            rounding;
+  logic [Z_BITS-1:0]            part_sum_re;
+  logic [Z_BITS-1:0]            part_carry_re;
+  logic [Z_BITS-1:0]            part_sum_im;
+  logic [Z_BITS-1:0]            part_carry_im;
+
+  assign rounding = tag_part.convert ? OFFSET + Z_BITS'(4096) : OFFSET;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      ring_nibble_re[n] = $signed({1'b0, ring_re[11][4*n +: 4]});
+      ring_nibble_im[n] = $signed({1'b0, ring_im[11][4*n +: 4]});
+    end
+    ring_nibble_re[4] = ring_re[11][20:16];
+    ring_nibble_im[4] = ring_im[11][20:16];
+
+    for (int n = 0; n < 2; n++) begin
+      operand_nibble_re[n] = $signed({1'b0, operand_re[4*n +: 4]});
+      operand_nibble_im[n] = $signed({1'b0, operand_im[4*n +: 4]});
+    end
+    operand_nibble_re[2] = 5'($signed(operand_re[10:8]));
+    operand_nibble_im[2] = 5'($signed(operand_im[10:8]));
+
+    for (int a = 0; a < 5; a++) begin
+      for (int b = 0; b < 3; b++) begin
+        terms_re[3*a + b] = Z_BITS'({~nibbles_re[a][b][8], nibbles_re[a][b][7:0]}) << (4 * (a + b));
+        terms_im[3*a + b] = Z_BITS'({~nibbles_im[a][b][8], nibbles_im[a][b][7:0]}) << (4 * (a + b));
+      end
+    end
+    terms_re[TERMS-1] = rounding;
+    terms_im[TERMS-1] = rounding;
+  end
 
   always_ff @(posedge clk) begin
-    part_low_re  <= ring_re[11] * low_re;
-    part_low_im  <= ring_im[11] * low_im;
-    part_high_re <= ring_re[11] * high_re;
-    part_high_im <= ring_im[11] * high_im;
+    for (int a = 0; a < 5; a++) begin
+      for (int b = 0; b < 3; b++) begin
+        nibbles_re[a][b] <= ring_nibble_re[a] * operand_nibble_re[b];
+        nibbles_im[a][b] <= ring_nibble_im[a] * operand_nibble_im[b];
+      end
+    end
 
-    sum_re <= PROD_BITS'(part_low_re) + (PROD_BITS'(part_high_re) <<< 5) + rounding;
-    sum_im <= PROD_BITS'(part_low_im) + (PROD_BITS'(part_high_im) <<< 5) + rounding;
+    {part_carry_re, part_sum_re} <= carry_save(terms_re);
+    {part_carry_im, part_sum_im} <= carry_save(terms_im);
+  end
+
+  // ----------------------------------------------------------------------------
+  // Scaled value
+  // ----------------------------------------------------------------------------
+
+  // A scaling round writes h = sum[27:13] back. The two words are added 7
+  // bits a cycle, lowest first, so that no carry runs further than 7 bits.
+  function automatic logic [7:0] add_piece(input logic [6:0] sum, input logic [6:0] carry, input logic carry_in);
+    return {1'b0, sum} + {1'b0, carry} + 8'(carry_in);
+  endfunction
+
+  // carry of a piece
+  function automatic logic piece_carry(input logic [6:0] sum, input logic [6:0] carry, input logic carry_in);
+    return 1'(add_piece(sum, carry, carry_in) >> 7);
+  endfunction
+
+  // carry and top bit of a piece
+  function automatic logic [1:0] piece_top(input logic [6:0] sum, input logic [6:0] carry, input logic carry_in);
+    return 2'(add_piece(sum, carry, carry_in) >> 6);
+  endfunction
+
+  logic        piece0_re;
+  logic        piece0_im;
+  logic [1:0]  piece1_re;
+  logic [1:0]  piece1_im;
+  logic [7:0]  piece2_re;
+  logic [7:0]  piece2_im;
+  logic [6:0]  piece3_re;
+  logic [6:0]  piece3_im;
+  logic [2:0]  scale_carry_re;
+  logic [2:0]  scale_carry_im;
+  logic [20:0] scale_sum1_re;
+  logic [20:0] scale_sum1_im;
+  logic [20:0] scale_carry1_re;
+  logic [20:0] scale_carry1_im;
+  logic [13:0] scale_sum2_re;
+  logic [13:0] scale_sum2_im;
+  logic [13:0] scale_carry2_re;
+  logic [13:0] scale_carry2_im;
+  logic [6:0]  scale_sum3_re;
+  logic [6:0]  scale_sum3_im;
+  logic [6:0]  scale_carry3_re;
+  logic [6:0]  scale_carry3_im;
+  logic        scale_bit_re;
+  logic        scale_bit_im;
+  logic [7:0]  scale_bits_re;
+  logic [7:0]  scale_bits_im;
+
+  assign piece0_re = piece_carry(part_sum_re[6:0], part_carry_re[6:0], 1'b0);
+  assign piece0_im = piece_carry(part_sum_im[6:0], part_carry_im[6:0], 1'b0);
+  assign piece1_re = piece_top(scale_sum1_re[6:0], scale_carry1_re[6:0], scale_carry_re[0]);
+  assign piece1_im = piece_top(scale_sum1_im[6:0], scale_carry1_im[6:0], scale_carry_im[0]);
+  assign piece2_re = add_piece(scale_sum2_re[6:0], scale_carry2_re[6:0], scale_carry_re[1]);
+  assign piece2_im = add_piece(scale_sum2_im[6:0], scale_carry2_im[6:0], scale_carry_im[1]);
+  assign piece3_re = scale_sum3_re + scale_carry3_re + 7'(scale_carry_re[2]);
+  assign piece3_im = scale_sum3_im + scale_carry3_im + 7'(scale_carry_im[2]);
+  assign scaled_re = ACC_BITS'($signed({piece3_re, scale_bits_re}));
+  assign scaled_im = ACC_BITS'($signed({piece3_im, scale_bits_im}));
+
+  always_ff @(posedge clk) begin
+    scale_carry_re  <= {piece2_re[7], piece1_re[1], piece0_re};
+    scale_carry_im  <= {piece2_im[7], piece1_im[1], piece0_im};
+    scale_sum1_re   <= part_sum_re[27:7];
+    scale_sum1_im   <= part_sum_im[27:7];
+    scale_carry1_re <= part_carry_re[27:7];
+    scale_carry1_im <= part_carry_im[27:7];
+    scale_sum2_re   <= scale_sum1_re[20:7];
+    scale_sum2_im   <= scale_sum1_im[20:7];
+    scale_carry2_re <= scale_carry1_re[20:7];
+    scale_carry2_im <= scale_carry1_im[20:7];
+    scale_sum3_re   <= scale_sum2_re[13:7];
+    scale_sum3_im   <= scale_sum2_im[13:7];
+    scale_carry3_re <= scale_carry2_re[13:7];
+    scale_carry3_im <= scale_carry2_im[13:7];
+    scale_bit_re    <= piece1_re[0];
+    scale_bit_im    <= piece1_im[0];
+    scale_bits_re   <= {piece2_re[6:0], scale_bit_re};
+    scale_bits_im   <= {piece2_im[6:0], scale_bit_im};
   end
 
   // ----------------------------------------------------------------------------
   // Symbol decisions
   // ----------------------------------------------------------------------------
 
-  logic signed [PROD_BITS:0] pair;
-  logic signed [Z_BITS-1:0]  metric;
+  // The metric is kept as a sum and a carry word, and takes both products'
+  // words, so that its loop is two full adders deep. Products outside a
+  // combining round add 0. The sign of the metric is found in two steps, the
+  // carries of five 7-bit pieces first and then the carry into bit 35.
+  function automatic logic [1:0][Z_BITS-1:0] compress(input logic [Z_BITS-1:0] first,
+                                                       input logic [Z_BITS-1:0] second,
+                                                       input logic [Z_BITS-1:0] third,
+                                                       input logic [Z_BITS-1:0] fourth);
+    logic [Z_BITS-1:0] sum;
+    logic [Z_BITS-1:0] carry;
+    sum   = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {((sum & carry) | (sum & fourth) | (carry & fourth)) << 1, sum ^ carry ^ fourth};
+  endfunction
+
+  logic [Z_BITS-1:0] combine_mask;
+  logic [Z_BITS-1:0] pair_sum;
+  logic [Z_BITS-1:0] pair_carry;
+  logic [Z_BITS-1:0] metric_sum;
+  logic [Z_BITS-1:0] metric_carry;
+  logic [4:0]        sign_generate;
+  logic [4:0]        sign_propagate;
+  logic              sign_top;
+  logic              metric_sign;
+
+  always_comb begin
+    metric_sign = 1'b0;
+    for (int piece = 0; piece < 5; piece++) begin
+      metric_sign = sign_generate[piece] | (sign_propagate[piece] & metric_sign);
+    end
+    metric_sign = sign_top ^ metric_sign;
+  end
+
+  assign combine_mask           = {Z_BITS{tag_sum.combine}};
+  assign {pair_carry, pair_sum} = compress(part_sum_re & combine_mask, part_carry_re & combine_mask,
+                                           part_sum_im & combine_mask, part_carry_im & combine_mask);
 
   always_ff @(posedge clk) begin
-    pair <= (PROD_BITS + 1)'(sum_re) + (PROD_BITS + 1)'(sum_im);
-
-    if (pair_combine) begin
-      metric <= (pair_first ? Z_BITS'(0) : metric) + Z_BITS'(pair);
+    if (tag_sum.symbol_first) begin
+      {metric_carry, metric_sum} <= {pair_carry, pair_sum};
+    end else begin
+      {metric_carry, metric_sum} <= compress(metric_sum, metric_carry, pair_sum, pair_carry);
     end
 
-    // The sign is taken from the metric register so that the metric adder
-    // ends at a register.
+    for (int piece = 0; piece < 5; piece++) begin
+      sign_generate[piece]  <= piece_carry(metric_sum[7*piece +: 7], metric_carry[7*piece +: 7], 1'b0);
+      sign_propagate[piece] <= &(metric_sum[7*piece +: 7] ^ metric_carry[7*piece +: 7]);
+    end
+    sign_top <= metric_sum[Z_BITS-1] ^ metric_carry[Z_BITS-1];
+
     if (start_take) begin
       symbol_bits <= {2'b00, pilot_pattern(new_npilot, desc_in.slot_number)} & new_pilot_mask;
     end else if (decide) begin
-      symbol_bits[decide_symbol] <= metric[Z_BITS-1];
+      symbol_bits[decide_symbol] <= metric_sign;
     end
   end
 

@@ -338,14 +338,23 @@ and writes h back in their place. No chip is taken in that round. The rounds
 of the data symbols then accumulate z, and the sign of z is kept at the end of
 each symbol.
 
+No carry runs further than 7 bits in one cycle, so that every stage meets
+the 92.16 MHz clock in its smallest form. The accumulators are added to in
+three 7-bit pieces, one cycle apart. The multipliers form
+nibble products and reduce them to a sum and a carry word. A scaling round
+adds the two words 7 bits a cycle and writes h back 6 cycles after the
+entry's multiplier cycle. z is kept as a sum and a carry word, and its sign
+is found from the carries of 7-bit pieces in the two cycles after the
+symbol's last product.
+
 5.3 Latency
 ~~~~~~~~~~~
 
-``done`` is high 31 + 12 (5 - ``offset``) cycles after the cycle in which chip
+``done`` is high 32 + 12 (5 - ``offset``) cycles after the cycle in which chip
 S-1 is taken, and 12 cycles later when the slot holds pilot symbols only
 (S/256 <= Npilot). A word at the head waits up to 11 cycles for the end of a
 round. From chip S-1 at the head to ``done`` the estimator therefore takes at
-most 102 cycles at offset 0 and at most 42 cycles at offset 5, and 12 more for
+most 103 cycles at offset 0 and at most 43 cycles at offset 5, and 12 more for
 a slot of pilots only.
 
 5.4 Chip FIFO depth
@@ -358,7 +367,7 @@ assumes that chip 0 is written into the FIFO in cycle t0 and is at the head in
 t0 + 1. The jump then starts in t0 + 1, the code is ready in t0 + 143, and chip
 0 is taken in that cycle. Chips 1 to 7 are written by t0 + 133 and chip 8 not
 before t0 + 152, so the FIFO holds at most 8 words. The handover of the
-previous slot ends at the latest 103 cycles after its chip S-1 was taken,
+previous slot ends at the latest 104 cycles after its chip S-1 was taken,
 which is before t0 + 143, so it never lengthens this stall. A FIFO of 8 words
 is therefore enough, with 9 cycles to spare.
 
@@ -403,5 +412,8 @@ Bench                  Checks
                        input follows
 =====================  ==============================================================
 
-With seed 1 both benches pass. The FIFO reaches 8 words on the jump to
-slot 14 at S = 2,560, and a 7-word FIFO overflows there.
+With seeds 1 to 4 both benches pass. The FIFO reaches 8 words on the jump to
+slot 14 at S = 2,560, and a 7-word FIFO overflows there. The estimator bench
+fails when the hand-over is moved one phase earlier, which is too early for
+the last decision of a slot and for the last scaled entry of a slot of
+pilots only.

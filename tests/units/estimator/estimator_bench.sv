@@ -242,7 +242,7 @@ module estimator_bench;
       int latency;
       int expected_latency;
       latency = cycle - last_taken + 1;
-      expected_latency = 31 + 12 * lead_of_handover[handovers] + 12 * pilots_only[handovers];
+      expected_latency = 32 + 12 * lead_of_handover[handovers] + 12 * pilots_only[handovers];
       if (latency != expected_latency) begin
         $display("ERROR handover %0d after %0d cycles, expected %0d", handovers, latency, expected_latency);
         errors++;
