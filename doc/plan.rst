@@ -112,34 +112,36 @@ latency, as its unit document derives it.
 ================================================ ===========
 Step                                             Cycles
 ================================================ ===========
-Estimator hand-over after the last chip          114
-Covariance pass, 4 x (1,280 + 7) + 140 + 9       5,297
+Estimator hand-over after the last chip          115
+Covariance pass, 4 x (1,280 + 7) + 140 + 10      5,298
 Solve, from start to the last weight written     2,590
 Hand-overs between the units                     10
-FIR start to output 0                            22
-Total                                            8,033
+FIR start to output 0                            27
+Total                                            8,040
 Output delay D                                   8,736
 Limit, 500 chip periods                          9,750
 ================================================ ===========
 
-The margin to the output delay is 703 cycles. The covariance pass jumps
+The margin to the output delay is 696 cycles. The covariance pass jumps
 the replayed code to the slot once, and every later pass restores the
 saved state of chip 0, so the jump of up to 140 cycles (slot 14) is paid
-once. At ``LANES`` = 8 the pass takes at most 4,010 cycles and the margin
-grows to 1,990, and at 12 it takes 2,723 cycles.
+once. At ``LANES`` = 8 the pass takes at most 4,011 cycles and the margin
+grows to 1,983, and at 12 it takes 2,724 cycles.
 
 The ring also bounds D. The oldest chip that output k reads is k - 5. The
 next slot overwrites it 3,072 - S + k - 5 chip periods after the slot's last
 chip, which is 507 + k for a full slot, while output k is computed 448 + k
 chip periods after it. D must therefore stay below 507 chip periods. The
-covariance pass of a slot ends at most 5,411 cycles after T0, long before
+covariance pass of a slot ends at most 5,413 cycles after T0, long before
 the first overwrite at 512 chip periods (9,984 cycles).
 
 Shortened slots keep the solver banks apart only above a minimum length. The
-solve of slot N+1 starts at the earliest 19.5 S + 31 + 4 (S/2 + 5) + 9
+solve of slot N+1 starts at the earliest 19.5 S + 32 + 4 (S/2 + 5) + 10
 cycles after slot N ends (slot 0, offset 0), while the FIR reads the bank
 of slot N-1 until 8,736 cycles after slot N ends. Hence S must exceed 404
-chips, and the smallest accepted S of 512 leaves a margin of 2,332 cycles.
+chips, and the smallest accepted S of 512 leaves a margin of 2,334 cycles.
+At 24 cycles a chip the solve starts 4.5 S cycles later, so the margin only
+grows.
 
 Units
 =====
@@ -785,7 +787,67 @@ port timing is fixed by the output timer, so a stage added inside the
 pipeline spends the margin of the slot schedule (section 3.1), not the
 output delay.
 
-.. RTL-CHANGES
+The changes are listed in the next table with their cost in cycles. The
+slacks are those at placement, on ideal clocks and before repair, of the
+trial and of the changed RTL (runs/, record grade_92mhz.rst).
+
+.. list-table:: RTL changes of the 92.16 MHz grade
+   :header-rows: 1
+   :widths: 18 34 34 14
+
+   * - Unit
+     - Path
+     - Change
+     - Cycles
+   * - ``covariance_lane``
+     - Pass decode and window multiplexer into the partial products, -1.455 ns
+     - Operands registered ahead of the multipliers; the lane flags one stage deeper
+     - 0 a pass, +1 a slot
+   * - ``covariance_lane``
+     - Accumulator behind an enable, whose scan register has 0.94 ns of setup
+     - Accumulator without enable, one clear register for each part; products are zero outside a pass
+     - 0
+   * - ``residual_window``
+     - Tap flags decoded for 76 loads, and the code rotation, -0.268 ns
+     - Tap selects decoded as each chip enters, one copy for each chip, antenna and sum
+     - 0
+   * - ``covariance_bank``
+     - Each lane result read by every register of its correlation
+     - One head register a lane reads the lane, and the others copy it at the end of their pass
+     - 0
+   * - ``reciprocal_sqrt``
+     - Newton step multiply, -0.523 ns
+     - Multiplier in three stages on six-bit slices, four cycles a product, with the leading-zero count and the seed moved into earlier cycles
+     - 0 (25 a root, as before)
+   * - ``solver``
+     - Loading and pivot arithmetic, -0.163 ns, and the complex multiplier's sums, +0.009 ns
+     - Twelve partial products on six-bit slices; the sums, negation and alignment shift moved into the stages after the products; values read at the start of a step registered
+     - 0 (2,590 a solve, as before)
+   * - ``equalizer_fir``
+     - Tap products and the accumulator, -0.188 ns
+     - Products of 4 x 4-bit pieces summed by full adders into a sum and a carry word; the accumulator kept as two words, added 7 bits a cycle over five cycles after an output's last weight
+     - +5 from start to output 0 (27), port timing unchanged
+   * - ``channel_estimator``
+     - Despreading products, the metric and the accumulators, -0.022 ns
+     - Products as in the FIR; the metric as two words with its sign from the carries of 7-bit pieces; accumulators added in three 7-bit pieces; hand-over at phase 6
+     - +1 a slot
+   * - ``roughy_irc``, ``config_crossing``
+     - ``SATURATIONS`` on ``reg_clk`` behind a clip toggle
+     - Counted on ``clk`` from the FIR's one-cycle clip flag and carried in the top byte of the status snapshot, which grows from 84 to 92 bits
+     - 0
+
+No carry runs over more than 7 bits in one cycle in the FIR and the
+estimator, so their stages meet the period in the smallest form that
+synthesis can choose. Synthesis estimates every path with the constraints'
+5% late derate, which its estimate otherwise left out, together with the
+setup of the scan registers swapped in after the floorplan.
+
+
+The changes add one cycle to the covariance pass, one to the estimator's
+hand-over and five to the FIR's start, whose timer starts five cycles
+earlier, so the slot schedule of section 3.1 comes to 8,040 of 8,736 cycles
+and 696 cycles of margin remain. The output delay at the ports is the same
+8,736 cycles in both grades.
 
 Floorplan
 ---------
