@@ -173,3 +173,58 @@ same word, the IR-drop assumption and the port skew.
      - Low
      - The plan states that a macro acts only at its clock edges and keeps its state and output word between them, as the kit's model does.
      - Bench runs with writes followed by reads (workload, sweep), gate-level simulation
+
+92.16 MHz grade
+===============
+
+The plan's section on the 92.16 MHz grade and the sections that it relies
+on were reviewed against the requirements alone, with the stage budget, the
+slot schedule, the half-cycle read, hold, the crossings and the port budgets
+worked at 10.850 ns. The cases found are listed in the following table, and
+each fix is now in the specification. The cases that held include the slot
+schedule's total of 8,040 cycles and its margins at 6, 8 and 12 lanes, the
+ring bound at both input rates, hold, which changes with the period only on
+the half-cycle paths, the crossings against the 1 us apply and 2 us status
+rules, the port budgets at the 0.5 ns skew limit (2.15 ns for the input
+wire, 2.65 ns for the output), the power target of 46.7 mW and the north
+pins inside the die.
+
+.. list-table:: 92.16 MHz grade review
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The stage budget takes 0.5 ns of setup, but a scan register with a load enable has 0.94 ns, and the 5% derate on the tree costs about 0.15 ns more: (10.850 - 0.4 - 0.6 - 0.94) / 1.05 - 0.15 = 8.35 ns, less than seven full adders of 8.4 ns.
+     - Medium
+     - The budget gives both register kinds and the tree's derate; a stage into an enable register holds six full-adder delays with margin.
+     - Sign-off slack of revision D at ss, on extracted parasitics
+   * - 2
+     - Every status counter of revision D, ``SATURATIONS`` included, runs on ``clk`` through the snapshot, and a fix of that form needs 24 flip-flops and 24 multiplexers beside the snapshot, where the release 1.3 rule gives the crossing 4 clusters, 8 of each.
+     - Medium
+     - The crossing gets 12 clusters (``scripts/spare_plan.py``).
+     - ``make spares-check`` on revision D, and the count of spares beside the snapshot in the run record
+   * - 3
+     - The half-cycle read's margin of 2.3 ns is an ideal-clock figure, without the port gate and the macro pin's lag behind its capture registers (about 1.7 to 1.9 ns then), and the 5.425 ns half cycle assumes a 50% duty cycle that nothing states; 45/55 costs 0.54 ns.
+     - Low
+     - The plan quotes the routed slack of the half-cycle paths, and the integration notes require a duty cycle of 45% to 55% at the clock pin.
+     - Sign-off slack of revision D at ss (``u_ram[*]`` to ``p*_rdata``)
+   * - 4
+     - The shortened-slot rule names offset 0 for the estimator's term of 32 cycles, which is its offset 5 figure (92 at offset 0), and S = 404 already meets it, so "exceed 404" should read "at least 404".
+     - Low
+     - The rule is a lower bound at slot 0, offset 5, with S of at least 404; both errors were on the safe side.
+     - Bench cases length_change and rate24_length_change at S = 512
+   * - 5
+     - Power and decap keep the 75 MHz RTL's energy a cycle, while the grade adds registers (about 9% more cells), so the own power may approach 45.9 mW of 46.7 mW and the switched capacitance about 156 pF against 143 pF.
+     - Low
+     - Both are read from revision D's own workload power run, and the decap total is checked against it.
+     - Sign-off power of revision D, run record of the 92.16 MHz grade
+   * - 6
+     - "24 cycles per equalized chip" contradicts the output timer, which emits a slot's chips 19 and 20 cycles apart in both grades and leaves a gap of 4.5 S cycles between slots at 24 cycles a chip.
+     - Low
+     - The plan states 19.5 cycles within a slot and one chip out for each chip in, 24 cycles on average.
+     - Rate bench, case rate24_workload (spacing and average)

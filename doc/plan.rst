@@ -137,9 +137,9 @@ the first overwrite at 512 chip periods (9,984 cycles).
 
 Shortened slots keep the solver banks apart only above a minimum length. The
 solve of slot N+1 starts at the earliest 19.5 S + 32 + 4 (S/2 + 5) + 10
-cycles after slot N ends (slot 0, offset 0), while the FIR reads the bank
-of slot N-1 until 8,736 cycles after slot N ends. Hence S must exceed 404
-chips, and the smallest accepted S of 512 leaves a margin of 2,334 cycles.
+cycles after slot N ends or later (slot 0, offset 5, the estimator's
+fastest hand-over), while the FIR reads the bank of slot N-1 until 8,736
+cycles after slot N ends. Hence S must be at least 404 chips, and the smallest accepted S of 512 leaves a margin of 2,334 cycles.
 At 24 cycles a chip the solve starts 4.5 S cycles later, so the margin only
 grows.
 
@@ -742,11 +742,15 @@ Stage budget
 
 The core period is 10.850 ns. After 0.4 ns of uncertainty, about 0.6 ns of
 clock-to-output, 0.5 ns of setup behind the scan multiplexer and the 5%
-derate, about 8.9 ns remains for logic and wire in one stage at ss, against
-11.3 ns at 13.333 ns. At 1.2 ns a full adder, one stage holds about seven
-full-adder delays instead of nine. A multiplier stage of the 75 MHz RTL that
-holds the operand selection and a partial-product tree in one cycle no
-longer fits.
+derate, (10.850 - 1.5) / 1.05 = 8.9 ns remains for logic and wire in one
+stage at ss, against 11.3 ns at 13.333 ns. At 1.2 ns a full adder, one stage
+holds about seven full-adder delays instead of nine. A register with a load
+enable has 0.94 ns of setup as a scan register, which leaves 8.5 ns, and the
+5% derate on about 1.45 ns of tree below a tap costs two registers up to
+0.15 ns more, so a stage that ends in an enable register holds six
+full-adder delays with margin, and seven only with none. A multiplier stage
+of the 75 MHz RTL that holds the operand selection and a partial-product
+tree in one cycle no longer fits.
 
 Paths at 10.850 ns before the RTL changes
 -----------------------------------------
@@ -901,5 +905,5 @@ func setup slack at ss                      0.3 ns or more
 clk insertion from the pin at ss            about 3.45 ns
 Block's own workload power                  about 42 mW (34.2 x 92.16 / 75)
 Output delay                                8,736 cycles
-Cycles per equalized chip                   19.5 (locked bench), 24 at the grade's input rate
+Cycles per equalized chip                   19.5 within a slot; one chip out for each chip in, so 24 on average at the grade's input rate
 ==========================================  ==============================
