@@ -24,6 +24,11 @@ from unit_map import assign_units, read_def, read_masters
 
 CELLS_PER_CLUSTER = 500
 MIN_CLUSTERS      = 4
+
+# A counter on clk read through the status snapshot holds every bit again at
+# both ends of the crossing, 24 flip-flops and 24 multiplexers beside it, so
+# the crossing gets twelve clusters
+UNIT_CLUSTERS     = {"u_crossing": 12}
 KMEANS_ROUNDS     = 30
 BIN_UM            = 10.0
 SEARCH_UM         = 30.0
@@ -121,7 +126,7 @@ def main():
         sites.append((unit, x0 + (spot[0] + 0.5) * BIN_UM, y0 + (spot[1] + 0.5) * BIN_UM, cx, cy))
 
     for unit in sorted(points):
-        count = max(MIN_CLUSTERS, math.ceil(len(points[unit]) / CELLS_PER_CLUSTER))
+        count = max(UNIT_CLUSTERS.get(unit, MIN_CLUSTERS), math.ceil(len(points[unit]) / CELLS_PER_CLUSTER))
         for cx, cy in kmeans(points[unit], count):
             place(unit, cx, cy)
     by_unit = len(sites)
