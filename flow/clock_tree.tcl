@@ -157,6 +157,11 @@ proc drives_macro {inst} {
 # 1,500 um apart, and one tree over both took eight levels below the gate
 set split_distance 800.0
 
+# Each group holds 200 registers or more. A split of the FIR's gate for a
+# group of 133 registers stopped the tree builder (CTS-0900 on the north-west
+# tap's tree), and so small a group takes a shallow tree anyway
+set split_least 200
+
 proc split_groups {iterms} {
   set points [lmap iterm $iterms {iterm_xy $iterm}]
   lassign [lindex [lsort -real -index 0 $points] 0] west_x west_y
@@ -200,7 +205,7 @@ foreach inst [$::block getInsts] {
     }
   }
   lassign [split_groups $iterms] distance west east
-  if {$distance < $split_distance || [llength $west] < 50 || [llength $east] < 50} {
+  if {$distance < $split_distance || [llength $west] < $split_least || [llength $east] < $split_least} {
     continue
   }
   set clone [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_east]
@@ -267,7 +272,18 @@ set die      [$::block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $::dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $::dbu}]
 
-set groups [dict create sw {} nw {} se {} ne {}]
+# The sinks east of the ring macros, the solver RAMs' capture registers and
+# port gates, take a fifth tap of their own. On the south-east tap they
+# stretched its tree over 1,500 um, 1.79 ns below the tap against 1.35 ns
+# on the others
+set east_column 0
+foreach inst [$::block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_buffer.* [$inst getName]]} {
+    set east_column [expr {max($east_column, [[$inst getBBox] xMax] / double($::dbu) + $::keepout)}]
+  }
+}
+
+set groups [dict create sw {} nw {} se {} ne {} ee {}]
 set gate_pins [dict create w {} e {}]
 foreach iterm [[$::block findNet clk] getITerms] {
   if {![$iterm isInputSignal]} {
@@ -277,6 +293,8 @@ foreach iterm [[$::block findNet clk] getITerms] {
   set side [expr {$x < $centre_x ? "w" : "e"}]
   if {[$iterm getInst] in $gates} {
     dict lappend gate_pins $side $iterm
+  } elseif {$x > $east_column} {
+    dict lappend groups ee $iterm
   } else {
     dict lappend groups [expr {$y < $centre_y ? "s" : "n"}]$side $iterm
   }
@@ -288,7 +306,7 @@ foreach iterm [[$::block findNet clk] getITerms] {
 
 # Taps at the centres of their quadrants' sinks
 set taps [dict create]
-foreach quadrant {sw nw se ne} {
+foreach quadrant {sw nw se ne ee} {
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm [dict get $groups $quadrant] {
@@ -334,14 +352,34 @@ foreach side {w e} {
   }
 }
 
-# Two branch inverters on the die's centre line, each between its taps
+# A branch inverter on each side of the die's centre line, between its taps.
+# On the east side the gate drivers get a branch inverter of their own at
+# their centre: one branch for both drove 604 fF over 2,244 um there, 0.6 ns
+# at ss, once the split gates had added their drivers
 set branches {}
 foreach side {w e} {
   set south [dict get $balances s$side]
   set north [dict get $balances n$side]
-  set loads [concat [$south findITerm A] [$north findITerm A] [dict get $side_loads $side]]
   set x [expr {([lindex [$south getLocation] 0] + [lindex [$north getLocation] 0]) / 2.0 / $::dbu}]
+  set loads [list [$south findITerm A] [$north findITerm A]]
+  if {$side eq "e"} {
+    lappend loads [[dict get $balances ee] findITerm A]
+  }
+  set gate_loads [dict get $side_loads $side]
+  if {$side eq "w" || ![llength $gate_loads]} {
+    lappend branches [trunk_inverter clk_branch_$side [concat $loads $gate_loads] $x $centre_y]
+    continue
+  }
   lappend branches [trunk_inverter clk_branch_$side $loads $x $centre_y]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $gate_loads {
+    lassign [iterm_xy $iterm] load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+  }
+  set count [llength $gate_loads]
+  lappend branches [trunk_inverter clk_branch_${side}_gates $gate_loads [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 set root [trunk_inverter clk_root [lmap branch $branches {$branch findITerm A}] $centre_x $centre_y]
@@ -380,7 +418,7 @@ foreach inst [concat $entry $root $branches [dict values $taps] [dict values $ba
 
 # The tree builder works on every gated net, the tap nets and reg_clk alone,
 # so the trunk stays as placed
-set tap_nets [lmap quadrant {sw nw se ne} {[[[dict get $taps $quadrant] findITerm Y] getNet] getName}]
+set tap_nets [lmap quadrant {sw nw se ne ee} {[[[dict get $taps $quadrant] findITerm Y] getNet] getName}]
 # The tree below keeps to the trunk's inverter family, so that every way from
 # the clock pin to a register passes the same kind of cell
 set ::env(CTS_ARGS) [list -clk_nets [concat $gated_nets $tap_nets reg_clk] \
