@@ -368,6 +368,7 @@ are listed in the next table.
 Gate                                               Count  Clock of                          Enable
 =================================================  =====  ================================  ==============================
 ``u_estimator_gate``                                   1  Channel estimator                 Chip, receive or estimate
+``u_residual_gate``                                    1  Residual window                   Covariance pass start or busy
 ``u_lane_gate``                                        1  Covariance lanes                  Covariance pass busy
 ``u_solver_gate``                                      1  Solver                            Start or busy
 ``u_fir_gate``                                         1  Equalizer FIR                     Start, flush or active
@@ -378,7 +379,7 @@ Gate                                               Count  Clock of              
 ``u_solver.u_ram[0..1].u_clock1_gate``                 2  Port 1 of each solver macro       Port 1 select
 =================================================  =====  ================================  ==============================
 
-The first four are also held open in the core reset, so that the registers
+The first five are also held open in the core reset, so that the registers
 behind them clear at a clock edge.
 
 Timing budget

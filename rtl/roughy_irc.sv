@@ -523,11 +523,13 @@ module roughy_irc
   // ----------------------------------------------------------------------------
 
   logic estimator_clk;
+  logic residual_clk;
   logic lane_clk;
   logic solver_clk;
   logic fir_clk;
   logic core_in_reset;
   logic estimator_enable;
+  logic residual_enable;
   logic lane_enable;
   logic solver_enable;
   logic fir_enable;
@@ -544,6 +546,7 @@ module roughy_irc
   end
 
   assign estimator_enable = core_in_reset || chip_valid || receiving || estimating;
+  assign residual_enable  = core_in_reset || residual_start || residual_busy;
   assign lane_enable      = core_in_reset || residual_busy;
   assign solver_enable    = core_in_reset || solver_start || solver_busy;
   assign fir_enable       = core_in_reset || fir_start || flush || fir_active;
@@ -553,6 +556,13 @@ module roughy_irc
     .GATE (estimator_enable),
     .SCE  (scan_en),
     .GCLK (estimator_clk)
+  );
+
+  clock_gate u_residual_gate (
+    .CLK  (clk),
+    .GATE (residual_enable),
+    .SCE  (scan_en),
+    .GCLK (residual_clk)
   );
 
   clock_gate u_lane_gate (
@@ -655,7 +665,7 @@ module roughy_irc
   residual_window #(
     .LANES (LANES)
   ) u_residual (
-    .clk        (clk),
+    .clk        (residual_clk),
     .rst_n      (core_rst_n),
     .start      (residual_start),
     .desc       (work_desc),

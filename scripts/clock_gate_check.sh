@@ -74,8 +74,8 @@ fi
 gates=$build/gate_activity.txt
 grep "^gate " "$build/run.test=workload.log" > "$gates" 2>/dev/null || true
 cat "$gates"
-if [ "$(wc -l < "$gates")" -ne 8 ]; then
-  echo "clock gate check: FAIL: $(wc -l < "$gates") of 8 logic gates reported in the workload run"
+if [ "$(wc -l < "$gates")" -ne 9 ]; then
+  echo "clock gate check: FAIL: $(wc -l < "$gates") of 9 logic gates reported in the workload run"
   exit 1
 fi
 constant=$(awk '$5 == 0 || $5 >= $7' "$gates" | wc -l)
@@ -92,4 +92,4 @@ if [ "$unclocked" -ne 0 ]; then
   echo "clock gate check: FAIL: $unclocked ports have selected cycles and gated edges that differ"
   exit 1
 fi
-echo "clock gate check: PASS: $runs runs, $ports ports in $activity, 8 logic gates in $gates, $seconds s"
+echo "clock gate check: PASS: $runs runs, $ports ports in $activity, 9 logic gates in $gates, $seconds s"

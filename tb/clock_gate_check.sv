@@ -5,7 +5,7 @@
 // A second top beside roughy_irc_tb, which it watches by absolute names.
 module clock_gate_check;
 
-  localparam int    LOGIC_GATES   = 8;
+  localparam int    LOGIC_GATES   = 9;
   localparam int    RING_MACROS   = 6;
   localparam int    SOLVER_MACROS = 2;
   localparam int    PORTS         = 2 * (RING_MACROS + SOLVER_MACROS);
@@ -13,7 +13,7 @@ module clock_gate_check;
   localparam int    SHOWN         = 10;
   localparam string LOGIC_NAMES [LOGIC_GATES] = '{
     "u_estimator_gate", "u_lane_gate", "u_solver_gate", "u_fir_gate",
-    "u_bank.g_pass[0].u_gate", "u_bank.g_pass[1].u_gate",
+    "u_residual_gate", "u_bank.g_pass[0].u_gate", "u_bank.g_pass[1].u_gate",
     "u_bank.g_pass[2].u_gate", "u_bank.g_pass[3].u_gate"
   };
 
@@ -46,11 +46,13 @@ module clock_gate_check;
   assign enable[2] = roughy_irc_tb.dut.u_solver_gate.GATE;
   assign gated[3]  = roughy_irc_tb.dut.u_fir_gate.GCLK;
   assign enable[3] = roughy_irc_tb.dut.u_fir_gate.GATE;
+  assign gated[4]  = roughy_irc_tb.dut.u_residual_gate.GCLK;
+  assign enable[4] = roughy_irc_tb.dut.u_residual_gate.GATE;
 
   // One bank gate for each pass, four at six lanes
   for (genvar p = 0; p < 4; p++) begin : g_bank
-    assign gated[4 + p]  = roughy_irc_tb.dut.u_bank.g_pass[p].u_gate.GCLK;
-    assign enable[4 + p] = roughy_irc_tb.dut.u_bank.g_pass[p].u_gate.GATE;
+    assign gated[5 + p]  = roughy_irc_tb.dut.u_bank.g_pass[p].u_gate.GCLK;
+    assign enable[5 + p] = roughy_irc_tb.dut.u_bank.g_pass[p].u_gate.GATE;
   end
 
   initial
