@@ -355,7 +355,8 @@ foreach side {w e} {
 # A branch inverter on each side of the die's centre line, between its taps.
 # On the east side the gate drivers get a branch inverter of their own at
 # their centre: one branch for both drove 604 fF over 2,244 um there, 0.6 ns
-# at ss, once the split gates had added their drivers
+# at ss, once the split gates had added their drivers. The same on the west
+# side put the latest sink 0.06 ns later
 set branches {}
 foreach side {w e} {
   set south [dict get $balances s$side]
