@@ -7,23 +7,25 @@ scrambling code, measures the interference covariance of every slot in six
 complex multiply-accumulate lanes, solves for 12 interference-rejection
 weights with a bounded-pivot Cholesky and filters the buffered slot. One
 10-bit I/Q chip leaves the block for every chip that enters it, 8,736 core
-cycles after the slot's last chip. It is one flat sky130hd block at 75 MHz
-with six ring SRAMs and two solver SRAMs of the kit.
+cycles after the slot's last chip. It is one flat sky130hd block with six
+ring SRAMs and two solver SRAMs of the kit, at 75 MHz in revisions A to C
+and at 92.16 MHz in revision D, the 92.16 MHz grade, which this commit
+builds.
 
-![Routed layout of revision A, standard cells coloured by unit](doc/images/roughy_irc_units.png)
+![Routed layout of revision D, standard cells coloured by unit](doc/images/roughy_irc_revd_units.png)
 
-The picture colours every standard cell of revision A's routed layout by its
-unit (`make images`, scripts/unit_map.py). Synthesis was flat, so only the
-registers carry their unit's name, and the other cells take the unit of
+The picture colours every standard cell of revision D's routed layout by
+its unit (`make images`, scripts/unit_map.py). Synthesis was flat, so only
+the registers carry their unit's name, and the other cells take the unit of
 most of their neighbours on the signal nets. The SRAM macros are hatched in
-the colour of their unit. The black line is the clock trunk (`clk` to
-`clk_branch_w` and `clk_branch_e`) and the grey lines are the rest of the
-clock tree.
+the colour of their unit, the black line is the clock trunk and the grey
+lines are the rest of the clock tree.
 
-Revision B moves the output bus to the north edge (doc/images/roughy_irc_revb.png).
-Revision C adds the status register SATURATIONS at 0x0E, a count of clipped
-output chips, as a metal-only fix of revision B's layout built from its
-spare cells.
+Revision B moved the output bus of revision A to the north edge, and
+revision C added the status register SATURATIONS at 0x0E as a metal-only
+fix of revision B. Revision D is built on every layer from the re-pipelined
+RTL at 10.850 ns, with revision B's outline, pins and budgets, and counts
+SATURATIONS on the core clock through the status snapshot.
 
 ## Status
 
