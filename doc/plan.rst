@@ -867,11 +867,13 @@ macro placement is kept, because no path of the trial ran through a macro
 beyond its half-cycle read, which met by 2.3 ns.
 
 The SRAM read data leaves the macro after the falling edge and is captured
-at the next rising edge, so a read has half a period, 5.425 ns, less the
-port gate's 0.33 to 0.40 ns. The kit's typical view gives the macros'
-falling-edge clock-to-data with the 10% derate, and the trial left 2.3 ns of
-that half cycle at placement, so the capture registers stay at the macro
-pins. The clock-gate enables settle within the cycle with more than 3 ns to
+at the next rising edge, so a read has half a period, 5.425 ns at a duty
+cycle of 50%, less the port gate's 0.33 to 0.40 ns. The kit's typical view
+gives the macros' falling-edge clock-to-data with the 10% derate. The
+trial left 2.3 ns of that half cycle at placement on ideal clocks, and
+revision D's routed layout 2.11 ns at ss on propagated clocks, so the
+capture registers stay at the macro pins, and the clock's duty cycle must
+stay within 45% to 55%, which takes at most 0.54 ns. The clock-gate enables settle within the cycle with more than 3 ns to
 spare. The crossings keep their two-stage synchronizers and are bounded to
 one core period of 10.850 ns. The I/O paths take revision B's budgets: an
 input register at the west pins has 10.850 - 7.3 - 0.4 ns less setup, about

@@ -53,6 +53,14 @@ rows 16 and 17.
 31  Revision C, register clock count       revc        1.171      0.000     0.410 / 0.095     n/a        n/r    0.744
 32  Revision C, jumpers and buffers        revc        1.171      0.000     0.411 / 0.096     n/a        n/r    0.744
 33  Revision C, release 1.4                revc        1.172      0.000     0.407 / 0.096     n/a        0      0.744
+34  92.16 MHz, 75 MHz RTL, trial          final       0.511      0.000     0.407 / 0.092     7          0      not read
+35  92.16 MHz trial, gates split           final       0.339      0.000     0.424 / 0.096     not read   0      not read
+36  Re-pipelined RTL                       final       0.638      0.000     0.362 / 0.096     not read   0      not read
+37  East gate branch, splits of 200        final       0.424      0.000     0.371 / 0.099     not read   0      not read
+38  Fifth tap for the east column          final       0.637      0.000     0.372 / 0.098     not read   0      not read
+39  Residual window's clock gate           final       0.490      0.000     0.393 / 0.089     11         0      not read
+40  West gate branch                       final       0.640      0.000     0.397 / 0.090     not read   0      not read
+41  Gates of 1,500 registers split         final       0.621      0.000     0.400 / 0.090     not read   0      not read
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -88,4 +96,7 @@ OpenROAD's extraction and rows 30 to 33 from sign-off. Rows 30 and 31
 failed the antenna and electrical checks, and row 32 the electrical check
 only. DRC was not run on rows 31 and 32. Row 33 is the release layout,
 whose spares were chosen against the estimated transition, and it passed
-every check of the sign-off command.
+every check of the sign-off command. Rows 34 to 41 are the 92.16 MHz grade at
+10.850 ns (record grade_92mhz.rst), timed by ``flow/report_timing.tcl`` on
+its own extraction; the layout of row 39 is revision D at its first
+sign-off run.

@@ -82,3 +82,87 @@ Run                                 Setup (ns)  Hold (ns)   Insertion
 Gates split                         +0.605      +0.095      3.481 ns
 Gates split, balancing drive 4      +0.339      +0.096      3.441 ns
 ==================================  ==========  ==========  ==========
+
+3. RTL changes
+--------------
+
+Every unit whose paths missed was re-pipelined (doc/plan.rst, section on
+the 92.16 MHz grade, RTL changes), and synthesis now estimates paths with
+the constraints' 5% late derate. The next table gives the worst path of each
+unit at placement, on ideal clocks and before repair, from
+``scripts/timing_triage.py`` on each run's placement.
+
+======================  ============  ============  ===========================================
+Unit                    75 MHz RTL    Re-pipelined  Worst path after
+======================  ============  ============  ===========================================
+``u_lane``              -1.455        -0.048        ``im_im_lower`` to ``product_re``
+``u_solver.u_rsqrt``    -0.523        +0.44         multiplier stage
+``u_residual``          -0.268        +0.207        ``u_estimator.h_im`` to ``rotated_im``
+``u_fir``               -0.188        above +1.5    output stage
+``u_solver``            -0.163        +0.359        ``power_offset`` to ``power_exponent``
+``u_estimator``         -0.022        -0.128        ``fifo_read`` to ``u_code_live.y_state``
+Endpoints below zero    302           17
+======================  ============  ============  ===========================================
+
+The lane and solver figures come from the merged RTL's placement at commit
+ce76014, and the FIR and reciprocal square root figures from the runs of
+their own changes. Synthesis gave 55,212 cells with 12,480 registers,
+and the utilization at the floorplan rose from 46.2% to 46.9% on revision
+B's fixed die, inside the check's band of 45% to 47%. The changes cost
+seven cycles of the slot schedule's margin (8,040 of 8,736 cycles), and the
+locked testbench passed all 16 runs with chip 0 at 8,736 cycles.
+
+4. Power
+--------
+
+The first routed layout of the re-pipelined RTL met timing (+0.746 ns of
+setup at ss, +0.090 ns of hold at ff, sign-off's slack check) but missed
+both power goals::
+
+   fail power_mw: 112.75 (at most 110.7)
+   fail block_power_mw: 48.747 (at most 46.7)
+
+``make power-breakdown`` on that run gave the clock tree 15.15 mW, the
+estimator's registers 7.58 mW and the residual window's registers 5.61 mW.
+Scaled by the clock from release 1.3 the tree would take 13.1 mW and the
+registers 21.4 mW, so the added pipeline registers cost about 6 mW. The
+residual window was clocked in every cycle and is busy only in the
+covariance pass, which the power record of release 1.2 had already named as
+the next step. It now has a clock gate of its own, open from the pass's
+start until its end and in the core reset. The clock gate checks gave it
+15,483 edges of 208,896 cycles in the workload, and the locked testbench
+passed all 16 runs. The workload power fell to 105.51 mW, 41.51 mW of it
+the block's own::
+
+   PASS  power        4 of 4 items passed, 290 s
+   figures: power_mw=105.51
+
+5. Clock insertion
+------------------
+
+Each change of the layout moved the latest sink between trees, and no
+setting held the insertion from the pin under 3.5 ns once the residual
+window's gate had moved its 1,390 registers from the taps to a gated tree.
+The runs below were all routed and measured by ``make clock``.
+
+==================================================  ==========  ==========  ==========  ======================================
+Run                                                 Setup (ns)  Hold (ns)   Insertion   Latest sink
+==================================================  ==========  ==========  ==========  ======================================
+Re-pipelined RTL, gates split, balancing drive 4    +0.638      +0.096      3.506 ns    ``u_estimator.u_code_live.y_state[18]``
+Spares for the crossing, FIR gate split             tree stopped with CTS-0900 on the north-west tap
+East gate branch, gate splits of 200 or more        +0.424      +0.099      3.577 ns    ``u_residual.im_negate[18]``
+Fifth tap for the east column                       +0.637      +0.098      3.497 ns    ``u_lane[1].product_re[6]``
+Residual window's clock gate                        +0.490      +0.089      3.698 ns    ``overrun_count[9]``
+West gate branch as well                            +0.640      +0.090      3.754 ns    ``u_solver.u_rsqrt.product[19]``
+Gates of 1,500 registers split as well              +0.621      +0.090      3.781 ns    ``u_estimator.h_re[7]``
+==================================================  ==========  ==========  ==========  ======================================
+
+The fifth tap took the south-east tap's tree from 1.79 ns to 1.10 ns below
+the tap, since the solver RAMs' capture registers had stretched it over
+1,500 um. The tree step is left as in the fifth row, the best one with the
+residual window's gate, and the insertion stands open at 3.698 ns
+(signoff/pending). The trunk up to a gate's input takes about 2.3 ns at ss
+and the gated trees 1.0 to 1.6 ns below their gates, so meeting 3.5 ns at
+every sink needs a shorter trunk or shallower gated trees, not a balance
+setting. The port registers stayed within 0.3 ns of the mean arrival in
+every run.
