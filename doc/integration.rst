@@ -12,7 +12,8 @@ equalized output on the east edge. Revision B moves the output bus to the
 north edge and tightens the budgets. It is an ECO on revision A's routed
 database, so its clock tree, macros and every other pin are those of A.
 Revision C adds the status register ``SATURATIONS`` as a metal-only fix of
-revision B, signed off in release 1.4 (section 10).
+revision B, signed off in release 1.4 (section 10). Revision D is the 92.16 MHz grade, built on every layer from the
+re-pipelined RTL with revision B's outline and pins (section 11).
 
 Every view below is written by ``make views``, which builds
 ``build/flow/views_a`` from revision A's routed database and
@@ -442,3 +443,81 @@ the parasitics and the layout. Its abstract has B's pins and outline, and
 its timing models B's ports. In the release 1.4 run every read-back check
 passed on the views of all three revisions (runs/release_1_4.rst,
 section 6).
+
+11. Revision D, the 92.16 MHz grade
+===================================
+
+Revision D is the 92.16 MHz grade of the block, built on every layer from
+the re-pipelined RTL, with revision B's die (3,030.02 x 2,026.40 um), pins,
+pin order, edges and layers, so the pin table of revision B in section 3
+holds for it (``make pins-check``). Its register map is that of revision C,
+and ``SATURATIONS`` is counted on ``clk`` and read through the status
+snapshot. Revision D is not signed off at this commit (README, status).
+
+11.1 Clocks and budgets
+-----------------------
+
+The clocks and budgets of revision D are listed in the next table. The
+budgets count from the mean arrival of the block's registers, as in
+section 7.
+
+=================  =========================================================
+Item               Revision D
+=================  =========================================================
+``clk``            92.16 MHz (10.850 ns), duty cycle 45% to 55% at the pin
+``reg_clk``        25 MHz (40 ns), asynchronous to ``clk``
+Test clocks        20 MHz (50 ns) on both clock pins in shift and capture
+Crossings          two-stage synchronizers, bounded to 10.850 ns
+``samp_*``         input delay 7.3 ns, minimum 0 ns
+``eq_*``           output delay 6.7 ns, minimum 0 ns
+``reg_*``          45% of the ``reg_clk`` period, in and out
+Input rate         one word every 24 cycles (3.84 Mchip/s); chips leave 19
+                   and 20 cycles apart within a slot
+=================  =========================================================
+
+The SRAM read data is captured half a period after the macro's clock, so
+the duty cycle at the pin enters the half-cycle reads. They met with
+2.11 ns to spare at 50% on the routed layout at ss (extracted, propagated
+clocks, ``u_buffer.u_ram[4].p0_rdata[16]``), and a duty cycle of 45% takes
+0.54 ns of that.
+
+11.2 Insertion delay
+--------------------
+
+The insertion delay is measured as in section 6.1. The figures of the
+views run at commit 59483dd (``build/flow/views_d/run/insertion_*.rpt.log``)
+are given in the next table. The late column carries the 5% derate.
+
+===========  ======  ==========  ======  ======  ========  ========  ===========
+Clock        Corner  Pin         Latest  Late    Mean      Earliest  Port offset
+                     transition  (ns)    (ns)    (ns)      (ns)      (ns)
+                     (ns)
+===========  ======  ==========  ======  ======  ========  ========  ===========
+``clk``      ss      0.344       3.698   3.883   3.387     2.787     0.295
+``clk``      tt      0.211       2.139   2.246   1.916     1.588     0.208
+``clk``      ff      0.158       1.475   1.549   1.306     1.073     0.152
+``reg_clk``  ss      0.225       1.207   1.267   1.193     1.150     0.043
+``reg_clk``  tt      0.138       0.703   0.738   0.693     0.663     0.030
+``reg_clk``  ff      0.102       0.485   0.509   0.477     0.452     0.025
+===========  ======  ==========  ======  ======  ========  ========  ===========
+
+The latest ``clk`` sink at ss (``overrun_count[9]``) arrives 3.698 ns after
+the pin, over the specification's 3.5 ns, so revision D does not meet the
+insertion target, and the top must allow for 3.70 ns at ss until it does.
+The SRAM clock pins arrive between 2.769 and 3.649 ns at ss. From the input
+of the constraints' driver, the ``clk`` figures at ss are 3.945 ns latest and
+3.633 ns mean.
+
+11.3 Views
+----------
+
+``make views`` writes revision D's views to ``build/flow/views_d``, with
+the files, corners and read-back checks of section 2: GDS, LEF abstract,
+Liberty models at ss, tt and ff for 92.16 MHz, netlists, SPEF and the SDC
+of each mode. In the views run at commit 59483dd every view was
+written, but the read-back check did not run: the insertion report at ss
+fails the 3.5 ns limit, and at every corner the model's shortest clock tree
+path, which is the earliest SRAM clock pin, lies 0.018 to 0.040 ns before
+the earliest register, outside the check's tolerance of 0.010 ns, because
+the check compares it with the earliest register alone. The views of
+revision D are therefore not released.

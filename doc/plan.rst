@@ -836,6 +836,10 @@ trial and of the changed RTL (runs/, record grade_92mhz.rst).
      - Despreading products, the metric and the accumulators, -0.022 ns
      - Products as in the FIR; the metric as two words with its sign from the carries of 7-bit pieces; accumulators added in three 7-bit pieces; hand-over at phase 6
      - +1 a slot
+   * - ``roughy_irc``
+     - Power: the residual window clocked in every cycle, 5.6 mW of registers, and the block's own power at 48.75 mW against 46.7 mW
+     - A clock gate of its own, open from the covariance start to the end of the pass and in the core reset
+     - 0
    * - ``roughy_irc``, ``config_crossing``
      - ``SATURATIONS`` on ``reg_clk`` behind a clip toggle
      - Counted on ``clk`` from the FIR's one-cycle clip flag and carried in the top byte of the status snapshot, which grows from 84 to 92 bits
@@ -898,15 +902,22 @@ Spares, decap and expected figures
 Spares and decap follow sections 12 and 13 as in release 1.3. The decap
 is sized from the charge that one cycle switches, which the grade leaves as
 it is, since the same work takes the same energy a cycle, so the total stays
-at 1,454 pF. The figures that the plan expects are given in the next table.
+at 1,454 pF. Revision D's own workload power of 41.51 mW gives 139 pF a
+cycle at 92.16 MHz, against 143 pF, so the total was kept. The crossing
+gets twelve spare clusters (section 12), and the final layout holds 38
+spare flip-flops and 38 multiplexers within 250 um of the status snapshot.
+The figures that the plan expects and those of revision D's first sign-off
+run (runs/, record grade_92mhz.rst, section 6) are given in the next table.
 
-==========================================  ==============================
-Figure                                      Expected
-==========================================  ==============================
-Cells by synthesis, with scan registers     about 55,000
-func setup slack at ss                      0.3 ns or more
-clk insertion from the pin at ss            about 3.45 ns
-Block's own workload power                  about 42 mW (34.2 x 92.16 / 75)
-Output delay                                8,736 cycles
-Cycles per equalized chip                   19.5 within a slot; one chip out for each chip in, so 24 on average at the grade's input rate
-==========================================  ==============================
+==========================================  ======================  ==========================
+Figure                                      Expected                Measured
+==========================================  ======================  ==========================
+Cells by synthesis, with scan registers     about 55,000            54,980 (12,480 registers)
+func setup slack at ss                      0.3 ns or more          +0.631 ns
+Hold slack, every mode and corner           0 or more               +0.071 ns (ff)
+clk insertion from the pin at ss            about 3.45 ns           3.698 ns, over 3.5 ns
+Port skew of clk at ss                      at most 0.5 ns          0.362 ns
+Block's own workload power                  about 42 mW             41.51 mW
+Output delay                                8,736 cycles            8,736 cycles (bench)
+Cycles per equalized chip                   19.5 within a slot      19.5 (bench), 24 on average at 24 cycles a chip
+==========================================  ======================  ==========================

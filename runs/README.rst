@@ -53,7 +53,7 @@ rows 16 and 17.
 31  Revision C, register clock count       revc        1.171      0.000     0.410 / 0.095     n/a        n/r    0.744
 32  Revision C, jumpers and buffers        revc        1.171      0.000     0.411 / 0.096     n/a        n/r    0.744
 33  Revision C, release 1.4                revc        1.172      0.000     0.407 / 0.096     n/a        0      0.744
-34  92.16 MHz, 75 MHz RTL, trial          final       0.511      0.000     0.407 / 0.092     7          0      not read
+34  92.16 MHz, 75 MHz RTL, trial           final       0.511      0.000     0.407 / 0.092     7          0      not read
 35  92.16 MHz trial, gates split           final       0.339      0.000     0.424 / 0.096     not read   0      not read
 36  Re-pipelined RTL                       final       0.638      0.000     0.362 / 0.096     not read   0      not read
 37  East gate branch, splits of 200        final       0.424      0.000     0.371 / 0.099     not read   0      not read

@@ -149,7 +149,7 @@ The runs below were all routed and measured by ``make clock``.
 Run                                                 Setup (ns)  Hold (ns)   Insertion   Latest sink
 ==================================================  ==========  ==========  ==========  ======================================
 Re-pipelined RTL, gates split, balancing drive 4    +0.638      +0.096      3.506 ns    ``u_estimator.u_code_live.y_state[18]``
-Spares for the crossing, FIR gate split             tree stopped with CTS-0900 on the north-west tap
+Spares for the crossing, FIR gate split             n/a         n/a         n/a         tree stopped (CTS-0900)
 East gate branch, gate splits of 200 or more        +0.424      +0.099      3.577 ns    ``u_residual.im_negate[18]``
 Fifth tap for the east column                       +0.637      +0.098      3.497 ns    ``u_lane[1].product_re[6]``
 Residual window's clock gate                        +0.490      +0.089      3.698 ns    ``overrun_count[9]``
@@ -166,3 +166,60 @@ and the gated trees 1.0 to 1.6 ns below their gates, so meeting 3.5 ns at
 every sink needs a shorter trunk or shallower gated trees, not a balance
 setting. The port registers stayed within 0.3 ns of the mean arrival in
 every run.
+
+6. Sign-off run of revision D
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in the working checkout at
+commit 59483dd on the layout of section 5's fifth row. The sign-off command
+gave SIGNOFF OPEN, every check passed but the mutant check, which is on the
+pending list::
+
+   PASS  slack        66 of 66 items passed, 374 s
+   PASS  power        4 of 4 items passed, 402 s
+   PASS  clocks       24 of 24 items passed, 449 s
+   OPEN  mutants      1 of 2 items passed, 486 s
+   PASS  lvs          11 of 11 items passed, 872 s
+   PASS  drc          3 of 3 items passed, 1572 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... power_mw=105.51 period_ns=10.85 setup_slack_ns=0.63074 hold_slack_ns=0.071332 ... block_power_mw=41.508
+   SIGNOFF OPEN roughy_irc_92mhz (not signed off): 28 passed; open: mutants
+
+The mutant check caught 25 of 30 over all modules (26 needed) and 18 of 20
+in control logic. The survivors and why no test at the ports reaches them
+are in tb/README.rst, section 6. Every project check passed but the clock
+insertion (3.698 ns, section 5): floorplan and placement, pins against
+revision B, the clock gate checks (9 logic gates), both equivalence proofs,
+the budgets, the scan shift through all 8 chains, the four-state reset
+with SATURATIONS reading 0, the power feed points, the spares (152
+clusters) and the hold table, whose final rows read +0.071 ns at ff and
++0.387 ns at ss in every mode.
+
+``make views`` wrote every view but stopped before its read-back check,
+on the insertion report at ss, and the models' shortest clock tree path
+disagrees with the earliest register by 0.018 to 0.040 ns at every corner,
+since it is the earliest SRAM clock pin (integration notes, section 11.3).
+``make release`` was not run, since it cannot pass with items open, and the
+release steps were not repeated in a clean clone. CI (``.ci/run`` in a
+clean clone, empty HOME) passed 8 of 8 steps at commit 59483dd.
+
+The grade against revision B of release 1.3 is given in the next table.
+
+================================  ====================  ====================
+Figure                            Revision B (1.3)      Revision D
+================================  ====================  ====================
+Core clock                        75 MHz (13.333 ns)    92.16 MHz (10.850 ns)
+func setup slack at ss            +1.172 ns             +0.631 ns
+Hold slack, every mode, ff        +0.092 ns             +0.071 ns
+Cells by synthesis                50,382                54,980
+Placed cells                      66,126                71,462
+Registers                         10,566                12,480
+clk insertion from the pin, ss    3.476 ns              3.698 ns
+Port skew, clk in func at ss      0.140 ns              0.362 ns
+Workload power, ``power_mw``      98.22 mW              105.51 mW
+Block's own power                 34.22 mW              41.51 mW
+Static IR drop                    0.31%                 0.32%
+Output delay                      8,736 cycles          8,736 cycles
+Mutants, all modules              passed                25 of 30 (open)
+DRC, LVS, antennas                0, pass, 0            0, pass, 0
+================================  ====================  ====================

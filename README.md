@@ -31,157 +31,111 @@ SATURATIONS on the core clock through the status snapshot.
 
 | Release | Commit | What changed | Signed off |
 |---|---|---|---|
-| 1.1 | 89a437f | First full release of both revisions | yes |
-| 1.2 | f50e4c2 (design and flow of e086909) | SRAM port clocks gated; block's own power 63.8 to 34.8 mW | yes, both revisions |
-| 1.3, first run | 9cab22c | Spare clusters, decap, hold repair and B's ECO on sign-off's extraction | no: one net failed sign-off's antenna check in A and B |
-| 1.3 | b8a23d9 (flow of 1bc27ef) | Antenna ECO on OpenROAD's check after the hold repair | **yes, both revisions** |
-| 1.4, first design | 3eb1c48 | Revision C: SATURATIONS counted on the core clock, through the status snapshot | no: antenna (5 nets) and transition limits |
-| 1.4, second design | 831a8b4 | Revision C: SATURATIONS counted on the register clock from a clip toggle | no: antenna (3 nets) and transition limits |
-| 1.4, second design, second layout | a2e2d8c | The same, with jumpers, buffered weak nets and 300 um repeater spans | no: 43 pins over the transition limit |
-| 1.4 | 60f4fe9 (patch of 4ed87ad) | The same design, spares chosen against each net's estimated transition, read data merged by multiplexers | **yes, revision C** |
+| 1.1 | 89a437f | First full release of revisions A and B | yes |
+| 1.2 | f50e4c2 (design and flow of e086909) | SRAM port clocks gated; block's own power 63.8 to 34.8 mW | yes, A and B |
+| 1.3 | b8a23d9 (flow of 1bc27ef) | Spare clusters, decap, hold repair on sign-off's extraction, antenna ECO | **yes, A and B** |
+| 1.4 | 60f4fe9 (patch of 4ed87ad) | Revision C: SATURATIONS at 0x0E as a metal-only fix of B | **yes, C** |
+| 1.5, first layout | 59483dd | Revision D at 92.16 MHz: re-pipelined RTL, SATURATIONS on the core clock, residual window's clock gate, on revision B's outline and pins | no: the mutant bar and the clock insertion (below) |
 
-Release 1.4 (commit 60f4fe9) is the signed-off release of revision C, and
-release 1.3 (commit b8a23d9) stays the signed-off release of revisions A
-and B. At this commit revisions A and B are not built or signed off again:
-`make base` builds revision B of release 1.3 from its commit under
-`build/base` (its final DEF is checked against the release run's), and
-`make base-views` writes their views as release 1.3 does. Revision C is
-built on that base by `make revc` and judged by `make signoff`. In a clean
-clone of commit 60f4fe9, `make signoff SIGNOFF_FLAGS=--record` gave
-SIGNOFF PASS with 29 checks and every project check passed, `make
-release` gave SIGNOFF PASS with 30 checks (record 18 of 18), and `make
-views` passed every read-back check of the views of A, B and C
-(runs/release_1_4.rst, section 6). Revision C is rebuilt so in a clean
-clone of commit 60f4fe9, and revisions A and B in a clean clone of commit
-b8a23d9, or here through `make base` and `make base-views`.
+Revisions A and B stay signed off at release 1.3 and revision C at release
+1.4. Each is rebuilt from its commit: A and B by `make base` and `make
+base-views` (which extract commit b8a23d9 under `build/base` and build
+there, and check B's final DEF against the release run's), C by `make
+revc` and `make revc-views` (which clone commit 60f4fe9 under
+`build/revc/clone` and build there), or by checking the commit out in a
+clean clone and running `make signoff SIGNOFF_FLAGS=--record`, `make
+release` and `make views`.
 
-![Revision C with the patch highlighted](doc/images/roughy_irc_revc.png)
+Revision D is not signed off. In the working checkout at commit 59483dd,
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN, with 28 checks of
+the sign-off command passed and its mutant check open, and every project
+check passed but the clock insertion (runs/grade_92mhz.rst, section 6).
+Later commits change documents only. Two items stand open in signoff/pending:
 
-The picture (`make doc/images/roughy_irc_revc.png`) shows revision C of
-release 1.4: the 66 spare cells of the patch in yellow, the 109 nets whose
-connections it changes in cyan, among them the clip toggle's route from
-the FIR in the north-east, through the channel between two south SRAMs, to
-the register port in the south, and the 12 nets routed again beside them
-in magenta.
+- The sign-off command's mutant check caught 25 of 30 mutants over all
+  modules, where 26 are needed (18 of 20 in control logic, 14 needed). Of
+  the five survivors, three change no output (tb/README.rst, section 6.1)
+  and two, in the solver, show only at the solver's own ports, where its
+  unit bench catches both (`make units-mutant-test`). The testbench is
+  locked and no case at the ports reaches them, so no test can move the
+  bar, and the design is not changed to remove a mutant.
+- The clock insertion from the pin is 3.698 ns at ss, over the limit of
+  3.5 ns (`make clock`). It was 3.497 ns before the residual window got its
+  clock gate, which the power goal needed (48.75 to 41.51 mW of the block's
+  own power). Six tree structures were tried (runs/grade_92mhz.rst,
+  section 5).
 
-Release 1.3 has the RTL of
-release 1.2, and its layout adds 131 spare cell clusters and 29,201 decap
-cells. A release is rebuilt by checking out its commit in a clean clone
-and running `make signoff SIGNOFF_FLAGS=--record`, then `make release` and
-`make views`. Release 1.2 is rebuilt so from commit f50e4c2, and release
-1.1 from commit 89a437f. The repository carries no tags, so a release is
-named by its commit. The flow repeats exactly at its pinned thread count
-(eight layout threads): two builds of release 1.2 gave the same final DEF,
-and the main checkout's build of release 1.3 gave the clean clone's
-figures. The figures below are those of the second release 1.3 run
-(runs/release_1_3.rst, section 5), and those of revision C come from the
-release 1.4 run (runs/release_1_4.rst, section 6).
+The release steps of revision D in a clean clone (`make signoff`, `make
+release`, `make views`) were not run at this commit; `make release` cannot
+pass with items open.
 
-![Routed layout of revision A with spares and decap](doc/images/roughy_irc_routed.png)
+The targets of the specification and the measured results are listed
+below: revision D from the run of section 6 of runs/grade_92mhz.rst,
+revisions A and B from the second release 1.3 run (runs/release_1_3.rst,
+section 5) and C from the release 1.4 run. Every figure is the sign-off
+command's unless the source says otherwise.
 
-The picture (`make images`) shows the layout of commit 1bc27ef's flow,
-which is release 1.3's: the 131 spare cell clusters as yellow squares, the
-decap cells in cyan, logic in grey and the SRAM macros in pink.
-
-| Item | Revision A (1.3) | Revision B (1.3) | Revision C (1.4) |
-|---|---|---|---|
-| Sign-off command, whole run with `--record` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
-| Sign-off command, `--release` (`make release`) | SIGNOFF PASS, 30 checks, record 18 of 18 | SIGNOFF PASS, 31 checks, record 19 of 19 | SIGNOFF PASS, 30 checks, record 18 of 18 |
-| Project checks (clock insertion, clock gates, scan shift, four-state, spares, floorplan, equivalence, power feed points) | pass | pass | pass, with the patch file against its generator, the hold table and the mask XOR against B |
-| Hand-off views (`make views`), every read-back check | pass | pass | pass |
-| B against A: equivalence, clock tree, pins, macros, ECO count, budgets | | pass; 46 of 1,500 instances changed | |
-| C against B: frozen cells, places, ports, pins, outline, via4 and met5; equivalence with the RTL | | | pass; 66 spares used, 121 nets rerouted, no front-end mask changed |
-| signoff/pending | empty | empty | empty |
-| Signed off | **yes** | **yes** | **yes** |
-
-The specification's core insertion delay is measured from the block's own
-clock pin (doc/plan.rst, clocking; doc/integration.rst, section 6): 3.476 ns
-at the latest `clk` sink at ss in revision B and 3.475 ns in revision C,
-whose new `clk` sink joins an early leaf, within the 3.5 ns limit and above
-the planned 3.0 ns. The top's clock driver in front of the pin adds 0.243 ns,
-which the top counts as its source latency.
+| Target | Specification | Revision D (92.16 MHz) | Revisions A and B (1.3), C (1.4), 75 MHz | Source |
+|---|---|---|---|---|
+| Sign-off command, whole run with `--record` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, mutants open | PASS: A 29, B 30, C 29 checks | sign-off |
+| Core clock | 75 MHz, or 92.16 MHz in D; setup uncertainty 0.4 ns, 5% OCV | +0.631 ns at ss (func) | +1.172 ns at ss (A, B, C) | sign-off, slack |
+| Hold | at ss and ff, uncertainty 50 ps | +0.071 ns worst (every mode, ff) | +0.092 / +0.092 / +0.096 ns | sign-off, slack |
+| Scan shift and capture | 20 MHz | setup +8.41 ns at ss | +11.19 ns at ss | sign-off, slack |
+| Core insertion delay | at most 3.5 ns from the pin at ss | **3.698 ns latest**, 3.387 ns mean (open) | 3.476 / 3.476 / 3.475 ns | scripts/clock_insertion.py |
+| Port register skew | 0.5 ns of the mean | 0.362 ns `clk` in func at ss (with the SRAM captures), 0.295 ns for `samp_*`/`eq_*` | 0.140 ns | sign-off, clocks; scripts/clock_insertion.py |
+| Sample input delay | 7.3 ns (6.0 ns in A) | met | met with 7.3 ns | sign-off slack, scripts/check_budgets.py |
+| Output delay | 6.7 ns (5.3 ns in A) | met | met with 6.7 ns | sign-off slack, scripts/check_budgets.py |
+| Pins | samples west, output north (east in A), the rest south | revision B's pins, edges, order and layers | A east, B and C north | scripts/pin_table.py (`make pins-check`) |
+| Register port | 45% of 40 ns, in and out | met | met | sign-off, slack |
+| Output delay from a slot's last chip | at most 9,750 cycles | 8,736 cycles | 8,736 cycles | bench, latency |
+| Throughput | at most 19.5 cycles a chip | 19.5 (locked bench); 24 on average at 24 cycles a chip (rate bench) | 19.5 | bench, workload; `make rate-bench` |
+| Workload power at tt, the block's own | at most 38 mW (46.7 mW in D) | 41.51 mW | 34.21 / 34.22 / 34.24 mW | sign-off, power and goals |
+| Workload power at tt, `power_mw` | at most 102 mW (110.7 mW in D), 8 mW per SRAM | 105.51 mW | 98.21 / 98.22 / 98.24 mW | sign-off, power and goals |
+| Outline | about 1.5:1, fixed at RTL freeze | die 3,030.02 x 2,026.40 um, revision B's | same | sign-off, goals |
+| Utilization at the floorplan | 46% | 46.9% (49.2% final) | 46.0% (48.0% final) | floorplan script, sign-off placement |
+| Routing layers | signals met1 to met4, met5 supply | met | met | sign-off, routing |
+| Static IR drop | at most 2.5% per rail | 0.32% | 0.31% | sign-off, ir |
+| Cells | about 38,000 (ceiling 76,000) | 54,980 by synthesis, 71,462 placed | 50,382, 66,126 placed | sign-off, size and placement |
+| Spare cells | a metal-only fix in every unit | 152 clusters, 38 flip-flops and 38 multiplexers within 250 um of the status snapshot | 131 clusters | scripts/check_spares.py |
+| Decoupling capacitance | from the switched capacitance | 1,454 pF estimated | 1,454 pF | flow/decap.tcl log |
+| DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | sign-off, drc, lvs, antenna |
+| Mutants | 26 of 30, 14 of 20 in control logic | **25 of 30** (open), 18 of 20 | passed | sign-off, mutants |
+| Full scan | 8 chains, 7 on `clk`, 1 on `reg_clk` | 7 x 1,746 and 258, flushed intact | 7 x 1,473 to 1,474 and 250 | scripts/scan_shift_check.py |
+| Known outputs after reset | no control output unknown, 0x0E reads 0 | all known and idle, SATURATIONS reads 0 | same | tools/xcheck.sh (four-state) |
+| Equivalence | netlist against the RTL | placed netlist against the RTL, final netlist against the placed one | placed against the RTL | tools/equivalence.sh, tools/equivalence_revisions.sh |
 
 Open items and known weaknesses:
 
-- The fix takes 16 of the 18 spare multiplexers within reach of the status
-  snapshot, so the nearest one left to `u_crossing.status[79]` stands
-  317 um away, beyond the plan's reach of 250 um, and the toggle crosses
-  the south SRAM row in one 670 um hop, where no spare stands
-  (doc/plan.rst, spare cells). The spare plan also fell short for the first
-  design of the fix: 16 spare flip-flops and multiplexers within reach of
-  the status snapshot, where a count on the core clock needs 24 of each.
-- The bench catches a toggle that counts a chip cut by a flush only with
-  the case `saturation_flush`, whose words are presented exactly 19 cycles
-  apart, since with the alternating spacing of the other cases no flush
-  meets a completed output sum.
-- The revision C registers are not in a scan chain.
-
-- The clock insertion is 3.476 ns (B) and 3.475 ns (C), 0.024 ns inside the limit, and the tree
-  moved by up to 0.39 ns with small placement changes in the trials
-  (runs/release_1_3.rst, section 4). A later layout change can break it.
-  It misses the plan's 3.0 ns target by 0.48 ns. The far SRAM port gates
-  stretched the south-west tap's tree by two levels, and four other ways
-  of feeding the gates were worse (runs/clock_structure.rst, section 5).
-- The decap capacitance per cell is an estimate from the gate oxide alone,
-  the macros' share rests on the limits' 8 mW (doc/plan.rst, section 13),
-  and no dynamic drop analysis was run.
+- The two open items above: the mutant bar and the clock insertion of
+  revision D.
+- The clock tree of revision D moved its latest sink from tree to tree with
+  every layout change (3.497 to 3.781 ns in the runs of section 5 of
+  runs/grade_92mhz.rst). The trunk takes about 2.3 ns at ss before a gate's
+  input, so a fix needs a shorter trunk or shallower gated trees.
+- The re-pipelined solver keeps logic that no output uses: the low
+  partial-sum bits of the reciprocal square root's multiplier (mutant 6),
+  a duplicate operand select (mutant 19) and pivot floor bits above bit 44
+  (mutant 32).
+- The SRAM half-cycle read, like every figure that rests on an SRAM path,
+  is an estimate, because the kit gives the macros a typical view only;
+  the integration notes ask for a clock duty cycle of 45% to 55%.
+- The decap of revision D is 1,454 pF from the switched capacitance of
+  release 1.2; revision D's own power gives 139 pF a cycle at 92.16 MHz,
+  against 143 pF, so it was kept.
 - The spare flip-flops are not scan cells, so a fix that uses one adds an
   unscanned register (doc/plan.rst, section 12).
 - In slots with a strong interferer the output level is set from the
   factored matrix, which the bounded pivot changes where the matrix is
   indefinite, so up to 7.6% of the outputs saturate at the default loading
-  with a 30 dB interferer, and more in shortened slots (doc/units/model.rst).
+  with a 30 dB interferer (doc/units/model.rst).
 - The DPCCH pilot patterns are the project's own and are not checked
   against the tables of 3GPP TS 25.211 (doc/units/estimator.rst).
-- Every figure that rests on an SRAM path is an estimate, because the kit
-  gives the macros a typical view only, and the power of the macros is the
-  limits' 8 mW each plus their Liberty clock pin energy. Glitch power is
-  left out, since the workload's activity comes from a run without cell
-  delays.
-- Two mutants in the solver survive in the sign-off command's draw, because
-  its testbench sees only the ports; the solver's unit bench shows both
-  (`make units-mutant-test`, tb/README.rst). The clock gate checks
-  (`make clock-gate-check`) find an enable stuck high or low at every gate,
-  but at the eight logic gates not one that is high in a few cycles too
-  many.
-- The die grew by 1.38 um in width with the RTL freeze of release 1.2,
-  within the locked outline goal, so the pins of the south and north edges
-  moved by up to 0.9 um against release 1.1.
-- The cell count is well above the planned 38,000 (doc/plan.rst, section
-  14), and the layout adds 27% to it without the spares and decap
-  (runs/cell_growth.rst).
-
-The targets of the specification and the measured results of revisions A
-and B are listed below, from the second release 1.3 run, of commit b8a23d9
-(runs/release_1_3.rst, section 5).
-Every figure is the sign-off command's unless the source says otherwise.
-
-| Target | Specification | Revision A | Revision B | Source |
-|---|---|---|---|---|
-| Core clock | 75 MHz, setup uncertainty 0.4 ns, 5% OCV | func setup slack +1.172 ns at ss | +1.172 ns at ss | sign-off, slack |
-| Hold | at ss and ff, uncertainty 50 ps | +0.092 ns worst (every mode, ff) | +0.092 ns worst | sign-off, slack |
-| Scan shift and capture | 20 MHz | setup +11.19 ns at ss | +11.19 ns at ss | sign-off, slack |
-| Core insertion delay | at most 3.5 ns (planned 3.0) | 3.476 ns latest, 3.066 ns mean, from the pin at ss | 3.476 ns, 3.066 ns | scripts/clock_insertion.py |
-| Port register skew | 0.5 ns of the mean (with macros) | 0.140 ns `clk` in func at ss, 0.390 ns worst (capture, limit 1.5) | same | sign-off, clocks |
-| Sample input delay | 6.0 ns (7.3 ns in B) | met with 7.3 ns in the constraints | met with 7.3 ns | sign-off slack, scripts/check_budgets.py |
-| Output delay | 5.3 ns (6.7 ns in B) | met with 6.7 ns in the constraints | met with 6.7 ns | sign-off slack, scripts/check_budgets.py |
-| Output pins | east edge (north in B) | east edge | north edge, bus order, met2 at 4.6 um | scripts/compare_revisions.py |
-| Register port | 45% of 40 ns, in and out | met | met | sign-off, slack |
-| Output delay from a slot's last chip | at most 9,750 cycles | 8,736 cycles | 8,736 cycles | bench, latency |
-| Throughput | at most 19.5 cycles a chip | 19.5 | 19.5 | bench, workload |
-| Workload power at tt, the block's own | at most 38 mW (goal) | 34.21 mW | 34.22 mW | sign-off, power and goals |
-| Workload power at tt, `power_mw` | at most 102 mW (goal), with 8 mW per SRAM | 98.21 mW | 98.22 mW | sign-off, power and goals |
-| Utilization at the floorplan | 46% | 46.0% (48.0% final) | 48.0% final | floorplan script, sign-off placement |
-| Outline | about 1.5:1, fixed at RTL freeze | die 3,030.02 x 2,026.40 um (1.50:1) | same | sign-off, placement and goals |
-| Routing layers | signals met1 to met4, met5 supply | met | met | sign-off, routing |
-| Static IR drop | at most 2.5% per rail, 8 mW per SRAM | 0.30% VDD, 0.31% VSS | 0.30% VDD, 0.31% VSS | sign-off, ir |
-| Cells | about 38,000 (ceiling 76,000) | 50,382 by synthesis, 66,126 placed | 66,126 | sign-off, size and placement |
-| Spare cells | a metal-only fix in every unit | 131 clusters, 2,227 cells, every register within 216 um of each kind | same | scripts/check_spares.py |
-| Decoupling capacitance | from the switched capacitance | 29,201 cells, 1,454 pF estimated | same | flow/decap.tcl log |
-| ECO size | at most 1,500 instances | | 46 changed | scripts/compare_revisions.py |
-| DRC, LVS, antennas | clean | 0 markers, pass, 0 | 0 markers, pass, 0 | sign-off, drc, lvs, antenna |
-| Full scan | 8 chains, 7 on `clk`, 1 on `reg_clk` | 7 x 1,473 to 1,474 and 250, flushed intact | same | scripts/scan_shift_check.py |
-| Known outputs after reset | no control output unknown | all known and idle, 2,096 spare outputs known | same | tools/xcheck.sh (four-state) |
+- Glitch power is left out, since the workload's activity comes from a run
+  without cell delays, and the macros' power is the limits' 8 mW each.
+- Revision C's count ran on the register clock, so clipped chips were lost
+  while `reg_clk` was stopped; revision D counts on the core clock.
+- The cell count (55,212 by synthesis in revision D) is well above the
+  planned 38,000 (doc/plan.rst, section 14).
 
 ## Documents
 
@@ -191,7 +145,7 @@ Every figure is the sign-off command's unless the source says otherwise.
 | doc/interface.rst | Ports, registers, resets and the outcome of requests that meet |
 | doc/units/*.rst | Exact behaviour and arithmetic of each unit |
 | doc/design_review.rst | Review cases of the plan, their fixes and the runs that cover them |
-| doc/integration.rst | Integration notes: pins and edges of both revisions, budgets and slack, clock insertion by corner, power entry, scan, hand-off views |
+| doc/integration.rst | Integration notes: pins and edges of the revisions, budgets and slack, clock insertion by corner, power entry, scan, hand-off views, revision D |
 | tb/README.rst | Test plan of the top-level testbench |
 | runs/README.rst | Table of the layout runs, with a record of each run that decided something |
 | tools/README.rst | The team's tools, their versions and which tool runs each step |
@@ -201,38 +155,38 @@ Every figure is the sign-off command's unless the source says otherwise.
 The test command is `make ci`. It runs the reference model's tests, the
 unit testbenches of the estimator, covariance, FIR and solver units (`make
 units`), the sign-off command's lock, design, bench, coverage and mutant
-checks, the
-flow through global placement, the floorplan and placed-layout checks, the
+checks, the rate bench at 24 cycles a chip (`make rate-bench`), the flow
+through global placement, the floorplan and placed-layout checks, the
 equivalence proof of the placed netlist against the RTL and the sign-off
 command's early check on the placed layout, and ends with a count of the
 steps that passed and failed. `.ci/run` installs what it needs and calls it.
 
-`make` rebuilds every result from the committed files: the base (revision
-B of release 1.3, from its commit, under `build/base`), the synthesis of
-the RTL with SATURATIONS, and revision C on the base (`make revc`, which
-applies `eco/revc_patch.tsv` and routes the changed nets around every
-other wire). `make signoff` runs the project's checks on revision C (the
-patch file against its generator, clock gates, clock insertion from the
-pin, budgets, scan shift, four-state reset with a read of SATURATIONS,
-power feed points, spares with the patch's exempt, hold by mode, and the
-mask XOR against revision B) and the sign-off command with
-`signoff/roughy_irc_revc.toml`. A release runs `make signoff
+`make` builds revision D from the committed files, from synthesis to the
+final GDS, and runs the floorplan, clock and power feed point checks. `make
+signoff` runs the project's checks on revision D (floorplan and placement,
+pins against revision B, clock gates, clock insertion and port skew from
+the pin, equivalence of the placed netlist with the RTL and of the final
+netlist with the placed one, budgets, scan shift through every chain,
+four-state reset with a read of SATURATIONS, power feed points, spares and
+the hold table by mode and corner) and the sign-off command with
+`signoff/roughy_irc_92mhz.toml`. A release runs `make signoff
 SIGNOFF_FLAGS=--record`, then `make release` (`--release`) and `make
-views`, which writes revision C's views and, from the base, those of A and
-B. The flow targets from synthesis to `final` and `revb` build a revision
-A and B of this commit's RTL, which are not releases. `make
-saturation-mutants` runs the bench on faults of the new logic, and `make
-power-breakdown` gives a sign-off run's workload power by unit and class. Results go to
-`build/`, which should be a link to a cache folder outside the checkout.
+views`, which writes revision D's views. `make base`, `make base-views`,
+`make revc` and `make revc-views` rebuild revisions A, B and C from their
+release commits. `make saturation-mutants` runs the bench on faults of the
+SATURATIONS logic, `make units-mutant-test` the solver's unit bench on its
+two faults, and `make power-breakdown` gives a sign-off run's workload
+power by unit and class. Results go to `build/`, which should be a link to
+a cache folder outside the checkout.
 
 ## Tools
 
 The project needs these installed tools:
 
-- `signoff`, the sign-off command, configured in `signoff/roughy_irc.toml`
-  (revision A), `signoff/roughy_irc_revb.toml` (revision B) and
-  `signoff/roughy_irc_revc.toml` (revision C).
-  Only its SIGNOFF PASS signs the design off.
+- `signoff`, the sign-off command, configured in
+  `signoff/roughy_irc_92mhz.toml` (revision D); the configurations of
+  revisions A, B and C stand in their release commits. Only its SIGNOFF
+  PASS signs the design off.
 - The team's synthesis, layout, simulation and equivalence tools, named
   with their versions in tools/README.rst. Nothing outside `tools/` names
   them.
