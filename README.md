@@ -134,7 +134,11 @@ Open items and known weaknesses:
   without cell delays, and the macros' power is the limits' 8 mW each.
 - Revision C's count ran on the register clock, so clipped chips were lost
   while `reg_clk` was stopped; revision D counts on the core clock.
-- The cell count (55,212 by synthesis in revision D) is well above the
+- The FIR and the channel estimator carry the same 32 lines of nibble
+  products, written twice rather than as a shared module, and the rate
+  bench repeats about 25 lines of the locked testbench's output checks,
+  which it cannot include.
+- The cell count (54,980 by synthesis in revision D) is well above the
   planned 38,000 (doc/plan.rst, section 14).
 
 ## Documents
