@@ -14,9 +14,10 @@ set ::trunk_cell  [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 
 # A gate delays its registers by about as much as this buffer, which stands
 # in front of each tap to balance the two kinds of branch. A drive of 1 read
-# 0.79 ns of slew at the tap input at ss. With a drive of 2 the tap trees
-# carried the latest sinks at 10.850 ns, and a drive of 4 took 0.04 ns off
-set ::balance_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+# 0.79 ns of slew at the tap input at ss. On the trunk of runs a drive of 4
+# took 0.68 ns behind a 0.55 pF run, against 0.64 ns for a gate and its
+# driver, and its tap carried the latest sinks; a drive of 8 balances them
+set ::balance_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 
 # A point moved out of every macro and its keep-out, to the nearest edge
 proc clear_of_macros {x y} {
@@ -143,7 +144,11 @@ detailed_placement
 # placement put it, and its clock input is a sink of its quadrant's tap like
 # the registers that capture the macro's data
 proc drives_macro {inst} {
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    error "clock_tree: clock gate [$inst getName] drives no net"
+  }
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
       return 1
     }
@@ -155,12 +160,16 @@ proc drives_macro {inst} {
 # second gate for the farther group, with the same enables. The estimator's
 # chip window sits at the west pins and its sums near the die centre,
 # 1,500 um apart, and one tree over both took eight levels below the gate
-set split_distance 800.0
+set ::split_distance 800.0
 
-# Each group holds 200 registers or more. A split of the FIR's gate for a
-# group of 133 registers stopped the tree builder (CTS-0900 on the north-west
-# tap's tree), and so small a group takes a shallow tree anyway
-set split_least 200
+# A gate of 850 registers or more is split wherever they stand, and the
+# halves again, up to three rounds: below a gate of 2,659 registers the tree
+# took 1.63 ns, below one of 557 about 1.0 ns. Each group holds 100
+# registers or more; the FIR's far group of 137 built. With the trunk of
+# release 1.5's first layout, a group of 133 stopped the tree builder, whose
+# tree did not reach its root; that stops this step, not a silent fault
+set ::split_large 850
+set ::split_least 100
 
 proc split_groups {iterms} {
   set points [lmap iterm $iterms {iterm_xy $iterm}]
@@ -193,10 +202,10 @@ proc split_groups {iterms} {
   return [list [expr {abs($west_x - $east_x) + abs($west_y - $east_y)}] $west $east]
 }
 
-foreach inst [$::block getInsts] {
-  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]] || [drives_macro $inst]} {
-    continue
-  }
+# Splits one gate if its registers call for it; returns 1 if it did. The
+# copy is named after the gate with _east, and a number where that name is
+# taken
+proc split_gate {inst round} {
   set net    [[$inst findITerm GCLK] getNet]
   set iterms {}
   foreach iterm [$net getITerms] {
@@ -205,14 +214,21 @@ foreach inst [$::block getInsts] {
     }
   }
   lassign [split_groups $iterms] distance west east
-  if {$distance < $split_distance || [llength $west] < $split_least || [llength $east] < $split_least} {
-    continue
+  if {[llength $iterms] >= $::split_large} {
+    set distance [expr {max($distance, $::split_distance)}]
   }
-  set clone [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_east]
+  if {$distance < $::split_distance || [llength $west] < $::split_least || [llength $east] < $::split_least} {
+    return 0
+  }
+  set suffix east
+  if {[$::block findInst [$inst getName]_$suffix] ne "NULL"} {
+    set suffix east$round
+  }
+  set clone [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_$suffix]
   foreach pin {CLK GATE SCE} {
     [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
   }
-  set clone_net [odb::dbNet_create $::block [$net getName]_east]
+  set clone_net [odb::dbNet_create $::block [$net getName]_$suffix]
   $clone_net setSigType CLOCK
   [$clone findITerm GCLK] connect $clone_net
   foreach iterm $east {
@@ -223,6 +239,19 @@ foreach inst [$::block getInsts] {
   $clone setPlacementStatus PLACED
   $clone setDoNotTouch [$inst isDoNotTouch]
   puts [format "split %-36s %5d west, %5d east, %6.0f um apart" [$inst getName] [llength $west] [llength $east] $distance]
+  return 1
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set splits 0
+  foreach inst [$::block getInsts] {
+    if {[regexp {__sdlclkp_} [[$inst getMaster] getName]] && ![drives_macro $inst]} {
+      incr splits [split_gate $inst $round]
+    }
+  }
+  if {!$splits} {
+    break
+  }
 }
 
 # Each other gate moves to the centre of its registers, so that its own tree
@@ -261,13 +290,13 @@ foreach inst [$::block getInsts] {
 puts "SRAM port gates: [llength $sram_gates]"
 
 # ----------------------------------------------------------------------------
-# Sinks by quadrant
+# Sinks by tap
 # ----------------------------------------------------------------------------
 
-# Every register and SRAM port gate on clk goes to the tap of its quadrant
-# of the die, and a tap stands at the centre of its sinks. A register gate
-# takes the place of a tap, since a gate and its own tree take about as long
-# as a tap and the tree below it
+# Every register and SRAM port gate on clk goes to a tap, which stands at the
+# centre of its sinks. The quadrants of the die give the first groups. A
+# register gate takes the place of a tap, since a gate and its own tree take
+# about as long as a tap and the tree below it
 set die      [$::block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $::dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $::dbu}]
@@ -284,7 +313,7 @@ foreach inst [$::block getInsts] {
 }
 
 set groups [dict create sw {} nw {} se {} ne {} ee {}]
-set gate_pins [dict create w {} e {}]
+set gate_pins {}
 foreach iterm [[$::block findNet clk] getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -292,7 +321,7 @@ foreach iterm [[$::block findNet clk] getITerms] {
   lassign [iterm_xy $iterm] x y
   set side [expr {$x < $centre_x ? "w" : "e"}]
   if {[$iterm getInst] in $gates} {
-    dict lappend gate_pins $side $iterm
+    lappend gate_pins $iterm
   } elseif {$x > $east_column} {
     dict lappend groups ee $iterm
   } else {
@@ -300,90 +329,204 @@ foreach iterm [[$::block findNet clk] getITerms] {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Trunk
-# ----------------------------------------------------------------------------
-
-# Taps at the centres of their quadrants' sinks
-set taps [dict create]
-foreach quadrant {sw nw se ne ee} {
+# Centre of a list of pins
+proc pins_centre {iterms} {
   set sum_x 0.0
   set sum_y 0.0
-  foreach iterm [dict get $groups $quadrant] {
+  foreach iterm $iterms {
     lassign [iterm_xy $iterm] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set count [llength [dict get $groups $quadrant]]
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
+  set count [expr {max(1, [llength $iterms])}]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Each sink goes to the tap whose centre is nearest, a few rounds over
+proc nearest_taps {groups rounds} {
+  set sinks [concat {*}[dict values $groups]]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set centres [dict map {name members} $groups {pins_centre $members}]
+    set groups [dict map {name members} $groups {list}]
+    foreach iterm $sinks {
+      lassign [iterm_xy $iterm] x y
+      set best ""
+      set best_distance 1e12
+      dict for {name centre} $centres {
+        lassign $centre centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $best_distance} {
+          set best $name
+          set best_distance $distance
+        }
+      }
+      dict lappend groups $best $iterm
+    }
+  }
+  return [dict filter $groups script {name members} {expr {[llength $members] > 0}}]
+}
+
+# A quadrant holds clumps far apart: the south-west one held the input FIFO
+# at the west pins and the crossing's registers near the clock pin, 1,400 um
+# apart, and its tree took 1.33 ns below the tap for 514 registers. Sinks
+# therefore go to the nearest tap, which left the south-west tap 0.82 ns
+# above its registers. A group whose two halves still lie more than
+# tap_span apart is split in two, up to ten taps, if each half keeps 200
+# sinks: with a tap of 134 sinks the tree builder stopped, its tree short
+# of its root
+set tap_span  600.0
+set tap_least 200
+set groups [nearest_taps $groups 4]
+for {set round 0} {$round < 5 && [dict size $groups] < 10} {incr round} {
+  set split 0
+  foreach name [dict keys $groups] {
+    lassign [split_groups [dict get $groups $name]] distance west east
+    if {$distance > $tap_span && [llength $west] >= $tap_least && [llength $east] >= $tap_least &&
+        [dict size $groups] < 10} {
+      dict set groups $name $west
+      dict set groups ${name}${round} $east
+      set split 1
+    }
+  }
+  if {!$split} {
+    break
+  }
+  set groups [nearest_taps $groups 4]
+}
+dict for {name members} $groups {
+  lassign [pins_centre $members] x y
+  puts [format "tap group %-6s %5d sinks around %7.1f %7.1f" $name [llength $members] $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# Taps at the centres of their groups' sinks
+set taps [dict create]
+foreach quadrant [dict keys $groups] {
+  lassign [pins_centre [dict get $groups $quadrant]] x y
   set tap [trunk_inverter clk_tap_$quadrant [dict get $groups $quadrant] $x $y]
   dict set taps $quadrant $tap
+  lassign [iterm_xy [$tap findITerm A]] x y
   dict set balances $quadrant [trunk_cell clk_balance_$quadrant $::balance_cell [list [$tap findITerm A]] \
                                  [expr {$x - 5.0}] $y]
 }
 
 # Each gate, or group of gates within 60 um of one another, is driven by an
-# inverter of its own beside it, at tap level
+# inverter of its own beside it, at tap level. Its load is a few gate pins,
+# so a drive of 8 serves, and its input adds half the load of a drive of 16
+# to the run that feeds it
+set ::driver_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set drivers {}
-set side_loads [dict create w {} e {}]
-foreach side {w e} {
-  set clusters {}
-  foreach iterm [dict get $gate_pins $side] {
+set loads {}
+set clusters {}
+foreach iterm $gate_pins {
+  lassign [iterm_xy $iterm] x y
+  set joined 0
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    lassign [iterm_xy [lindex $clusters $index 0]] first_x first_y
+    if {abs($x - $first_x) + abs($y - $first_y) < 60.0} {
+      lset clusters $index [concat [lindex $clusters $index] $iterm]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend clusters [list $iterm]
+  }
+}
+foreach cluster $clusters {
+  lassign [iterm_xy [lindex $cluster 0]] x y
+  set name clk_gate_[llength $drivers]
+  lappend drivers [trunk_cell $name $::driver_cell $cluster [expr {$x - 5.0}] $y]
+  lappend loads [[lindex $drivers end] findITerm A]
+}
+foreach quadrant [dict keys $groups] {
+  lappend loads [[dict get $balances $quadrant] findITerm A]
+}
+
+# Runs. An inverter at the clock pin carries the clock to the root at the
+# die centre. The root drives only splitters beside it, and each splitter
+# drives one run: a net over the few trunk loads that lie in one direction.
+# A clkinv_16 at ss takes 0.20 ns into 0.15 pF and 0.45 ns into 0.5 pF, and
+# a slow edge slows the next cell as much again, so no trunk net carries
+# another direction's wire. One branch inverter on each side of the die
+# drove 0.66 pF over 2,500 um and gave a 0.70 ns edge (run record of the
+# 92.16 MHz grade, section 7). A run of eight loads and 0.55 pF still took
+# 0.51 ns, so a run holds 0.45 pF at most; a load of more stands alone. At
+# 0.35 pF the root drove twelve splitters, and every sink came later
+set run_reach 1700.0
+set run_cap   0.45
+
+# Half the perimeter of the box around the centre and the loads: the wire a
+# run takes, near enough for a few points
+proc run_length {members} {
+  set xs [list $::centre_x]
+  set ys [list $::centre_y]
+  foreach iterm $members {
     lassign [iterm_xy $iterm] x y
-    set joined 0
-    for {set index 0} {$index < [llength $clusters]} {incr index} {
-      lassign [iterm_xy [lindex $clusters $index 0]] first_x first_y
-      if {abs($x - $first_x) + abs($y - $first_y) < 60.0} {
-        lset clusters $index [concat [lindex $clusters $index] $iterm]
-        set joined 1
-        break
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# A run's load: its wire, at 0.216 fF/um as the extracted trunk reads and
+# 1.15 times the box's half perimeter as a routed run of eight loads took,
+# and its loads' input pins
+set ::wire_cap 0.000216
+proc run_load {members} {
+  set load [expr {1.15 * [run_length $members] * $::wire_cap}]
+  foreach iterm $members {
+    set master [[$iterm getInst] getMaster]
+    set pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
+    if {$pin eq ""} {
+      error "clock_tree: no Liberty pin for [$iterm getInst]"
+    }
+    set load [expr {$load + [get_property $pin capacitance]}]
+  }
+  return $load
+}
+
+# Loads join the run with which they share the most wire from the centre,
+# while the run stays within its reach and its load
+set ::centre_x $centre_x
+set ::centre_y $centre_y
+set runs [lmap iterm $loads {list $iterm}]
+while {1} {
+  set best {}
+  set best_saving 0.0
+  for {set first 0} {$first < [llength $runs]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $runs]} {incr second} {
+      set joined [concat [lindex $runs $first] [lindex $runs $second]]
+      set length [run_length $joined]
+      set saving [expr {[run_length [lindex $runs $first]] + [run_length [lindex $runs $second]] - $length}]
+      if {$length <= $run_reach && [run_load $joined] <= $run_cap && $saving > $best_saving} {
+        set best [list $first $second]
+        set best_saving $saving
       }
     }
-    if {!$joined} {
-      lappend clusters [list $iterm]
-    }
   }
-  foreach cluster $clusters {
-    lassign [iterm_xy [lindex $cluster 0]] x y
-    set name clk_gate_[llength $drivers]
-    lappend drivers [trunk_inverter $name $cluster [expr {$x - 5.0}] $y]
-    dict lappend side_loads $side [[lindex $drivers end] findITerm A]
+  if {![llength $best]} {
+    break
   }
+  lassign $best first second
+  set joined [concat [lindex $runs $first] [lindex $runs $second]]
+  set runs [lreplace [lreplace $runs $second $second] $first $first $joined]
 }
 
-# A branch inverter on each side of the die's centre line, between its taps.
-# On the east side the gate drivers get a branch inverter of their own at
-# their centre: one branch for both drove 604 fF over 2,244 um there, 0.6 ns
-# at ss, once the split gates had added their drivers. The same on the west
-# side put the latest sink 0.06 ns later
-set branches {}
-foreach side {w e} {
-  set south [dict get $balances s$side]
-  set north [dict get $balances n$side]
-  set x [expr {([lindex [$south getLocation] 0] + [lindex [$north getLocation] 0]) / 2.0 / $::dbu}]
-  set loads [list [$south findITerm A] [$north findITerm A]]
-  if {$side eq "e"} {
-    lappend loads [[dict get $balances ee] findITerm A]
-  }
-  set gate_loads [dict get $side_loads $side]
-  if {$side eq "w" || ![llength $gate_loads]} {
-    lappend branches [trunk_inverter clk_branch_$side [concat $loads $gate_loads] $x $centre_y]
-    continue
-  }
-  lappend branches [trunk_inverter clk_branch_$side $loads $x $centre_y]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $gate_loads {
-    lassign [iterm_xy $iterm] load_x load_y
-    set sum_x [expr {$sum_x + $load_x}]
-    set sum_y [expr {$sum_y + $load_y}]
-  }
-  set count [llength $gate_loads]
-  lappend branches [trunk_inverter clk_branch_${side}_gates $gate_loads [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set splitters {}
+foreach members $runs {
+  set name clk_run_[llength $splitters]
+  set x [expr {$centre_x + 8.0 * ([llength $splitters] + 1)}]
+  lappend splitters [trunk_inverter $name $members $x $centre_y]
+  puts [format "run %-12s %5.0f um %5.3f pF: %s" $name [run_length $members] [run_load $members] \
+          [join [lmap iterm $members {[$iterm getInst] getName}] " "]]
 }
 
-set root [trunk_inverter clk_root [lmap branch $branches {$branch findITerm A}] $centre_x $centre_y]
+set root [trunk_inverter clk_root [lmap splitter $splitters {$splitter findITerm A}] $centre_x $centre_y]
 
 # The root is fed from an inverter at the clock pin, since the port's own
 # driver cannot carry the wire to the centre
@@ -401,7 +544,7 @@ global_connect
 # Double width and spacing on the trunk layers
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 
-set trunk_nets [concat clk [lmap inst [concat $entry $root $branches] {[$inst findITerm Y] getNet}]]
+set trunk_nets [concat clk [lmap inst [concat $entry $root $splitters] {[$inst findITerm Y] getNet}]]
 foreach net $trunk_nets {
   set name [expr {$net eq "clk" ? "clk" : [$net getName]}]
   assign_ndr -ndr clock_trunk -net $name
@@ -409,7 +552,7 @@ foreach net $trunk_nets {
 }
 
 # The trunk stays as placed through the tree and repair
-foreach inst [concat $entry $root $branches [dict values $taps] [dict values $balances] $drivers] {
+foreach inst [concat $entry $root $splitters [dict values $taps] [dict values $balances] $drivers] {
   set_dont_touch [get_cells [$inst getName]]
 }
 
@@ -419,7 +562,7 @@ foreach inst [concat $entry $root $branches [dict values $taps] [dict values $ba
 
 # The tree builder works on every gated net, the tap nets and reg_clk alone,
 # so the trunk stays as placed
-set tap_nets [lmap quadrant {sw nw se ne ee} {[[[dict get $taps $quadrant] findITerm Y] getNet] getName}]
+set tap_nets [lmap quadrant [dict keys $groups] {[[[dict get $taps $quadrant] findITerm Y] getNet] getName}]
 # The tree below keeps to the trunk's inverter family, so that every way from
 # the clock pin to a register passes the same kind of cell
 set ::env(CTS_ARGS) [list -clk_nets [concat $gated_nets $tap_nets reg_clk] \

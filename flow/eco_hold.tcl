@@ -62,12 +62,49 @@ foreach inst $held {
   $inst setDoNotTouch 0
 }
 
-# Only new and resized cells move; the others are locked around legalisation
+# Diodes that the router's antenna repair put inside a tie cell's padding,
+# one site on either side: that repair takes no padding, and such a diode
+# stopped the placement check below on a padding fault
+proc padded_diodes {block} {
+  set site  [[lindex [$block getRows] 0] getSite]
+  set reach [$site getWidth]
+  set rows  [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set found {}
+  dict for {y cells} $rows {
+    set ties {}
+    foreach cell $cells {
+      if {[[[lindex $cell 2] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        lappend ties $cell
+      }
+    }
+    foreach tie $ties {
+      lassign $tie tie_left tie_right
+      foreach cell $cells {
+        lassign $cell left right inst
+        if {[regexp {__diode_} [[$inst getMaster] getName]] &&
+            $left < $tie_right + $reach && $right > $tie_left - $reach && $inst ni $found} {
+          lappend found $inst
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Only new and resized cells and those diodes move; the others are locked
+# around legalisation
+set diodes [padded_diodes $block]
+puts "eco: [llength $diodes] diodes inside a tie cell's padding"
 set changed {}
 set locked  {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] ||
+      $inst in $diodes} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
