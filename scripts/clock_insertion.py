@@ -324,6 +324,7 @@ def main():
                 "late": max(value[2] for value in arrivals.values()),
                 "mean": sum(middle.values()) / len(middle),
                 "earliest": min(middle.values()),
+                "first": min(every.values()),
             }
         pin = figures(pin_arrivals)
         driver = figures(from_driver[clock])
@@ -365,12 +366,15 @@ def main():
         print(f"    mean arrival        {driver['mean']:7.3f} ns")
 
         # The model's clock tree paths at the pin's transition, which leave
-        # out the derates, against the midway arrivals. The model is timed on
+        # out the derates, against the midway arrivals. Its paths run to every
+        # clock pin, the SRAMs' too, so the shortest is compared with the
+        # earliest of all clock pins: the SRAMs' come 0.02 to 0.04 ns before
+        # the earliest register at every corner. The model is timed on
         # the views' own SPEF, extracted as here, and read between its table
         # points, so it may differ by a picosecond or two, never by 10 ps
         if args.model:
-            for kind, measured, label_text in (("max_clock_tree_path", pin["latest"], "latest"),
-                                               ("min_clock_tree_path", pin["earliest"], "earliest")):
+            for kind, measured, label_text in (("max_clock_tree_path", pin["latest"], "latest clock pin"),
+                                               ("min_clock_tree_path", pin["first"], "earliest clock pin")):
                 if (clock, kind) not in model:
                     print(f"FAIL {clock}: the model has no {kind}")
                     failed = True
