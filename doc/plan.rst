@@ -887,14 +887,28 @@ input register at the west pins has 10.850 - 7.3 - 0.4 ns less setup, about
 Clock tree
 ----------
 
-The trunk of section 8 stays. A register gate whose registers form two
-groups more than 800 um apart gets a second gate with the same enables,
-placed in the farther group, so that each tree spans one group. In the
-trial that split the estimator's gate (409 and 1,119 registers, 1,653 um
-apart) and the FIR's (86 and 435), and the insertion fell from 3.551 to
-3.481 ns. The balancing buffer in front of each tap is a ``clkbuf_4`` in
-place of the ``clkbuf_2``, because the tap trees then carried the latest
-sinks.
+The first layout kept the trunk of section 8, with a register gate split
+in two where its registers formed two groups more than 800 um apart, and a
+``clkbuf_4`` balancing buffer in front of each tap. With the residual
+window's gate its insertion was 3.698 ns at ss, over the limit. On its
+latest path a branch inverter drove 0.66 pF over 2,500 um, to two taps and
+four gate drivers, with a 0.70 ns edge that slowed the balancing buffer to
+0.65 ns (run record grade_92mhz.rst, section 7).
+
+Revision D's trunk therefore drives each direction from its own cell. An
+inverter at the clock pin drives the root at the die centre, which drives
+only splitters beside it; each splitter drives one run, a net over the
+trunk loads of one direction of 0.45 pF at most, counting the wire at
+0.216 fF/um over 1.15 times the half perimeter of its box, and the input
+pins. The loads are the balancing buffers (``clkbuf_8``) of the taps and the
+inverters (``clkinv_8``) beside the clock gates, so every register sees four
+inverters of the trunk. Sinks go to the nearest tap, starting from the
+quadrants. A gate of 850 registers or more is split into gates with the
+same enables, each over one group of its registers, up to three rounds and
+down to groups of 100, so that no gated tree holds 850 registers or
+more. Routed, the insertion fell from 3.698 to 3.064 ns
+at ss, the spread of arrivals from 0.911 to 0.826 ns, and the port registers
+stayed within 0.293 ns of the mean.
 
 Spares, decap and expected figures
 ----------------------------------

@@ -149,7 +149,7 @@ The runs below were all routed and measured by ``make clock``.
 Run                                                 Setup (ns)  Hold (ns)   Insertion   Latest sink
 ==================================================  ==========  ==========  ==========  ======================================
 Re-pipelined RTL, gates split, balancing drive 4    +0.638      +0.096      3.506 ns    ``u_estimator.u_code_live.y_state[18]``
-Spares for the crossing, FIR gate split             n/a         n/a         n/a         tree stopped (CTS-0900)
+Spares for the crossing, FIR gate split             n/a         n/a         n/a         tree builder stopped
 East gate branch, gate splits of 200 or more        +0.424      +0.099      3.577 ns    ``u_residual.im_negate[18]``
 Fifth tap for the east column                       +0.637      +0.098      3.497 ns    ``u_lane[1].product_re[6]``
 Residual window's clock gate                        +0.490      +0.089      3.698 ns    ``overrun_count[9]``
@@ -223,3 +223,77 @@ Output delay                      8,736 cycles          8,736 cycles
 Mutants, all modules              passed                25 of 30 (open)
 DRC, LVS, antennas                0, pass, 0            0, pass, 0
 ================================  ====================  ====================
+
+
+7. Trunk of runs
+----------------
+
+The sign-off run of section 6 left the clock insertion at 3.698 ns. The
+latest sink's clock path, timed on the final layout's extraction at ss with
+the constraints' derates, showed where the trunk spent its time::
+
+   clk_entry_inv     clkinv_16   0.249 pF   0.379 ns
+   clk_root_inv      clkinv_16   0.474 pF   0.491 ns   edge 0.465 ns
+   clk_branch_w_inv  clkinv_16   0.656 pF   0.749 ns   edge 0.700 ns
+   clk_balance_sw    clkbuf_4    0.036 pF   0.645 ns
+   clk_tap_sw_inv    clkinv_16   0.143 pF   0.194 ns
+   tree below the tap, 6 levels             1.316 ns
+
+Each trunk inverter drove the wires of every direction that it served, and
+the slow edges slowed the next cells as well: the branch inverter of the
+west side drove two taps and four gate drivers over about 2,500 um. The
+Liberty of ss gives a ``clkinv_16`` 0.20 ns into 0.15 pF and 0.45 ns into
+0.5 pF. The trunk was therefore built anew in ``flow/clock_tree.tcl``:
+
+- the root at the die centre drives only splitters beside it, and each
+  splitter drives one run, a net over the trunk loads of one direction, of
+  0.45 pF at most by the estimate of the wire and the load pins;
+- the gate drivers are ``clkinv_8``, which halves their load on a run;
+- sinks go to the nearest tap, a few rounds over, in place of their
+  quadrant's: the south-west quadrant held the input FIFO at the west pins
+  and crossing registers near the clock pin, 1,400 um apart;
+- a clock gate of 850 registers or more is split into two gates with the
+  same enables wherever its registers stand, and each half again, up to
+  three rounds, if each group keeps 100 registers;
+- the balancing buffer in front of each tap is a ``clkbuf_8``.
+
+Each idea was judged first on the placed layout: the trunk and the tree
+were built in one session, and the latest arrival from the clock source
+(the port's 0.25 ns included) was read with the placement's wire estimate,
+which reads the long wires light. Each such trial took four seconds.
+
+==============================================================  ==============
+Trial on the placed layout                                      Latest sink
+==============================================================  ==============
+Trunk of section 5, fifth row                                   3.770 ns
+Runs from the root, ``clkinv_8`` gate drivers                   3.445 ns
+Nearest taps, gates of 1,800 registers or more split once       3.558 ns
+Splits repeated up to three rounds                              3.154 ns
+Gates of 850 registers or more split, groups of 100             3.086 ns
+Runs within 1,200, 1,400 or 2,000 um in place of 1,700 um       3.20 to 3.27 ns
+Runs of 0.35 pF at most (twelve splitters on the root)          3.301 ns
+Runs of 0.45 pF at most, ``clkbuf_8`` balancing buffers         3.127 ns
+==============================================================  ==============
+
+Two of these were routed and measured by ``make clock``:
+
+=====================================  ==========  ==========  ==========  ==========  ==================
+Routed run                             Setup (ns)  Hold (ns)   Insertion   Skew        Port offset
+=====================================  ==========  ==========  ==========  ==========  ==================
+Runs, nearest taps, splits             +0.025      n/a         3.270 ns    1.118 ns    0.550 ns, over 0.5
+As above, runs of 0.45 pF, clkbuf_8    +0.487      +0.097      3.064 ns    0.826 ns    0.293 ns
+=====================================  ==========  ==========  ==========  ==========  ==================
+
+Setup and hold are the flow's own reports on the final layout at ss and ff.
+In the first routed run a run of eight loads took 0.55 pF, its balancing
+buffer 0.68 ns, and the south-west tap then carried the latest sinks; the
+input registers sat 0.55 ns after the mean, and their input paths lost the
+setup slack. The second run is the layout that goes to sign-off.
+
+Two faults of the flow showed on the way. A diode that the router's own
+antenna repair placed beside a tie cell broke the tie cell's padding, and the
+hold ECO's placement check stopped on it as a padding fault: the ECO now moves such
+diodes with its new cells, and the antenna step after global route
+legalises its diodes with the padding. A split of a gate already split
+found its copy's name taken, and the copies now carry a number where the
+name is taken.
