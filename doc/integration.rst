@@ -452,7 +452,7 @@ the re-pipelined RTL, with revision B's die (3,030.02 x 2,026.40 um), pins,
 pin order, edges and layers, so the pin table of revision B in section 3
 holds for it (``make pins-check``). Its register map is that of revision C,
 and ``SATURATIONS`` is counted on ``clk`` and read through the status
-snapshot. Revision D is not signed off at this commit (README, status).
+snapshot. Its sign-off state is given in the README, status.
 
 11.1 Clocks and budgets
 -----------------------
@@ -485,28 +485,29 @@ clocks, ``u_buffer.u_ram[4].p0_rdata[16]``), and a duty cycle of 45% takes
 --------------------
 
 The insertion delay is measured as in section 6.1. The figures of the
-views run at commit 59483dd (``build/flow/views_d/run/insertion_*.rpt.log``)
-are given in the next table. The late column carries the 5% derate.
+views run on the layout of commit 0407be9 (``make views``,
+``build/flow/views_d/run/insertion_*.rpt``) are given in the next table.
+The late column carries the 5% derate.
 
 ===========  ======  ==========  ======  ======  ========  ========  ===========
 Clock        Corner  Pin         Latest  Late    Mean      Earliest  Port offset
                      transition  (ns)    (ns)    (ns)      (ns)      (ns)
                      (ns)
 ===========  ======  ==========  ======  ======  ========  ========  ===========
-``clk``      ss      0.344       3.698   3.883   3.387     2.787     0.295
-``clk``      tt      0.211       2.139   2.246   1.916     1.588     0.208
-``clk``      ff      0.158       1.475   1.549   1.306     1.073     0.152
-``reg_clk``  ss      0.225       1.207   1.267   1.193     1.150     0.043
-``reg_clk``  tt      0.138       0.703   0.738   0.693     0.663     0.030
-``reg_clk``  ff      0.102       0.485   0.509   0.477     0.452     0.025
+``clk``      ss      0.345       3.064   3.217   2.769     2.237     0.293
+``clk``      tt      0.212       1.801   1.891   1.582     1.266     0.215
+``clk``      ff      0.159       1.260   1.323   1.088     0.865     0.166
+``reg_clk``  ss      0.188       1.209   1.270   1.200     1.157     0.043
+``reg_clk``  tt      0.116       0.695   0.730   0.689     0.661     0.028
+``reg_clk``  ff      0.087       0.480   0.504   0.475     0.452     0.023
 ===========  ======  ==========  ======  ======  ========  ========  ===========
 
-The latest ``clk`` sink at ss (``overrun_count[9]``) arrives 3.698 ns after
-the pin, over the specification's 3.5 ns, so revision D does not meet the
-insertion target, and the top must allow for 3.70 ns at ss until it does.
-The SRAM clock pins arrive between 2.769 and 3.649 ns at ss. From the input
-of the constraints' driver, the ``clk`` figures at ss are 3.945 ns latest and
-3.633 ns mean.
+The latest ``clk`` sink at ss (``fifo_entry[24]``, in the input FIFO at
+the west pins) arrives 3.064 ns after the pin, within the specification's
+3.5 ns. The SRAM clock pins arrive between 2.440 and 2.927 ns at ss. From
+the input of the constraints' driver, the ``clk`` figures at ss are
+3.311 ns latest and 3.017 ns mean, which a top takes as the block's source
+latency.
 
 11.3 Views
 ----------
@@ -514,10 +515,9 @@ of the constraints' driver, the ``clk`` figures at ss are 3.945 ns latest and
 ``make views`` writes revision D's views to ``build/flow/views_d``, with
 the files, corners and read-back checks of section 2: GDS, LEF abstract,
 Liberty models at ss, tt and ff for 92.16 MHz, netlists, SPEF and the SDC
-of each mode. In the views run at commit 59483dd every view was
-written, but the read-back check did not run: the insertion report at ss
-fails the 3.5 ns limit, and at every corner the model's shortest clock tree
-path, which is the earliest SRAM clock pin, lies 0.018 to 0.040 ns before
-the earliest register, outside the check's tolerance of 0.010 ns, because
-the check compares it with the earliest register alone. The views of
-revision D are therefore not released.
+of each mode. Each model is written in a session of its own corner, from
+constraints without the port driver. On the layout of commit 0407be9 every
+read-back check passed, and at every corner each model's clock tree paths
+agree with the measured arrivals within 0.001 ns: the longest with the
+latest clock pin and the shortest with the earliest clock pin, an SRAM's
+or a register's.
