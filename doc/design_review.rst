@@ -10,11 +10,12 @@ Scope
 The implementation plan was reviewed before design work against the
 requirements alone. Each case below was worked through the plan step by
 step. The plan was then corrected, and the correction is part of the
-specification (doc/plan.rst, doc/interface.rst and the unit documents). A
-second reading of the plan and the requirements added the cases of section
-3. Every case names the bench run, unit bench or run that covers it. The
-bench runs are the ``+test=`` runs of the top-level testbench, listed in
-tb/README.rst, and the cases are the vector sets of tests/cases.
+specification (the block specification, the interface specification and
+the unit documents). A second reading of the plan and the requirements
+added the cases of section 3. Every case names the bench run, unit bench
+or run that covers it. The bench runs are the ``+test=`` runs of the
+top-level testbench, listed in the testbench document, and the cases are
+the vector sets of tests/cases.
 
 Plan review
 ===========
@@ -69,7 +70,7 @@ The cases of the first review are listed in the following table.
      - Lane counts of 7, 9, 10 or 11 add cells that save no cycle.
      - Medium
      - Only 6, 8 and 12 lanes are used.
-     - Trial synthesis record (runs/trial_synthesis.rst)
+     - Run record *Trial synthesis*
    * - 9
      - The outline is short of 46% once tap cells are counted.
      - Medium
@@ -147,7 +148,7 @@ same word, the IR-drop assumption and the port skew.
      - The tree balances the gate's input, so the macro pin is late by the gate's delay d, which comes off the read's half cycle and adds to an insertion delay that had 0.20 ns left; the plan states no d.
      - High
      - The plan states d (0.33 to 0.40 ns at ss) and holds the macro pins to the insertion limit; the routed macro pins are measured against their capture registers.
-     - ``make clock``, ``scripts/clock_breakdown.tcl`` (runs/, record clock_structure.rst, section 5), sign-off slack
+     - ``make clock``, ``scripts/clock_breakdown.tcl`` (run record *Clock structure*, section 5), sign-off slack
    * - 2
      - A later macro clock raises the hold requirement of every address, data and select pin at ff, where the worst hold slack was +0.018 ns.
      - Medium

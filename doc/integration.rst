@@ -433,7 +433,7 @@ The fix adds 12 registers on spare flip-flops: a toggle in the FIR on
 ``clk`` to ``reg_clk``, is a two-stage synchronizer, and it falls under the
 constraints' 13.333 ns maximum delay between the clocks. The clock
 insertion from the pin reads 3.475 ns at ss, and the worst port offset
-from the mean stays at revision B's (runs/release_1_4.rst, section 5).
+from the mean stays at revision B's (run record *Release 1.4*, section 5).
 
 Revision C is signed off in release 1.4. ``make views`` writes its views
 to ``build/flow/views_c``, with the files, corners and read-back checks of
@@ -441,7 +441,7 @@ section 2, and the views of revisions A and B from the base build of
 release 1.3. Revision C's views differ from revision B's in the netlists,
 the parasitics and the layout. Its abstract has B's pins and outline, and
 its timing models B's ports. In the release 1.4 run every read-back check
-passed on the views of all three revisions (runs/release_1_4.rst,
+passed on the views of all three revisions (run record *Release 1.4*,
 section 6).
 
 11. Revision D, the 92.16 MHz grade

@@ -24,9 +24,9 @@ bus to the north edge and tightens the I/O budgets, and is made as an ECO on
 revision A's routed database.
 
 The interface seen at the ports and registers is specified in the interface
-specification (doc/interface.rst). The arithmetic of each unit is specified
-in the unit documents under doc/units/. The review of this plan and its
-cases are kept in doc/design_review.rst.
+specification. The arithmetic of each unit is specified in the unit
+documents under doc/units/. The review of this plan and its cases are kept
+in the design review.
 
 The main figures of the block are listed in the following table.
 
@@ -240,7 +240,7 @@ about 30.6 mW at 75 MHz, half of the block's own workload power. Each port
 therefore takes its clock through a clock gate of its own in the wrapper,
 enabled by the same select that drives its chip select and opened by
 ``scan_en``. A port is selected in 0.6% to 29% of the workload's cycles
-(runs/, record power.rst), and the macro clock pins come to about 1.5 mW.
+(run record *Workload power*), and the macro clock pins come to about 1.5 mW.
 The enable settles with the chip select, ahead of the rising edge at which
 the macro samples it. A stopped port keeps its last output word, so each
 unit uses a capture only in the cycle after its own read, as the unit
@@ -357,7 +357,7 @@ registers, and the macro pin follows by the gate's own delay of 0.33 to
 0.40 ns at ss. That delay comes off the read's half cycle and counts in the
 insertion delay, whose limit holds the macro pins too. Routed, every macro
 pin lies within 0.35 ns of the mean arrival of the registers that capture
-its data (runs/, record clock_structure.rst, section 5), because those
+its data (run record *Clock structure*, section 5), because those
 registers do not sit at the latest leaves of their tap.
 
 Every clock gate is an instance of the ``clock_gate`` wrapper around
@@ -418,7 +418,7 @@ their chip selects are held inactive while ``scan_en`` is high. The SRAM
 port gates drive only macro clock pins, so stuck-at faults on their enable,
 test enable and output cannot be observed in capture and must be counted as
 untestable by scan. Their function is checked by the clock gate checks of
-the testbench (tb/README.rst).
+the testbench (testbench document).
 
 Revision B
 ==========
@@ -505,7 +505,7 @@ is on a clock net, and the distance rule holds. On a copy of the final
 layout with one spare input moved onto a signal net it fails
 (``make spares-test``).
 
-In the release 1.3 layout (runs/, record release_1_3.rst) there are 131
+In the release 1.3 layout (run record *Release 1.3*) there are 131
 clusters, 2,227 cells and 18,360 um2 of cell area:
 
 ===========  ========  ===========  ========
@@ -532,7 +532,7 @@ status snapshot hold 16 flip-flops and 16 multiplexers, and that design
 needs 24 of each there. The register clock end then took its 8 flip-flops
 and 8 multiplexers from four clusters 310 to 352 um away, and its 300 um
 wires from ``dfrtp_1`` outputs broke the transition limit
-(runs/release_1_4.rst, section 2).
+(run record *Release 1.4*, section 2).
 
 The fix as built therefore counts on the register clock:
 
@@ -634,8 +634,8 @@ remains for the repairs and is filled with plain fill.
 Measured figures
 ================
 
-The figures below come from the second release 1.3 run (runs/, record
-release_1_3.rst, section 5), the whole sign-off of the layout that the flow
+The figures below come from the second release 1.3 run (run record
+*Release 1.3*, section 5), the whole sign-off of the layout that the flow
 of commit b8a23d9 builds in a clean clone, unless the table names another
 source.
 
@@ -674,12 +674,12 @@ the spares, the decap and the SRAM port gates back on their pins moved the
 latest sink (now ``u_estimator.h_im[89]``) 0.065 ns later, while the mean
 fell by 0.06 ns. The SRAM port gates added 0.11 ns,
 because the far gates stretched the south-west tap's tree by two levels
-(runs/, record clock_structure.rst, section 5). The latest sinks lie behind the
+(run record *Clock structure*, section 5). The latest sinks lie behind the
 estimator's and the solver's gates, whose trees take six levels because
 some of their registers are placed beside the far ends of their data
 paths. Cloning those gates by location took 0.03 ns off the latest arrival
 but put a port register 0.35 ns ahead of the mean, so the released tree
-was kept (runs/, record clock_structure.rst). The top's clock driver adds
+was kept (run record *Clock structure*). The top's clock driver adds
 0.243 ns at ss in front of the pin (integration notes, section 6.2).
 
 RTL freeze
@@ -693,8 +693,8 @@ test.
 
 One change has been made since. The workload power report of release 1.1
 gave 30.6 mW of the block's own 63.8 mW to the macro clock pins, which took
-the free-running clock (runs/, record power.rst). Commit be8d087 gates each
-SRAM port's clock on its select in the ``buffer_ram`` and ``solver_ram``
+the free-running clock (run record *Workload power*). Commit be8d087 gates
+each SRAM port's clock on its select in the ``buffer_ram`` and ``solver_ram``
 wrappers, and is the RTL freeze from release 1.2 on. It adds 16 gates and
 134 cells after synthesis, and leaves the function, the outline and the
 ports unchanged.
@@ -758,7 +758,7 @@ Paths at 10.850 ns before the RTL changes
 
 The RTL of release 1.4, with ``SATURATIONS`` counted on the register clock,
 was synthesized and placed at 10.850 ns on revision B's floorplan and pins
-(runs/, record grade_92mhz.rst). Before any repair, on ideal clocks and
+(run record *92.16 MHz grade*). Before any repair, on ideal clocks and
 placement estimates, 302 endpoints missed, as the next table lists by
 unit and kind.
 
@@ -794,7 +794,7 @@ output delay.
 
 The changes are listed in the next table with their cost in cycles. The
 slacks are those at placement, on ideal clocks and before repair, of the
-trial and of the changed RTL (runs/, record grade_92mhz.rst).
+trial and of the changed RTL (run record *92.16 MHz grade*).
 
 .. list-table:: RTL changes of the 92.16 MHz grade
    :header-rows: 1
@@ -893,7 +893,7 @@ in two where its registers formed two groups more than 800 um apart, and a
 window's gate its insertion was 3.698 ns at ss, over the limit. On its
 latest path a branch inverter drove 0.66 pF over 2,500 um, to two taps and
 four gate drivers, with a 0.70 ns edge that slowed the balancing buffer to
-0.65 ns (run record grade_92mhz.rst, section 7).
+0.65 ns (run record *92.16 MHz grade*, section 7).
 
 Revision D's trunk therefore drives each direction from its own cell. An
 inverter at the clock pin drives the root at the die centre, which drives
@@ -921,7 +921,7 @@ cycle at 92.16 MHz, against 143 pF, so the total was kept. The crossing
 gets twelve spare clusters (section 12), and the final layout holds 38
 spare flip-flops and 38 multiplexers within 250 um of the status snapshot.
 The figures that the plan expects and those of revision D's first sign-off
-run (runs/, record grade_92mhz.rst, section 6) are given in the next table.
+run (run record *92.16 MHz grade*, section 6) are given in the next table.
 
 ==========================================  ======================  ==========================
 Figure                                      Expected                Measured

@@ -12,10 +12,10 @@ on placement estimates before routing and on extracted parasitics (the kit's
 calibre rules) after it. Overflow counts the tracks by which global routing
 exceeds the capacity left after the layer adjustments, all of which had free
 tracks. DRC is the router's count. Area is the standard-cell area without
-fill and taps. The records ``trial_synthesis.rst``, ``clock_tree.rst`` and
-``routing.rst`` give the causes and fixes, and ``clock_trunk_fixes.rst`` and
-``hold_eco.rst`` those of row 15, and ``clock_insertion.rst`` those of
-rows 16 and 17.
+fill and taps. The records *Trial synthesis*, *Clock tree* and *Routing*
+give the causes and fixes, and *Clock trunk fixes* and
+*Hold repair on the routed layout* those of row 15, and *Clock insertion*
+those of rows 16 and 17.
 
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 #   Run                                    Stage       WNS (ns)   TNS (ns)  Hold (ns)         Overflow   DRC    Area (mm2)
@@ -68,35 +68,33 @@ from an earlier RTL. The slacks of row 9 are those of the flow's own global
 route report. Rows 5, 6 and 9 to 13 rest on the typical-only SRAM
 views with a 10% derate and are estimates on the macro paths. The extracted
 figures of ``flow/report_timing.tcl`` left out the wire capacitance until
-it read its SPEF back (``clock_insertion.rst``), so those of rows 10 to 15
-are optimistic where they came from it.
+it read its SPEF back (run record *Clock insertion*), so those of rows 10
+to 15 are optimistic where they came from it.
 Rows 16 and 17 give sign-off's slacks. The flow takes the change of row 17
-and not that of row 16. Row 17 is the layout of the third whole sign-off
-run (``signoff_third_pass.rst``), which ended in SIGNOFF PASS. Row 18 is
-recorded in ``clock_structure.rst`` (clock arrivals only, before routing),
-and rows 19 and 20 in ``signoff_closure.rst``, whose slacks are sign-off's,
-as are those of row 21, a trial recorded in ``clock_structure.rst``
-(section 4) and not taken, and of row 22, the release runs recorded in
-``release_1_1.rst``. Row 23 is recorded in ``clock_structure.rst``
-(section 5) and row 24, whose slacks are sign-off's, in
-``release_1_2.rst``, with its power in ``power.rst`` and its cells in
-``cell_growth.rst`` (section 8). Row 25 is the second release run of the
-same layout, with sign-off's extraction for the views and the power feed
-points on the strap ends (``release_1_2.rst``, section 8). Row 26 is a
-trial after it, not taken, whose slacks are sign-off's and whose DRC was
-not run (n/r) (``release_1_2.rst``, section 8.5);
-rows 27 and 28 are the two release 1.3 runs (``release_1_3.rst``), whose
-slacks are sign-off's; row 27 failed sign-off's antenna check on one net,
-and row 28, with one diode more, is the release;
-the placement change of row 19 comes from ``cell_growth.rst``, and the ECO
-of row 20 from ``revision_b.rst``. Rows 29 to 32 are the revision C layouts
-of ``release_1_4.rst``, metal-only fixes on row 28's revision B, so they
-have no global route of their own. Row 29 comes from the hold table on
-OpenROAD's extraction and rows 30 to 33 from sign-off. Rows 30 and 31
-failed the antenna and electrical checks, and row 32 the electrical check
-only. DRC was not run on rows 31 and 32. Row 33 is the release layout,
-whose spares were chosen against the estimated transition, and it passed
-every check of the sign-off command. Rows 34 to 41 are the 92.16 MHz grade at
-10.850 ns (record grade_92mhz.rst), timed by ``flow/report_timing.tcl`` on
-its own extraction; the layout of row 39 is revision D at its first
-sign-off run.
+and not that of row 16. Row 17 is the layout of the third whole sign-off run
+(run record *Third sign-off pass*), which ended in SIGNOFF PASS. Row 18 is
+recorded in *Clock structure* (clock arrivals only, before routing), and
+rows 19 and 20 in *Closure runs*, whose slacks are sign-off's, as are those
+of row 21, a trial recorded in *Clock structure* (section 4) and not taken,
+and of row 22, the release runs recorded in *Release 1.1*. Row 23 is
+recorded in *Clock structure* (section 5) and row 24, whose slacks are
+sign-off's, in *Release 1.2*, with its power in *Workload power* and its
+cells in *Cell growth in the layout* (section 8). Row 25 is the second
+release run of the same layout, with sign-off's extraction for the views and
+the power feed points on the strap ends (*Release 1.2*, section 8). Row 26
+is a trial after it, not taken, whose slacks are sign-off's and whose DRC
+was not run (n/r) (*Release 1.2*, section 8.5); rows 27 and 28 are the two
+release 1.3 runs (*Release 1.3*), whose slacks are sign-off's; row 27 failed
+sign-off's antenna check on one net, and row 28, with one diode more, is the
+release; the placement change of row 19 comes from
+*Cell growth in the layout*, and the ECO of row 20 from the record
+*Revision B*. Rows 29 to 32 are the revision C layouts of *Release 1.4*,
+metal-only fixes on row 28's revision B, so they have no global route of
+their own. Row 29 comes from the hold table on OpenROAD's extraction and
+rows 30 to 33 from sign-off. Rows 30 and 31 failed the antenna and
+electrical checks, and row 32 the electrical check only. DRC was not run on
+rows 31 and 32. Row 33 is the release layout, whose spares were chosen
+against the estimated transition, and it passed every check of the sign-off
+command. Rows 34 to 41 are the 92.16 MHz grade at 10.850 ns (run record
+*92.16 MHz grade*), timed by ``flow/report_timing.tcl`` on its own
+extraction; the layout of row 39 is revision D at its first sign-off run.

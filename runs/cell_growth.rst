@@ -244,7 +244,7 @@ hold slack at ff and the same insertion. Keeping the weights but not the
 repairs saves 2,119 cells and leaves ``eq_i[4]`` and ``eq_slot`` over the
 transition limit at their output buffers (0.81 and 0.78 ns). The flow
 therefore places without timing weights from the commit that adds this
-record; the closure run (runs/signoff_closure.rst) gives the figures of the
+record; the closure run (run record *Closure runs*) gives the figures of the
 flow with that setting.
 
 7. Not checked
@@ -266,11 +266,11 @@ serves two units goes to the one with more of its nearest loads.
 8. SRAM port gates
 ------------------
 
-The SRAM port gates of release 1.2 (doc/plan.rst, RTL freeze) were counted
-with ``scripts/cell_growth.py`` on the layout of commit 788b347, which
-``make final`` built, against the release 1.1 layout rebuilt from commit
-89a437f in the same way. The next table gives the standard cells without
-fill, taps and macros.
+The SRAM port gates of release 1.2 (block specification, section
+*RTL freeze*) were counted with ``scripts/cell_growth.py`` on the layout of
+commit 788b347, which ``make final`` built, against the release 1.1 layout
+rebuilt from commit 89a437f in the same way. The next table gives the
+standard cells without fill, taps and macros.
 
 ========================================  ===========  ===========  ======
 Stage                                     Release 1.1  Release 1.2  Added
@@ -284,11 +284,12 @@ Final layout                              62,211       63,379       1,168
 Synthesis adds the 16 gates and 118 other cells, whose cause was not
 traced. The tree stage adds 181 tree cells (1,070 against 889) and 594 more
 setup repair cells. The south-west tap's tree took six levels instead of
-four (runs/, record clock_structure.rst, section 5), which is the likely
-cause of both, but the repair cells were not traced to their paths. Hold repair adds 323
-more cells, and the repair after global routing 289 cells named ``remap*``,
-which the script lists as other because its rules do not name them. The
-final layout holds 63,379 cells, within the locked ceiling of 76,000.
+four (run record *Clock structure*, section 5), which is the likely cause
+of both, but the repair cells were not traced to their paths. Hold repair
+adds 323 more cells, and the repair after global routing 289 cells named
+``remap*``, which the script lists as other because its rules do not name
+them. The final layout holds 63,379 cells, within the locked ceiling of
+76,000.
 
 9. Spare cells and decap (release 1.3)
 --------------------------------------
@@ -299,7 +300,7 @@ the decap, which ``flow/decap.tcl`` places after global routing (names
 ``decap_*``, cells ``decap_12`` and ``decap_8``). Decap was counted as fill
 before and now has its own kind. ``scripts/cell_growth.py`` was run on the
 layout that the flow of commit 9cab22c builds at eight threads, whose final
-DEF is that of the release 1.3 runs (runs/, record release_1_3.rst)::
+DEF is that of the release 1.3 runs (run record *Release 1.3*)::
 
    synthesis: 50382 cells, 8 macros
    final: 95326 cells without fill, taps and macros, +44944 (+89.2%)

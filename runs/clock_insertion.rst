@@ -26,8 +26,8 @@ the same layout both ways shows it on the east branch of the trunk::
 
 The same omission sits in ``flow/report_timing.tcl``, whose figures after
 routing (``timing_ss.rpt`` and ``timing_ff.rpt`` of ``make final``) are
-therefore optimistic, and it misled the trunk work recorded in
-``clock_tree.rst``, whose extracted rows are about 1.4 ns too early. The
+therefore optimistic, and it misled the trunk work recorded in the run
+record *Clock tree*, whose extracted rows are about 1.4 ns too early. The
 hold repair reads its SPEF and was not affected.
 
 2. Fix of the script

@@ -121,20 +121,21 @@ gates. Removing the balancing buffers (trial G) moves the free registers
 the latest arrival.
 
 Two placement settings were tried through routing in the cell growth study
-(runs/cell_growth.rst). Without timing-driven global placement the final
-layout read 3.800 ns, and with the placer's overflow limit released it read
-3.613 ns but left two output pins over the transition limit.
+(run record *Cell growth in the layout*). Without timing-driven global
+placement the final layout read 3.800 ns, and with the placer's overflow
+limit released it read 3.613 ns but left two output pins over the
+transition limit.
 
 3. Outcome
 ----------
 
 The released structure stays. With the placement of the closure run (global
-placement without timing weights, runs/cell_growth.rst) the same tree reads
-3.543 ns latest, 3.357 ns mean and 2.984 ns earliest (skew 0.559 ns against
-0.877 ns), with the port registers within 0.125 ns of the mean. The latest
-sink is now behind the estimator's gate, and the lane and solver trees
-follow at 3.484 and 3.475 ns. Its path is given below (closure run, commit
-34577c3, extracted as in section 1).
+placement without timing weights, run record *Cell growth in the layout*)
+the same tree reads 3.543 ns latest, 3.357 ns mean and 2.984 ns earliest
+(skew 0.559 ns against 0.877 ns), with the port registers within 0.125 ns
+of the mean. The latest sink is now behind the estimator's gate, and the
+lane and solver trees follow at 3.484 and 3.475 ns. Its path is given below
+(closure run, commit 34577c3, extracted as in section 1).
 
 =====  ==========================  ===========  =====  =====  ======  =====  =====
 Level  Cell                        Master       Cell   Wire   Fanout  Load   Span
@@ -236,8 +237,9 @@ as in a first variant of the clone trial, so that variant has no breakdown.
 5. SRAM port gates
 ------------------
 
-Release 1.2 gives each macro port a clock gate of its own (doc/plan.rst,
-Memories), so the sixteen macro clock pins are no longer sinks of ``clk``.
+Release 1.2 gives each macro port a clock gate of its own (block
+specification, section *Memories*), so the sixteen macro clock pins are no
+longer sinks of ``clk``.
 Placement puts each gate just outside its macro's keep-out in front of the
 pin that it drives (``flow/global_place.tcl``), and the tree for the
 registers keeps its structure. The read is a half-cycle path, so each macro

@@ -26,9 +26,9 @@ failing on a copy of the table without its largest instance (90.291 against
 98.751 mW). The unit map gives clock tree cells no unit, so the whole tree
 stands under ``top``.
 
-Macro port activity comes from the clock gate checks (tb/README.rst, section
-3.1), which count, in the same workload test, the cycles in which each port's
-chip select is low.
+Macro port activity comes from the clock gate checks (testbench document,
+section 3.1), which count, in the same workload test, the cycles in which
+each port's chip select is low.
 
 2. Release 1.1 layout
 ---------------------
@@ -114,8 +114,9 @@ selected cycles, the macro clock pins come to about 1.5 mW.
 ---------------
 
 Each macro port now takes its clock through its own ``clock_gate``, enabled
-by its select (doc/plan.rst, Memories). The layout of commit 788b347 was
-built by ``make final`` and its power check was run alone as in section 2::
+by its select (block specification, section *Memories*). The layout of
+commit 788b347 was built by ``make final`` and its power check was run alone
+as in section 2::
 
    figures: power_mw=98.751
 

@@ -24,11 +24,11 @@ timing model compared against slow arrivals.
 
 The testbench now shifts in scan for eight cycles ahead of each run's first
 reset, and ``make clock-gate-check`` watches every clock gate from beside
-the testbench (tb/README.rst, section 3.1). A trial that cloned the
+the testbench (testbench document, section 3.1). A trial that cloned the
 estimator's and the solver's gates by location was dropped on port skew
-(``clock_structure.rst``, section 4). The RTL, the flow and the layout are
-those of release 1.0: the final DEF of this run has the same SHA-256 as
-release 1.0's.
+(run record *Clock structure*, section 4). The RTL, the flow and the layout
+are those of release 1.0: the final DEF of this run has the same SHA-256
+as release 1.0's.
 
 2. Runs
 -------
@@ -94,7 +94,7 @@ The clock report of revision A gives::
 ----------
 
 The main figures of revision A are listed below against release 1.0
-(``signoff_closure.rst``). Revision B reads the same, apart from its own
+(run record *Closure runs*). Revision B reads the same, apart from its own
 ECO count. The sign-off command measures clock arrivals from the driver's
 input, so its mean (3.357 ns) is unchanged.
 
@@ -126,8 +126,8 @@ moved the workload's power by 6 uW.
 ``make views`` was not run in this clone. The views and the insertion tables
 of the integration notes come from ``make views`` on release 1.0's layout,
 which has the same DEF, run with the new clock script. The three mutant
-survivors remain (tb/README.rst). A stuck-high gate enable is not found by
-the clock gate checks.
+survivors remain (testbench document). A stuck-high gate enable is not found
+by the clock gate checks.
 
 6. Release runs
 ---------------

@@ -17,17 +17,16 @@ first run, and it is the release.
 
 Release 1.2 gates each SRAM port's clock on its select (commit be8d087, the
 new RTL freeze), because the workload power report of release 1.1 gave
-30.6 mW of the block's own 63.8 mW to the macro clock pins (``power.rst``).
-The sixteen gates stand beside their macros' clock pins, placed by
-``flow/global_place.tcl``, and their clock inputs are sinks of the quadrant
-taps (``clock_structure.rst``, section 5). The hold repair on the routed
-layout now keeps the cells of the drivers of long wires, after it had
-swapped a scan net's buffer for a delay cell that broke the transition
+30.6 mW of the block's own 63.8 mW to the macro clock pins (run record
+*Workload power*). The sixteen gates stand beside their macros' clock pins,
+placed by ``flow/global_place.tcl``, and their clock inputs are sinks of the
+quadrant taps (run record *Clock structure*, section 5). The hold repair on
+the routed layout now keeps the cells of the drivers of long wires, after it
+had swapped a scan net's buffer for a delay cell that broke the transition
 limit at ss. The sign-off configurations of both revisions carry two new
-goals: ``power_mw`` at most 102 mW and ``block_power_mw`` (``power_mw``
-less the 64 mW that the limits add to the macros) at most 38 mW.
-``make release`` runs the sign-off command with ``--release`` on both
-revisions.
+goals: ``power_mw`` at most 102 mW and ``block_power_mw`` (``power_mw`` less
+the 64 mW that the limits add to the macros) at most 38 mW. ``make release``
+runs the sign-off command with ``--release`` on both revisions.
 
 2. Runs
 -------
@@ -89,12 +88,13 @@ and port reports match the clone's line for line.
 ----------
 
 The main figures of revision A are listed below against release 1.1
-(``release_1_1.rst``). Revision B's record run gave the same slacks, power
-and IR drop, and counted 0 ECO cells. Power is at tt on the workload test,
-by class from ``make power-breakdown`` on revision A's record run, which
-added up to its ``power_mw``. The breakdown by unit is in ``power.rst``.
-Insertion and port offset are ``scripts/clock_insertion.py``'s, from the
-pin, and the other figures are the sign-off command's.
+(run record *Release 1.1*). Revision B's record run gave the same slacks,
+power and IR drop, and counted 0 ECO cells. Power is at tt on the workload
+test, by class from ``make power-breakdown`` on revision A's record run,
+which added up to its ``power_mw``. The breakdown by unit is in the run
+record *Workload power*. Insertion and port offset are
+``scripts/clock_insertion.py``'s, from the pin, and the other figures are
+the sign-off command's.
 
 =======================================  ======================  ======================
 Figure                                   Release 1.1 (8657a9f)   Release 1.2 (db771f5)
@@ -145,9 +145,9 @@ capture  ff      +0.281      removal, ``rst_n`` to ``u_core_reset.second_stage``
 =======  ======  ==========  =================================================
 
 The two mutant survivors are those of release 1.1 in the solver
-(tb/README.rst). No mutant of the sixteen new gates was drawn as a survivor;
-the draw sets aside by rule the mutants that change only a macro's idle
-pins, unused reads or order of words, or scan mode.
+(testbench document). No mutant of the sixteen new gates was drawn as a
+survivor; the draw sets aside by rule the mutants that change only a macro's
+idle pins, unused reads or order of words, or scan mode.
 
 5. Release runs
 ---------------
@@ -166,7 +166,7 @@ Revision B's ended::
 With signoff/pending empty, no item is open, so the release bars judge the
 whole design, and both revisions are signed off at release 1.2. Release
 1.1 is rebuilt from its tag (commit 89a437f). Its rebuild for the power
-record (``power.rst``) gave release 1.1's recorded workload power of
+record (*Workload power*) gave release 1.1's recorded workload power of
 127.779 mW. Two builds of release 1.2's flow at 8 threads, in the main
 checkout and in the release clone, gave final DEFs of the same SHA-256.
 
@@ -244,7 +244,7 @@ to the layout flow's results:
   logic gate in operation, and ``scripts/clock_gate_check.sh`` fails on a
   gate that never stops or never runs. With ``u_solver_gate``'s enable tied
   high, all 11 bench runs pass and the check fails with 208,887 edges in
-  208,887 cycles (tb/README.rst).
+  208,887 cycles (testbench document).
 
 In the main checkout, the change of ``flow/extract.tcl`` reran the hold
 repair stage, which uses it. Its output had the same content as before, so
@@ -290,8 +290,8 @@ checkout at the same commit, and each failed as it must. ``make ci`` in a
 fresh clone of commit e086909, with an empty home folder, ended with 6
 passed and 0 failed in 5 min 47 s. After the release, commit 41f09d3 made
 the unit testbenches build again and added them to ``make ci``
-(tb/README.rst); in a fresh clone of it, with an empty home folder, ``make
-ci`` ended with 7 passed and 0 failed in 7 min 18 s.
+(testbench document); in a fresh clone of it, with an empty home folder,
+``make ci`` ended with 7 passed and 0 failed in 7 min 18 s.
 
 8.3 Figures
 ~~~~~~~~~~~
@@ -346,7 +346,7 @@ ff, now +0.114 ns against the release's +0.069 ns, and setup is unchanged.
 The change was not taken into the flow: it changes the layout, and a new
 release run of both revisions (about 2 h 45 min) did not fit in the time
 left. Its DRC, LVS and revision B were not run. It is the next step for the
-hold margin (runs/README.rst, row 26).
+hold margin (run table, row 26).
 
 8.6 Not run
 ~~~~~~~~~~~

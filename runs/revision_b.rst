@@ -131,7 +131,7 @@ and the figures above then have to be renewed.
 6. Closure
 ----------
 
-On the closure layout of revision A (runs/signoff_closure.rst) the moved
+On the closure layout of revision A (run record *Closure runs*) the moved
 output nets missed the transition limit, and the ECO's repair ran. The
 first closure run resized 15 cells and still left ``eq_q[8]`` at 0.904 ns
 against 0.75 ns at ss, because the repair judged the router's estimate. It

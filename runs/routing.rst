@@ -88,4 +88,4 @@ not judge density.
 
 The figures of this record were read in the layout tool with the kit's
 calibre extraction rules. The whole sign-off of the first routed layout is
-in signoff_first_pass.rst.
+in the run record *First sign-off pass*.

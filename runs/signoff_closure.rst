@@ -11,9 +11,10 @@ Closure runs
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
 34577c3. It rebuilt revision A from synthesis, with global placement now
-without timing weights (runs/cell_growth.rst), ran the project's checks and
-the sign-off command on it, then built revision B with ``eco/revb.tcl`` and
-signed that off. The whole target took 66 minutes. Revision A ended::
+without timing weights (run record *Cell growth in the layout*), ran the
+project's checks and the sign-off command on it, then built revision B with
+``eco/revb.tcl`` and signed that off. The whole target took 66 minutes.
+Revision A ended::
 
    SIGNOFF PASS roughy_irc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -56,7 +57,8 @@ Four-state reset check                  pass                                 pas
 ----------
 
 The main figures are listed below against the third sign-off pass
-(runs/signoff_third_pass.rst). Hold is the worst over modes and corners.
+(run record *Third sign-off pass*). Hold is the worst over modes and
+corners.
 
 =====================================  ======================  ======================  ======================
 Figure                                 Third pass (4af6cbf)    A, closure (34577c3)    B, closure (18a130e)
@@ -83,7 +85,7 @@ specification's clock insertion limit of 3.5 ns, which the command does not
 measure, by 0.043 ns at the latest sink, a register of the channel estimator
 behind its gate. The tree is that of revision A and is frozen in B. The
 limit stands in signoff/pending with its figure and cause
-(runs/clock_structure.rst), so **neither revision is signed off**.
+(run record *Clock structure*), so **neither revision is signed off**.
 
 The flow's placement change moved the record's figures, so both runs wrote
 runs/signoff.csv (``--record``), and their own record checks read not

@@ -52,7 +52,7 @@ registers that drive the solver SRAMs' read address sit beside those SRAMs,
 1,100 um from the rest of the FIR, so the whole FIR tree arrives late. The
 project's insertion check read 2.13 ns for this layout because it timed the
 extracted layout without its wires. Once corrected it reads 4.05 ns at the
-latest sink against the limit of 3.5 ns (runs/clock_insertion.rst). Both
+latest sink against the limit of 3.5 ns (run record *Clock insertion*). Both
 stand in signoff/pending.
 
 The scan shift check (8 chains, 10,566 registers) and the four-state check

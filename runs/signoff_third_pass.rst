@@ -11,8 +11,8 @@ Third sign-off pass
 
 ``make signoff`` ran on the layout that the flow of commit 4af6cbf builds,
 in which four far FIR registers are pulled to the rest of the FIR before the
-clock tree (runs/clock_insertion.rst). A clean clone of that commit rebuilt
-the same final DEF byte for byte with ``make final`` in 3 minutes 18
+clock tree (run record *Clock insertion*). A clean clone of that commit
+rebuilt the same final DEF byte for byte with ``make final`` in 3 minutes 18
 seconds. The sign-off command took 30 minutes and ended::
 
    SIGNOFF PASS roughy_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -52,7 +52,7 @@ utilization of 46.0%. The log lines are kept in tools/logs.
 Six lanes come nearest 38,000 cells and stay the default. A lane costs about
 2,400 cells, against the 1,300 of the plan's estimate. The covariance pass then
 takes four passes of 1,280 cycles and fill, at most 5,297 cycles, which
-leaves 703 cycles of the output delay budget (doc/plan.rst, section 3).
+leaves 703 cycles of the output delay budget (block specification, section 3).
 
 The planned size is corrected to about 50,300 cells, of which 10,600 are
 registers, with 0.61 mm2 of standard cells after the scan swap. The outline

@@ -23,20 +23,20 @@ flushes and the output schedule of the interface specification.
 The modules and their entry points are listed in the next table. Chips are
 tuples (i0, q0, i1, q1) of 8-bit signed values, one per chip of the slot.
 
-==================  ==========================================  ==========================
+==================  ==========================================  ==================================================
 Module              Entry point                                 Specified in
-==================  ==========================================  ==========================
-``code.py``         ``long_code(code_number, slot_number, S)``  estimator.rst, section 1
-``pilots.py``       ``pilot_bits(format, slot_number)``         estimator.rst, section 2
-``estimator.py``    ``estimate(x, cfg)``                        estimator.rst, section 3
-``residual.py``     ``residuals(x, h, bits, cfg)``              covariance.rst, section 3
-``covariance.py``   ``correlations(e_re, e_im, S)``             covariance.rst, section 3
-``solver.py``       ``solve(corr, h, cfg)``                     solver.rst, section 3
-``fir.py``          ``equalize(x, weights, out_shift, cfg)``    buffer_fir.rst, section 3
+==================  ==========================================  ==================================================
+``code.py``         ``long_code(code_number, slot_number, S)``  *Channel estimator and scrambling code*, section 1
+``pilots.py``       ``pilot_bits(format, slot_number)``         *Channel estimator and scrambling code*, section 2
+``estimator.py``    ``estimate(x, cfg)``                        *Channel estimator and scrambling code*, section 3
+``residual.py``     ``residuals(x, h, bits, cfg)``              *Covariance pass*, section 3
+``covariance.py``   ``correlations(e_re, e_im, S)``             *Covariance pass*, section 3
+``solver.py``       ``solve(corr, h, cfg)``                     *Solver*, section 3
+``fir.py``          ``equalize(x, weights, out_shift, cfg)``    *Sample buffer and equalizer FIR*, section 3
 ``slot.py``         ``process_slot(x, cfg)``                    All of the above
-``stream.py``       ``run_stream(regs, lines, events)``         interface.rst
+``stream.py``       ``run_stream(regs, lines, events)``         Interface specification
 ``channel.py``      ``scenario(slots, seed, ...)``              Section 4 below
-==================  ==========================================  ==========================
+==================  ==========================================  ==================================================
 
 ``cfg`` is a dictionary with the fields ``code_number``, ``slot_number``,
 ``format``, ``offset``, ``S`` and ``loading`` (the LOADING register value).
@@ -162,8 +162,8 @@ every-second-chip sums, so this loss is accepted.
 ==========
 
 ``model/gen_cases.py`` writes the testbench vectors into ``tests/cases``,
-one folder per case, and ``tests/cases/README.rst`` lists the cases and the
-file format. It runs in about a second:
+one folder per case, and the document *Testbench vectors* lists the cases
+and the file format. It runs in about a second:
 
 .. code-block:: text
 
