@@ -86,7 +86,7 @@ Gates split, balancing drive 4      +0.339      +0.096      3.441 ns
 3. RTL changes
 --------------
 
-Every unit whose paths missed was re-pipelined (doc/plan.rst, section on
+Every unit whose paths missed was re-pipelined (block specification, section on
 the 92.16 MHz grade, RTL changes), and synthesis now estimates paths with
 the constraints' 5% late derate. The next table gives the worst path of each
 unit at placement, on ideal clocks and before repair, from
@@ -187,7 +187,7 @@ pending list::
 
 The mutant check caught 25 of 30 over all modules (26 needed) and 18 of 20
 in control logic. The survivors and why no test at the ports reaches them
-are in tb/README.rst, section 6. Every project check passed but the clock
+are in the testbench document, section 6. Every project check passed but the clock
 insertion (3.698 ns, section 5): floorplan and placement, pins against
 revision B, the clock gate checks (9 logic gates), both equivalence proofs,
 the budgets, the scan shift through all 8 chains, the four-state reset
