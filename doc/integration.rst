@@ -485,8 +485,8 @@ clocks, ``u_buffer.u_ram[4].p0_rdata[16]``), and a duty cycle of 45% takes
 --------------------
 
 The insertion delay is measured as in section 6.1. The figures of the
-views run on the layout of commit 0407be9 (``make views``,
-``build/flow/views_d/run/insertion_*.rpt``) are given in the next table.
+release 1.5 views run, in a clean clone of commit 81e70f4 (``make views``,
+``build/flow/views_d/run/insertion_*.rpt``), are given in the next table.
 The late column carries the 5% derate.
 
 ===========  ======  ==========  ======  ======  ========  ========  ===========
@@ -516,7 +516,7 @@ latency.
 the files, corners and read-back checks of section 2: GDS, LEF abstract,
 Liberty models at ss, tt and ff for 92.16 MHz, netlists, SPEF and the SDC
 of each mode. Each model is written in a session of its own corner, from
-constraints without the port driver. On the layout of commit 0407be9 every
+constraints without the port driver. In the release 1.5 views run every
 read-back check passed, and at every corner each model's clock tree paths
 agree with the measured arrivals within 0.001 ns: the longest with the
 latest clock pin and the shortest with the earliest clock pin, an SRAM's

@@ -916,22 +916,22 @@ Spares, decap and expected figures
 Spares and decap follow sections 12 and 13 as in release 1.3. The decap
 is sized from the charge that one cycle switches, which the grade leaves as
 it is, since the same work takes the same energy a cycle, so the total stays
-at 1,454 pF. Revision D's own workload power of 41.51 mW gives 139 pF a
+at 1,454 pF. Revision D's own workload power of 41.28 mW gives 138 pF a
 cycle at 92.16 MHz, against 143 pF, so the total was kept. The crossing
 gets twelve spare clusters (section 12), and the final layout holds 38
 spare flip-flops and 38 multiplexers within 250 um of the status snapshot.
-The figures that the plan expects and those of revision D's first sign-off
-run (run record *92.16 MHz grade*, section 6) are given in the next table.
+The figures that the plan expects and those of revision D's release run
+(run record *Release 1.5*) are given in the next table.
 
 ==========================================  ======================  ==========================
 Figure                                      Expected                Measured
 ==========================================  ======================  ==========================
 Cells by synthesis, with scan registers     about 55,000            54,980 (12,480 registers)
-func setup slack at ss                      0.3 ns or more          +0.631 ns
-Hold slack, every mode and corner           0 or more               +0.071 ns (ff)
-clk insertion from the pin at ss            about 3.45 ns           3.698 ns, over 3.5 ns
-Port skew of clk at ss                      at most 0.5 ns          0.362 ns
-Block's own workload power                  about 42 mW             41.51 mW
+func setup slack at ss                      0.3 ns or more          +0.649 ns
+Hold slack, every mode and corner           0 or more               +0.082 ns (ff)
+clk insertion from the pin at ss            about 3.45 ns           3.064 ns
+Port skew of clk at ss                      at most 0.5 ns          0.293 ns
+Block's own workload power                  about 42 mW             41.28 mW
 Output delay                                8,736 cycles            8,736 cycles (bench)
 Cycles per equalized chip                   19.5 within a slot      19.5 (bench), 24 on average at 24 cycles a chip
 ==========================================  ======================  ==========================

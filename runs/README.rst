@@ -61,6 +61,8 @@ those of rows 16 and 17.
 39  Residual window's clock gate           final       0.490      0.000     0.393 / 0.089     11         0      not read
 40  West gate branch                       final       0.640      0.000     0.397 / 0.090     not read   0      not read
 41  Gates of 1,500 registers split         final       0.621      0.000     0.400 / 0.090     not read   0      not read
+42  Trunk of runs, nearest taps, splits    final       0.025      0.000     0.346 / not read  not read   n/r    not read
+43  Runs of 0.45 pF, clkbuf_8 balancing    final       0.487      0.000     0.344 / 0.097     not read   0      not read
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -98,3 +100,6 @@ against the estimated transition, and it passed every check of the sign-off
 command. Rows 34 to 41 are the 92.16 MHz grade at 10.850 ns (run record
 *92.16 MHz grade*), timed by ``flow/report_timing.tcl`` on its own
 extraction; the layout of row 39 is revision D at its first sign-off run.
+Rows 42 and 43 are the trunk of runs (run record *92.16 MHz grade*,
+section 7), whose DRC was read only for row 43, and the layout of row 43 is
+revision D at release 1.5 (run record *Release 1.5*).

@@ -35,7 +35,7 @@ SATURATIONS on the core clock through the status snapshot.
 | 1.2 | f50e4c2 (design and flow of e086909) | SRAM port clocks gated; block's own power 63.8 to 34.8 mW | yes, A and B |
 | 1.3 | b8a23d9 (flow of 1bc27ef) | Spare clusters, decap, hold repair on sign-off's extraction, antenna ECO | **yes, A and B** |
 | 1.4 | 60f4fe9 (patch of 4ed87ad) | Revision C: SATURATIONS at 0x0E as a metal-only fix of B | **yes, C** |
-| 1.5, first layout | 59483dd | Revision D at 92.16 MHz: re-pipelined RTL, SATURATIONS on the core clock, residual window's clock gate, on revision B's outline and pins | no: the mutant bar and the clock insertion (below) |
+| 1.5 | 81e70f4 | Revision D at 92.16 MHz: re-pipelined RTL, SATURATIONS on the core clock, residual window's clock gate, trunk of runs, on revision B's outline and pins | no: the mutant bar (below) |
 
 Revisions A and B stay signed off at release 1.3 and revision C at release
 1.4. Each is rebuilt from its commit: A and B by `make base` and `make
@@ -46,56 +46,53 @@ revc` and `make revc-views` (which clone commit 60f4fe9 under
 clean clone and running `make signoff SIGNOFF_FLAGS=--record`, `make
 release` and `make views`.
 
-Revision D is not signed off. In the working checkout at commit 59483dd,
-`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN, with 28 checks of
-the sign-off command passed and its mutant check open, and every project
-check passed but the clock insertion (runs/grade_92mhz.rst, section 6).
-Later commits change documents only. Two items stand open in signoff/pending:
+Revision D is not signed off. In a clean clone of commit 81e70f4, `make
+signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN, with 27 checks of the
+sign-off command passed and its mutant check open, and every project check
+passed, the clock insertion (3.064 ns at ss) among them (run record
+*Release 1.5*). One item stands open in signoff/pending:
 
 - The sign-off command's mutant check caught 25 of 30 mutants over all
   modules, where 26 are needed (18 of 20 in control logic, 14 needed). Of
-  the five survivors, three change no output (tb/README.rst, section 6.1)
-  and two, in the solver, show only at the solver's own ports, where its
-  unit bench catches both (`make units-mutant-test`). The testbench is
+  the five survivors, three change no output (testbench document, section
+  6.1) and two, in the solver, show only at the solver's own ports, where
+  its unit bench catches both (`make units-mutant-test`). The testbench is
   locked and no case at the ports reaches them, so no test can move the
   bar, and the design is not changed to remove a mutant.
-- The clock insertion from the pin is 3.698 ns at ss, over the limit of
-  3.5 ns (`make clock`). It was 3.497 ns before the residual window got its
-  clock gate, which the power goal needed (48.75 to 41.51 mW of the block's
-  own power). Six tree structures were tried (runs/grade_92mhz.rst,
-  section 5).
 
-The release steps of revision D in a clean clone (`make signoff`, `make
-release`, `make views`) were not run at this commit; `make release` cannot
-pass with items open.
+In the same clone `make release` gave SIGNOFF FAIL on the mutant check
+alone (28 checks passed, the record among them), since a pending row does
+not count at a release, and `make views` wrote revision D's views with
+every read-back check passed. Releases 1.3 and 1.4 therefore stay the
+signed-off releases.
 
 The targets of the specification and the measured results are listed
-below: revision D from the run of section 6 of runs/grade_92mhz.rst,
-revisions A and B from the second release 1.3 run (runs/release_1_3.rst,
-section 5) and C from the release 1.4 run. Every figure is the sign-off
+below: revision D from its release run (run record *Release 1.5*),
+revisions A and B from the second release 1.3 run (run record *Release
+1.3*, section 5) and C from the release 1.4 run. Every figure is the sign-off
 command's unless the source says otherwise.
 
 | Target | Specification | Revision D (92.16 MHz) | Revisions A and B (1.3), C (1.4), 75 MHz | Source |
 |---|---|---|---|---|
-| Sign-off command, whole run with `--record` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, mutants open | PASS: A 29, B 30, C 29 checks | sign-off |
-| Core clock | 75 MHz, or 92.16 MHz in D; setup uncertainty 0.4 ns, 5% OCV | +0.631 ns at ss (func) | +1.172 ns at ss (A, B, C) | sign-off, slack |
-| Hold | at ss and ff, uncertainty 50 ps | +0.071 ns worst (every mode, ff) | +0.092 / +0.092 / +0.096 ns | sign-off, slack |
-| Scan shift and capture | 20 MHz | setup +8.41 ns at ss | +11.19 ns at ss | sign-off, slack |
-| Core insertion delay | at most 3.5 ns from the pin at ss | **3.698 ns latest**, 3.387 ns mean (open) | 3.476 / 3.476 / 3.475 ns | scripts/clock_insertion.py |
-| Port register skew | 0.5 ns of the mean | 0.362 ns `clk` in func at ss (with the SRAM captures), 0.295 ns for `samp_*`/`eq_*` | 0.140 ns | sign-off, clocks; scripts/clock_insertion.py |
+| Sign-off command, whole run with `--record` | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, mutants open | PASS: A 29, B 30, C 29 checks | sign-off |
+| Core clock | 75 MHz, or 92.16 MHz in D; setup uncertainty 0.4 ns, 5% OCV | +0.649 ns at ss (func) | +1.172 ns at ss (A, B, C) | sign-off, slack |
+| Hold | at ss and ff, uncertainty 50 ps | +0.082 ns worst (every mode, ff) | +0.092 / +0.092 / +0.096 ns | sign-off, slack |
+| Scan shift and capture | 20 MHz | setup +8.68 ns at ss | +11.19 ns at ss | sign-off, slack |
+| Core insertion delay | at most 3.5 ns from the pin at ss | 3.064 ns latest, 2.769 ns mean | 3.476 / 3.476 / 3.475 ns | scripts/clock_insertion.py |
+| Port register skew | 0.5 ns of the mean | 0.293 ns `clk` in func at ss | 0.140 ns | sign-off, clocks; scripts/clock_insertion.py |
 | Sample input delay | 7.3 ns (6.0 ns in A) | met | met with 7.3 ns | sign-off slack, scripts/check_budgets.py |
 | Output delay | 6.7 ns (5.3 ns in A) | met | met with 6.7 ns | sign-off slack, scripts/check_budgets.py |
 | Pins | samples west, output north (east in A), the rest south | revision B's pins, edges, order and layers | A east, B and C north | scripts/pin_table.py (`make pins-check`) |
 | Register port | 45% of 40 ns, in and out | met | met | sign-off, slack |
 | Output delay from a slot's last chip | at most 9,750 cycles | 8,736 cycles | 8,736 cycles | bench, latency |
 | Throughput | at most 19.5 cycles a chip | 19.5 (locked bench); 24 on average at 24 cycles a chip (rate bench) | 19.5 | bench, workload; `make rate-bench` |
-| Workload power at tt, the block's own | at most 38 mW (46.7 mW in D) | 41.51 mW | 34.21 / 34.22 / 34.24 mW | sign-off, power and goals |
-| Workload power at tt, `power_mw` | at most 102 mW (110.7 mW in D), 8 mW per SRAM | 105.51 mW | 98.21 / 98.22 / 98.24 mW | sign-off, power and goals |
+| Workload power at tt, the block's own | at most 38 mW (46.7 mW in D) | 41.28 mW | 34.21 / 34.22 / 34.24 mW | sign-off, power and goals |
+| Workload power at tt, `power_mw` | at most 102 mW (110.7 mW in D), 8 mW per SRAM | 105.28 mW | 98.21 / 98.22 / 98.24 mW | sign-off, power and goals |
 | Outline | about 1.5:1, fixed at RTL freeze | die 3,030.02 x 2,026.40 um, revision B's | same | sign-off, goals |
-| Utilization at the floorplan | 46% | 46.9% (49.2% final) | 46.0% (48.0% final) | floorplan script, sign-off placement |
+| Utilization at the floorplan | 46% | 46.9% (49.0% final) | 46.0% (48.0% final) | floorplan script, sign-off placement |
 | Routing layers | signals met1 to met4, met5 supply | met | met | sign-off, routing |
 | Static IR drop | at most 2.5% per rail | 0.32% | 0.31% | sign-off, ir |
-| Cells | about 38,000 (ceiling 76,000) | 54,980 by synthesis, 71,462 placed | 50,382, 66,126 placed | sign-off, size and placement |
+| Cells | about 38,000 (ceiling 76,000) | 54,980 by synthesis, 70,078 placed | 50,382, 66,126 placed | sign-off, size and placement |
 | Spare cells | a metal-only fix in every unit | 152 clusters, 38 flip-flops and 38 multiplexers within 250 um of the status snapshot | 131 clusters | scripts/check_spares.py |
 | Decoupling capacitance | from the switched capacitance | 1,454 pF estimated | 1,454 pF | flow/decap.tcl log |
 | DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | sign-off, drc, lvs, antenna |
@@ -106,12 +103,12 @@ command's unless the source says otherwise.
 
 Open items and known weaknesses:
 
-- The two open items above: the mutant bar and the clock insertion of
-  revision D.
-- The clock tree of revision D moved its latest sink from tree to tree with
-  every layout change (3.497 to 3.781 ns in the runs of section 5 of
-  runs/grade_92mhz.rst). The trunk takes about 2.3 ns at ss before a gate's
-  input, so a fix needs a shorter trunk or shallower gated trees.
+- The open item above: the mutant bar of revision D.
+- The clock tree of revision D spreads its arrivals over 0.826 ns at ss
+  (2.237 to 3.064 ns from the pin). The trunk balances the taps against the
+  clock gates with a buffer of one fixed drive, not by measured arrivals,
+  and the hold repair on the routed layout added or resized 675 cells in
+  func mode.
 - The re-pipelined solver keeps logic that no output uses: the low
   partial-sum bits of the reciprocal square root's multiplier (mutant 6),
   a duplicate operand select (mutant 19) and pivot floor bits above bit 44
@@ -120,16 +117,17 @@ Open items and known weaknesses:
   is an estimate, because the kit gives the macros a typical view only;
   the integration notes ask for a clock duty cycle of 45% to 55%.
 - The decap of revision D is 1,454 pF from the switched capacitance of
-  release 1.2; revision D's own power gives 139 pF a cycle at 92.16 MHz,
+  release 1.2; revision D's own power gives 138 pF a cycle at 92.16 MHz,
   against 143 pF, so it was kept.
 - The spare flip-flops are not scan cells, so a fix that uses one adds an
-  unscanned register (doc/plan.rst, section 12).
+  unscanned register (block specification, section 12).
 - In slots with a strong interferer the output level is set from the
   factored matrix, which the bounded pivot changes where the matrix is
   indefinite, so up to 7.6% of the outputs saturate at the default loading
-  with a 30 dB interferer (doc/units/model.rst).
+  with a 30 dB interferer (unit document *Reference model and vectors*).
 - The DPCCH pilot patterns are the project's own and are not checked
-  against the tables of 3GPP TS 25.211 (doc/units/estimator.rst).
+  against the tables of 3GPP TS 25.211 (unit document *Channel estimator
+  and scrambling code*).
 - Glitch power is left out, since the workload's activity comes from a run
   without cell delays, and the macros' power is the limits' 8 mW each.
 - Revision C's count ran on the register clock, so clipped chips were lost
@@ -139,7 +137,7 @@ Open items and known weaknesses:
   bench repeats about 25 lines of the locked testbench's output checks,
   which it cannot include.
 - The cell count (54,980 by synthesis in revision D) is well above the
-  planned 38,000 (doc/plan.rst, section 14).
+  planned 38,000 (block specification, section 14).
 
 ## Documents
 
