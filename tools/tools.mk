@@ -65,3 +65,7 @@ check_equivalence = tools/equivalence.sh $(1)
 
 # $(call check_revisions,GOLDEN,CANDIDATE,WORK,LIBERTY): one final netlist against another
 check_revisions = tools/equivalence_revisions.sh $(1) $(2) $(3) $(4)
+
+# $(call prove_mutants,BUILD[ --bad]): surviving mutants equal to the RTL, or faults
+# that must come out not equivalent
+prove_mutants = tools/mutant_proofs.sh $(1)
