@@ -396,6 +396,17 @@ equivalence: $(BUILD)/place/$(DESIGN).def
 equivalence-final: $(BUILD)/final/$(DESIGN).gds
 	EQUIVALENCE_MODE=settled $(call check_revisions,$(BUILD)/place/$(DESIGN).odb,$(BUILD)/final/$(DESIGN).odb,$(BUILD)/equivalence_final,$(SLOW_LIBS))
 
+# Surviving mutants of the sign-off draw, each proved equal to the RTL from
+# reset on a copy of its unit. Mutant 32 holds only with the pivot bound
+# below 2^46, which a second patch imposes on both copies
+.PHONY: mutant-proofs mutant-proofs-test
+mutant-proofs: | $(SRAM_LIBS)
+	$(call prove_mutants,$(BUILD))
+
+# Two faults that reach an output, which must come out not equivalent
+mutant-proofs-test: | $(SRAM_LIBS)
+	$(call prove_mutants,$(BUILD) --bad)
+
 # clk insertion delay and port register skew of the final layout, extracted;
 # the placement estimate after the tree reads about 1.5 ns later
 clock: $(BUILD)/final/$(DESIGN).gds
@@ -722,6 +733,27 @@ units-mutant-test:
 	grep -q -E "^diagonal_imaginary +FAIL" $(UNITS)/mutants/diagonal.log
 	grep -q -E "^bit_32 +FAIL" $(UNITS)/mutants/bit_32.log
 
+# The slot invariants that the two solver faults rest on, and the pivot bound
+# that the proof of the pivot floor assumes, over every case in the model
+.PHONY: invariants invariants-test
+invariants:
+	python3 model/check_invariants.py
+
+invariants-test:
+	python3 model/check_invariants.py --self-test
+
+# What stands in for the sign-off command's proofs of the mutants that it
+# leaves undecided: the proofs, the model's invariants, and each of them
+# failing on a bad input. Every step runs even after one fails
+.PHONY: mutant-checks
+mutant-checks:
+	status=0; \
+	$(MAKE) --no-print-directory invariants         || status=1; \
+	$(MAKE) --no-print-directory invariants-test    || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs      || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs-test || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -755,6 +787,7 @@ signoff: final power
 	$(MAKE) --no-print-directory power-sources                    || status=1; \
 	$(MAKE) --no-print-directory spares-check                     || status=1; \
 	$(MAKE) --no-print-directory -o $(BUILD)/route/$(DESIGN).def -o $(BUILD)/final/$(DESIGN).gds hold-table || status=1; \
+	$(MAKE) --no-print-directory mutant-checks                    || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_92mhz || status=1; \
 	exit $$status
 

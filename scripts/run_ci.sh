@@ -25,6 +25,7 @@ step() {
 }
 
 step model        python3 model/test_model.py
+step invariants   make invariants invariants-test
 step units        make units
 step function     make function
 step rate_bench   make rate-bench

@@ -5,6 +5,11 @@
 include  = "signoff/roughy_irc_92mhz.limits.toml"
 name     = "roughy_irc_92mhz"
 design   = "design.json"
+
+# At three times the stock time-outs every check of the release 1.5 record
+# ran to its end, the deck's DRC in 40 minutes. A higher value does not help
+# the mutant check, whose proofs keep a CPU limit of 20 s: at 10 the same
+# five mutants survived
 patience = 3
 
 [files]
