@@ -297,3 +297,44 @@ diodes with its new cells, and the antenna step after global route
 legalises its diodes with the padding. A split of a gate already split
 found its copy's name taken, and the copies now carry a number where the
 name is taken.
+
+8. Mutant check and its proofs
+------------------------------
+
+The mutant check of the sign-off command ran alone twice on the RTL of
+release 1.5 (commit c8a6011, whose RTL and bench are those of 81e70f4),
+each with its own output folder: once with the configuration's patience of
+3 and once with a copy of the configuration at patience 10. Both gave the
+same verdict, with the same survivors, in 286 s and 272 s::
+
+   OPEN  mutants      1 of 2 items passed, 286 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+           note: survivor 6 (all): rtl/reciprocal_sqrt.sv:110: u_solver.u_rsqrt.lower_sum[3] stuck at 1
+           note: survivor 19 (all): rtl/solver.sv:564: bit 4 of a constant inverted in 'POWER: begin'
+           note: survivor 32 (all): rtl/solver.sv:657: bit 46 of '(bound > 60'(lambda)) ? bound : 60'(lambda)' stuck at 0
+
+The check's proofs folder holds the command line of each survivor's proof,
+the same at both patiences, and an empty log for each::
+
+   prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof6.blif; strash; miter proof.aig;
+     scleanup; &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500'
+
+Patience multiplies the check's time-outs but not this CPU limit, so the
+proofs of mutants 6, 19 and 32 get 20 s at any patience, and the bar of 26
+stays out of reach while they survive. The configuration keeps patience 3,
+at which every check of the release 1.5 record ran to its end, with a
+comment giving the reason. The row of the mutant check in
+``signoff/pending`` is a fault of the command ('tool:').
+
+The project's own proofs and model checks stand in (testbench document,
+section 6.2). ``make mutant-proofs`` proved mutants 6 and 32 equal from
+reset with the team's equivalence tool, 32 under a pivot bound below
+2\ :sup:`46`. That tool gave no answer on mutants 19 and 92 in the solver
+within 300 s, nor within 900 s or 1,800 s in earlier runs. An open model
+checker then proved 19 equal, from an all-zero start with one clock, and
+gave no answer on 92, which stays argued only. ``make invariants`` found the
+diagonals' imaginary parts zero in all 79 slots of the benches, the largest
+correlation at 25 bits (7 bits under 2\ :sup:`32`) and the largest pivot
+bound at 43 bits, in the solver bench's random cases. Each proof and check
+failed once on a bad input (``make mutant-proofs-test``, ``make
+invariants-test``).

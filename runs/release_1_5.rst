@@ -169,3 +169,35 @@ at the solver's own ports, where the solver's unit bench catches both. The
 top-level testbench is locked and the design is not changed to remove a
 mutant, so no change of this release moves the bar. ``make release``
 therefore cannot give SIGNOFF PASS, and revision D is not signed off.
+
+7. Mutant bar
+-------------
+
+The bar stays open as a fault of the sign-off command. Its mutant check
+runs each survivor's proof under a CPU limit of 20 s at any patience, and
+the proofs of mutants 6, 19 and 32 end there undecided, so those mutants
+are neither replaced nor caught. Run alone at patience 3 and at 10 on this
+release's RTL (commit c8a6011), the check gave 25 of 30 both times, with
+the same five survivors (run record *92.16 MHz grade*, section 8). The RTL,
+the draw, the locked bench and its cases are unchanged.
+
+The project's own checks stand in (``make mutant-checks``, testbench
+document, section 6.2). The figures come from the run at commit 7179b4d:
+
+=========================================  ===========================================
+Check                                      Result
+=========================================  ===========================================
+Mutant 6, reciprocal square root           equal from reset
+Mutant 19, solver                          equal by the open model checker only, from
+                                           an all-zero start with one clock
+Mutant 32, solver                          equal, with the pivot bound below 2^46
+Mutant 92, control draw, solver            no answer: argued, not proved
+Slot invariants of mutants 1 and 21        hold in 79 slots; largest correlation
+                                           25 bits, 7 bits under 2^32
+Pivot bound over every case                43 bits at most, under the argued 2^44
+Bad inputs                                 every proof and check fails on its own
+=========================================  ===========================================
+
+Revision D is therefore not signed off, and releases 1.3 and 1.4 stay the
+signed-off releases.
+

@@ -50,21 +50,34 @@ Revision D is not signed off. In a clean clone of commit 81e70f4, `make
 signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN, with 27 checks of the
 sign-off command passed and its mutant check open, and every project check
 passed, the clock insertion (3.064 ns at ss) among them (run record
-*Release 1.5*). One item stands open in signoff/pending:
+*Release 1.5*). In the same clone `make release` gave SIGNOFF FAIL on the
+mutant check alone (28 checks passed, the record among them), since a
+pending row does not count at a release, and `make views` wrote revision
+D's views with every read-back check passed. The sign-off command is the
+project's sign-off, so releases 1.3 and 1.4 stay the signed-off releases.
 
-- The sign-off command's mutant check caught 25 of 30 mutants over all
-  modules, where 26 are needed (18 of 20 in control logic, 14 needed). Of
-  the five survivors, three change no output (testbench document, section
-  6.1) and two, in the solver, show only at the solver's own ports, where
-  its unit bench catches both (`make units-mutant-test`). The testbench is
-  locked and no case at the ports reaches them, so no test can move the
-  bar, and the design is not changed to remove a mutant.
+The mutant check stands open in signoff/pending as a fault of the command
+('tool:'). It caught 25 of 30 mutants over all modules, where 26 are
+needed (18 of 20 in control logic, 14 needed). Its proof of each survivor
+runs under a CPU limit of 20 s at any patience, and the proofs of mutants
+6, 19 and 32, which change no output, end there undecided, so the
+mutants stay survivors. Mutants 1 and 21 change no output at the ports
+because of two invariants of every slot. The testbench is locked, and the
+design is not changed to remove a mutant. The project's own checks stand
+in (`make mutant-checks`, testbench document, section 6.2, at commit
+7179b4d):
 
-In the same clone `make release` gave SIGNOFF FAIL on the mutant check
-alone (28 checks passed, the record among them), since a pending row does
-not count at a release, and `make views` wrote revision D's views with
-every read-back check passed. Releases 1.3 and 1.4 therefore stay the
-signed-off releases.
+- mutants 6 and 32 proved equal to the RTL from reset by the team's
+  equivalence tool, 32 with the pivot bound below 2^46;
+- mutant 19 proved equal only by an open model checker, from an all-zero
+  start with one clock, after the team's tool gave no answer;
+- mutant 92 of the control draw left undecided by both tools, so it stays
+  argued, a second pending row;
+- the reference model's invariants behind mutants 1 and 21 (the
+  diagonals' imaginary parts exactly 0, every correlation below 2^32, 7
+  bits to spare) and the pivot bound (43 bits at most) over every case of
+  the benches, and the solver's unit bench, which catches 1 and 21 (`make
+  units-mutant-test`).
 
 The targets of the specification and the measured results are listed
 below: revision D from its release run (run record *Release 1.5*),
@@ -96,14 +109,18 @@ command's unless the source says otherwise.
 | Spare cells | a metal-only fix in every unit | 152 clusters, 38 flip-flops and 38 multiplexers within 250 um of the status snapshot | 131 clusters | scripts/check_spares.py |
 | Decoupling capacitance | from the switched capacitance | 1,454 pF estimated | 1,454 pF | flow/decap.tcl log |
 | DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | sign-off, drc, lvs, antenna |
-| Mutants | 26 of 30, 14 of 20 in control logic | **25 of 30** (open), 18 of 20 | passed | sign-off, mutants |
+| Mutants | 26 of 30, 14 of 20 in control logic | **25 of 30** (open, 'tool:'), 18 of 20; own proofs of 3 of 4 survivors, invariants hold | passed | sign-off, mutants; `make mutant-checks` |
 | Full scan | 8 chains, 7 on `clk`, 1 on `reg_clk` | 7 x 1,746 and 258, flushed intact | 7 x 1,473 to 1,474 and 250 | scripts/scan_shift_check.py |
 | Known outputs after reset | no control output unknown, 0x0E reads 0 | all known and idle, SATURATIONS reads 0 | same | tools/xcheck.sh (four-state) |
 | Equivalence | netlist against the RTL | placed netlist against the RTL, final netlist against the placed one | placed against the RTL | tools/equivalence.sh, tools/equivalence_revisions.sh |
 
 Open items and known weaknesses:
 
-- The open item above: the mutant bar of revision D.
+- The open items above: the mutant bar of revision D, and the proof of
+  mutant 92, which neither tool decides.
+- The proof of mutant 19 rests on the open model checker alone, which takes
+  both solver clocks as one and starts every register at 0, so it claims
+  less than a proof from reset for every power-up state.
 - The clock tree of revision D spreads its arrivals over 0.826 ns at ss
   (2.237 to 3.064 ns from the pin). The trunk balances the taps against the
   clock gates with a buffer of one fixed drive, not by measured arrivals,
@@ -154,8 +171,9 @@ Open items and known weaknesses:
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's tests, the
-unit testbenches of the estimator, covariance, FIR and solver units (`make
+The test command is `make ci`. It runs the reference model's tests and
+its invariants behind the surviving mutants (`make invariants`, with their
+bad inputs), the unit testbenches of the estimator, covariance, FIR and solver units (`make
 units`), the sign-off command's lock, design, bench, coverage and mutant
 checks, the rate bench at 24 cycles a chip (`make rate-bench`), the flow
 through global placement, the floorplan and placed-layout checks, the
@@ -177,7 +195,9 @@ views`, which writes revision D's views. `make base`, `make base-views`,
 `make revc` and `make revc-views` rebuild revisions A, B and C from their
 release commits. `make saturation-mutants` runs the bench on faults of the
 SATURATIONS logic, `make units-mutant-test` the solver's unit bench on its
-two faults, and `make power-breakdown` gives a sign-off run's workload
+two faults, `make mutant-checks` (a step of `make signoff`) the proofs of
+the surviving mutants and the model's invariants with a bad input for each,
+and `make power-breakdown` gives a sign-off run's workload
 power by unit and class. Results go to `build/`, which should be a link to
 a cache folder outside the checkout.
 
