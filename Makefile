@@ -150,7 +150,7 @@ endef
 cts: $(BUILD)/cts/$(DESIGN).def
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).def constraints/func.sdc flow/config.mk flow/clock_tree.tcl \
-                         flow/post_cts.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
+                         flow/post_cts.tcl flow/clock_balance.tcl flow/cell_padding.tcl tools/tools.mk .FORCE
 	$(stamp)
 
 $(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/inputs.sha | $(SRAM_LIBS)
@@ -406,6 +406,29 @@ mutant-proofs: | $(SRAM_LIBS)
 # Two faults that reach an output, which must come out not equivalent
 mutant-proofs-test: | $(SRAM_LIBS)
 	$(call prove_mutants,$(BUILD) --bad)
+
+# clk arrivals by branch on the final layout at ss, with sign-off's
+# extraction, and the causes of the func hold repair's cells, timed at ff as
+# the repair timed them. Run after make signoff
+BRANCHES = $(BUILD)/branches
+.PHONY: clock-branches hold-causes
+clock-branches: | $(SRAM_LIBS)
+	@mkdir -p $(BRANCHES)
+	env DEF=$(BUILD)/final/$(DESIGN).def LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" SDC=constraints/func.sdc \
+	  SPEF=build/signoff/$(DESIGN)_92mhz/parasitics/ss_100C_1v60.spef TABLE=$(BRANCHES)/final_ss.txt \
+	  openroad -exit -no_init scripts/clock_branches.tcl > $(BRANCHES)/final_ss.log 2>&1 || (tail -20 $(BRANCHES)/final_ss.log; false)
+	grep -m1 "^clk sinks" $(BRANCHES)/final_ss.log
+
+hold-causes: | $(SRAM_LIBS)
+	@mkdir -p $(BRANCHES)
+	env DEF=$(BUILD)/route/$(DESIGN).def LEF_FILES="$(LEF_FILES)" LIB_FILES="$(FAST_LIBS)" SDC=constraints/func.sdc \
+	  SPEF=$(BUILD)/eco/func_ff.spef TABLE=$(BRANCHES)/route_ff.txt \
+	  openroad -exit -no_init scripts/clock_branches.tcl > $(BRANCHES)/route_ff.log 2>&1 || (tail -20 $(BRANCHES)/route_ff.log; false)
+	env WINDOW=0.189 BEFORE_DEF=$(BUILD)/route/$(DESIGN).def AFTER_DEF=$(BUILD)/eco/capture_in.def LEF_FILES="$(LEF_FILES)" \
+	  LIB_FILES="$(FAST_LIBS)" SDC=constraints/func.sdc SPEF=$(BUILD)/eco/func_ff.spef ECO_LOG=$(BUILD)/eco/eco_func.log \
+	  BRANCHES=$(BRANCHES)/route_ff.txt TABLE=$(BRANCHES)/hold_causes.txt \
+	  openroad -exit -no_init scripts/hold_causes.tcl > $(BRANCHES)/hold_causes.log 2>&1 || (tail -20 $(BRANCHES)/hold_causes.log; false)
+	grep -A6 "^cause  *cells" $(BRANCHES)/hold_causes.log
 
 # clk insertion delay and port register skew of the final layout, extracted;
 # the placement estimate after the tree reads about 1.5 ns later

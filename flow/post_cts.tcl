@@ -11,7 +11,13 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+# Balanced branches take away the skew that the multiply-accumulate paths
+# between the lane gates had in their favour, 0.14 ns, and the longer
+# branches add derate, so setup here is repaired to a margin of its own.
+# Sign-off read setup 0.04 ns below this stage's estimate in release 1.5
+repair_timing_helper -setup_margin 0.65
 
 detailed_placement
 check_placement -verbose

@@ -41,23 +41,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Arrivals
 # ----------------------------------------------------------------------------
 
-# Arrival of one edge at a pin, midway between early and late as sign-off
-# takes it
-proc arrival {pin {edge rise}} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator $edge $side]
-    while {[$paths has_next]} {
-      lappend times [[$paths next] arrival]
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    error "clock_breakdown: no arrival at [get_full_name $pin]"
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
-}
+source scripts/clock_arrival.tcl
 
 # Register and SRAM clock pins of clk; clock gates are stages, not sinks
 set sinks [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins]
