@@ -229,3 +229,75 @@ pins inside the die.
      - Low
      - The plan states 19.5 cycles within a slot and one chip out for each chip in, 24 cycles on average.
      - Rate bench, case rate24_workload (spacing and average)
+
+Clock balancing
+===============
+
+The plan's section on balancing revision D's clock tree by measured arrival
+was reviewed against the requirements and the plan alone, with the latest
+sink against the 3.5 ns limit, hold between branches at ff, the port
+registers' skew and the clock power worked through it from the kit's
+Liberty. The cases found are listed in the following table. The cases that
+held include the stage budget's arithmetic, the power targets, the decap
+total, the run table's sums and the hold cause table's totals.
+
+.. list-table:: Clock balancing review
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The SRAM port gates are sinks of their tap, and each macro pin follows its gate by 0.33 to 0.40 ns at ss, so with every branch lifted to a mean of 3.05 ns the macro pins would reach 3.38 to 3.45 ns, and 3.5 ns with the tolerance and the estimate's error.
+     - High
+     - The tree builder balances the macro pins with the tap's registers: on the routed layout they arrive at 2.745 to 2.904 ns, before the registers' mean of 2.979 ns. The plan states the measured figures, and the script reports every branch left more than 0.1 ns from the target and stops on one 0.15 ns past it.
+     - ``make clock`` (latest sink with the macro pins), the script's own report in the tree stage's log
+   * - 2
+     - The plan chose clock buffers over the kit's clock delay cells so that a balance at ss would hold at ff, but by the Liberty both speed up from ss to ff alike (0.32 to 0.38 of their ss delay) and more than the tree's inverters (0.39 to 0.41), and the longer unshared clock path adds 5% derate on both sides of a hold path.
+     - Medium
+     - The plan gives the measured result: both kinds left the routed branches 0.19 to 0.21 ns apart at ff, and the wording no longer ties the buffers to the inverters' family.
+     - Run record *92.16 MHz grade*, section 9 (spread at ff of each routed run)
+   * - 3
+     - About half of the 675 hold cells pad scan data pins, whose hops cross branches and pay 0.11 to 0.13 ns of derate with no skew: a direct hop at ff keeps a slack of 0.07 to 0.14 ns, inside the repair's window, so balancing frees none of them, and the plan's 300 cells cannot be reached.
+     - Medium
+     - The plan expects about 340 cells or more, since the scan chains stay as in release 1.5. Ordering the chains' hops by clock branch is the fix, and it is left to a release that may change the chains; the target stays open.
+     - ``scripts/hold_causes.tcl`` on each routed run, ``signoff/pending``
+   * - 4
+     - With steps of 0.14 to 0.23 ns and a tolerance of 0.04 ns, a branch short by 0.05 to 0.10 ns gets no cell, and the changes of the last pass were never measured, so the script could end far from its target with nothing reported.
+     - Medium
+     - The script measures once more after the last pass, lists every branch more than 0.1 ns from the target and stops the stage on a branch 0.15 ns past it; the plan gives the achievable balance.
+     - The tree stage's log (one branch listed, 0.107 ns early, in release 1.6)
+   * - 5
+     - The plan's 0.5 mW for the added cells needs about 155 fJ a cell a cycle; the Liberty gives 2.7 to 5.8 uW a cell at tt, 0.1 to 0.25 mW for 30 to 40 cells.
+     - Low
+     - The plan expects 0.1 to 0.25 mW.
+     - Sign-off power of release 1.6 by class (``make power-breakdown``)
+   * - 6
+     - The section gives about 3.1 ns and about 3.45 ns for the same latest arrival.
+     - Low
+     - One figure, from the latest branch's mean.
+     - ``make clock``
+   * - 7
+     - Balancing moves the mean insertion by up to 0.28 ns, which the top balances against, and the plan does not say so.
+     - Low
+     - The plan and the integration notes give the new mean.
+     - ``make clock``, integration notes section 11
+   * - 8
+     - The clock buffers are called the family of the tree's own inverters, but the tree builder uses inverters only.
+     - Low
+     - Wording corrected.
+     - This review
+   * - 9
+     - A gate of 850 registers or more stays unsplit when one of its halves holds fewer than 100 registers, and nothing reports it.
+     - Low
+     - None in this release, since the trunk stays as it is: the largest gated group of revision D holds 816 registers.
+     - ``scripts/clock_branches.tcl`` (gate table)
+   * - 10
+     - The stage budget takes about 0.6 ns of clock-to-output, where a scan register gives 0.65 to 0.87 ns at ss.
+     - Low
+     - The budget takes 0.75 ns (8.7 ns a stage); seven full-adder delays still fit.
+     - Sign-off slack of revision D at ss
+

@@ -741,15 +741,15 @@ easier, because the next slot overwrites the ring at 24 cycles a chip.
 Stage budget
 ------------
 
-The core period is 10.850 ns. After 0.4 ns of uncertainty, about 0.6 ns of
-clock-to-output, 0.5 ns of setup behind the scan multiplexer and the 5%
-derate, (10.850 - 1.5) / 1.05 = 8.9 ns remains for logic and wire in one
-stage at ss, against 11.3 ns at 13.333 ns. At 1.2 ns a full adder, one stage
-holds about seven full-adder delays instead of nine. A register with a load
-enable has 0.94 ns of setup as a scan register, which leaves 8.5 ns, and the
-5% derate on about 1.45 ns of tree below a tap costs two registers up to
-0.15 ns more, so a stage that ends in an enable register holds six
-full-adder delays with margin, and seven only with none. A multiplier stage
+The core period is 10.850 ns. After 0.4 ns of uncertainty, about 0.75 ns
+of clock-to-output (a scan register gives 0.65 to 0.87 ns at ss), 0.5 ns of
+setup behind the scan multiplexer and the 5% derate, (10.850 - 1.65) / 1.05
+= 8.8 ns remains for logic and wire in one stage at ss, against 11.1 ns at
+13.333 ns. At 1.2 ns a full adder, one stage holds about seven full-adder
+delays instead of nine. A register with a load enable has 0.94 ns of setup
+as a scan register, which leaves 8.3 ns, and the 5% derate on about 1.45 ns
+of tree below a tap costs two registers up to 0.15 ns more, so a stage that
+ends in an enable register holds six full-adder delays. A multiplier stage
 of the 75 MHz RTL that holds the operand selection and a partial-product
 tree in one cycle no longer fits.
 
@@ -909,6 +909,99 @@ down to groups of 100, so that no gated tree holds 850 registers or
 more. Routed, the insertion fell from 3.698 to 3.064 ns
 at ss, the spread of arrivals from 0.911 to 0.826 ns, and the port registers
 stayed within 0.293 ns of the mean.
+
+Balancing by measured arrival
+-----------------------------
+
+The trunk of runs brings every branch head within 0.35 ns, since the gate
+outputs arrive 1.57 to 1.91 ns and the tap outputs 1.81 to 1.92 ns after
+the pin at ss. The spread of revision D's release layout, 0.826 ns, comes
+from the trees below the heads, which the tree builder balances one net at
+a time: the two groups that the gate splits left with 137 and 158 registers
+got two levels (0.56 ns), the gates of 400 to 800 registers and the taps
+four levels (0.8 to 1.15 ns), and the estimator's and the FIR's far gates
+six. The earliest sinks are the FIR's near group (2.24 ns), the residual
+window's far group (2.26 ns) and the solver's second gate (2.39 ns), and the
+latest the south-west tap's registers (3.06 ns). The next table gives the
+arrivals of release 1.5 by run, from ``scripts/clock_branches.tcl`` on the
+final layout with sign-off's extraction at ss.
+
+=========  =====  ===========  ===========  ===========
+Run        Sinks  Earliest     Latest       Mean
+=========  =====  ===========  ===========  ===========
+0          1,137  2.234 ns     2.819 ns     2.572 ns
+1          2,286  2.681 ns     2.889 ns     2.797 ns
+2            619  2.497 ns     3.060 ns     2.847 ns
+3          4,218  2.717 ns     2.979 ns     2.851 ns
+4          1,590  2.506 ns     2.960 ns     2.806 ns
+5          1,180  2.256 ns     2.652 ns     2.559 ns
+6          1,208  2.597 ns     3.003 ns     2.701 ns
+=========  =====  ===========  ===========  ===========
+
+No endpoint missed the hold margin of the routed layout's repair (0.06 ns)
+before it ran. Its 675 cells pad the 629 endpoints that the router finds
+too narrow, whose slack at ff lies below about 0.15 to 0.19 ns
+(``scripts/hold_causes.tcl``). By the cause of each cell's narrowest path
+(next table), most would leave that window with no skew between the
+launching and the capturing branch. About half pad the scan data pins of
+the scan registers, which the func session times with the scan enable
+held at 0. On every such path the 5% derate on the clock path that the two
+branches do not share costs 0.11 to 0.13 ns at ff beyond the skew.
+
+=========================================  ===================  ===================
+Cause of the padded path                   Window 0.151 ns      Window 0.189 ns
+=========================================  ===================  ===================
+Arrival difference of the two branches     472                  409
+Short path across branches                 63                   247
+Already above the window                   121                  (none)
+Ports and crossings                        19                   19
+=========================================  ===================  ===================
+
+More than half of the cells come from arrival differences by this
+measure, so the target is half of release 1.5's count, 337 cells. About
+half of them, however, pad scan data pins, and a hop from one scan register
+to the next keeps a slack of 0.07 to 0.14 ns at ff with no skew, inside the
+window, so balancing cannot free those (design review, clock balancing,
+case 3).
+
+``flow/clock_balance.tcl`` balances the branches after the tree stage and
+before timing repair. A branch starts at a register clock gate's clock
+input, or at a tap's balancing buffer, and holds every sink below it. The
+script times the tree with the placement estimate, which read each
+branch's mean within 0.05 ns rms of the routed layout's once their common
+offset was taken off, and brings every branch to the latest branch's mean
+with a chain of clock buffers of drive 1 to 4 in front of its root, in
+steps of 0.14 to 0.23 ns. It measures the delay that each cell gives in its
+own branch and corrects the chain over up to six passes, to 0.04 ns where a
+step allows, then measures once more, lists every branch left more than
+0.1 ns from the target and stops on one 0.15 ns past it. A tap's chain
+stands ahead of its balancing buffer, since a cell of drive 1 ahead of the
+tap inverter gave a step of 0.88 ns. By the Liberty the buffers, like the
+kit's clock delay cells, speed up from ss to ff a little more than the
+tree's inverters, so a balance at ss leaves the branches some hundredths
+of a nanosecond apart at ff, where hold is timed, and the chains lengthen
+the clock path that two branches do not share.
+
+The balanced branches take away the skew that the multiply-accumulate
+paths between the lane gates had in their favour, 0.14 ns at ss, so setup
+at the tree stage is repaired to a margin of 0.65 ns. The plan expects the
+figures of the next table.
+
+==========================================  ==========================================
+Figure                                      Expected
+==========================================  ==========================================
+Latest arrival at ss                        about 3.1 ns, the latest branch's mean and
+                                            0.05 ns within it
+Mean arrival at ss                          about 3.0 ns, against 2.77 ns in
+                                            release 1.5
+Spread of arrivals at ss                    0.3 ns (0.1 ns within a branch, 0.1 ns of
+                                            balance and estimate, SRAM pins)
+Port register skew                          under 0.3 ns
+Hold repair in func                         about 340 cells or more, since the scan
+                                            data pins' hops keep their derate
+func setup at ss                            0.6 ns
+Clock power                                 0.1 to 0.25 mW more, for 30 to 40 buffers
+==========================================  ==========================================
 
 Spares, decap and expected figures
 ----------------------------------

@@ -63,6 +63,9 @@ those of rows 16 and 17.
 41  Gates of 1,500 registers split         final       0.621      0.000     0.400 / 0.090     not read   0      not read
 42  Trunk of runs, nearest taps, splits    final       0.025      0.000     0.346 / not read  not read   n/r    not read
 43  Runs of 0.45 pF, clkbuf_8 balancing    final       0.487      0.000     0.344 / 0.097     not read   0      not read
+44  Clock delay cells ahead of each gate   final       not read   not read  not read          not read   n/r    not read
+45  Clock buffers ahead of each gate       final       0.625      0.000     0.345 / 0.104     not read   0      not read
+46  Clock buffers ahead of each driver     final       not read   not read  not read          not read   n/r    not read
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -102,4 +105,7 @@ command. Rows 34 to 41 are the 92.16 MHz grade at 10.850 ns (run record
 extraction; the layout of row 39 is revision D at its first sign-off run.
 Rows 42 and 43 are the trunk of runs (run record *92.16 MHz grade*,
 section 7), whose DRC was read only for row 43, and the layout of row 43 is
-revision D at release 1.5 (run record *Release 1.5*).
+revision D at release 1.5 (run record *Release 1.5*). Rows 44 to 46 balance
+that tree by measured arrival (run record *92.16 MHz grade*, section 9),
+and the layout of row 45 is revision D at release 1.6 (run record *Release
+1.6*); the timing of rows 44 and 46 was not kept, and the DRC of rows 44 and 46 not read (n/r).

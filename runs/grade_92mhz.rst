@@ -338,3 +338,74 @@ correlation at 25 bits (7 bits under 2\ :sup:`32`) and the largest pivot
 bound at 43 bits, in the solver bench's random cases. Each proof and check
 failed once on a bad input (``make mutant-proofs-test``, ``make
 invariants-test``).
+
+9. Balancing by measured arrival
+--------------------------------
+
+Release 1.5's routed layout spread its ``clk`` arrivals over 0.826 ns at ss,
+and the hold repair on it added or resized 675 cells in func mode. The
+arrivals by branch and the causes of those cells were measured on it with
+``scripts/clock_branches.tcl`` and ``scripts/hold_causes.tcl``, and the plan
+(block specification, section on balancing by measured arrival) took its
+method and targets from them. ``flow/clock_balance.tcl`` runs after the
+tree, before timing repair, and brings every branch to the latest branch's
+mean with a chain of cells ahead of its root, measured and corrected over
+up to six passes with the placement estimate.
+
+Each idea was judged at the tree stage (its own passes and the stage's
+timing report) and at global route (arrivals with the global route's
+parasitics), and three were routed and measured. The tree-stage trials
+decided two things. A delay cell of drive 1 ahead of a tap inverter gave a
+step of 0.88 ns, because it drove the inverter's large input with a slow
+edge, so a tap's chain stands ahead of its balancing buffer. With the
+branches balanced, setup at the tree stage fell from 0.688 to 0.496 ns on
+the multiply-accumulate paths between the lane gates, whose capture branch
+had been 0.14 ns later than the launch branch, so the tree stage repairs
+setup to a margin of 0.65 ns.
+
+=====================================  =========  ==========  ==========  ==========  ==================
+Routed run                             Cells      Latest      Spread      Spread at   Hold repair in
+                                                  at ss       at ss       ff (route)  func (capture)
+=====================================  =========  ==========  ==========  ==========  ==================
+Release 1.5, no balancing              0          3.064 ns    0.826 ns    0.395 ns    675 (101)
+Clock delay cells ahead of each gate   21         n/a         n/a         0.206 ns    769 (98)
+Clock buffers ahead of each gate       41         3.087 ns    0.233 ns    0.192 ns    785 (117)
+Clock buffers ahead of each driver     27         n/a         n/a         n/a         1,257 (150)
+=====================================  =========  ==========  ==========  ==========  ==================
+
+Latest and spread at ss are those of ``make clock`` on the final layout,
+the spread at ff that of ``scripts/clock_branches.tcl`` on the routed
+layout before the hold repair, with the repair's own extraction. The first
+and second runs' layouts were not kept, and ``make clock`` ran only on the
+second.
+
+Balancing did what it set out to do for the arrivals and did not lessen the
+hold repair. Before the repair no endpoint of the second run missed its
+margin of 0.06 ns (worst 0.064 ns), as in release 1.5, and the cells again
+pad the endpoints that the router finds too narrow, 853 of them between
+0.064 and 0.148 ns against 760 between 0.065 and 0.151 ns. By cause, with
+the same window of 0.189 ns, 365 cells lie on paths with an arrival
+difference (409 in release 1.5), 391 on short paths across branches (247),
+23 at ports and 2 at crossings. Half the cells, 480 of 785, pad the scan
+data pins of the scan registers, whose hops from one register to the next
+cross branches and pay the 5% derate on about 1.1 ns of clock path at ff
+that the two branches do not share, 0.11 to 0.13 ns, with or without skew.
+The chains lengthen that unshared path, and a balance to within 0.04 ns at
+ss leaves pairs of branches up to 0.07 ns apart at ff, in either direction,
+so paths that had had their skew in favour of hold lost it: the four
+accumulator banks' gates, which release 1.5 clocked within 0.15 ns of one
+another with the capture side early, account for 144 cells of the second
+run between bank 0 and bank 2.
+
+The kit's clock delay cells and the clock buffers gave the same balance at
+ff (0.206 and 0.192 ns), as the Liberty predicts (a ratio of ff to ss
+delay of 0.32 to 0.38 for both, against 0.39 to 0.41 for the tree's
+inverters). A chain ahead of each gate driver, so that the gates of one
+driver keep their shared path, left the gates within a driver unbalanced,
+and reached the hold repair with a worst slack of 0.026 ns, under its
+margin of 0.06 ns. The second
+run's clock buffers ahead of each gate are therefore the layout of release
+1.6, and the hold repair target, 337 cells at most, stays open in
+``signoff/pending`` with its best figure, 769 cells, and the cause above.
+The scan chains stay as in release 1.5, so their hops were not ordered by
+clock branch, which the design review gives as the fix.
