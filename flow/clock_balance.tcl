@@ -143,9 +143,11 @@ proc mean_arrival {sinks} {
 # ----------------------------------------------------------------------------
 
 # A delay cell goes between a root and the net that drives it, beside the
-# root, and is held through repair
+# root, and is held through repair. The cell takes the net's name with _buf
+# appended, since a netlist written from the layout can't declare a cell
+# and a wire of one name
 proc insert_delay {root master name} {
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master ${name}_buf]
   set net  [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
   # The trunk's cells and nets are held, so the hold is lifted for the move
