@@ -36,6 +36,7 @@ SATURATIONS on the core clock through the status snapshot.
 | 1.3 | b8a23d9 (flow of 1bc27ef) | Spare clusters, decap, hold repair on sign-off's extraction, antenna ECO | **yes, A and B** |
 | 1.4 | 60f4fe9 (patch of 4ed87ad) | Revision C: SATURATIONS at 0x0E as a metal-only fix of B | **yes, C** |
 | 1.5 | 81e70f4 | Revision D at 92.16 MHz: re-pipelined RTL, SATURATIONS on the core clock, residual window's clock gate, trunk of runs, on revision B's outline and pins | no: the mutant bar (below) |
+| 1.6 | 821b83f | Revision D's clock tree balanced by measured arrival: spread 0.826 to 0.233 ns at ss | no: the mutant bar and the hold repair target (below) |
 
 Revisions A and B stay signed off at release 1.3 and revision C at release
 1.4. Each is rebuilt from its commit: A and B by `make base` and `make
@@ -46,15 +47,28 @@ revc` and `make revc-views` (which clone commit 60f4fe9 under
 clean clone and running `make signoff SIGNOFF_FLAGS=--record`, `make
 release` and `make views`.
 
-Revision D is not signed off. In a clean clone of commit 81e70f4, `make
-signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN, with 27 checks of the
-sign-off command passed and its mutant check open, and every project check
-passed, the clock insertion (3.064 ns at ss) among them (run record
-*Release 1.5*). In the same clone `make release` gave SIGNOFF FAIL on the
-mutant check alone (28 checks passed, the record among them), since a
-pending row does not count at a release, and `make views` wrote revision
-D's views with every read-back check passed. The sign-off command is the
-project's sign-off, so releases 1.3 and 1.4 stay the signed-off releases.
+Revision D is not signed off. Release 1.6 rebuilt it on a clock tree
+balanced by measured arrival, with the RTL, netlist, outline, pins, budgets,
+spares, decap and scan chains of release 1.5. In a clean clone of commit
+821b83f, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN, with
+every check of the sign-off command passed but the mutant check, and every
+project check passed (run record *Release 1.6*). `make release` gave
+SIGNOFF FAIL on the mutant check alone, since a pending row does not count
+at a release, and `make views` wrote revision D's views at 92.16 MHz. The
+sign-off command is the project's sign-off, so releases 1.3 and 1.4 stay
+the signed-off releases.
+
+Balancing brought every branch of the tree to the latest branch's mean:
+the arrivals at ss now spread over 0.233 ns (0.826 ns in release 1.5), the
+latest sink arrives 3.087 ns after the pin and the port registers sit
+within 0.065 ns of the mean. It did not lessen the hold repair on the
+routed layout, which added or resized 785 cells in func mode against 675
+in release 1.5 and a target of 337. That target stands open in
+signoff/pending with its best figure, 769 cells, and its cause: half the
+cells pad the scan data pins of hops between scan registers on different
+clock branches, which keep the derate on their unshared clock path with
+no skew, and the scan chains stay as they were (run record *92.16 MHz
+grade*, section 9).
 
 The mutant check stands open in signoff/pending as a fault of the command
 ('tool:'). It caught 25 of 30 mutants over all modules, where 26 are
@@ -80,32 +94,33 @@ in (`make mutant-checks`, testbench document, section 6.2, at commit
   units-mutant-test`).
 
 The targets of the specification and the measured results are listed
-below: revision D from its release run (run record *Release 1.5*),
+below: revision D from its release 1.6 run (run record *Release 1.6*),
 revisions A and B from the second release 1.3 run (run record *Release
 1.3*, section 5) and C from the release 1.4 run. Every figure is the sign-off
 command's unless the source says otherwise.
 
 | Target | Specification | Revision D (92.16 MHz) | Revisions A and B (1.3), C (1.4), 75 MHz | Source |
 |---|---|---|---|---|
-| Sign-off command, whole run with `--record` | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, mutants open | PASS: A 29, B 30, C 29 checks | sign-off |
-| Core clock | 75 MHz, or 92.16 MHz in D; setup uncertainty 0.4 ns, 5% OCV | +0.649 ns at ss (func) | +1.172 ns at ss (A, B, C) | sign-off, slack |
-| Hold | at ss and ff, uncertainty 50 ps | +0.082 ns worst (every mode, ff) | +0.092 / +0.092 / +0.096 ns | sign-off, slack |
+| Sign-off command, whole run with `--record` | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, mutants open ('tool:') | PASS: A 29, B 30, C 29 checks | sign-off |
+| Core clock | 75 MHz, or 92.16 MHz in D; setup uncertainty 0.4 ns, 5% OCV | +0.814 ns at ss (func) | +1.172 ns at ss (A, B, C) | sign-off, slack |
+| Hold | at ss and ff, uncertainty 50 ps | +0.088 ns worst (every mode, ff) | +0.092 / +0.092 / +0.096 ns | sign-off, slack |
+| Hold repair on the routed layout | in D at most 337 cells in func, half of release 1.5's 675 | **785 cells** (open; best 769), 1,126 hold buffers in all against 1,588 | n/a | flow, hold ECO log; `make hold-causes` |
 | Scan shift and capture | 20 MHz | setup +8.68 ns at ss | +11.19 ns at ss | sign-off, slack |
-| Core insertion delay | at most 3.5 ns from the pin at ss | 3.064 ns latest, 2.769 ns mean | 3.476 / 3.476 / 3.475 ns | scripts/clock_insertion.py |
-| Port register skew | 0.5 ns of the mean | 0.293 ns `clk` in func at ss | 0.140 ns | sign-off, clocks; scripts/clock_insertion.py |
+| Core insertion delay | at most 3.5 ns from the pin at ss; in D at most 3.2 ns, spread at most 0.45 ns | 3.087 ns latest, 2.979 ns mean, spread 0.233 ns | 3.476 / 3.476 / 3.475 ns | scripts/clock_insertion.py |
+| Port register skew | 0.5 ns of the mean | 0.088 ns `clk` in func at ss (0.065 ns from the pin) | 0.140 ns | sign-off, clocks; scripts/clock_insertion.py |
 | Sample input delay | 7.3 ns (6.0 ns in A) | met | met with 7.3 ns | sign-off slack, scripts/check_budgets.py |
 | Output delay | 6.7 ns (5.3 ns in A) | met | met with 6.7 ns | sign-off slack, scripts/check_budgets.py |
 | Pins | samples west, output north (east in A), the rest south | revision B's pins, edges, order and layers | A east, B and C north | scripts/pin_table.py (`make pins-check`) |
 | Register port | 45% of 40 ns, in and out | met | met | sign-off, slack |
 | Output delay from a slot's last chip | at most 9,750 cycles | 8,736 cycles | 8,736 cycles | bench, latency |
 | Throughput | at most 19.5 cycles a chip | 19.5 (locked bench); 24 on average at 24 cycles a chip (rate bench) | 19.5 | bench, workload; `make rate-bench` |
-| Workload power at tt, the block's own | at most 38 mW (46.7 mW in D) | 41.28 mW | 34.21 / 34.22 / 34.24 mW | sign-off, power and goals |
-| Workload power at tt, `power_mw` | at most 102 mW (110.7 mW in D), 8 mW per SRAM | 105.28 mW | 98.21 / 98.22 / 98.24 mW | sign-off, power and goals |
+| Workload power at tt, the block's own | at most 38 mW (46.7 mW in D) | 41.36 mW | 34.21 / 34.22 / 34.24 mW | sign-off, power and goals |
+| Workload power at tt, `power_mw` | at most 102 mW (110.7 mW in D), 8 mW per SRAM | 105.36 mW | 98.21 / 98.22 / 98.24 mW | sign-off, power and goals |
 | Outline | about 1.5:1, fixed at RTL freeze | die 3,030.02 x 2,026.40 um, revision B's | same | sign-off, goals |
 | Utilization at the floorplan | 46% | 46.9% (49.0% final) | 46.0% (48.0% final) | floorplan script, sign-off placement |
 | Routing layers | signals met1 to met4, met5 supply | met | met | sign-off, routing |
 | Static IR drop | at most 2.5% per rail | 0.32% | 0.31% | sign-off, ir |
-| Cells | about 38,000 (ceiling 76,000) | 54,980 by synthesis, 70,078 placed | 50,382, 66,126 placed | sign-off, size and placement |
+| Cells | about 38,000 (ceiling 76,000) | 54,980 by synthesis, 70,394 placed | 50,382, 66,126 placed | sign-off, size and placement |
 | Spare cells | a metal-only fix in every unit | 152 clusters, 38 flip-flops and 38 multiplexers within 250 um of the status snapshot | 131 clusters | scripts/check_spares.py |
 | Decoupling capacitance | from the switched capacitance | 1,454 pF estimated | 1,454 pF | flow/decap.tcl log |
 | DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | sign-off, drc, lvs, antenna |
@@ -116,16 +131,21 @@ command's unless the source says otherwise.
 
 Open items and known weaknesses:
 
-- The open items above: the mutant bar of revision D, and the proof of
-  mutant 92, which neither tool decides.
+- The open items above: the mutant bar of revision D, the proof of
+  mutant 92, which neither tool decides, and the hold repair target.
 - The proof of mutant 19 rests on the open model checker alone, which takes
   both solver clocks as one and starts every register at 0, so it claims
   less than a proof from reset for every power-up state.
-- The clock tree of revision D spreads its arrivals over 0.826 ns at ss
-  (2.237 to 3.064 ns from the pin). The trunk balances the taps against the
-  clock gates with a buffer of one fixed drive, not by measured arrivals,
-  and the hold repair on the routed layout added or resized 675 cells in
-  func mode.
+- The hold repair target of revision D (above): balancing the tree left
+  the routed layout's hold repair at 785 cells in func mode. About half pad
+  the scan data pins of hops between scan registers on different clock
+  branches, which only chains ordered by clock branch would shorten, and
+  the scan chains were kept as they were.
+- The balanced tree holds 41 clock buffers ahead of its early branches and
+  raised the mean insertion from 2.769 to 2.979 ns at ss, which a top
+  balances against (integration notes, section 11.2). The balancing
+  script left one branch, the accumulator bank 0's gate, 0.107 ns early at
+  the tree stage, under one cell's step.
 - The re-pipelined solver keeps logic that no output uses: the low
   partial-sum bits of the reciprocal square root's multiplier (mutant 6),
   a duplicate operand select (mutant 19) and pivot floor bits above bit 44
@@ -197,8 +217,10 @@ release commits. `make saturation-mutants` runs the bench on faults of the
 SATURATIONS logic, `make units-mutant-test` the solver's unit bench on its
 two faults, `make mutant-checks` (a step of `make signoff`) the proofs of
 the surviving mutants and the model's invariants with a bad input for each,
-and `make power-breakdown` gives a sign-off run's workload
-power by unit and class. Results go to `build/`, which should be a link to
+`make power-breakdown` gives a sign-off run's workload
+power by unit and class, and `make clock-branches` and `make hold-causes`
+give the clock arrivals by branch and the causes of the hold repair's
+cells. Results go to `build/`, which should be a link to
 a cache folder outside the checkout.
 
 ## Tools
