@@ -52,7 +52,8 @@ balanced by measured arrival, with the RTL, netlist, outline, pins, budgets,
 spares, decap and scan chains of release 1.5. In a clean clone of commit
 821b83f, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN, with
 every check of the sign-off command passed but the mutant check, and every
-project check passed (run record *Release 1.6*). `make release` gave
+project check passed but the proof of mutant 92, a listed miss (run record
+*Release 1.6*). `make release` gave
 SIGNOFF FAIL on the mutant check alone, since a pending row does not count
 at a release, and `make views` wrote revision D's views at 92.16 MHz. The
 sign-off command is the project's sign-off, so releases 1.3 and 1.4 stay
