@@ -103,7 +103,8 @@ is always accepted.
 
 The output keeps to its own timer (section 4), so the input must average at
 least 19.5 cycles a chip over a slot for the output to keep pace. A faster
-input is accepted, and its slots then queue at the output (section 4.2).
+input is accepted, and its slots then queue at the output, within the limit
+of section 4.2 on how far the input may run ahead.
 
 3.3 Slots
 ---------
@@ -170,10 +171,19 @@ chip S - 1, every chip of the slot is still delivered on time.
 When a slot arrives in fewer than 19.5 S cycles, chip 0 of the next slot can
 fall due before the last chip of the slot has left. Chip 0 then waits and
 follows the last chip of the previous slot after 20 cycles, which continues
-the alternation, and the rest of the slot follows at the usual spacing. No
-chip is lost, and the delay from T0 grows by the wait. The wait must keep the
-delay within the latency limit of section 4.3, which a source at 3.84 Mchip/s
-always does.
+the alternation, and the rest of the slot follows at the usual spacing. The
+delay from T0 grows by the wait, which must keep it within the latency limit
+of section 4.3.
+
+The input must not run further ahead of the output than the ring allows.
+Every chip leaves as specified only if, for every chip k of a slot, at most
+3,066 accepted words have followed chip k into the block up to and including
+the edge at which chip k is sampled at the output. A later word overwrites
+samples that the output still needs, and chips of an earlier slot then leave
+with wrong values. A source at 3.84 Mchip/s keeps within the limit at every
+slot length (section 8.1). The latency limit alone does not: a source that
+runs at 19 cycles a chip for most of a slot at S = 2,560 can exceed it while
+every wait stays below 1,014 cycles.
 
 4.3 Latency limit
 -----------------
@@ -212,8 +222,8 @@ transfers run at one every three cycles. A read returns the register as it was
 after every earlier transfer.
 
 A write of the apply bit is held back while the previous apply is still
-crossing to the core, which takes at most 12 cycles, and while the core is in
-reset (section 9.1). It is accepted at the first edge at which the crossing is
+crossing to the core, which ends at most 12 reg_clk cycles after the write of
+the previous apply, and while the core is in reset (section 9.1). It is accepted at the first edge at which the crossing is
 free, and the host keeps its request up meanwhile.
 
 5.2 Register map
@@ -262,7 +272,8 @@ unused addresses return 0. The unused addresses are 0x07, 0x0E and 0x10 to
 
 CONTROL bit 0 starts an apply when written with 1 and always reads 0. Bit 1
 reads 1 from the edge at which an apply is written until the core has taken
-it at a strobe (section 6.3). Bit 2 reads 1 while the core side of the
+it at a strobe (section 6.3), and reads 0 in a read accepted 1 us or more
+after the strobe that takes the last apply written. Bit 2 reads 1 while the core side of the
 register crossing is held in reset (section 9.1). Bits 1 and 2 ignore writes.
 
 The 16-bit counters saturate at 0xFFFF or wrap to 0 as the table shows, and
@@ -327,7 +338,7 @@ where s is the edge at which that strobe is sampled, and no chip of an earlier
 slot follows. The slot that starts at that strobe is the first at the new
 length and is equalized as usual. The first apply after a core reset has no
 earlier length and drops nothing. Whether ``SLOTS_OUT`` and ``CLAMPS`` count a
-dropped slot whose solve was running at the strobe is free.
+slot dropped between its T0 and its chip 0 is free.
 
 7. Status
 =========
@@ -368,9 +379,25 @@ sample write and an equalizer read meet on one memory in one cycle, the write
 goes first and the read is taken one cycle later. This is absorbed inside the
 block, so it changes neither the output values nor the output timing.
 
-The ring bounds the output delay. The oldest chip that output chip k reads is
-chip k - 5, which the next slot overwrites 3,072 - S + k - 5 chip periods after
-T0, so the delay of 448 chip periods is safe for every slot length.
+The ring bounds how far the input may run ahead of the output. Output chip k
+reads chips k - ``offset`` to k - ``offset`` + 5 of its slot, all before it
+leaves, and chip k - ``offset`` is the last read of that chip. Chips of a slot
+are consecutive words, so the word that overwrites chip k - ``offset`` is the
+(3,072 - ``offset``)th word after chip k, at least the 3,067th. Under the limit
+of section 4.2 that word is sampled after chip k leaves and is written two
+edges later, after the read.
+
+A source that keeps 19.5 cycles a chip has presented S + 447 words after chip k
+when chip k leaves on time (S - 1 - k words of its own slot and 448 + k chip
+periods of delay). The limit of 3,066 words therefore leaves 2,619 - S words
+for the wait of the slot and for input that runs ahead of 19.5 cycles a chip,
+taken together. That is 59 words (about 1,150 cycles) at S = 2,560 and 2,107
+words at S = 512. A source at 3.84 Mchip/s presents its words 19 and 20
+cycles apart at 75 MHz and 24 cycles apart at 92.16 MHz, so its slots never
+wait and never run ahead, and it keeps within the limit at every slot
+length. A wait of 1,014 cycles, which the
+latency limit allows, uses 52 of the 59 words at S = 2,560, so input that
+also runs ahead by more than 7 words breaks the limit.
 
 8.2 Solver banks
 ----------------
@@ -390,8 +417,9 @@ the pending and active configuration, the slot tracker, the counters, every
 slot in flight and the status snapshot. While ``rst_n`` is low, ``samp_valid``
 is ignored and ``eq_valid``, ``eq_slot``, ``eq_i`` and ``eq_q`` are 0.
 
-The register port keeps working while the core is in reset. The shadow set
-keeps its values and can be read and written. The status registers read 0,
+The register port keeps working while the core is in reset, and works with
+``clk`` stopped while ``rst_n`` is low. The shadow set keeps its values and
+can be read and written. The status registers read 0,
 CONTROL bit 1 reads 0 and CONTROL bit 2 reads 1. A write of the apply bit is
 not accepted until the core side is ready (section 5.1). An apply that had not
 been taken when ``rst_n`` fell is lost.

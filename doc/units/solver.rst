@@ -223,7 +223,7 @@ listed below, eight entries a line from index 16.
 
 All intermediate values stay below 2^18 except the product M x t, which
 stays below 2^36, and v stays positive. The relative error of R is below
-2.1 x 10^-5 over every M.
+2.21 x 10^-5 over every M.
 
 3.6 Substitution
 ----------------
