@@ -519,10 +519,16 @@ configuration is given in the next table.
    * - Apply write while the core is in reset
      - Held until the core side is ready (section 5.1), then acknowledged and
        taken at a strobe as usual, so it is not lost
-   * - Apply write whose request is cut by ``reg_rst_n`` before its
-       acknowledge
-     - No apply is made. A request made again after the release copies the
+   * - Apply write sampled at ``reg_clk`` edge k (``reg_ack`` high after
+       edge k + 1), and ``reg_rst_n`` falls before edge k + 2
+     - No apply is made, and ``reg_ack`` is 0 again before the host samples
+       it at edge k + 2. A request made again after the release copies the
        shadow set as it is then, which holds the reset values
+   * - The same apply write, and ``reg_rst_n`` falls so close to edge k + 2
+       that the block samples it at that edge
+     - Either the whole written set is applied or no apply is made, order
+       free, and the host may or may not see ``reg_ack``. A mix of the
+       written set with any other is never applied
    * - Sample write and equalizer read on one ring memory
      - Write first, read one cycle later, no visible effect (section 8.1)
    * - Status read while the core updates it
@@ -535,7 +541,7 @@ configuration is given in the next table.
      - Slots in flight dropped (section 6.5)
    * - Strobe at a wrong count
      - Slot in progress dropped, new slot starts (section 3.4)
-   * - ``reg_rst_n`` during an apply in flight
+   * - ``reg_rst_n`` during an apply in flight, after edge k + 2
      - Apply delivered and taken as usual
    * - ``rst_n`` during an apply in flight, after its acknowledge
      - Apply lost, core waits for a new apply

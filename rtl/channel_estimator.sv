@@ -14,6 +14,7 @@ module channel_estimator
   input  logic                  chip_first,
   input  logic                  chip_last,
   input  logic                  chip_abort,
+  input  logic                  chip_replaced,
   /* verilator lint_off UNUSEDSIGNAL */
   input  slot_desc_t            desc_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -201,7 +202,10 @@ module channel_estimator
       handover <= round_handover && phase == 4'(HANDOVER_PHASE - 1);
       done     <= handover;
 
-      if (code_load) begin
+      // A chip 0 replaced at the head voids the code load made for it
+      if (chip_replaced) begin
+        code_loaded <= 1'b0;
+      end else if (code_load) begin
         code_loaded <= 1'b1;
       end
 
@@ -262,6 +266,10 @@ module channel_estimator
   assert property (@(posedge clk) disable iff (!rst_n)
                    !next_take || (chip_last == (chip_index + 13'sd2 + 13'($signed({1'b0, lead}))
                                                 == 13'($signed({1'b0, length_units - 1'b1, 8'hff})))));
+
+  // A word is replaced at the head only while it waits
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(chip_replaced && chip_ready));
   /* verilator lint_on SYNCASYNCNET */
 
   // ----------------------------------------------------------------------------
@@ -402,7 +410,7 @@ module channel_estimator
     late:       '{
       combine:      processing && !pilot_round,
       convert:      round_convert,
-      symbol_first: chip_index[7:0] == 8'h00 && phase == 4'd0,
+      symbol_first: processing && chip_index[7:0] == 8'h00 && phase == 4'd0,
       symbol_last:  symbol_end && round_end,
       symbol:       chip_index[11:8]
     }

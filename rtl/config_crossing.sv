@@ -8,6 +8,7 @@ module config_crossing
   // register clock end, cleared by the core reset only
   input  logic       reg_clk,
   input  logic       link_rst_n,
+  input  logic       apply_accepted,
   input  logic       apply,
   input  config_t    shadow,
   output logic       apply_ready,
@@ -39,8 +40,13 @@ module config_crossing
   logic    pending_valid;
   logic    pending_valid_synced;
 
+  // The set is copied at the edge that raises apply, not at the edge that
+  // raises the request. A register reset clears apply asynchronously, and at
+  // the request's edge it must meet the one request flop rather than a set
+  // of flops loading. A reset at the copy's edge also clears apply, so a
+  // partly copied set is never requested.
   always_ff @(posedge reg_clk) begin
-    if (apply) begin
+    if (apply_accepted) begin
       transfer <= shadow;
     end
   end

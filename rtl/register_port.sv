@@ -16,6 +16,7 @@ module register_port
   output logic [15:0] reg_rdata,
 
   output config_t     shadow,
+  output logic        apply_accepted,
   output logic        apply,
   input  logic        apply_ready,
   input  logic        apply_pending,
@@ -57,8 +58,9 @@ module register_port
   logic apply_write;
   logic accept;
 
-  assign apply_write = write && (address == CONTROL_ADDR) && wdata[0];
-  assign accept      = request && !reg_ack && !ack_delayed && (apply_ready || !apply_write);
+  assign apply_write    = write && (address == CONTROL_ADDR) && wdata[0];
+  assign accept         = request && !reg_ack && !ack_delayed && (apply_ready || !apply_write);
+  assign apply_accepted = accept && apply_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,7 +133,7 @@ module register_port
     if (!rst_n) begin
       apply <= 1'b0;
     end else begin
-      apply <= accept && apply_write;
+      apply <= apply_accepted;
     end
   end
 

@@ -277,6 +277,7 @@ Port               Width        Dir    Function
 ``chip_first``     1            in     Word is chip 0 of a slot
 ``chip_last``      1            in     Word is chip S-1 of the slot
 ``chip_abort``     1            in     Word ends the slot in progress, no chip
+``chip_replaced``  1            in     Chip 0 at the head replaced by a later chip 0
 ``desc_in``        slot_desc_t  in     Descriptor of the slot whose chip 0 is at the head
 ``done``           1            out    One-cycle pulse, new ``h`` and ``dpcch_bits``
 ``h_re``           2 x 6 x 16   out    Re h(a,k), indexed [a][k]
@@ -314,6 +315,11 @@ Words at the head while no slot is being received, other than one with
 taken during reception ends the slot without ``done``, and so does a word with
 ``chip_first`` that reaches the head during reception, which then starts the
 next slot. The outputs keep the last handed-over slot in both cases.
+
+When ``chip_replaced`` is high, the chip 0 at the head has been replaced by
+the chip 0 of a later slot, and a code load made for the old word is void.
+The estimator loads the code again for the new word in the next cycle. A
+word is never replaced in the cycle in which it is taken.
 
 Ending a slot also clears the decisions still in flight. A slot 0 needs no
 jump and takes its chip 0 3 cycles after the end, while the last decision of
@@ -361,15 +367,28 @@ a slot of pilots only.
 ~~~~~~~~~~~~~~~~~~~
 
 The estimator takes one chip in 12 cycles at most, while chips arrive at
-most one in 19 cycles, so it catches up after every stall. The longest stall
-is the code jump of slot 14 at S = 2,560, 142 cycles. The worst case below
-assumes that chip 0 is written into the FIFO in cycle t0 and is at the head in
-t0 + 1. The jump then starts in t0 + 1, the code is ready in t0 + 143, and chip
-0 is taken in that cycle. Chips 1 to 7 are written by t0 + 133 and chip 8 not
-before t0 + 152, so the FIFO holds at most 8 words. The handover of the
-previous slot ends at the latest 104 cycles after its chip S-1 was taken,
-which is before t0 + 143, so it never lengthens this stall. A FIFO of 8 words
-is therefore enough, with 9 cycles to spare.
+most one in 19 cycles, so it catches up after every stall. A stall is the
+code jump of a new slot, at most 142 cycles for slot 14 at S = 2,560,
+preceded by up to 12 cycles when the new chip 0 has to end a slot that is
+being received.
+
+A strobe that drops the slot being tracked (a strobe at a wrong count) takes
+back every word of that slot still in the FIFO and writes its own chip 0 in
+their place. Where the dropped slot's chip 0 is still at the head, it is
+replaced there and ``chip_replaced`` voids its code load. A stall therefore
+never holds more than one jump, whatever the pattern of strobes, runs of
+strobes at a wrong count included.
+
+In the worst case chip 0 of the new slot is written in cycle t0 and is at
+the head in t0 + 1 while the dropped slot is being received. That round
+ends by t0 + 12, the jump is loaded by t0 + 13 and the code is ready in
+t0 + 155, when chip 0 is taken. Chips 1 to 8 are written by t0 + 152 and
+chip 9 not before t0 + 171, so the FIFO holds at most 9 words. When no slot
+is being received the jump is loaded in t0 + 1 and the FIFO holds at most 8
+words. The handover of the previous slot ends at the latest 104 cycles after
+its chip S-1 was taken, before either jump ends, so it never lengthens a
+stall. A FIFO of 9 words is therefore enough, with 16 cycles to spare. An
+assertion of the top level fails on a word written into a full FIFO.
 
 5.5 Resets
 ~~~~~~~~~~
