@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# rate_bench.sh : cases at 24 cycles a chip in Poppy
+# rate_bench.sh : rate bench cases in Poppy
 # ----------------------------------------------------------------------------
 
 set -eu
@@ -36,10 +36,10 @@ LIST
 
 # Every rate case unless some are named
 if [ $# -eq 0 ]; then
-  set -- $(cd "$cases" && ls -d rate24_* 2> /dev/null || true)
+  set -- $(cd "$cases" && ls -d rate24_* rate_alternate_* 2> /dev/null || true)
 fi
 if [ $# -eq 0 ]; then
-  echo "rate bench: FAIL: no rate24_* case in $cases"
+  echo "rate bench: FAIL: no rate24_* or rate_alternate_* case in $cases"
   exit 1
 fi
 
@@ -52,12 +52,14 @@ for name in "$@"; do
   log=$build/$name.log
   figures=
   [ "$name" = rate24_workload ] && figures=+figures
+  spacing=+spacing=24
+  case $name in rate_alternate_*) spacing=+spacing=alternate ;; esac
   began=$(date +%s)
   { status=0
     cd "$root"
     timeout 600 poppy sim -f "$files" --top rate_bench --seed 1 --timescale 1ns/1ps \
       -nospecify -DFUNCTIONAL -DUNIT_DELAY= --threads 4 --build-threads 4 \
-      +cases="$cases" +case="$name" $figures 2>&1 || status=$?
+      +cases="$cases" +case="$name" $spacing $figures 2>&1 || status=$?
     echo "exit status $status"
   } | grep -v -e " Reading rate_bench\." -e " Writing rate_bench\." > "$log" || true
   verdict=$(grep "^RATE BENCH" "$log" | tail -1 || true)
