@@ -660,7 +660,8 @@ clock-gate-test:
 # ----------------------------------------------------------------------------
 
 # The cases of tests/cases/rate24_*, with words exactly 24 cycles apart as
-# the 92.16 MHz grade presents them, each in a run of its own
+# the 92.16 MHz grade presents them, and of tests/cases/rate_alternate_*,
+# with words 19 and 20 cycles apart alternately, each in a run of its own
 RATE_BENCH  = $(BUILD)/rate_bench
 RATE_FAULTS = $(RATE_BENCH)/faults
 

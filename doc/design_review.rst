@@ -301,3 +301,55 @@ total, the run table's sums and the hold cause table's totals.
      - The budget takes 0.75 ns (8.7 ns a stage); seven full-adder delays still fit.
      - Sign-off slack of revision D at ss
 
+
+Chip FIFO and apply copy
+========================
+
+Revision D's chip FIFO to the estimator and the copy of the shadow set at an
+apply were changed, and the change was reviewed against the requirements,
+the interface specification and the estimator's unit document. The review
+worked cycle by cycle through strobes at wrong counts, runs of strobes,
+orphans, overruns, changes of slot length and core resets, and through a
+register reset at each edge of an apply write. The cases found are listed
+in the following table. The cases that held include the FIFO's pointers
+and count at wrap-around with push, pop and cut in one cycle, a replaced
+word never taken, the estimator's clock gate open whenever a word is
+replaced, and the 9-word bound with a chip 0 at most 154 cycles at the
+head.
+
+.. list-table:: Chip FIFO and apply copy review
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the shadow set cleared at a clock edge and the copy still enabled
+       by ``apply``, a register reset falling just before the copy's edge
+       clears ``apply`` asynchronously while it is the load enable of 54
+       transfer flops and the request flop. Some flops load and some keep the
+       previous set, and the request is made, so the core takes a code number
+       from neither set.
+     - Medium
+     - The transfer set is loaded at the edge that raises ``apply``, so that
+       a reset at the request's edge meets the request flop alone, and a
+       reset at the copy's edge also clears ``apply``. The shadow set keeps
+       its asynchronous clear. The interface specification gives the outcome
+       by edge.
+     - By the structure, since simulation has no capture window
+       (interface specification, section 10)
+   * - 2
+     - None of the testbench's runs replaces a chip 0 at the head, so a
+       FIFO that ignores ``chip_replaced`` passes every bench. In a model of
+       the top's input, FIFO and estimator such a FIFO starts a slot on the
+       previous slot's code.
+     - Low
+     - Rate bench cases with a slot cut after one chip ahead of the jump to
+       slot 14 at S = 2,560 and with a run of 15 strobes, at words 19 and 20
+       cycles apart. Both fail from their first output with
+       ``chip_replaced`` held at 0.
+     - ``rate_alternate_cut`` and ``rate_alternate_strobes`` (test plan,
+       rate bench section)

@@ -12,6 +12,8 @@ sys.path.insert(0, HERE)
 
 from roughy import channel, stream                      # noqa: E402
 from roughy.arith import SYMBOL                         # noqa: E402
+from roughy.estimator import symbol_metrics             # noqa: E402
+from roughy.slot import process_slot                    # noqa: E402
 from roughy.stream import (CODE_HI, CODE_LO, CONTROL, FORMAT, FRAME_OFFSET,  # noqa: E402
                            LOADING, SLOT_LENGTH)
 
@@ -78,6 +80,24 @@ def decision_tie(x, start, S, offset):
         i, q = (max(value, -channel.SAMPLE_LIMIT) for value in x[start + n][:2])
         sign = -1 if n >= negated else 1
         x[start + n] = (i, q, sign * i, sign * q)
+
+
+def marginal_symbols(x, cfg):
+    """Decided symbols whose bit changes when the products of their first chip are left out."""
+    return [symbol for symbol, (z, first) in symbol_metrics(x, cfg).items() if (z < 0) != (z - first < 0)]
+
+
+def require_marginal(x, cfg):
+    """The slot holds a marginal decision, and the other bit changes its output."""
+    symbols = marginal_symbols(x, cfg)
+    if not symbols:
+        raise SystemExit(f"slot {cfg['slot_number']} holds no decision that its first chip turns")
+    result = process_slot(x, cfg)
+    bits = list(result["bits"])
+    for symbol in symbols:
+        bits[symbol] ^= 1
+    if process_slot(x, cfg, bits)["output"] == result["output"]:
+        raise SystemExit(f"slot {cfg['slot_number']}: the other decision gives the same output")
 
 
 def case(name, note, regs, slot_plans, scene, events=(), sent=None, clips=False, spacing=None):
@@ -214,13 +234,19 @@ def build_cases():
 
 RATE_SPACING = 24
 
+# One seed a slot, each giving a decision of symbol 5 that the products of
+# chip 1,280 turn
+MARGINAL_SEEDS = (1052, 1061, 1059)
+
 
 def build_rate_cases():
-    """Cases of the 92.16 MHz grade, whose words come exactly 24 cycles apart.
+    """Cases of the rate bench. The rate24 cases come exactly 24 cycles apart.
 
-    Only rate24_length_change depends on the spacing, because its flush cuts
-    an output in progress at a chip that the input edges decide. The others
-    give the same output at any spacing that keeps slots from queueing.
+    The rate_alternate cases are presented 19 and 20 cycles apart
+    alternately, as the cases of the testbench are. Only
+    rate24_length_change depends on the spacing, because its flush cuts an
+    output in progress at a chip that the input edges decide. The others give
+    the same output at any spacing that keeps slots from queueing.
     """
     cases = []
     code = 0x2A51C3
@@ -264,6 +290,34 @@ def build_rate_cases():
                              interferer_delays=(-1, 1))
     cases.append(case("rate24_saturation", "Interferer 27 dB, tap offset 2, 112 clipped outputs and 4 raised pivots",
                       registers(code, offset=2), slot_plans, scene, spacing=RATE_SPACING))
+
+    # Marginal decisions. Each slot comes from a scene of its own, chosen so
+    # that the first chip of symbol 5 decides its bit.
+    marginal_code = 0xD90D9E
+    slot_plans = plans(marginal_code, [1536] * 3, format=2)
+    chips = []
+    for plan, seed in zip(slot_plans, MARGINAL_SEEDS):
+        slot_chips = channel.scenario([plan], seed, snr_db=6.0, interferer_db=30.0)["x"]
+        require_marginal(slot_chips, dict(plan, offset=0, loading=stream.DEFAULT_LOADING))
+        chips += slot_chips
+    cases.append(case("rate24_marginal", "Format 2 at S = 1536, interferer 30 dB, symbol 5 turned by its first chip",
+                      registers(marginal_code, format=2, offset=0, units=6), slot_plans, dict(x=chips),
+                      spacing=RATE_SPACING))
+
+    # Slot 13 cut after one chip by the strobe of slot 14, which needs the
+    # longest code jump, then two full slots
+    slot_plans = plans(code, [2560] * 3, first_slot=13)
+    scene = channel.scenario(slot_plans, 151, snr_db=10.0)
+    cases.append(case("rate_alternate_cut", "Slot 13 cut after one chip ahead of slot 14 at S = 2560, then 14 and 0",
+                      registers(code, units=10, frame_offset=13), slot_plans, scene, sent=[1, 2560, 2560]))
+
+    # Strobes on 15 consecutive words, each but the first at a wrong count,
+    # the last one starting a full slot
+    slot_plans = plans(code, [1536] * 16, format=3)
+    scene = channel.scenario(slot_plans, 152, snr_db=10.0)
+    cases.append(case("rate_alternate_strobes", "Strobes on 15 consecutive words at S = 1536, then slots 14 and 0",
+                      registers(code, format=3, offset=4, units=6), slot_plans, scene,
+                      sent=[1] * 14 + [1536] * 2))
 
     return cases
 
@@ -401,7 +455,8 @@ def main():
     arguments = parser.parse_args()
 
     rows = []
-    for item in build_cases() + build_rate_cases():
+    cases = [(item, True) for item in build_cases()] + [(item, False) for item in build_rate_cases()]
+    for item, listed in cases:
         if arguments.names and item["name"] not in arguments.names:
             continue
         edges = None
@@ -410,11 +465,11 @@ def main():
         result = stream.run_stream(item["regs"], item["lines"], item["events"], edges)
         write_case(os.path.join(arguments.out, item["name"]), item, result)
         info = describe(item, result)
-        # The folder's table keeps to the 19 and 20 cycle cases, and the
-        # rate cases are listed with the testbench that plays them
-        if item["spacing"] != RATE_SPACING:
+        # The folder's table keeps to the cases of the testbench, and the
+        # rate cases are listed with the bench that plays them
+        if listed:
             rows.append((item["name"], item["note"], info))
-        print(f"{item['name']:<20} {info['lines']:6d} lines {info['outputs']:6d} outputs  slots {info['slots']}")
+        print(f"{item['name']:<22} {info['lines']:6d} lines {info['outputs']:6d} outputs  slots {info['slots']}")
 
     if not arguments.names:
         with open(os.path.join(arguments.out, "README.rst"), "w") as handle:

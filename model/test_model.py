@@ -114,6 +114,33 @@ def test_estimate_single_path():
                 assert abs(h_re[antenna][k]) < 40 and abs(h_im[antenna][k]) < 40
 
 
+def test_symbol_metrics():
+    cfg = config(S=2560, format=2, offset=3)
+    x = random_chips(41, cfg["S"])
+    h_re, h_im, decided = estimator.estimate(x, cfg)
+    metrics = estimator.symbol_metrics(x, cfg)
+    assert sorted(metrics) == list(range(5, 10))
+    for symbol, (z, _) in metrics.items():
+        assert decided[symbol] == (1 if z < 0 else 0)
+
+    # The first chip's part from the products themselves
+    product_re, product_im = estimator.despread(x, cfg)
+    first = sum(h_re[a][k] * int(product_re[a, k, 1792]) + h_im[a][k] * int(product_im[a, k, 1792])
+                for a in range(2) for k in range(6))
+    assert metrics[7][1] == first
+
+
+def test_process_slot_given_bits():
+    cfg = config(S=512)
+    x = random_chips(42, cfg["S"])
+    result = process_slot(x, cfg)
+    assert process_slot(x, cfg, result["bits"])["output"] == result["output"]
+    other = list(result["bits"])
+    other[0] ^= 1
+    changed = process_slot(x, cfg, other)
+    assert changed["bits"] == other and changed["output"] != result["output"]
+
+
 def test_residual_removes_dpcch():
     cfg = config(S=2560, offset=0)
     x, bits = dpcch_only(cfg, {0: (20, 12)})

@@ -385,6 +385,15 @@ module rate_bench;
 
   int     lines_presented = 0;
   longint last_line_edge  = 0;
+  bit     alternate       = 0;
+
+  // Line n follows line n - 1 after SPACING cycles, or with +spacing=alternate
+  // after 19 cycles for odd n and 20 for even n
+  function automatic int line_gap(input int line);
+    if (!alternate)
+      return SPACING;
+    return 19 + (line % 2 == 0 ? 1 : 0);
+  endfunction
 
   task automatic idle_input();
     samp_valid = 0;
@@ -396,7 +405,7 @@ module rate_bench;
   task automatic play_lines();
     for (int line = 0; line < input_count; line++) begin
       if (line > 0)
-        repeat (SPACING - 1) begin
+        repeat (line_gap(line) - 1) begin
           @(negedge clk);
           idle_input();
         end
@@ -468,10 +477,11 @@ module rate_bench;
       else if (!eq_valid && seen != 0)
         output_error($sformatf("output lines %06h while eq_valid is low", seen));
 
-      // Due edge of the next expected chip. Words 24 cycles apart never queue
-      // a slot, so chip 0 is due at exactly T0 + 8,736. A slot that the file
-      // ends early is judged at the edge at which its next chip would be due,
-      // by when the strobe of its flush has been presented.
+      // Due edge of the next expected chip. Words 24 cycles apart, or 19 and
+      // 20 alternately, never queue a slot, so chip 0 is due at exactly
+      // T0 + 8,736. A slot that the file ends early is judged at the edge at
+      // which its next chip would be due, by when the strobe of its flush has
+      // been presented.
       if (expect_position < expect_count) begin
         wanted = expect_words[expect_position][20:0];
         if (wanted[20]) begin
@@ -567,17 +577,27 @@ module rate_bench;
     longint deadline;
     real    limit_ns;
     bit     figures;
+    string  spacing_text;
 
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", cases_dir));
     figures = $test$plusargs("figures");
+    spacing_text = $sformatf("%0d", SPACING);
+    void'($value$plusargs("spacing=%s", spacing_text));
+    if (spacing_text == "alternate")
+      alternate = 1;
+    else if (spacing_text != $sformatf("%0d", SPACING))
+      fail($sformatf("+spacing=%s is neither %0d nor alternate", spacing_text, SPACING));
     load_case();
     if (errors > 0)
       finish_run();
 
     // Both resets are low from time 0
     #(RESET_NS);
-    $display("case %s, words %0d cycles apart, clk period %0.3f ns", case_name, SPACING, clk_period);
+    if (alternate)
+      $display("case %s, words 19 and 20 cycles apart alternately, clk period %0.3f ns", case_name, clk_period);
+    else
+      $display("case %s, words %0d cycles apart, clk period %0.3f ns", case_name, SPACING, clk_period);
 
     // Time for every line, the output of the last slot and the status reads
     limit_ns = real'(input_count * SPACING + OUTPUT_DELAY + 20 * expect_count + 20000) * clk_period + 40000.0;

@@ -427,9 +427,23 @@ Bench                  Checks
                        held between handovers, slots cut by the next chip 0 in a pilot
                        and in the round that ends data symbol 5 (decided 1, while the
                        next slot 0 holds pilot bit 0 there), a slot ended by an abort
-                       word, orphan words, full-scale input, and a last slot that no
-                       input follows
+                       word, orphan words, full-scale input, two slots at 24 cycles
+                       a chip whose last symbol turns on its first chip, and a last
+                       slot that no input follows
 =====================  ==============================================================
+
+At 24 cycles a chip every round that despreads a chip is followed by a round
+without one, so these two slots check that z(s) of section 3.3 keeps the
+products of chip 256 s across that round. They are format 2 at S = 1,536
+with offset 0, where symbol 5 follows the pilots at once, and format 0 at
+S = 2,560 with offset 3. In each, antenna 1 repeats antenna 0 and is
+negated from the chip after the one that tap 0 of chip 256 s reads, so the
+other products of the last symbol cancel between the antennas as far as h
+is equal at both. ``make_vectors.py`` sets the sign of that chip and draws
+the slot again until the model decides bit 1 with the whole sum and would
+decide bit 0 without chip 256 s. An estimator that restarts the metric in
+the round after chip 256 s decides bit 0 there in both slots, with every
+seed from 1 to 4.
 
 With seeds 1 to 4 both benches pass. The FIFO reaches 8 words on the jump to
 slot 14 at S = 2,560, and a 7-word FIFO overflows there. The estimator bench

@@ -91,3 +91,19 @@ def estimate(x, cfg):
         bits[symbol] = 0 if z >= 0 else 1
 
     return h_re.tolist(), h_im.tolist(), bits
+
+
+def symbol_metrics(x, cfg):
+    """z(s) of every decided symbol, with the part that its first chip adds.
+
+    {s: (z, first)}, where first sums the twelve products of chip 256 s.
+    """
+    h_re, h_im, _ = estimate(x, cfg)
+    product_re, product_im = despread(x, cfg)
+    per_chip = np.sum(np.asarray(h_re)[:, :, None] * product_re + np.asarray(h_im)[:, :, None] * product_im,
+                      axis=(0, 1))
+    metrics = {}
+    for symbol in range(pilot_symbols(cfg["format"], cfg["S"]), cfg["S"] // SYMBOL):
+        chips = per_chip[SYMBOL * symbol:SYMBOL * (symbol + 1)]
+        metrics[symbol] = (int(np.sum(chips)), int(chips[0]))
+    return metrics

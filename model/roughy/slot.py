@@ -9,9 +9,13 @@ from .residual import residual_arrays
 from .solver import solve
 
 
-def process_slot(x, cfg):
-    """Equalized chips of one slot, with every intermediate result."""
-    h_re, h_im, bits = estimate(x, cfg)
+def process_slot(x, cfg, bits=None):
+    """Equalized chips of one slot, with every intermediate result.
+
+    bits, when given, replace the DPCCH bits of the estimate.
+    """
+    h_re, h_im, decided = estimate(x, cfg)
+    bits = decided if bits is None else bits
     e_re, e_im = residual_arrays(x, (h_re, h_im), bits, cfg)
     corr = correlations(e_re, e_im, cfg["S"])
     solution = solve(corr, (h_re, h_im), cfg)

@@ -8,13 +8,12 @@ module estimator_bench;
   localparam int MAX_SLOTS   = 64;
   localparam int MAX_CHIPS   = 262144;
   localparam int FIFO_DEPTH  = 8;
-  localparam int CHIP_CYCLES = 19;
 
   // ----------------------------------------------------------------------------
   // Vectors
   // ----------------------------------------------------------------------------
 
-  logic [75:0] slot_line   [MAX_SLOTS];
+  logic [83:0] slot_line   [MAX_SLOTS];
   logic [31:0] chip_line   [MAX_CHIPS];
   logic [31:0] expect_line [MAX_SLOTS * 13];
   logic [31:0] count_line  [5];
@@ -57,20 +56,22 @@ module estimator_bench;
   logic [1:0][5:0][15:0] h_im;
   logic [9:0]            dpcch_bits;
 
+  // The FIFO never replaces the word at its head
   channel_estimator u_estimator (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .chip_valid (chip_valid),
-    .chip_ready (chip_ready),
-    .chip_data  (head[31:0]),
-    .chip_first (head[34]),
-    .chip_last  (head[33]),
-    .chip_abort (head[32]),
-    .desc_in    (desc),
-    .done       (done),
-    .h_re       (h_re),
-    .h_im       (h_im),
-    .dpcch_bits (dpcch_bits)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .chip_valid    (chip_valid),
+    .chip_ready    (chip_ready),
+    .chip_data     (head[31:0]),
+    .chip_first    (head[34]),
+    .chip_last     (head[33]),
+    .chip_abort    (head[32]),
+    .chip_replaced (1'b0),
+    .desc_in       (desc),
+    .done          (done),
+    .h_re          (h_re),
+    .h_im          (h_im),
+    .dpcch_bits    (dpcch_bits)
   );
 
   // ----------------------------------------------------------------------------
@@ -137,6 +138,7 @@ module estimator_bench;
       int units;
       int ending;
       int count;
+      int cycles;
       next              = '0;
       next.code_number  = slot_line[index][75:52];
       next.slot_number  = slot_line[index][51:48];
@@ -146,6 +148,7 @@ module estimator_bench;
       units             = int'(slot_line[index][39:36]);
       ending            = int'(slot_line[index][35:32]);
       count             = int'(slot_line[index][15:0]);
+      cycles            = int'(slot_line[index][83:76]);
       repeat (int'(slot_line[index][31:16])) @(negedge clk);
 
       if (ending == 0 || ending == 3) begin
@@ -168,7 +171,7 @@ module estimator_bench;
           push_word = word;
           @(negedge clk);
           push = 1'b0;
-          repeat (CHIP_CYCLES - 2) @(negedge clk);
+          repeat (cycles - 2) @(negedge clk);
         end else if (ending == 4 && chip == count - 1) begin
           // Held 9 cycles at the head, so that chip 0 of the next slot, 19
           // cycles behind, is at the head when the round that ends the cut
@@ -182,17 +185,17 @@ module estimator_bench;
           cut_sent  = 1'b1;
           @(negedge clk);
           push = 1'b0;
-          repeat (CHIP_CYCLES - 2) @(negedge clk);
+          repeat (cycles - 2) @(negedge clk);
         end else begin
-          send(word, CHIP_CYCLES);
+          send(word, cycles);
         end
       end
       chip_base += count;
 
       if (ending == 2) begin
-        send({3'b001, 32'h0}, CHIP_CYCLES);
+        send({3'b001, 32'h0}, cycles);
       end else if (ending == 3) begin
-        repeat (3) send({3'b000, 32'h12345678}, CHIP_CYCLES);
+        repeat (3) send({3'b000, 32'h12345678}, cycles);
       end
     end
 

@@ -13,7 +13,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 
 from roughy.code import long_code  # noqa: E402
-from roughy.estimator import dpcch_chips, estimate  # noqa: E402
+from roughy.estimator import dpcch_chips, estimate, symbol_metrics  # noqa: E402
 from roughy.pilots import pilot_bits, pilot_symbols  # noqa: E402
 
 C2_ADVANCE = 16777232
@@ -162,29 +162,33 @@ def code_vectors(direct, directory):
 # ----------------------------------------------------------------------------
 
 # code number, slot number, format, offset, length units, signal, ending,
-# idle cycles before the strobe. Signal "channel" is a DPCCH through random
-# taps with noise, "full" is full-scale noise. Ending "whole" is a complete
-# slot, "first" is cut by the next strobe after 300 chips, "abort" by an abort
-# word after 200 chips, "orphan" is whole and followed by three orphan words.
-# "symbol" is cut by the next strobe in the round that ends data symbol 5, so
-# that its decision is still in flight when the next slot starts. That slot is
-# slot 0, whose code is ready 2 cycles after the cut, and it must hold bit 0
-# for symbol 5 while the cut slot sends and decides bit 1.
+# idle cycles before the strobe, cycles from one chip to the next. Signal
+# "channel" is a DPCCH through random taps with noise, "full" is full-scale
+# noise, and "marginal" a channel slot whose last symbol turns on its first
+# chip (marginal_slot). Ending "whole" is a complete slot, "first" is cut by
+# the next strobe after 300 chips, "abort" by an abort word after 200 chips,
+# "orphan" is whole and followed by three orphan words. "symbol" is cut by
+# the next strobe in the round that ends data symbol 5, so that its decision
+# is still in flight when the next slot starts. That slot is slot 0, whose
+# code is ready 2 cycles after the cut, and it must hold bit 0 for symbol 5
+# while the cut slot sends and decides bit 1.
 SLOTS = [
-    (0x000001, 0,  0, 5, 10, "channel", "whole",  40),
-    (0x000001, 1,  1, 0, 10, "channel", "whole",  0),
-    (0xA5C3F1, 14, 2, 3, 10, "channel", "whole",  0),
-    (0xA5C3F1, 13, 3, 2, 2,  "channel", "whole",  0),
-    (0x123456, 14, 4, 1, 10, "full",    "whole",  0),
-    (0x123456, 5,  0, 4, 5,  "channel", "first",  0),
-    (0x123456, 6,  0, 5, 6,  "channel", "whole",  0),
-    (0xFFFFFF, 9,  1, 0, 8,  "channel", "abort",  0),
-    (0xFFFFFF, 10, 3, 5, 7,  "full",    "orphan", 300),
-    (0x5A5A5A, 2,  2, 1, 9,  "channel", "whole",  0),
-    (0x5A5A5A, 3,  4, 0, 3,  "channel", "whole",  2000),
-    (0x000000, 14, 0, 5, 10, "channel", "whole",  0),
-    (0x00ABCD, 7,  2, 5, 10, "channel", "symbol", 0),
-    (0x00ABCD, 0,  0, 5, 10, "channel", "whole",  0),
+    (0x000001, 0,  0, 5, 10, "channel",  "whole",  40,   19),
+    (0x000001, 1,  1, 0, 10, "channel",  "whole",  0,    19),
+    (0xA5C3F1, 14, 2, 3, 10, "channel",  "whole",  0,    19),
+    (0xA5C3F1, 13, 3, 2, 2,  "channel",  "whole",  0,    19),
+    (0x123456, 14, 4, 1, 10, "full",     "whole",  0,    19),
+    (0x123456, 5,  0, 4, 5,  "channel",  "first",  0,    19),
+    (0x123456, 6,  0, 5, 6,  "channel",  "whole",  0,    19),
+    (0xFFFFFF, 9,  1, 0, 8,  "channel",  "abort",  0,    19),
+    (0xFFFFFF, 10, 3, 5, 7,  "full",     "orphan", 300,  19),
+    (0x5A5A5A, 2,  2, 1, 9,  "channel",  "whole",  0,    19),
+    (0x5A5A5A, 3,  4, 0, 3,  "channel",  "whole",  2000, 19),
+    (0x000000, 14, 0, 5, 10, "channel",  "whole",  0,    19),
+    (0x00ABCD, 7,  2, 5, 10, "channel",  "symbol", 0,    19),
+    (0x00ABCD, 0,  0, 5, 10, "channel",  "whole",  0,    19),
+    (0xD90D9E, 0,  2, 0, 6,  "marginal", "whole",  0,    24),
+    (0x2468AC, 11, 0, 3, 10, "marginal", "whole",  0,    24),
 ]
 
 ENDINGS = {"whole": 0, "first": 1, "abort": 2, "orphan": 3, "symbol": 4}
@@ -227,6 +231,31 @@ def channel_slot(generator, cfg, ones=()):
     return values, bits
 
 
+def marginal_slot(generator, cfg, attempts=50):
+    """Channel slot in which leaving out the first chip of the last symbol
+    turns that symbol's bit from 1 to 0.
+
+    Antenna 1 repeats antenna 0 and is negated from the chip after the one
+    that tap 0 of the symbol's first chip reads. The other chips of the
+    symbol then cancel between the antennas, as far as h is equal at both,
+    and that first chip is negated at both antennas where its products are
+    positive. The model judges the result, and a slot that is not turned is
+    drawn again.
+    """
+    symbol = cfg["S"] // SYMBOL - 1
+    first = SYMBOL * symbol - cfg["offset"]
+    for _ in range(attempts):
+        chips, _ = channel_slot(generator, cfg)
+        chips = [(i, q, i, q) for i, q in (np.clip(chip[:2], -127, 127).tolist() for chip in chips)]
+        chips[first + 1:] = [(i, q, -i, -q) for i, q, _, _ in chips[first + 1:]]
+        if symbol_metrics(chips, cfg)[symbol][1] > 0:
+            chips[first] = tuple(-value for value in chips[first])
+        z, head = symbol_metrics(chips, cfg)[symbol]
+        if z < 0 <= z - head:
+            return chips, None
+    raise SystemExit(f"no marginal slot in {attempts} attempts for {cfg}")
+
+
 def full_scale_slot(generator, cfg):
     return [tuple(generator.choice((-128, 127, generator.randrange(-128, 128))) for _ in range(4))
             for _ in range(cfg["S"])], None
@@ -245,7 +274,7 @@ def check_cut_symbol(chips, cfg, following):
     if estimate(chips, cfg)[2][CUT_SYMBOL] != 1:
         raise SystemExit("the cut slot does not decide bit 1 for the cut symbol")
 
-    _, slot_number, format, _, units, _, _, _ = following
+    _, slot_number, format, _, units, _, _, _, _ = following
     if slot_number != 0:
         raise SystemExit("the slot after the cut must be slot 0, which needs no jump")
     pilots = pilot_symbols(format, SYMBOL * units)
@@ -266,11 +295,13 @@ def estimator_vectors(generator, directory):
     decided = 0
     wrong = 0
 
-    for index, (code_number, slot_number, format, offset, units, signal, ending, idle) in enumerate(SLOTS):
+    for index, (code_number, slot_number, format, offset, units, signal, ending, idle, cycles) in enumerate(SLOTS):
         cfg = dict(code_number=code_number, slot_number=slot_number, format=format,
                    offset=offset, S=SYMBOL * units, loading=0)
         if signal == "channel":
             chips, sent = channel_slot(generator, cfg, (CUT_SYMBOL,) if ending == "symbol" else ())
+        elif signal == "marginal":
+            chips, sent = marginal_slot(generator, cfg)
         else:
             chips, sent = full_scale_slot(generator, cfg)
 
@@ -278,7 +309,7 @@ def estimator_vectors(generator, directory):
             check_cut_symbol(chips, cfg, SLOTS[index + 1])
 
         count = chips_sent(ending, cfg)
-        slot_lines.append(f"{code_number:06x}{slot_number:01x}{format:01x}{offset:01x}{units:01x}"
+        slot_lines.append(f"{cycles:02x}{code_number:06x}{slot_number:01x}{format:01x}{offset:01x}{units:01x}"
                           f"{ENDINGS[ending]:01x}{idle:04x}{count:04x}")
         chip_lines += [f"{word(chip):08x}" for chip in chips[:count]]
 
