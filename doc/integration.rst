@@ -485,7 +485,7 @@ clocks, ``u_buffer.u_ram[4].p0_rdata[16]``), and a duty cycle of 45% takes
 --------------------
 
 The insertion delay is measured as in section 6.1. The figures of the
-release 1.6 views run, in a clean clone of commit 821b83f (``make views``,
+release 1.7 views run, in a clean clone of commit 2ceeedc (``make views``,
 ``build/flow/views_d/run/insertion_*.rpt``), are given in the next table.
 The late column carries the 5% derate.
 
@@ -494,23 +494,23 @@ Clock        Corner  Pin         Latest  Late    Mean      Earliest  Port offset
                      transition  (ns)    (ns)    (ns)      (ns)      (ns)
                      (ns)
 ===========  ======  ==========  ======  ======  ========  ========  ===========
-``clk``      ss      0.345       3.087   3.241   2.979     2.854     0.065
-``clk``      tt      0.212       1.780   1.869   1.691     1.600     0.082
-``clk``      ff      0.158       1.246   1.308   1.157     1.086     0.083
-``reg_clk``  ss      0.188       1.197   1.257   1.189     1.159     0.029
-``reg_clk``  tt      0.116       0.687   0.722   0.682     0.661     0.020
-``reg_clk``  ff      0.087       0.475   0.498   0.469     0.449     0.021
+``clk``      ss      0.337       3.116   3.272   2.973     2.839     0.086
+``clk``      tt      0.208       1.802   1.892   1.698     1.593     0.090
+``clk``      ff      0.156       1.255   1.318   1.166     1.080     0.079
+``reg_clk``  ss      0.275       1.282   1.347   1.273     1.253     0.020
+``reg_clk``  tt      0.167       0.747   0.784   0.739     0.723     0.016
+``reg_clk``  ff      0.123       0.516   0.542   0.509     0.491     0.018
 ===========  ======  ==========  ======  ======  ========  ========  ===========
 
-Release 1.6 balanced the ``clk`` tree by measured arrival, so its sinks
-spread over 0.233 ns at ss, against 0.826 ns in release 1.5, and its mean
-arrival rose from 2.769 to 2.979 ns at ss (1.088 to 1.157 ns at ff). A top
-that took release 1.5's figures as this block's latency must take these.
-The latest ``clk`` sink at ss (``u_estimator.u_code_live.x_state[16]``)
-arrives 3.087 ns after the pin, within the specification's 3.5 ns. The SRAM
-clock pins arrive between 2.745 and 2.904 ns at ss. From the input of the
-constraints' driver, the ``clk`` figures at ss are 3.334 ns latest and
-3.226 ns mean, which a top takes as the block's source latency.
+The ``clk`` tree is balanced by measured arrival, so its sinks spread over
+0.277 ns at ss, against 0.826 ns in release 1.5, and its mean arrival rose
+from 2.769 to 2.973 ns at ss (1.088 to 1.166 ns at ff). A top that took
+release 1.5's figures as this block's latency must take these. The latest
+``clk`` sink at ss (``u_bank.g_lane[0].entry_re[128]``) arrives 3.116 ns
+after the pin, within the specification's 3.5 ns. The SRAM clock pins
+arrive between 2.944 and 3.074 ns at ss. From the input of the
+constraints' driver, the ``clk`` figures at ss are 3.358 ns latest and
+3.216 ns mean, which a top takes as the block's source latency.
 
 11.3 Views
 ----------
@@ -519,8 +519,8 @@ constraints' driver, the ``clk`` figures at ss are 3.334 ns latest and
 the files, corners and read-back checks of section 2: GDS, LEF abstract,
 Liberty models at ss, tt and ff for 92.16 MHz, netlists, SPEF and the SDC
 of each mode. Each model is written in a session of its own corner, from
-constraints without the port driver. In the release 1.6 views run every
+constraints without the port driver. In the release 1.7 views run every
 read-back check passed, and at every corner each model's clock tree paths
-agree with the measured arrivals within 0.001 ns: the longest with the
+agree with the measured arrivals within 0.002 ns: the longest with the
 latest clock pin and the shortest with the earliest clock pin, an SRAM's
 or a register's.

@@ -985,27 +985,27 @@ the clock path that two branches do not share.
 The balanced branches take away the skew that the multiply-accumulate
 paths between the lane gates had in their favour, 0.14 ns at ss, so setup
 at the tree stage is repaired to a margin of 0.65 ns. The plan's
-expectations and release 1.6's figures are given in the next table. The
+expectations and the figures of release 1.7 are given in the next table. The
 hold repair exceeded the expectation because a balance at ss leaves pairs
 of branches up to 0.07 ns apart at ff in either direction, which took from
 some paths the skew that had favoured their hold (run record *92.16 MHz
 grade*, section 9).
 
-==============================  ==========================================  =====================
-Figure                          Expected                                    Release 1.6
-==============================  ==========================================  =====================
-Latest arrival at ss            about 3.1 ns, the latest branch's mean and  3.087 ns
+==============================  ==========================================  ===========================
+Figure                          Expected                                    Release 1.7
+==============================  ==========================================  ===========================
+Latest arrival at ss            about 3.1 ns, the latest branch's mean and  3.116 ns
                                 0.05 ns within it
-Mean arrival at ss              about 3.0 ns, against 2.77 ns in            2.979 ns
+Mean arrival at ss              about 3.0 ns, against 2.77 ns in            2.973 ns
                                 release 1.5
-Spread of arrivals at ss        0.3 ns (0.1 ns within a branch, 0.1 ns of   0.233 ns
+Spread of arrivals at ss        0.3 ns (0.1 ns within a branch, 0.1 ns of   0.277 ns
                                 balance and estimate, SRAM pins)
-Port register skew              under 0.3 ns                                0.088 ns
-Hold repair in func             about 340 cells or more, since the scan     785 cells
+Port register skew              under 0.3 ns                                0.086 ns
+Hold repair in func             about 340 cells or more, since the scan     855 cells
                                 data pins' hops keep their derate
-func setup at ss                0.6 ns                                      +0.814 ns
-Clock power                     0.1 to 0.25 mW more, for 30 to 40 buffers   +0.12 mW, 41 buffers
-==============================  ==========================================  =====================
+func setup at ss                0.6 ns                                      +0.607 ns
+Clock power                     0.1 to 0.25 mW more, for 30 to 40 buffers   0.10 mW less, 23 buffers
+==============================  ==========================================  ===========================
 
 Spares, decap and expected figures
 ----------------------------------
@@ -1018,17 +1018,17 @@ cycle at 92.16 MHz, against 143 pF, so the total was kept. The crossing
 gets twelve spare clusters (section 12), and the final layout holds 38
 spare flip-flops and 38 multiplexers within 250 um of the status snapshot.
 The figures that the plan expects and those of revision D's release run
-(run record *Release 1.6*) are given in the next table.
+(run record *Release 1.7*) are given in the next table.
 
 ==========================================  ======================  ==========================
 Figure                                      Expected                Measured
 ==========================================  ======================  ==========================
-Cells by synthesis, with scan registers     about 55,000            54,980 (12,480 registers)
-func setup slack at ss                      0.3 ns or more          +0.814 ns
-Hold slack, every mode and corner           0 or more               +0.088 ns (ff)
-clk insertion from the pin at ss            about 3.45 ns           3.087 ns
-Port skew of clk at ss                      at most 0.5 ns          0.088 ns
-Block's own workload power                  about 42 mW             41.36 mW
+Cells by synthesis, with scan registers     about 55,000            55,217 (12,522 registers)
+func setup slack at ss                      0.3 ns or more          +0.607 ns
+Hold slack, every mode and corner           0 or more               +0.113 ns (ff)
+clk insertion from the pin at ss            about 3.45 ns           3.116 ns
+Port skew of clk at ss                      at most 0.5 ns          0.086 ns
+Block's own workload power                  about 42 mW             41.72 mW
 Output delay                                8,736 cycles            8,736 cycles (bench)
 Cycles per equalized chip                   19.5 within a slot      19.5 (bench), 24 on average at 24 cycles a chip
 ==========================================  ======================  ==========================

@@ -66,6 +66,7 @@ those of rows 16 and 17.
 44  Clock delay cells ahead of each gate   final       not read   not read  not read          not read   n/r    not read
 45  Clock buffers ahead of each gate       final       0.625      0.000     0.345 / 0.104     not read   0      not read
 46  Clock buffers ahead of each driver     final       not read   not read  not read          not read   n/r    not read
+47  Release 1.7 D, RTL mended              final       0.607      0.000     0.459 / 0.113     not read   0      not read
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -109,3 +110,5 @@ revision D at release 1.5 (run record *Release 1.5*). Rows 44 to 46 balance
 that tree by measured arrival (run record *92.16 MHz grade*, section 9),
 and the layout of row 45 is revision D at release 1.6 (run record *Release
 1.6*); the timing of rows 44 and 46 was not kept, and the DRC of rows 44 and 46 not read (n/r).
+Row 47 is revision D of release 1.7, built from the mended RTL on the flow
+of row 45, with sign-off's slacks (run record *Release 1.7*).

@@ -17,20 +17,20 @@ roughy_irc,timed_endpoints,75939
 roughy_irc,wire_length_um,3.72566e+06
 roughy_irc_92mhz,bench_cycles_per_chip,19.4999
 roughy_irc_92mhz,bench_latency_cycles,8736
-roughy_irc_92mhz,block_power_mw,41.3564
-roughy_irc_92mhz,cell_area_um2,800978
+roughy_irc_92mhz,block_power_mw,41.7219
+roughy_irc_92mhz,cell_area_um2,807756
 roughy_irc_92mhz,core_area_um2,6.02984e+06
 roughy_irc_92mhz,die_area_um2,6.14003e+06
 roughy_irc_92mhz,excepted_endpoints,926
 roughy_irc_92mhz,exceptions,22
-roughy_irc_92mhz,hold_slack_ns,0.08776
+roughy_irc_92mhz,hold_slack_ns,0.113276
 roughy_irc_92mhz,max_delays_ns,10.85
 roughy_irc_92mhz,period_ns,10.85
-roughy_irc_92mhz,power_mw,105.356
-roughy_irc_92mhz,setup_slack_ns,0.813596
-roughy_irc_92mhz,synth_cells,54980
-roughy_irc_92mhz,timed_endpoints,85309
-roughy_irc_92mhz,wire_length_um,3.85565e+06
+roughy_irc_92mhz,power_mw,105.722
+roughy_irc_92mhz,setup_slack_ns,0.606683
+roughy_irc_92mhz,synth_cells,55217
+roughy_irc_92mhz,timed_endpoints,85679
+roughy_irc_92mhz,wire_length_um,3.97997e+06
 roughy_irc_revb,bench_cycles_per_chip,19.4999
 roughy_irc_revb,bench_latency_cycles,8736
 roughy_irc_revb,block_power_mw,34.217

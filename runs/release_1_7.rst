@@ -1,0 +1,195 @@
+..
+   ----------------------------------------------------------------------------
+   release_1_7.rst : RTL mended in revisions A to D
+   ----------------------------------------------------------------------------
+
+Release 1.7
+===========
+
+Release 1.7 mends three faults of the RTL and lays out again every revision
+that carries one. Revision D is built on every layer from the mended RTL,
+with the outline, pins, budgets, spare plan, decap, scan structure and
+clock tree scripts of release 1.6. Revisions A and B are built again from
+the commit of release 1.3 with a patch of their RTL, and revision C from
+the commit of release 1.4 on that revision B.
+
+1. Faults and causes
+--------------------
+
+The faults are listed in the next table with their cause and the
+revisions that carry them.
+
+======================================  ==============================================  ==========
+Fault                                   Cause                                           Revisions
+======================================  ==============================================  ==========
+A decided DPCCH symbol loses the        ``symbol_first`` is set in phase 0 of a round   D
+products of its first chip when the     without a chip, which reloads revision D's
+next round holds no chip (every slot    carry-save metric with zero products. A to C
+at 24 cycles a chip, some at 19 and     add to their metric only in a combining round,
+20)                                     so the same line does no harm there
+A strobe a few chips after the          Each strobe at a wrong count costs the          A to D
+previous one overflows the 8-word       estimator a code jump for the dropped slot's
+chip FIFO, and no later slot of that    chip 0 and one for its own, 142 cycles each
+length leaves the block                 at most, and the FIFO has no guard
+A register reset at the apply's copy    ``apply`` is cleared asynchronously while it    A to D
+edge can send the core a mix of the     is the load enable of 54 transfer flops
+written and the previous set
+======================================  ==============================================  ==========
+
+The fixes are in the commit messages of f6815a6 (revision D) and 39287de
+(revisions A to C). A strobe that drops the tracked slot now writes its
+chip 0 over that slot's words in the FIFO, and the estimator input
+``chip_replaced`` voids the code load of a chip 0 replaced at the head, so
+a stall holds one jump at most and the FIFO of 9 words is enough (unit
+document *Channel estimator and scrambling code*, section 5.4). The
+transfer set is loaded at the edge that raises ``apply``, so a reset at
+the request's edge meets a single flop (interface specification, section
+10). A design review of the change found that an earlier form, with the
+shadow set cleared at a clock edge, still let the reset meet the load
+enable of the transfer set, and that no bench replaced a chip 0 (design
+review, chip FIFO and apply copy).
+
+2. Tests
+--------
+
+Each new test failed on the RTL as released and passes on the mended RTL.
+On revision D's RTL of commit 0bc5088 the rate bench gave::
+
+   rate24_marginal: RATE BENCH FAIL 4596 errors, exit status 0, 2 s
+   ERROR 497483 ns: rate24_marginal output 0: 1dbfcc (slot 1, i -145, q -52), expected 1e2fd4 (slot 1, i -117, q -44)
+   rate_alternate_cut: RATE BENCH FAIL 2565 errors, exit status 0, 1 s
+   ERROR 639521 ns: output 0 (chip 0) due at edge 58943 did not come
+   ERROR 1737769 ns: case rate_alternate_cut: 2560 of 5120 outputs came
+   ERROR 1740701 ns: case rate_alternate_cut: status read 0x0d gave 0x0001, expected 0x0002
+   rate_alternate_strobes: RATE BENCH FAIL 1541 errors, exit status 0, 2 s
+   ERROR 1307089 ns: case rate_alternate_strobes: 1536 of 3072 outputs came
+
+and the estimator's unit bench, on its two new slots at 24 cycles a chip::
+
+   ERROR handover 11 bits 0000001111, expected 0000101111
+   ERROR handover 12 bits 0011111011, expected 1011111011
+
+The model, with chip 1,280 left out of each decision, gives the same 4,596
+wrong outputs of ``rate24_marginal``. With ``chip_replaced`` held at 0 in
+the mended RTL both ``rate_alternate_*`` cases fail from their first
+output, because the next whole slot starts on the dropped slot's code.
+``make rate-bench-revisions`` plays the same cases on the RTL of revisions
+A to C. On their RTL as released (``BASE_PATCH=`` and ``REVC_PATCH=``) both
+``rate_alternate_*`` cases fail with 2,565 and 1,541 errors, and
+``rate24_marginal`` passes, which confirms that A to C decide their
+symbols whole. The register reset at the copy edge has no simulation test,
+because RTL simulation has no capture window. The outcome rests on the
+structure.
+
+3. Revision D
+-------------
+
+Synthesis gave 55,217 cells (54,980 in release 1.6), 12,522 of them
+registers. The tree was balanced with 23 delay cells (41 in release 1.6),
+to branch means of 3.055 to 3.216 ns at the tree stage, and the routed
+layout's hold repair added or resized 855 cells in func and 94 in capture
+(785 and 117 in release 1.6).
+
+In a clean clone of commit 2ceeedc, ``make signoff SIGNOFF_FLAGS=--record``
+ran from 01:37 to 02:51 with eight layout threads. It built revision D from
+synthesis to the final GDS and ran the project's checks. Every one passed
+but the proof of mutant 92, which neither the team's equivalence tool nor
+the open model checker decides, as in releases 1.5 and 1.6::
+
+   check_floorplan: all targets met
+   pins-check: pass, the pins of revision B
+   clock gate check: PASS: 12 runs, 16 ports ..., 9 logic gates ...
+   pass clk insertion 3.116 ns from the pin within the limit, above the target of 3.000 ns
+   equivalence: eqcheck exit 0 after 21 s
+   equivalence_revisions: eqcheck exit 0 after 4 s
+   pass samp_ports: set_input_delay -max 7.3 ns, budget 7.3 ns
+   pass eq_ports: set_output_delay -max 6.7 ns, budget 6.7 ns
+   scan shift check: PASS, 8 chains, 12522 registers, 7 s
+   xcheck: PASS: build/flow/dft/roughy_irc_final.v, 0 s
+   power_sources: pass signoff/roughy_irc_92mhz.toml: sources.VDD are the 72 strap ends
+   PASS every register within 250 um of a spare of each kind
+   invariants pass
+   mutant_92        solver           FAIL (ABC, no answer)  1218 s
+
+The equivalence tool's names stand in ``tools/``. The hold table of that
+run reads as follows (setup and hold in ns, sign-off's extraction)::
+
+   stage  mode     corner    setup     hold  worst hold endpoint
+   final  func     ss        0.607    0.459  u_registers.wdata[2]$_DFF_P_/D
+   final  func     ff        2.318    0.113  u_registers.wdata[2]$_DFF_P_/D
+   final  shift    ff       10.283    0.113  u_registers.wdata[2]$_DFF_P_/D
+   final  capture  ff       10.283    0.113  u_registers.wdata[2]$_DFF_P_/D
+
+The sign-off command gave SIGNOFF OPEN, with every check passed but the
+mutant check, which is on the pending list as a fault of the command. Its
+survivors are those of release 1.6::
+
+   PASS  bench        16 of 16 items passed, 86 s
+   PASS  slack        66 of 66 items passed, 502 s
+   PASS  power        4 of 4 items passed, 598 s
+   PASS  clocks       24 of 24 items passed, 712 s
+   OPEN  mutants      1 of 2 items passed, 733 s
+   PASS  rtl          7 of 7 items passed, 1028 s
+           note: not a full proof: 1412 of 38175 compare points rest on 20000 random cycles (fifo_count[0], fifo_count[1], fifo_count[2] and 1409 more)
+   PASS  lvs          11 of 11 items passed, 1343 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... power_mw=105.72 period_ns=10.85 setup_slack_ns=0.60668 hold_slack_ns=0.11328 ... block_power_mw=41.722
+   SIGNOFF OPEN roughy_irc_92mhz (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The worst func setup path at ss runs from ``scan_in[4]``, which carries the
+revision B input budget in func, to the scan data pin of the first register
+of chain 4. The sign-off command's own RTL comparison proved all but 1,412
+compare points, those of the FIFO's count and pointers, which it left to
+random simulation. The project's equivalence proof of the placed netlist
+against the RTL covers them in full. The figures went to runs/signoff.csv.
+
+``make views`` wrote revision D's views in the same clone (GDS, LEF,
+Liberty at ss, tt and ff for 92.16 MHz, netlists, SPEF and the SDC of each
+mode), and every read-back check passed::
+
+   views: every check passed in build/flow/views_d
+
+Their insertion by corner is given in the integration notes, section 11.2.
+
+4. Before and after
+-------------------
+
+Revision D of release 1.7 against release 1.6 is given in the next table,
+each from its release run.
+
+================================  ====================  ====================
+Figure                            Release 1.6           Release 1.7
+================================  ====================  ====================
+Cells by synthesis                54,980                55,217
+Cells placed                      70,394                70,914
+Latest ``clk`` arrival, ss        3.087 ns              3.116 ns
+Mean arrival, ss                  2.979 ns              2.973 ns
+Spread, ss                        0.233 ns              0.277 ns
+SRAM clock pins, ss               2.745 to 2.904 ns     2.944 to 3.074 ns
+Port register offset, ss          0.065 ns              0.086 ns
+Clock delay cells                 41                    23
+Hold repair in func, cells        785                   855
+Hold repair in capture, cells     117                   94
+func setup slack at ss            +0.814 ns             +0.607 ns
+Hold slack, every mode, ff        +0.088 ns             +0.113 ns
+Workload ``power_mw``             105.36 mW             105.72 mW
+Block's own power                 41.36 mW              41.72 mW
+Static IR drop                    0.32%                 0.32%
+DRC, LVS, antennas                0, pass, 0            0, pass, 0
+================================  ====================  ====================
+
+The workload power by class, from ``make power-breakdown`` on the release
+run, is 12.869 mW in the clock tree, 1.873 mW at the macro clock pins,
+19.980 mW in registers and 7.000 mW in other logic and leakage (mW at tt).
+Against release 1.6 the registers and logic take 0.59 mW more, of which the
+FIFO's ninth word and its pointers are a small part, and the clock tree
+0.23 mW less.
+
+5. Open
+-------
+
+The mutant check stays open as a fault of the command, with the survivors
+of release 1.6, and the proof of mutant 92 stays a listed miss. The hold
+repair target, 337 cells at most, stays open at 855 cells, with its cause
+in ``signoff/pending``. ``make release`` was not run on revision D in this
+release, so its release bars were not compared with the record.

@@ -37,39 +37,48 @@ SATURATIONS on the core clock through the status snapshot.
 | 1.4 | 60f4fe9 (patch of 4ed87ad) | Revision C: SATURATIONS at 0x0E as a metal-only fix of B | **yes, C** |
 | 1.5 | 81e70f4 | Revision D at 92.16 MHz: re-pipelined RTL, SATURATIONS on the core clock, residual window's clock gate, trunk of runs, on revision B's outline and pins | no: the mutant bar (below) |
 | 1.6 | 821b83f | Revision D's clock tree balanced by measured arrival: spread 0.826 to 0.233 ns at ss | no: the mutant bar and the hold repair target (below) |
+| 1.7 | 2ceeedc (D), 39287de (A to C) | RTL mended: a strobe at a wrong count no longer overflows the chip FIFO (A to D), the apply copy is kept away from the register reset (A to D), and D decides each DPCCH symbol from all its chips | D: no, the mutant bar and the hold repair target; A to C: sign-off runs under way (below) |
 
-Revisions A and B stay signed off at release 1.3 and revision C at release
-1.4. Each is rebuilt from its commit: A and B by `make base` and `make
-base-views` (which extract commit b8a23d9 under `build/base` and build
-there, and check B's final DEF against the release run's), C by `make
-revc` and `make revc-views` (which clone commit 60f4fe9 under
-`build/revc/clone` and build there), or by checking the commit out in a
-clean clone and running `make signoff SIGNOFF_FLAGS=--record`, `make
-release` and `make views`.
+Release 1.7 mends three faults of the RTL (run record *Release 1.7*). In
+every revision a strobe a few chips after the previous one could overflow
+the chip FIFO ahead of the estimator, so that no later slot was output,
+and a register reset at the edge that copies an apply could send the core
+a mix of two configurations. Revision D also decided a DPCCH symbol without
+its first chip whenever the next round held no chip. Revisions A to C add
+to their symbol metric only in a combining round, so that fault is not in
+them. The releases 1.3 (A and B) and 1.4 (C) carry the first two faults and
+stay the last signed-off releases of A to C until their release 1.7 runs
+sign off.
 
-Revision D is not signed off. Release 1.6 rebuilt it on a clock tree
-balanced by measured arrival, with the RTL, netlist, outline, pins, budgets,
-spares, decap and scan chains of release 1.5. In a clean clone of commit
-821b83f, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN, with
-every check of the sign-off command passed but the mutant check, and every
-project check passed but the proof of mutant 92, a listed miss (run record
-*Release 1.6*). `make release` gave
-SIGNOFF FAIL on the mutant check alone, since a pending row does not count
-at a release, and `make views` wrote revision D's views at 92.16 MHz. The
-sign-off command is the project's sign-off, so releases 1.3 and 1.4 stay
-the signed-off releases.
+Revisions A to C are rebuilt from their release commits with a patch of
+their RTL: A and B by `make base` and `make base-views` (which extract
+commit b8a23d9 under `build/base`, apply `eco/revisions_ab.patch`, build
+there and check B's final DEF against the release run's), C by `make revc`
+and `make revc-views` (which clone commit 60f4fe9 under `build/revc/clone`,
+apply `eco/revision_c.patch`, which also holds C's metal patch for the
+mended B, and build there). `BASE_PATCH=` and `REVC_PATCH=` rebuild
+releases 1.3 and 1.4 as they were signed off. The sign-off run of each is
+`make signoff SIGNOFF_FLAGS=--record` in the tree that these targets build.
+`make rate-bench-revisions` plays the rate bench on the RTL of A to C.
 
-Balancing brought every branch of the tree to the latest branch's mean:
-the arrivals at ss now spread over 0.233 ns (0.826 ns in release 1.5), the
-latest sink arrives 3.087 ns after the pin and the port registers sit
-within 0.065 ns of the mean. It did not lessen the hold repair on the
-routed layout, which added or resized 785 cells in func mode against 675
-in release 1.5 and a target of 337. That target stands open in
-signoff/pending with its best figure, 769 cells, and its cause: half the
-cells pad the scan data pins of hops between scan registers on different
-clock branches, which keep the derate on their unshared clock path with
-no skew, and the scan chains stay as they were (run record *92.16 MHz
-grade*, section 9).
+Revision D is not signed off. Release 1.7 rebuilt it from the mended RTL on
+the flow of release 1.6. In a clean clone of commit 2ceeedc, `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN, with every check of the sign-off
+command passed but the mutant check, and every project check passed but the
+proof of mutant 92, a listed miss (run record *Release 1.7*). `make
+release` was not run on it, and `make views` wrote revision D's views at
+92.16 MHz.
+
+Release 1.6 balanced the clock tree by measured arrival, and on the
+mended RTL the arrivals at ss spread over 0.277 ns (0.826 ns in release
+1.5), the latest sink arrives 3.116 ns after the pin and the port registers
+sit within 0.086 ns of the mean. The hold repair on the routed layout added
+or resized 855 cells in func mode, against 785 in release 1.6, 675 in
+release 1.5 and a target of 337. That target stands open in
+signoff/pending with its cause: half the cells pad the scan data pins of
+hops between scan registers on different clock branches, which keep the
+derate on their unshared clock path with no skew, and the scan chains stay
+as they were (run record *92.16 MHz grade*, section 9).
 
 The mutant check stands open in signoff/pending as a fault of the command
 ('tool:'). It caught 25 of 30 mutants over all modules, where 26 are
@@ -89,13 +98,13 @@ in (`make mutant-checks`, testbench document, section 6.2, at commit
 - mutant 92 of the control draw left undecided by both tools, so it stays
   argued, a second pending row;
 - the reference model's invariants behind mutants 1 and 21 (the
-  diagonals' imaginary parts exactly 0, every correlation below 2^32, 7
+  diagonals' imaginary parts exactly 0, every correlation below 2^32, 6
   bits to spare) and the pivot bound (43 bits at most) over every case of
   the benches, and the solver's unit bench, which catches 1 and 21 (`make
   units-mutant-test`).
 
 The targets of the specification and the measured results are listed
-below: revision D from its release 1.6 run (run record *Release 1.6*),
+below: revision D from its release 1.7 run (run record *Release 1.7*),
 revisions A and B from the second release 1.3 run (run record *Release
 1.3*, section 5) and C from the release 1.4 run. Every figure is the sign-off
 command's unless the source says otherwise.
@@ -103,30 +112,30 @@ command's unless the source says otherwise.
 | Target | Specification | Revision D (92.16 MHz) | Revisions A and B (1.3), C (1.4), 75 MHz | Source |
 |---|---|---|---|---|
 | Sign-off command, whole run with `--record` | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, mutants open ('tool:') | PASS: A 29, B 30, C 29 checks | sign-off |
-| Core clock | 75 MHz, or 92.16 MHz in D; setup uncertainty 0.4 ns, 5% OCV | +0.814 ns at ss (func) | +1.172 ns at ss (A, B, C) | sign-off, slack |
-| Hold | at ss and ff, uncertainty 50 ps | +0.088 ns worst (every mode, ff) | +0.092 / +0.092 / +0.096 ns | sign-off, slack |
-| Hold repair on the routed layout | in D at most 337 cells in func, half of release 1.5's 675 | **785 cells** (open; best 769), 1,126 hold buffers in all against 1,588 | n/a | flow, hold ECO log; `make hold-causes` |
-| Scan shift and capture | 20 MHz | setup +8.68 ns at ss | +11.19 ns at ss | sign-off, slack |
-| Core insertion delay | at most 3.5 ns from the pin at ss; in D at most 3.2 ns, spread at most 0.45 ns | 3.087 ns latest, 2.979 ns mean, spread 0.233 ns | 3.476 / 3.476 / 3.475 ns | scripts/clock_insertion.py |
-| Port register skew | 0.5 ns of the mean | 0.088 ns `clk` in func at ss (0.065 ns from the pin) | 0.140 ns | sign-off, clocks; scripts/clock_insertion.py |
+| Core clock | 75 MHz, or 92.16 MHz in D; setup uncertainty 0.4 ns, 5% OCV | +0.607 ns at ss (func) | +1.172 ns at ss (A, B, C) | sign-off, slack |
+| Hold | at ss and ff, uncertainty 50 ps | +0.113 ns worst (every mode, ff) | +0.092 / +0.092 / +0.096 ns | sign-off, slack |
+| Hold repair on the routed layout | in D at most 337 cells in func, half of release 1.5's 675 | **855 cells** (open; 785 in release 1.6, 769 at best there) | n/a | flow, hold ECO log; `make hold-causes` |
+| Scan shift and capture | 20 MHz | setup +8.73 ns at ss | +11.19 ns at ss | sign-off, slack |
+| Core insertion delay | at most 3.5 ns from the pin at ss; in D at most 3.2 ns, spread at most 0.45 ns | 3.116 ns latest, 2.973 ns mean, spread 0.277 ns | 3.476 / 3.476 / 3.475 ns | scripts/clock_insertion.py |
+| Port register skew | 0.5 ns of the mean | 0.086 ns `clk` in func at ss (0.086 ns from the pin) | 0.140 ns | sign-off, clocks; scripts/clock_insertion.py |
 | Sample input delay | 7.3 ns (6.0 ns in A) | met | met with 7.3 ns | sign-off slack, scripts/check_budgets.py |
 | Output delay | 6.7 ns (5.3 ns in A) | met | met with 6.7 ns | sign-off slack, scripts/check_budgets.py |
 | Pins | samples west, output north (east in A), the rest south | revision B's pins, edges, order and layers | A east, B and C north | scripts/pin_table.py (`make pins-check`) |
 | Register port | 45% of 40 ns, in and out | met | met | sign-off, slack |
 | Output delay from a slot's last chip | at most 9,750 cycles | 8,736 cycles | 8,736 cycles | bench, latency |
 | Throughput | at most 19.5 cycles a chip | 19.5 (locked bench); 24 on average at 24 cycles a chip (rate bench) | 19.5 | bench, workload; `make rate-bench` |
-| Workload power at tt, the block's own | at most 38 mW (46.7 mW in D) | 41.36 mW | 34.21 / 34.22 / 34.24 mW | sign-off, power and goals |
-| Workload power at tt, `power_mw` | at most 102 mW (110.7 mW in D), 8 mW per SRAM | 105.36 mW | 98.21 / 98.22 / 98.24 mW | sign-off, power and goals |
+| Workload power at tt, the block's own | at most 38 mW (46.7 mW in D) | 41.72 mW | 34.21 / 34.22 / 34.24 mW | sign-off, power and goals |
+| Workload power at tt, `power_mw` | at most 102 mW (110.7 mW in D), 8 mW per SRAM | 105.72 mW | 98.21 / 98.22 / 98.24 mW | sign-off, power and goals |
 | Outline | about 1.5:1, fixed at RTL freeze | die 3,030.02 x 2,026.40 um, revision B's | same | sign-off, goals |
-| Utilization at the floorplan | 46% | 46.9% (49.0% final) | 46.0% (48.0% final) | floorplan script, sign-off placement |
+| Utilization at the floorplan | 46% | 47.0% (49.1% final) | 46.0% (48.0% final) | floorplan script, sign-off placement |
 | Routing layers | signals met1 to met4, met5 supply | met | met | sign-off, routing |
 | Static IR drop | at most 2.5% per rail | 0.32% | 0.31% | sign-off, ir |
-| Cells | about 38,000 (ceiling 76,000) | 54,980 by synthesis, 70,394 placed | 50,382, 66,126 placed | sign-off, size and placement |
-| Spare cells | a metal-only fix in every unit | 152 clusters, 38 flip-flops and 38 multiplexers within 250 um of the status snapshot | 131 clusters | scripts/check_spares.py |
+| Cells | about 38,000 (ceiling 76,000) | 55,217 by synthesis, 70,914 placed | 50,382, 66,126 placed | sign-off, size and placement |
+| Spare cells | a metal-only fix in every unit | 150 clusters, every register within 250 um of a spare of each kind | 131 clusters | scripts/check_spares.py |
 | Decoupling capacitance | from the switched capacitance | 1,454 pF estimated | 1,454 pF | flow/decap.tcl log |
 | DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | sign-off, drc, lvs, antenna |
 | Mutants | 26 of 30, 14 of 20 in control logic | **25 of 30** (open, 'tool:'), 18 of 20; own proofs of 3 of 4 survivors, invariants hold | passed | sign-off, mutants; `make mutant-checks` |
-| Full scan | 8 chains, 7 on `clk`, 1 on `reg_clk` | 7 x 1,746 and 258, flushed intact | 7 x 1,473 to 1,474 and 250 | scripts/scan_shift_check.py |
+| Full scan | 8 chains, 7 on `clk`, 1 on `reg_clk` | 7 x 1,752 and 258, flushed intact | 7 x 1,473 to 1,474 and 250 | scripts/scan_shift_check.py |
 | Known outputs after reset | no control output unknown, 0x0E reads 0 | all known and idle, SATURATIONS reads 0 | same | tools/xcheck.sh (four-state) |
 | Equivalence | netlist against the RTL | placed netlist against the RTL, final netlist against the placed one | placed against the RTL | tools/equivalence.sh, tools/equivalence_revisions.sh |
 
@@ -137,16 +146,21 @@ Open items and known weaknesses:
 - The proof of mutant 19 rests on the open model checker alone, which takes
   both solver clocks as one and starts every register at 0, so it claims
   less than a proof from reset for every power-up state.
-- The hold repair target of revision D (above): balancing the tree left
-  the routed layout's hold repair at 785 cells in func mode. About half pad
+- The hold repair target of revision D (above): on the balanced tree the
+  routed layout's hold repair takes 855 cells in func mode. About half pad
   the scan data pins of hops between scan registers on different clock
   branches, which only chains ordered by clock branch would shorten, and
   the scan chains were kept as they were.
-- The balanced tree holds 41 clock buffers ahead of its early branches and
-  raised the mean insertion from 2.769 to 2.979 ns at ss, which a top
-  balances against (integration notes, section 11.2). The balancing
-  script left one branch, the accumulator bank 0's gate, 0.107 ns early at
-  the tree stage, under one cell's step.
+- The balanced tree holds 23 clock buffers ahead of its early branches and
+  raised the mean insertion from 2.769 ns in release 1.5 to 2.973 ns at
+  ss, which a top balances against (integration notes, section 11.2).
+- The sign-off command's comparison of the RTL with the netlist left 1,412
+  compare points of revision D, the chip FIFO's count and pointers, to
+  random simulation. The project's equivalence proof of the placed netlist
+  against the RTL covers them.
+- The register reset at the edge that copies an apply (interface
+  specification, section 10) has no simulation test, since RTL simulation
+  has no capture window. Its outcome rests on the structure.
 - The re-pipelined solver keeps logic that no output uses: the low
   partial-sum bits of the reciprocal square root's multiplier (mutant 6),
   a duplicate operand select (mutant 19) and pivot floor bits above bit 44
