@@ -10,7 +10,7 @@ the mended B (make revc-patch). Written as the difference of those files
 against that commit.
 
 diff --git a/eco/revc.mk b/eco/revc.mk
-index 89752b4..fe0b5d3 100644
+index 89752b4..d68af30 100644
 --- a/eco/revc.mk
 +++ b/eco/revc.mk
 @@ -11,18 +11,20 @@ BASE_SRC     = build/base/src
@@ -21,7 +21,7 @@ index 89752b4..fe0b5d3 100644
 -BASE_DEF_SHA256 = 1c841d1be14c1d85cb5dab8b8856bed713789c1459202abdd79142cd04d9ed54
 +# Revision B's RTL with the chip FIFO and apply copy mended, and its final DEF
 +BASE_PATCH      = eco/revisions_ab.patch
-+BASE_DEF_SHA256 = 28f945d3c1d4870f08ab2ac2fb86a35a7749d617210187d2134bece1de34fc44
++BASE_DEF_SHA256 = 345f215bdc8852c1c62996aac543900ac4d9df459477fc99f3ad5210c2dee340
  
  .PHONY: base base-views
  base: $(BASE_SRC)/Makefile
@@ -38,10 +38,10 @@ index 89752b4..fe0b5d3 100644
  # Views of revisions A and B as release 1.3 writes them
  base-views: base
 diff --git a/eco/revc_patch.tsv b/eco/revc_patch.tsv
-index ab0181b..d8f6891 100644
+index ab0181b..f19a193 100644
 --- a/eco/revc_patch.tsv
 +++ b/eco/revc_patch.tsv
-@@ -1,72 +1,69 @@
+@@ -1,72 +1,67 @@
  # Revision C spare cell patch, written by eco/revc_patch.py from revision B's
  # final layout of release 1.3. Pins not listed stay on their tie net.
  # cell	function	spare	master	x_um	y_um	distance_um	pins
@@ -111,88 +111,106 @@ index ab0181b..d8f6891 100644
 -clip_repeater_8	BUF	spare_c076_buf1	buf_4	1644.040	851.360	240.0	A=revc_clip_toggle_8 X=revc_clip_toggle_9
 -clip_repeater_9	BUF	spare_c003_buf1	buf_4	1612.760	212.160	670.0	A=revc_clip_toggle_9 X=revc_clip_toggle_10
 -clip_repeater_10	BUF	spare_c018_buf1	buf_4	1504.660	171.360	150.0	A=revc_clip_toggle_10 X=revc_clip_toggle_far
-+clip_i_low	NOR2	spare_c103_nor0	nor2_1	2299.080	892.160	222.4	A=_024259_ B=_024261_ Y=revc_clip_i_low
-+clip_i_n	NOR2	spare_c103_nor1	nor2_1	2311.040	889.440	237.1	A=revc_clip_i_low B=_024263_ Y=revc_clip_i_n
-+clip_q_high_n	INV	spare_c100_inv0	inv_1	2226.400	821.440	220.5	A=_024278_ Y=revc_clip_q_high_n
-+clip_q	NAND2	spare_c100_nand1	nand2_1	2231.460	813.280	233.7	A=revc_clip_q_high_n B=_024275_ Y=revc_clip_q
-+clip_i_event	MUX2	spare_c103_mux1	mux2_1	2315.180	889.440	241.2	A0=_017637_ S=revc_clip_i_n X=revc_clip_i_event
-+clip_event	MUX2	spare_c103_mux0	mux2_1	2298.160	886.720	226.9	A0=revc_clip_i_event A1=_017637_ S=revc_clip_q X=revc_clip_event
-+clip_toggle_next	XOR2	spare_c103_xor0	xor2_1	2298.620	897.600	216.5	A=revc_clip_toggle B=revc_clip_event X=revc_clip_toggle_next
-+clip_toggle	DFF	spare_c103_dff0	dfrtp_1	2296.780	881.280	231.0	D=revc_clip_toggle_next CLK=clknet_leaf_2__000513_ RESET_B=net4074 Q=revc_clip_toggle
-+clip_sync_first	DFF	spare_c017_dff1	dfrtp_1	1460.500	184.960	159.3	D=revc_clip_toggle_far CLK=clknet_leaf_14_reg_clk RESET_B=net107 Q=revc_clip_sync_first
-+clip_sync	DFF	spare_c018_dff1	dfrtp_1	1543.300	136.000	193.2	D=revc_clip_sync_first CLK=clknet_leaf_16_reg_clk RESET_B=net107 Q=revc_clip_synced
-+clip_seen	DFF	spare_c020_dff1	dfrtp_1	1566.300	155.040	235.2	D=revc_clip_synced CLK=clknet_leaf_16_reg_clk RESET_B=net107 Q=revc_clip_seen
-+clip_change	XOR2	spare_c020_xor0	xor2_1	1561.700	163.200	238.8	A=revc_clip_synced B=revc_clip_seen X=revc_clip_change
-+count_0	DFF	spare_c015_dff1	dfrtp_1	1363.900	149.600	104.4	D=revc_count_next_0 CLK=clknet_leaf_8_reg_clk RESET_B=net107 Q=revc_count_0
-+count_1	DFF	spare_c002_dff1	dfrtp_1	1364.820	122.400	76.3	D=revc_count_next_1 CLK=clknet_leaf_6_reg_clk RESET_B=net107 Q=revc_count_1
-+count_2	DFF	spare_c020_dff0	dfrtp_1	1557.100	155.040	226.0	D=revc_count_next_2 CLK=clknet_leaf_16_reg_clk RESET_B=net107 Q=revc_count_2
-+count_3	DFF	spare_c017_dff0	dfrtp_1	1450.840	184.960	149.7	D=revc_count_next_3 CLK=clknet_leaf_14_reg_clk RESET_B=net107 Q=revc_count_3
-+count_4	DFF	spare_c015_dff0	dfrtp_1	1346.880	149.600	121.4	D=revc_count_next_4 CLK=clknet_leaf_8_reg_clk RESET_B=net107 Q=revc_count_4
-+count_5	DFF	spare_c016_dff0	dfrtp_1	1380.460	43.520	62.1	D=revc_count_next_5 CLK=clknet_leaf_4_reg_clk RESET_B=net107 Q=revc_count_5
-+count_6	DFF	spare_c018_dff0	dfrtp_1	1529.500	133.280	176.7	D=revc_count_next_6 CLK=clknet_leaf_16_reg_clk RESET_B=net107 Q=revc_count_6
-+count_7	DFF	spare_c002_dff0	dfrtp_1	1351.480	125.120	92.4	D=revc_count_next_7 CLK=clknet_leaf_6_reg_clk RESET_B=net107 Q=revc_count_7
-+pair_01_n	NAND2	spare_c057_nand1	nand2_1	1383.220	141.440	76.9	A=revc_count_0 B=revc_count_1 Y=revc_pair_01_n
-+pair_23_n	NAND2	spare_c018_nand0	nand2_1	1531.800	144.160	189.8	A=revc_count_2 B=revc_count_3 Y=revc_pair_23_n
-+pair_45_n	NAND2	spare_c015_nand0	nand2_1	1352.860	152.320	118.2	A=revc_count_4 B=revc_count_5 Y=revc_pair_45_n
-+pair_67_n	NAND2	spare_c002_nand0	nand2_1	1357.920	127.840	88.6	A=revc_count_6 B=revc_count_7 Y=revc_pair_67_n
-+low_full	NOR2	spare_c057_nor1	nor2_1	1390.580	141.440	69.6	A=revc_pair_01_n B=revc_pair_23_n Y=revc_low_full
-+high_full	NOR2	spare_c015_nor1	nor2_1	1357.920	155.040	115.8	A=revc_pair_45_n B=revc_pair_67_n Y=revc_high_full
-+not_full	NAND2	spare_c057_nand0	nand2_1	1381.840	138.720	75.6	A=revc_low_full B=revc_high_full Y=revc_not_full
-+step_0	MUX2	spare_c018_mux1	mux2_1	1541.000	138.720	193.6	A1=revc_not_full S=revc_clip_change X=revc_step_0
-+step_1	MUX2	spare_c057_mux0	mux2_1	1377.700	141.440	82.5	A1=revc_step_0 S=revc_count_0 X=revc_step_1
-+step_2	MUX2	spare_c018_mux0	mux2_1	1534.100	138.720	186.7	A0=revc_step_0 S=revc_pair_01_n X=revc_step_2
-+step_3	MUX2	spare_c020_mux1	mux2_1	1563.080	160.480	237.4	A1=revc_step_2 S=revc_count_2 X=revc_step_3
-+step_4	MUX2	spare_c015_mux1	mux2_1	1369.880	152.320	101.2	A1=revc_step_0 S=revc_low_full X=revc_step_4
-+step_5	MUX2	spare_c015_mux0	mux2_1	1342.280	146.880	123.3	A1=revc_step_4 S=revc_count_4 X=revc_step_5
-+step_6	MUX2	spare_c017_mux1	mux2_1	1455.440	190.400	159.7	A0=revc_step_4 S=revc_pair_45_n X=revc_step_6
-+step_7	MUX2	spare_c020_mux0	mux2_1	1560.780	157.760	232.4	A1=revc_step_6 S=revc_count_6 X=revc_step_7
-+count_next_0	XOR2	spare_c015_xor1	xor2_1	1359.300	155.040	114.5	A=revc_count_0 B=revc_step_0 X=revc_count_next_0
-+count_next_1	XOR2	spare_c002_xor0	xor2_1	1355.620	138.720	101.8	A=revc_count_1 B=revc_step_1 X=revc_count_next_1
-+count_next_2	XOR2	spare_c018_xor1	xor2_1	1535.940	146.880	196.7	A=revc_count_2 B=revc_step_2 X=revc_count_next_2
-+count_next_3	XOR2	spare_c017_xor0	xor2_1	1453.140	193.120	160.1	A=revc_count_3 B=revc_step_3 X=revc_count_next_3
-+count_next_4	XOR2	spare_c015_xor0	xor2_1	1353.780	157.760	122.7	A=revc_count_4 B=revc_step_4 X=revc_count_next_4
-+count_next_5	XOR2	spare_c016_xor0	xor2_1	1377.240	57.120	51.8	A=revc_count_5 B=revc_step_5 X=revc_count_next_5
-+count_next_6	XOR2	spare_c018_xor0	xor2_1	1530.880	146.880	191.6	A=revc_count_6 B=revc_step_6 X=revc_count_next_6
-+count_next_7	XOR2	spare_c057_xor0	xor2_1	1387.820	149.600	80.5	A=revc_count_7 B=revc_step_7 X=revc_count_next_7
-+address_x_c	BUF	spare_c057_buf1	buf_4	1397.020	152.320	163.6	A=_005349_ X=revc_address_x_c
-+address_0e_n	NAND2	spare_c077_nand0	nand2_1	1603.100	952.000	1169.4	A=_005326_ B=revc_address_x_c Y=revc_address_0e_n
-+read_0e_n	NOR2	spare_c074_nor1	nor2_1	1493.160	1014.560	1122.0	A=revc_address_0e_n B=_022923_ Y=revc_read_0e_unbuffered
-+read_0e	BUF	spare_c074_buf1	buf_4	1494.540	1022.720	1131.6	A=revc_read_0e_unbuffered X=revc_read_0e
-+rdata_next_0	MUX2	spare_c016_mux0	mux2_1	1379.080	48.960	99.5	A0=net4699 A1=revc_count_0 S=revc_read_0e X=revc_rdata_next_0
-+rdata_next_1	MUX2	spare_c002_mux0	mux2_1	1353.320	127.840	95.5	A0=net4625 A1=revc_count_1 S=revc_read_0e X=revc_rdata_next_1
-+rdata_next_2	MUX2	spare_c057_mux1	mux2_1	1386.900	138.720	139.9	A0=net4610 A1=revc_count_2 S=revc_read_0e X=revc_rdata_next_2
-+rdata_next_3	MUX2	spare_c017_mux0	mux2_1	1451.300	187.680	253.3	A0=net4626 A1=revc_count_3 S=revc_read_0e X=revc_rdata_next_3
-+rdata_next_4	MUX2	spare_c058_mux0	mux2_1	1317.900	65.280	22.0	A0=net4698 A1=revc_count_4 S=revc_read_0e X=revc_rdata_next_4
-+rdata_next_5	MUX2	spare_c016_mux1	mux2_1	1394.260	48.960	114.6	A0=net4678 A1=revc_count_5 S=revc_read_0e X=revc_rdata_next_5
-+rdata_next_6	MUX2	spare_c002_mux1	mux2_1	1363.900	127.840	106.0	A0=net4608 A1=revc_count_6 S=revc_read_0e X=revc_rdata_next_6
-+rdata_next_7	MUX2	spare_c058_mux1	mux2_1	1318.360	68.000	19.7	A0=net4515 A1=revc_count_7 S=revc_read_0e X=revc_rdata_next_7
-+clip_repeater_0	BUF	spare_c103_buf1	buf_4	2313.800	905.760	40.0	A=revc_clip_toggle X=revc_clip_toggle_1
-+clip_repeater_1	BUF	spare_c089_buf1	buf_4	2174.880	946.560	180.0	A=revc_clip_toggle_1 X=revc_clip_toggle_2
-+clip_repeater_2	BUF	spare_c086_buf1	buf_4	2006.980	930.240	180.0	A=revc_clip_toggle_2 X=revc_clip_toggle_3
-+clip_repeater_3	BUF	spare_c029_buf1	buf_4	1790.780	922.080	220.0	A=revc_clip_toggle_3 X=revc_clip_toggle_4
-+clip_repeater_4	BUF	spare_c026_buf1	buf_4	1737.880	864.960	120.0	A=revc_clip_toggle_4 X=revc_clip_toggle_5
-+clip_repeater_5	BUF	spare_c117_buf1	buf_4	1669.340	606.560	330.0	A=revc_clip_toggle_5 X=revc_clip_toggle_6
-+clip_repeater_6	BUF	spare_c128_buf1	buf_4	1693.720	388.960	250.0	A=revc_clip_toggle_6 X=revc_clip_toggle_7
-+clip_repeater_7	BUF	spare_c080_buf1	buf_4	1674.400	182.240	220.0	A=revc_clip_toggle_7 X=revc_clip_toggle_far
++clip_i_low	NOR2	spare_c097_nor0	nor2_1	2227.320	813.280	221.2	A=_024259_ B=_024261_ Y=revc_clip_i_low
++clip_i_n	NOR2	spare_c097_nor1	nor2_1	2239.740	813.280	233.6	A=revc_clip_i_low B=_024263_ Y=revc_clip_i_n
++clip_q_high_n	INV	spare_c097_inv0	inv_1	2229.160	821.440	214.9	A=_024278_ Y=revc_clip_q_high_n
++clip_q	NAND2	spare_c097_aoi0	a21oi_1	2227.320	821.440	213.0	A1=revc_clip_q_high_n A2=_024275_ Y=revc_clip_q
++clip_i_event	MUX2	spare_c097_mux1	mux2_1	2242.500	807.840	241.8	A0=_017637_ S=revc_clip_i_n X=revc_clip_i_event
++clip_event	MUX2	spare_c097_mux0	mux2_1	2231.920	813.280	225.8	A0=revc_clip_i_event A1=_017637_ S=revc_clip_q X=revc_clip_event
++clip_toggle_next	XOR2	spare_c097_xor0	xor2_1	2236.980	810.560	233.6	A=revc_clip_toggle B=revc_clip_event X=revc_clip_toggle_next
++clip_toggle	DFF	spare_c097_dff1	dfrtp_1	2247.100	802.400	251.9	D=revc_clip_toggle_next CLK=clknet_leaf_5__000513_ RESET_B=net440 Q=revc_clip_toggle
++clip_sync_first	DFF	spare_c015_dff0	dfrtp_1	1381.840	65.280	41.0	D=revc_clip_toggle_far CLK=clknet_leaf_4_reg_clk RESET_B=net3254 Q=revc_clip_sync_first
++clip_sync	DFF	spare_c015_dff1	dfrtp_1	1391.040	65.280	31.8	D=revc_clip_sync_first CLK=clknet_leaf_4_reg_clk RESET_B=net3254 Q=revc_clip_synced
++clip_seen	DFF	spare_c017_dff1	dfrtp_1	1474.300	84.320	70.5	D=revc_clip_synced CLK=clknet_leaf_5_reg_clk RESET_B=net3254 Q=revc_clip_seen
++clip_change	XOR2	spare_c017_xor1	xor2_1	1470.160	95.200	77.3	A=revc_clip_synced B=revc_clip_seen X=revc_clip_change
++count_0	DFF	spare_c058_dff1	dfrtp_1	1392.880	89.760	35.8	D=revc_count_next_0 CLK=clknet_leaf_3_reg_clk RESET_B=net3254 Q=revc_count_0
++count_1	DFF	spare_c058_dff0	dfrtp_1	1380.460	81.600	40.1	D=revc_count_next_1 CLK=clknet_leaf_3_reg_clk RESET_B=net3254 Q=revc_count_1
++count_2	DFF	spare_c002_dff0	dfrtp_1	1530.420	125.120	167.5	D=revc_count_next_2 CLK=clknet_leaf_7_reg_clk RESET_B=net3254 Q=revc_count_2
++count_3	DFF	spare_c018_dff1	dfrtp_1	1473.840	146.880	132.6	D=revc_count_next_3 CLK=clknet_leaf_7_reg_clk RESET_B=net3254 Q=revc_count_3
++count_4	DFF	spare_c018_dff0	dfrtp_1	1464.640	146.880	123.4	D=revc_count_next_4 CLK=clknet_leaf_7_reg_clk RESET_B=net3254 Q=revc_count_4
++count_5	DFF	spare_c017_dff0	dfrtp_1	1460.500	81.600	54.0	D=revc_count_next_5 CLK=clknet_leaf_5_reg_clk RESET_B=net3254 Q=revc_count_5
++count_6	DFF	spare_c057_dff1	dfrtp_1	1368.040	165.920	136.8	D=revc_count_next_6 CLK=clknet_leaf_8_reg_clk RESET_B=net3254 Q=revc_count_6
++count_7	DFF	spare_c016_dff0	dfrtp_1	1421.860	250.240	184.0	D=revc_count_next_7 CLK=clknet_leaf_9_reg_clk RESET_B=net3254 Q=revc_count_7
++pair_01_n	NAND2	spare_c017_nand1	nand2_1	1465.560	87.040	64.5	A=revc_count_0 B=revc_count_1 Y=revc_pair_01_n
++pair_23_n	NAND2	spare_c002_aoi0	a21oi_1	1539.160	136.000	187.1	A1=revc_count_2 A2=revc_count_3 Y=revc_pair_23_n
++pair_45_n	NAND2	spare_c018_nand0	nand2_1	1462.800	152.320	127.0	A=revc_count_4 B=revc_count_5 Y=revc_pair_45_n
++pair_67_n	NAND2	spare_c016_nand0	nand2_1	1416.340	250.240	178.5	A=revc_count_6 B=revc_count_7 Y=revc_pair_67_n
++low_full	NOR2	spare_c002_nor0	nor2_1	1532.260	136.000	180.2	A=revc_pair_01_n B=revc_pair_23_n Y=revc_low_full
++high_full	NOR2	spare_c018_nor1	nor2_1	1471.080	155.040	138.0	A=revc_pair_45_n B=revc_pair_67_n Y=revc_high_full
++not_full	NAND2	spare_c002_nand0	nand2_1	1536.400	130.560	178.9	A=revc_low_full B=revc_high_full Y=revc_not_full
++step_0	MUX2	spare_c017_mux1	mux2_1	1469.240	89.760	70.9	A1=revc_not_full S=revc_clip_change X=revc_step_0
++step_1	MUX2	spare_c058_mux1	mux2_1	1396.560	87.040	29.4	A1=revc_step_0 S=revc_count_0 X=revc_step_1
++step_2	MUX2	spare_c002_mux1	mux2_1	1546.520	127.840	186.3	A0=revc_step_0 S=revc_pair_01_n X=revc_step_2
++step_3	MUX2	spare_c020_mux0	mux2_1	1601.260	190.400	303.6	A1=revc_step_2 S=revc_count_2 X=revc_step_3
++step_4	MUX2	spare_c002_mux0	mux2_1	1532.260	130.560	174.7	A1=revc_step_0 S=revc_low_full X=revc_step_4
++step_5	MUX2	spare_c018_mux1	mux2_1	1477.520	152.320	141.8	A1=revc_step_4 S=revc_count_4 X=revc_step_5
++step_6	MUX2	spare_c016_mux1	mux2_1	1433.360	250.240	195.5	A0=revc_step_4 S=revc_pair_45_n X=revc_step_6
++step_7	MUX2	spare_c016_mux0	mux2_1	1417.720	250.240	179.9	A1=revc_step_6 S=revc_count_6 X=revc_step_7
++count_next_0	XOR2	spare_c058_xor1	xor2_1	1392.880	97.920	44.0	A=revc_count_0 B=revc_step_0 X=revc_count_next_0
++count_next_1	XOR2	spare_c015_xor0	xor2_1	1377.700	76.160	37.4	A=revc_count_1 B=revc_step_1 X=revc_count_next_1
++count_next_2	XOR2	spare_c002_xor1	xor2_1	1545.140	136.000	193.1	A=revc_count_2 B=revc_step_2 X=revc_count_next_2
++count_next_3	XOR2	spare_c018_xor0	xor2_1	1460.500	157.760	130.2	A=revc_count_3 B=revc_step_3 X=revc_count_next_3
++count_next_4	XOR2	spare_c018_xor1	xor2_1	1466.480	155.040	133.4	A=revc_count_4 B=revc_step_4 X=revc_count_next_4
++count_next_5	XOR2	spare_c017_xor0	xor2_1	1465.560	95.200	72.7	A=revc_count_5 B=revc_step_5 X=revc_count_next_5
++count_next_6	XOR2	spare_c057_xor1	xor2_1	1366.200	176.800	149.5	A=revc_count_6 B=revc_step_6 X=revc_count_next_6
++count_next_7	XOR2	spare_c016_xor0	xor2_1	1412.200	255.680	182.4	A=revc_count_7 B=revc_step_7 X=revc_count_next_7
++address_x_c	BUF	spare_c017_buf1	buf_4	1472.000	103.360	186.1	A=_005349_ X=revc_address_x_c
++address_0e_n	NAND2	spare_c075_nand0	nand2_1	1579.180	932.960	1122.9	A=_005326_ B=revc_address_x_c Y=revc_address_0e_n
++read_0e_n	NOR2	spare_c021_nor0	nor2_1	1537.320	1030.880	1178.9	A=revc_address_0e_n B=_022923_ Y=revc_read_0e_unbuffered
++read_0e	BUF	spare_c074_buf1	buf_4	1469.700	1041.760	1122.2	A=revc_read_0e_unbuffered X=revc_read_0e
++rdata_next_0	MUX2	spare_c015_mux0	mux2_1	1379.540	68.000	84.8	A0=net9389 A1=revc_count_0 S=revc_read_0e X=revc_rdata_next_0
++rdata_next_1	MUX2	spare_c056_mux1	mux2_1	1254.880	19.040	115.4	A0=net4661 A1=revc_count_1 S=revc_read_0e X=revc_rdata_next_1
++rdata_next_2	MUX2	spare_c017_mux0	mux2_1	1463.720	89.760	164.2	A0=net4647 A1=revc_count_2 S=revc_read_0e X=revc_rdata_next_2
++rdata_next_3	MUX2	spare_c018_mux0	mux2_1	1460.500	146.880	218.1	A0=net4662 A1=revc_count_3 S=revc_read_0e X=revc_rdata_next_3
++rdata_next_4	MUX2	spare_c058_mux0	mux2_1	1378.620	89.760	79.1	A0=net9285 A1=revc_count_4 S=revc_read_0e X=revc_rdata_next_4
++rdata_next_5	MUX2	spare_c015_mux1	mux2_1	1391.500	68.000	96.7	A0=net4716 A1=revc_count_5 S=revc_read_0e X=revc_rdata_next_5
++rdata_next_6	MUX2	spare_c057_mux0	mux2_1	1363.900	165.920	140.5	A0=net4645 A1=revc_count_6 S=revc_read_0e X=revc_rdata_next_6
++rdata_next_7	MUX2	spare_c057_mux1	mux2_1	1372.180	168.640	151.5	A0=net4549 A1=revc_count_7 S=revc_read_0e X=revc_rdata_next_7
++clip_repeater_0	BUF	spare_c097_buf1	buf_4	2235.600	821.440	30.0	A=revc_clip_toggle X=revc_clip_toggle_1
++clip_repeater_1	BUF	spare_c013_buf1	buf_4	2156.480	753.440	150.0	A=revc_clip_toggle_1 X=revc_clip_toggle_2
++clip_repeater_2	BUF	spare_c003_buf1	buf_4	1827.120	764.320	340.0	A=revc_clip_toggle_2 X=revc_clip_toggle_3
++clip_repeater_3	BUF	spare_c120_buf1	buf_4	1667.960	557.600	370.0	A=revc_clip_toggle_3 X=revc_clip_toggle_4
++clip_repeater_4	BUF	spare_c020_buf1	buf_4	1611.380	201.280	400.0	A=revc_clip_toggle_4 X=revc_clip_toggle_5
++clip_repeater_5	BUF	spare_c018_buf1	buf_4	1480.740	163.200	170.0	A=revc_clip_toggle_5 X=revc_clip_toggle_far
  reconnect	-	u_registers.reg_rdata[0]$_DFF_PP0_	-	-	-	-	D=revc_rdata_next_0
  reconnect	-	u_registers.reg_rdata[1]$_DFF_PP0_	-	-	-	-	D=revc_rdata_next_1
  reconnect	-	u_registers.reg_rdata[2]$_DFF_PP0_	-	-	-	-	D=revc_rdata_next_2
 diff --git a/eco/revisions_ab.patch b/eco/revisions_ab.patch
 new file mode 100644
-index 0000000..33bf071
+index 0000000..038a3d7
 --- /dev/null
 +++ b/eco/revisions_ab.patch
-@@ -0,0 +1,317 @@
+@@ -0,0 +1,337 @@
 +----------------------------------------------------------------------------
 +revisions_ab.patch : chip FIFO and apply copy mended in revisions A and B
 +----------------------------------------------------------------------------
 +
-+Applied by scripts/releases.mk to the RTL of commit b8a23d9 (release 1.3).
++Applied by scripts/releases.mk to the tree of commit b8a23d9 (release 1.3).
 +A strobe that drops the tracked slot takes that slot's FIFO words back and
 +voids the code load of a replaced chip 0 (9-word FIFO), and the transfer
-+set is loaded at the edge that raises apply. Written as the difference of
-+the mended files against that commit.
++set is loaded at the edge that raises apply. The floorplan takes the cell
++area of release 1.3's netlist, so that the outline stays the one fixed at
++RTL freeze. Written as the difference of the changed files against that
++commit.
 +
++diff --git a/Makefile b/Makefile
++index f5fa27e..3848ecc 100644
++--- a/Makefile
+++++ b/Makefile
++@@ -87,8 +87,12 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).def
++ $(BUILD)/floorplan/inputs.sha: $(FLOORPLAN_INPUTS) .FORCE
++ 	$(stamp)
++ 
+++# The outline of release 1.3, fixed at RTL freeze: the cell area of that
+++# release's netlist, which gives a die of 3,030.02 x 2,026.40 um
+++FREEZE_CELL_AREA = 614330
+++
++ $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha | $(SRAM_LIBS)
++-	python3 flow/floorplan.py --netlist $(BUILD)/synth/$(DESIGN).v --keepout $(MACRO_KEEPOUT) \
+++	python3 flow/floorplan.py --netlist $(BUILD)/synth/$(DESIGN).v --cell-area $(FREEZE_CELL_AREA) --keepout $(MACRO_KEEPOUT) \
++ 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) \
++ 	  --out $(BUILD)/floorplan
++ 	mkdir -p $(RESULTS)
 +diff --git a/rtl/channel_estimator.sv b/rtl/channel_estimator.sv
 +index 366dcfe..be13ced 100644
 +--- a/rtl/channel_estimator.sv

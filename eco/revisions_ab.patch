@@ -2,12 +2,32 @@
 revisions_ab.patch : chip FIFO and apply copy mended in revisions A and B
 ----------------------------------------------------------------------------
 
-Applied by scripts/releases.mk to the RTL of commit b8a23d9 (release 1.3).
+Applied by scripts/releases.mk to the tree of commit b8a23d9 (release 1.3).
 A strobe that drops the tracked slot takes that slot's FIFO words back and
 voids the code load of a replaced chip 0 (9-word FIFO), and the transfer
-set is loaded at the edge that raises apply. Written as the difference of
-the mended files against that commit.
+set is loaded at the edge that raises apply. The floorplan takes the cell
+area of release 1.3's netlist, so that the outline stays the one fixed at
+RTL freeze. Written as the difference of the changed files against that
+commit.
 
+diff --git a/Makefile b/Makefile
+index f5fa27e..3848ecc 100644
+--- a/Makefile
++++ b/Makefile
+@@ -87,8 +87,12 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).def
+ $(BUILD)/floorplan/inputs.sha: $(FLOORPLAN_INPUTS) .FORCE
+ 	$(stamp)
+ 
++# The outline of release 1.3, fixed at RTL freeze: the cell area of that
++# release's netlist, which gives a die of 3,030.02 x 2,026.40 um
++FREEZE_CELL_AREA = 614330
++
+ $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha | $(SRAM_LIBS)
+-	python3 flow/floorplan.py --netlist $(BUILD)/synth/$(DESIGN).v --keepout $(MACRO_KEEPOUT) \
++	python3 flow/floorplan.py --netlist $(BUILD)/synth/$(DESIGN).v --cell-area $(FREEZE_CELL_AREA) --keepout $(MACRO_KEEPOUT) \
+ 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) \
+ 	  --out $(BUILD)/floorplan
+ 	mkdir -p $(RESULTS)
 diff --git a/rtl/channel_estimator.sv b/rtl/channel_estimator.sv
 index 366dcfe..be13ced 100644
 --- a/rtl/channel_estimator.sv

@@ -185,7 +185,62 @@ Against release 1.6 the registers and logic take 0.59 mW more, of which the
 FIFO's ninth word and its pointers are a small part, and the clock tree
 0.23 mW less.
 
-5. Open
+5. Revisions A to C
+-------------------
+
+``eco/revisions_ab.patch`` applies the FIFO and apply copy mends of
+revision D to the tree of commit b8a23d9 (release 1.3), and
+``eco/revision_c.patch`` applies them to the tree of commit 60f4fe9
+(release 1.4), builds C's base with the first patch and holds C's metal
+patch table written again by ``make revc-patch`` for the mended B. Both are
+built only on request (``BASE_PATCH=eco/revisions_ab.patch``,
+``REVC_PATCH=eco/revision_c.patch``), since the mended revisions have not
+signed off.
+
+The first build of the mended A took its outline from the new netlist's
+cell area, as the flow of release 1.3 does, and gave a die of 3,031.40 x
+2,029.12 um. The outline is fixed at RTL freeze, and the power feed points
+of the sign-off configuration no longer lay on the strap ends::
+
+   power_sources: FAIL signoff/roughy_irc.toml: sources.VDD has 72 points, the layout 72; 36 not on a strap end, 36 strap ends not fed
+     given, not a strap end: ['met5', 3017.38, 65.28]
+     strap end, not given:   ['met5', 3018.76, 65.28]
+
+The patch now gives the floorplan the cell area of release 1.3's netlist,
+614,330 um\ :sup:`2`, which restores the die of 3,030.02 x 2,026.40 um, and
+the feed points pass. On that layout B's ECO resized 15 cells and added 1
+(25 and 0 on a rebuild of release 1.3), with setup +1.033 ns at ss and hold
++0.083 ns at ff by the flow, and the sign-off command's bench, coverage,
+crossings and mutant checks passed on the mended RTL of A.
+
+The ``clk`` insertion of the mended A misses the specification's 3.5 ns.
+``make clock`` gives 3.672 ns from the pin at ss, at a residual window
+register under the south-west tap, against 3.473 ns in release 1.3. The
+release 1.3 trunk assigns each register gate to the west or east branch by
+its side of the die's centre line, and the estimator's gate, the largest
+(1,528 registers), is placed at the centre of its registers, 1,449.8 um
+from the west edge in the mended A against 1,558.4 um in release 1.3, so it
+moved from the east branch to the west one across the centre line at
+1,515 um. The west branch inverter then drove five loads (393 fF) where it
+drove four (218 fF), its delay rose from 0.323 to 0.448 ns, and every sink
+under the west taps, 2,291 registers, arrived later, the median sink by
+0.28 ns (``scripts/clock_breakdown.tcl``)::
+
+   latest: u_residual.g_copy[1].g_antenna[1].g_position[2].g_used.value_im[2]$_DFF_P_/CLK at 3.915 ns
+     3     clk_branch_w_inv                   sky130_fd_sc_hd__clkinv_16   0.448   0.015      5   392.8    1169
+     4     clk_balance_sw_buf                 sky130_fd_sc_hd__clkbuf_2    0.495   0.001      1    41.5       9
+
+(arrivals from the input of the constraints' driver, 0.245 ns before the
+pin). A trial gave a gate within 100 um of the centre line to the side
+whose taps carry fewer registers, which put the estimator's gate back on
+the east branch. It gave 3.712 ns, at ``u_estimator.metric[30]``, because
+the estimator's own tree from its new place is as slow: its latest sink
+was already 3.618 ns from the pin on the west branch. The trial was not
+taken into the patch. A fix needs the estimator's gate tree and the trunk
+of revision A to be balanced as a whole, as revision D's were, and it is
+left open with the sign-off runs of A to C.
+
+6. Open
 -------
 
 The mutant check stays open as a fault of the command, with the survivors
@@ -193,3 +248,8 @@ of release 1.6, and the proof of mutant 92 stays a listed miss. The hold
 repair target, 337 cells at most, stays open at 855 cells, with its cause
 in ``signoff/pending``. ``make release`` was not run on revision D in this
 release, so its release bars were not compared with the record.
+
+Revisions A to C are not signed off with the mends. The mended A misses the
+``clk`` insertion limit (section 5), so revisions A and B stay signed off
+at release 1.3 and revision C at release 1.4, and those releases carry the
+FIFO and apply copy faults.

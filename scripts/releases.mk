@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
-# Revisions A and B: release 1.3 with the chip FIFO and apply copy mended
+# Revisions A and B: release 1.3, or with the chip FIFO and apply copy mended
 # ----------------------------------------------------------------------------
 
-# BASE_PATCH= rebuilds release 1.3 as it was signed off
+# Release 1.3 as it was signed off. BASE_PATCH=eco/revisions_ab.patch builds
+# the mended revisions, which have not signed off yet
 BASE_COMMIT  = b8a23d91313372feabdefc97417b2315c657c091
-BASE_PATCH  ?= eco/revisions_ab.patch
+BASE_PATCH  ?=
 BASE_SRC     = build/base/src
 BASE_FLOW    = $(BASE_SRC)/build/flow
 BASE_THREADS = 8
@@ -17,7 +18,7 @@ BASE_THREADS = 8
 ifeq ($(BASE_PATCH),)
 BASE_DEF_SHA256 = 1c841d1be14c1d85cb5dab8b8856bed713789c1459202abdd79142cd04d9ed54
 else
-BASE_DEF_SHA256 = 28f945d3c1d4870f08ab2ac2fb86a35a7749d617210187d2134bece1de34fc44
+BASE_DEF_SHA256 = 345f215bdc8852c1c62996aac543900ac4d9df459477fc99f3ad5210c2dee340
 endif
 
 .PHONY: base base-views
@@ -42,14 +43,15 @@ base-views: base
 	$(MAKE) -C $(BASE_SRC) views LAYOUT_THREADS=$(BASE_THREADS)
 
 # ----------------------------------------------------------------------------
-# Revision C: release 1.4 with the chip FIFO and apply copy mended
+# Revision C: release 1.4, or with the chip FIFO and apply copy mended
 # ----------------------------------------------------------------------------
 
-# Revision C's build takes revision B from git, so it runs in a clone. The
-# patch mends C's RTL, builds C on the mended B and holds the metal patch
-# written again for that B. REVC_PATCH= rebuilds release 1.4 as it was
+# Revision C's build takes revision B from git, so it runs in a clone.
+# Release 1.4 as it was signed off. REVC_PATCH=eco/revision_c.patch mends
+# C's RTL, builds C on the mended B and holds the metal patch written again
+# for that B; it has not signed off yet
 REVC_COMMIT  = 60f4fe9e5b8ce65e32477d83f2254d4c352189df
-REVC_PATCH  ?= eco/revision_c.patch
+REVC_PATCH  ?=
 REVC_CLONE   = build/revc/clone
 
 .PHONY: revc revc-views
@@ -74,7 +76,7 @@ revc-views: revc
 # Rate bench on revisions A to C
 # ----------------------------------------------------------------------------
 
-# The rate bench of this commit on the RTL of each revision: the
+# The rate bench of this commit on the mended RTL of each revision: the
 # rate_alternate_* cases on A and B, which have no SATURATIONS register,
 # and every case on C
 REVISION_BENCH = build/rate_revisions
@@ -89,6 +91,8 @@ define revision_bench
 endef
 
 .PHONY: rate-bench-revisions
+rate-bench-revisions: BASE_PATCH = eco/revisions_ab.patch
+rate-bench-revisions: REVC_PATCH = eco/revision_c.patch
 rate-bench-revisions: $(BASE_SRC)/Makefile $(REVC_CLONE)/Makefile
 	$(call revision_bench,ab,$(BASE_SRC),rate_alternate_cut rate_alternate_strobes)
 	$(call revision_bench,c,$(REVC_CLONE))

@@ -37,7 +37,7 @@ SATURATIONS on the core clock through the status snapshot.
 | 1.4 | 60f4fe9 (patch of 4ed87ad) | Revision C: SATURATIONS at 0x0E as a metal-only fix of B | **yes, C** |
 | 1.5 | 81e70f4 | Revision D at 92.16 MHz: re-pipelined RTL, SATURATIONS on the core clock, residual window's clock gate, trunk of runs, on revision B's outline and pins | no: the mutant bar (below) |
 | 1.6 | 821b83f | Revision D's clock tree balanced by measured arrival: spread 0.826 to 0.233 ns at ss | no: the mutant bar and the hold repair target (below) |
-| 1.7 | 2ceeedc (D), 39287de (A to C) | RTL mended: a strobe at a wrong count no longer overflows the chip FIFO (A to D), the apply copy is kept away from the register reset (A to D), and D decides each DPCCH symbol from all its chips | D: no, the mutant bar and the hold repair target; A to C: sign-off runs under way (below) |
+| 1.7 | 2ceeedc (D), 39287de (A to C) | RTL mended: a strobe at a wrong count no longer overflows the chip FIFO (A to D), the apply copy is kept away from the register reset (A to D), and D decides each DPCCH symbol from all its chips | D: no, the mutant bar and the hold repair target; A to C: no, the mended A misses the clock insertion limit, so 1.3 and 1.4 stay (below) |
 
 Release 1.7 mends three faults of the RTL (run record *Release 1.7*). In
 every revision a strobe a few chips after the previous one could overflow
@@ -50,16 +50,22 @@ them. The releases 1.3 (A and B) and 1.4 (C) carry the first two faults and
 stay the last signed-off releases of A to C until their release 1.7 runs
 sign off.
 
-Revisions A to C are rebuilt from their release commits with a patch of
-their RTL: A and B by `make base` and `make base-views` (which extract
-commit b8a23d9 under `build/base`, apply `eco/revisions_ab.patch`, build
-there and check B's final DEF against the release run's), C by `make revc`
-and `make revc-views` (which clone commit 60f4fe9 under `build/revc/clone`,
-apply `eco/revision_c.patch`, which also holds C's metal patch for the
-mended B, and build there). `BASE_PATCH=` and `REVC_PATCH=` rebuild
-releases 1.3 and 1.4 as they were signed off. The sign-off run of each is
-`make signoff SIGNOFF_FLAGS=--record` in the tree that these targets build.
-`make rate-bench-revisions` plays the rate bench on the RTL of A to C.
+Revisions A to C are rebuilt from their release commits: A and B by `make
+base` and `make base-views` (which extract commit b8a23d9 under
+`build/base`, build there and check B's final DEF against the release
+run's), C by `make revc` and `make revc-views` (which clone commit 60f4fe9
+under `build/revc/clone` and build there), or by checking the commit out in
+a clean clone and running `make signoff SIGNOFF_FLAGS=--record`, `make
+release` and `make views`. `BASE_PATCH=eco/revisions_ab.patch` and
+`REVC_PATCH=eco/revision_c.patch` build the mended revisions instead: the
+patches carry the FIFO and apply copy mends, release 1.3's outline for A,
+and C's metal patch written again for the mended B. `make
+rate-bench-revisions` plays the rate bench on the mended RTL of A to C. The
+mended A misses the specification's clock insertion limit (3.672 ns from
+the pin at ss, against 3.5 ns and 3.473 ns in release 1.3), because the
+estimator's gate moved across the die's centre line and its branch of the
+trunk now drives the largest taps as well (run record *Release 1.7*,
+section 5). The mended revisions A to C are therefore not signed off.
 
 Revision D is not signed off. Release 1.7 rebuilt it from the mended RTL on
 the flow of release 1.6. In a clean clone of commit 2ceeedc, `make signoff
@@ -143,6 +149,11 @@ Open items and known weaknesses:
 
 - The open items above: the mutant bar of revision D, the proof of
   mutant 92, which neither tool decides, and the hold repair target.
+- Revisions A to C as signed off (releases 1.3 and 1.4) carry the chip
+  FIFO fault, in which a strobe a few chips after the previous one stops
+  all later output until a core reset, and the apply copy fault, in which a
+  register reset at the copy's edge can send the core a mixed
+  configuration. The mended revisions wait on the clock insertion of A.
 - The proof of mutant 19 rests on the open model checker alone, which takes
   both solver clocks as one and starts every register at 0, so it claims
   less than a proof from reset for every power-up state.
