@@ -67,6 +67,9 @@ those of rows 16 and 17.
 45  Clock buffers ahead of each gate       final       0.625      0.000     0.345 / 0.104     not read   0      not read
 46  Clock buffers ahead of each driver     final       not read   not read  not read          not read   n/r    not read
 47  Release 1.7 D, RTL mended              final       0.607      0.000     0.459 / 0.113     not read   0      not read
+48  1.7 A, outline from netlist area       final       0.555      0.000     not read / 0.103  not read   0      not read
+49  1.7 A, release 1.3 outline             final       1.033      0.000     not read / 0.083  not read   0      not read
+50  1.7 A, centre gate to lighter side     final       0.969      0.000     not read / 0.083  not read   0      not read
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -111,4 +114,10 @@ that tree by measured arrival (run record *92.16 MHz grade*, section 9),
 and the layout of row 45 is revision D at release 1.6 (run record *Release
 1.6*); the timing of rows 44 and 46 was not kept, and the DRC of rows 44 and 46 not read (n/r).
 Row 47 is revision D of release 1.7, built from the mended RTL on the flow
-of row 45, with sign-off's slacks (run record *Release 1.7*).
+of row 45, with sign-off's slacks (run record *Release 1.7*). Rows 48 to 50
+are revision A of release 1.3 with the mended RTL (run record *Release
+1.7*, section 5), timed by the ECO script of revision B on the flow's
+extraction, whose hold is at ff alone. Row 48 took a new outline from the
+netlist, row 49 keeps release 1.3's and row 50 is a trial of the trunk, not
+taken. None meets the clock insertion limit, at 3.672 ns (row 49) and
+3.712 ns (row 50) from the pin.
