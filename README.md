@@ -37,7 +37,7 @@ SATURATIONS on the core clock through the status snapshot.
 | 1.4 | 60f4fe9 (patch of 4ed87ad) | Revision C: SATURATIONS at 0x0E as a metal-only fix of B | **yes, C** |
 | 1.5 | 81e70f4 | Revision D at 92.16 MHz: re-pipelined RTL, SATURATIONS on the core clock, residual window's clock gate, trunk of runs, on revision B's outline and pins | no: the mutant bar (below) |
 | 1.6 | 821b83f | Revision D's clock tree balanced by measured arrival: spread 0.826 to 0.233 ns at ss | no: the mutant bar and the hold repair target (below) |
-| 1.7 | 2ceeedc (D), 39287de (A to C) | RTL mended: a strobe at a wrong count no longer overflows the chip FIFO (A to D), the apply copy is kept away from the register reset (A to D), and D decides each DPCCH symbol from all its chips | D: no, the mutant bar and the hold repair target; A to C: no, the mended A misses the clock insertion limit, so 1.3 and 1.4 stay (below) |
+| 1.7 | 2ceeedc (D), ecbdffd (patches of A to C) | RTL mended: a strobe at a wrong count no longer overflows the chip FIFO (A to D), the apply copy is kept away from the register reset (A to D), and D decides each DPCCH symbol from all its chips | D: no, the mutant bar and the hold repair target; A to C: no, the mended A misses the clock insertion limit, so 1.3 and 1.4 stay (below) |
 
 Release 1.7 mends three faults of the RTL (run record *Release 1.7*). In
 every revision a strobe a few chips after the previous one could overflow
@@ -62,10 +62,12 @@ patches carry the FIFO and apply copy mends, release 1.3's outline for A,
 and C's metal patch written again for the mended B. `make
 rate-bench-revisions` plays the rate bench on the mended RTL of A to C. The
 mended A misses the specification's clock insertion limit (3.672 ns from
-the pin at ss, against 3.5 ns and 3.473 ns in release 1.3), because the
-estimator's gate moved across the die's centre line and its branch of the
-trunk now drives the largest taps as well (run record *Release 1.7*,
-section 5). The mended revisions A to C are therefore not signed off.
+the pin at ss, against 3.5 ns and 3.473 ns in release 1.3). The
+estimator's gate moved across the die's centre line onto the branch of the
+trunk that drives the largest taps, and a trial that moved it back gave
+3.712 ns, since the estimator's own tree is as slow from its new place (run
+record *Release 1.7*, section 5). The mended revisions A to C are
+therefore not signed off.
 
 Revision D is not signed off. Release 1.7 rebuilt it from the mended RTL on
 the flow of release 1.6. In a clean clone of commit 2ceeedc, `make signoff
