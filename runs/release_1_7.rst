@@ -238,7 +238,46 @@ the estimator's own tree from its new place is as slow: its latest sink
 was already 3.618 ns from the pin on the west branch. The trial was not
 taken into the patch. A fix needs the estimator's gate tree and the trunk
 of revision A to be balanced as a whole, as revision D's were, and it is
-left open with the sign-off runs of A to C.
+left open.
+
+On the layout with release 1.3's outline, ``make signoff
+SIGNOFF_FLAGS=--record`` ran in the tree that ``make base
+BASE_PATCH=eco/revisions_ab.patch`` builds, from 03:30 to 05:07. The
+sign-off command passed every check of both revisions, and every project
+check passed but the clock insertion of A and of B, whose tree is A's::
+
+   FAIL clk insertion 3.672 ns from the pin exceeds the limit of 3.500 ns
+   equivalence: eqcheck exit 0 after 19 s
+   PASS  clock tree cells   1052 buffers, inverters and gates in A, 1052 in B
+   PASS  instance changes   1 added, 0 removed, 15 resized, 4 moved (4 both resized and moved): 20 of 1500
+   equivalence_revisions: eqcheck exit 0 after 2 s
+   scan shift check: PASS, 8 chains, 10608 registers, 10 s
+   SIGNOFF PASS roughy_irc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS roughy_irc_revb: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The mended A and B against release 1.3 are given in the next table, the
+release 1.3 figures from its record.
+
+================================  ====================  ====================
+Figure                            Release 1.3           Mended A and B
+================================  ====================  ====================
+Cells by synthesis                50,382                50,863
+func setup slack at ss            +1.172 ns             +1.033 ns
+Hold slack, every mode, ff        +0.092 ns             +0.083 ns
+``clk`` insertion from the pin    3.476 ns              **3.672 ns**
+Port skew of ``clk``, func, ss    0.140 ns              0.342 ns
+Block's own workload power        34.21 mW              35.53 mW
+Workload ``power_mw``             98.21 mW              99.53 mW
+B's ECO, instances                46 of 1,500           20 of 1,500
+Static IR drop                    0.31%                 0.31%
+DRC, LVS, antennas                0, pass, 0            0, pass, 0
+================================  ====================  ====================
+
+Revision C on the mended B was built with ``make revc
+REVC_PATCH=eco/revision_c.patch``. The patch table written again for the
+mended B takes its spares as before, but the router of the changed nets did
+not converge: after five rounds 24 violations were left, against two rounds
+to none in release 1.4. C was therefore neither finished nor signed off.
 
 6. Open
 -------
@@ -249,7 +288,8 @@ repair target, 337 cells at most, stays open at 855 cells, with its cause
 in ``signoff/pending``. ``make release`` was not run on revision D in this
 release, so its release bars were not compared with the record.
 
-Revisions A to C are not signed off with the mends. The mended A misses the
-``clk`` insertion limit (section 5), so revisions A and B stay signed off
-at release 1.3 and revision C at release 1.4, and those releases carry the
-FIFO and apply copy faults.
+Revisions A to C are not signed off with the mends. The mended A and B
+pass the sign-off command but miss the ``clk`` insertion limit (section 5),
+and the mended C's metal patch does not route, so revisions A and B stay
+signed off at release 1.3 and revision C at release 1.4, and those releases
+carry the FIFO and apply copy faults.

@@ -66,7 +66,10 @@ the pin at ss, against 3.5 ns and 3.473 ns in release 1.3). The
 estimator's gate moved across the die's centre line onto the branch of the
 trunk that drives the largest taps, and a trial that moved it back gave
 3.712 ns, since the estimator's own tree is as slow from its new place (run
-record *Release 1.7*, section 5). The mended revisions A to C are
+record *Release 1.7*, section 5). On that layout the sign-off command gave
+SIGNOFF PASS for A (28 checks) and B (29 checks), and every project check
+passed but this one, while the router of C's metal patch on the mended B
+left 24 violations after five rounds. The mended revisions A to C are
 therefore not signed off.
 
 Revision D is not signed off. Release 1.7 rebuilt it from the mended RTL on
