@@ -277,7 +277,8 @@ Revision C on the mended B was built with ``make revc
 REVC_PATCH=eco/revision_c.patch``. The patch table written again for the
 mended B takes its spares as before, but the router of the changed nets did
 not converge: after five rounds 24 violations were left, against two rounds
-to none in release 1.4. C was therefore neither finished nor signed off.
+to none in release 1.4. The run was stopped there, so C was neither
+finished nor signed off.
 
 6. Open
 -------
