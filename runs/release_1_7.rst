@@ -151,6 +151,16 @@ mode), and every read-back check passed::
 
 Their insertion by corner is given in the integration notes, section 11.2.
 
+``make release`` ran next in the same clone, from 05:07 to 05:50. Every
+check passed but the mutant check, whose pending row does not count at a
+release, and the record check passed its 18 items against the figures of
+the run above::
+
+   FAIL  mutants      1 of 2 items passed, 774 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL roughy_irc_92mhz (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
 4. Before and after
 -------------------
 
@@ -286,8 +296,7 @@ finished nor signed off.
 The mutant check stays open as a fault of the command, with the survivors
 of release 1.6, and the proof of mutant 92 stays a listed miss. The hold
 repair target, 337 cells at most, stays open at 855 cells, with its cause
-in ``signoff/pending``. ``make release`` was not run on revision D in this
-release, so its release bars were not compared with the record.
+in ``signoff/pending``.
 
 Revisions A to C are not signed off with the mends. The mended A and B
 pass the sign-off command but miss the ``clk`` insertion limit (section 5),

@@ -77,8 +77,9 @@ the flow of release 1.6. In a clean clone of commit 2ceeedc, `make signoff
 SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN, with every check of the sign-off
 command passed but the mutant check, and every project check passed but the
 proof of mutant 92, a listed miss (run record *Release 1.7*). `make
-release` was not run on it, and `make views` wrote revision D's views at
-92.16 MHz.
+release` gave SIGNOFF FAIL on the mutant check alone, since a pending row
+does not count at a release, with the record's 18 figures matched, and
+`make views` wrote revision D's views at 92.16 MHz.
 
 Release 1.6 balanced the clock tree by measured arrival, and on the
 mended RTL the arrivals at ss spread over 0.277 ns (0.826 ns in release
