@@ -1,20 +1,20 @@
 name,figure,value
 roughy_irc,bench_cycles_per_chip,19.4999
 roughy_irc,bench_latency_cycles,8736
-roughy_irc,block_power_mw,34.2143
-roughy_irc,cell_area_um2,744249
+roughy_irc,block_power_mw,35.3017
+roughy_irc,cell_area_um2,742062
 roughy_irc,core_area_um2,6.02984e+06
 roughy_irc,die_area_um2,6.14003e+06
 roughy_irc,excepted_endpoints,878
 roughy_irc,exceptions,22
-roughy_irc,hold_slack_ns,0.091632
+roughy_irc,hold_slack_ns,0.105141
 roughy_irc,max_delays_ns,13.333
 roughy_irc,period_ns,13.333
-roughy_irc,power_mw,98.2143
-roughy_irc,setup_slack_ns,1.17183
-roughy_irc,synth_cells,50382
-roughy_irc,timed_endpoints,75939
-roughy_irc,wire_length_um,3.72566e+06
+roughy_irc,power_mw,99.3017
+roughy_irc,setup_slack_ns,1.11966
+roughy_irc,synth_cells,50863
+roughy_irc,timed_endpoints,76333
+roughy_irc,wire_length_um,3.71181e+06
 roughy_irc_92mhz,bench_cycles_per_chip,19.4999
 roughy_irc_92mhz,bench_latency_cycles,8736
 roughy_irc_92mhz,block_power_mw,41.7219
@@ -33,21 +33,21 @@ roughy_irc_92mhz,timed_endpoints,85679
 roughy_irc_92mhz,wire_length_um,3.97997e+06
 roughy_irc_revb,bench_cycles_per_chip,19.4999
 roughy_irc_revb,bench_latency_cycles,8736
-roughy_irc_revb,block_power_mw,34.217
-roughy_irc_revb,cell_area_um2,744276
+roughy_irc_revb,block_power_mw,35.3023
+roughy_irc_revb,cell_area_um2,742062
 roughy_irc_revb,core_area_um2,6.02984e+06
 roughy_irc_revb,die_area_um2,6.14003e+06
-roughy_irc_revb,eco_cells,46
+roughy_irc_revb,eco_cells,0
 roughy_irc_revb,excepted_endpoints,878
 roughy_irc_revb,exceptions,22
-roughy_irc_revb,hold_slack_ns,0.091632
+roughy_irc_revb,hold_slack_ns,0.105141
 roughy_irc_revb,max_delays_ns,13.333
 roughy_irc_revb,period_ns,13.333
-roughy_irc_revb,power_mw,98.217
-roughy_irc_revb,setup_slack_ns,1.17183
-roughy_irc_revb,synth_cells,50382
-roughy_irc_revb,timed_endpoints,75939
-roughy_irc_revb,wire_length_um,3.72944e+06
+roughy_irc_revb,power_mw,99.3023
+roughy_irc_revb,setup_slack_ns,1.11966
+roughy_irc_revb,synth_cells,50863
+roughy_irc_revb,timed_endpoints,76333
+roughy_irc_revb,wire_length_um,3.71266e+06
 roughy_irc_revc,bench_cycles_per_chip,19.4999
 roughy_irc_revc,bench_latency_cycles,8736
 roughy_irc_revc,block_power_mw,34.2421

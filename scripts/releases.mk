@@ -3,22 +3,23 @@
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
-# Revisions A and B: release 1.3, or with the chip FIFO and apply copy mended
+# Revisions A and B: release 1.7, the chip FIFO and apply copy mended
 # ----------------------------------------------------------------------------
 
-# Release 1.3 as it was signed off. BASE_PATCH=eco/revisions_ab.patch builds
-# the mended revisions, which have not signed off yet
+# Release 1.7: the tree of release 1.3 with eco/revisions_ab.patch, which
+# mends the RTL and carries the clock tree. BASE_PATCH= builds release 1.3
+# as it was signed off
 BASE_COMMIT  = b8a23d91313372feabdefc97417b2315c657c091
-BASE_PATCH  ?=
+BASE_PATCH  ?= eco/revisions_ab.patch
 BASE_SRC     = build/base/src
 BASE_FLOW    = $(BASE_SRC)/build/flow
 BASE_THREADS = 8
 
-# Revision B's final DEF, mended and as release 1.3 gave it
+# Revision B's final DEF, as release 1.3 gave it and mended
 ifeq ($(BASE_PATCH),)
 BASE_DEF_SHA256 = 1c841d1be14c1d85cb5dab8b8856bed713789c1459202abdd79142cd04d9ed54
 else
-BASE_DEF_SHA256 = 345f215bdc8852c1c62996aac543900ac4d9df459477fc99f3ad5210c2dee340
+BASE_DEF_SHA256 = b355eb9a2918db0a50617c3e0434767eec4f7cfd9ca1aae65ee5b59b0e98da99
 endif
 
 .PHONY: base base-views
