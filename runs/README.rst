@@ -70,6 +70,7 @@ those of rows 16 and 17.
 48  1.7 A, outline from netlist area       final       0.555      0.000     not read / 0.103  not read   0      not read
 49  1.7 A, release 1.3 outline             final       1.033      0.000     not read / 0.083  not read   0      not read
 50  1.7 A, centre gate to lighter side     final       0.969      0.000     not read / 0.083  not read   0      not read
+51  1.7 A, revision D's tree, SW cut       final       1.120      0.000     not read / 0.105  not read   0      not read
 ==  =====================================  ==========  =========  ========  ================  =========  =====  ==========
 
 The synthesis areas of rows 1 to 3 are before the scan swap and row 1 comes
@@ -120,4 +121,7 @@ are revision A of release 1.3 with the mended RTL (run record *Release
 extraction, whose hold is at ff alone. Row 48 took a new outline from the
 netlist, row 49 keeps release 1.3's and row 50 is a trial of the trunk, not
 taken. None meets the clock insertion limit, at 3.672 ns (row 49) and
-3.712 ns (row 50) from the pin.
+3.712 ns (row 50) from the pin. Row 51 is revision A of release 1.7, with
+revision D's trunk of runs, split gates and balance by arrival and the
+south-west quadrant split in two (run record *Release 1.7*, section 5),
+with sign-off's slacks; its insertion is 3.167 ns.

@@ -10,8 +10,8 @@ Release 1.7 mends three faults of the RTL and lays out again every revision
 that carries one. Revision D is built on every layer from the mended RTL,
 with the outline, pins, budgets, spare plan, decap, scan structure and
 clock tree scripts of release 1.6. Revisions A and B are built again from
-the commit of release 1.3 with a patch of their RTL, and revision C from
-the commit of release 1.4 on that revision B.
+the commit of release 1.3 with a patch of their RTL and clock tree, and
+revision C from the commit of release 1.4 on that revision B.
 
 1. Faults and causes
 --------------------
@@ -199,13 +199,13 @@ FIFO's ninth word and its pointers are a small part, and the clock tree
 -------------------
 
 ``eco/revisions_ab.patch`` applies the FIFO and apply copy mends of
-revision D to the tree of commit b8a23d9 (release 1.3), and
-``eco/revision_c.patch`` applies them to the tree of commit 60f4fe9
-(release 1.4), builds C's base with the first patch and holds C's metal
-patch table written again by ``make revc-patch`` for the mended B. Both are
-built only on request (``BASE_PATCH=eco/revisions_ab.patch``,
-``REVC_PATCH=eco/revision_c.patch``), since the mended revisions have not
-signed off.
+revision D to the tree of commit b8a23d9 (release 1.3), with the clock tree
+below, and ``eco/revision_c.patch`` applies them to the tree of commit
+60f4fe9 (release 1.4), builds C's base with the first patch and holds C's
+metal patch table written again by ``make revc-patch`` for the mended B.
+
+5.1 Outline
+~~~~~~~~~~~
 
 The first build of the mended A took its outline from the new netlist's
 cell area, as the flow of release 1.3 does, and gave a die of 3,031.40 x
@@ -216,79 +216,174 @@ of the sign-off configuration no longer lay on the strap ends::
      given, not a strap end: ['met5', 3017.38, 65.28]
      strap end, not given:   ['met5', 3018.76, 65.28]
 
-The patch now gives the floorplan the cell area of release 1.3's netlist,
+The patch gives the floorplan the cell area of release 1.3's netlist,
 614,330 um\ :sup:`2`, which restores the die of 3,030.02 x 2,026.40 um, and
-the feed points pass. On that layout B's ECO resized 15 cells and added 1
-(25 and 0 on a rebuild of release 1.3), with setup +1.033 ns at ss and hold
-+0.083 ns at ff by the flow, and the sign-off command's bench, coverage,
-crossings and mutant checks passed on the mended RTL of A.
+the feed points pass.
 
-The ``clk`` insertion of the mended A misses the specification's 3.5 ns.
-``make clock`` gives 3.672 ns from the pin at ss, at a residual window
-register under the south-west tap, against 3.473 ns in release 1.3. The
-release 1.3 trunk assigns each register gate to the west or east branch by
-its side of the die's centre line, and the estimator's gate, the largest
-(1,528 registers), is placed at the centre of its registers, 1,449.8 um
-from the west edge in the mended A against 1,558.4 um in release 1.3, so it
-moved from the east branch to the west one across the centre line at
-1,515 um. The west branch inverter then drove five loads (393 fF) where it
-drove four (218 fF), its delay rose from 0.323 to 0.448 ns, and every sink
-under the west taps, 2,291 registers, arrived later, the median sink by
-0.28 ns (``scripts/clock_breakdown.tcl``)::
+5.2 Clock insertion on release 1.3's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   latest: u_residual.g_copy[1].g_antenna[1].g_position[2].g_used.value_im[2]$_DFF_P_/CLK at 3.915 ns
-     3     clk_branch_w_inv                   sky130_fd_sc_hd__clkinv_16   0.448   0.015      5   392.8    1169
-     4     clk_balance_sw_buf                 sky130_fd_sc_hd__clkbuf_2    0.495   0.001      1    41.5       9
+With release 1.3's clock tree the mended A missed the specification's
+3.5 ns: ``make clock`` gave 3.672 ns from the pin at ss, against 3.473 ns in
+release 1.3, though the sign-off command passed A (28 checks) and B (29
+checks) on that layout. That tree gives each register gate to the west or
+east branch by its side of the die's centre line. The estimator's gate, the
+largest (1,528 registers), stood at the centre of its registers, 1,449.8 um
+from the west edge against 1,558.4 um in release 1.3, so it moved onto the
+west branch, whose inverter then drove 393 fF where it drove 218 fF, and
+every sink under the west taps arrived later, the median sink by 0.28 ns
+(``scripts/clock_breakdown.tcl``). A trial that gave gates near the centre
+line to the side with fewer registers gave 3.712 ns, since the estimator's
+own tree was as slow from its new place.
 
-(arrivals from the input of the constraints' driver, 0.245 ns before the
-pin). A trial gave a gate within 100 um of the centre line to the side
-whose taps carry fewer registers, which put the estimator's gate back on
-the east branch. It gave 3.712 ns, at ``u_estimator.metric[30]``, because
-the estimator's own tree from its new place is as slow: its latest sink
-was already 3.618 ns from the pin on the west branch. The trial was not
-taken into the patch. A fix needs the estimator's gate tree and the trunk
-of revision A to be balanced as a whole, as revision D's were, and it is
-left open.
+The tree builder's log gave the rest of the cause. Below the south-west
+tap, 1,799 sinks (1,710 in release 1.3) took a tree of 7 to 11 levels and
+1.59 to 1.66 ns, where release 1.3's took 3 to 4 levels and 1.32 to 1.35
+ns, and the estimator's gate tree took 1.74 to 1.76 ns against 1.60 to
+1.61 ns. Grouped by trunk branch on the placed tree, the latest sinks were
+those of the south-west tap and of the estimator, 0.44 and 0.32 ns after
+the next group.
 
-On the layout with release 1.3's outline, ``make signoff
-SIGNOFF_FLAGS=--record`` ran in the tree that ``make base
-BASE_PATCH=eco/revisions_ab.patch`` builds, from 03:30 to 05:07. The
-sign-off command passed every check of both revisions, and every project
-check passed but the clock insertion of A and of B, whose tree is A's::
+5.3 Clock tree trials
+~~~~~~~~~~~~~~~~~~~~~
 
-   FAIL clk insertion 3.672 ns from the pin exceeds the limit of 3.500 ns
-   equivalence: eqcheck exit 0 after 19 s
-   PASS  clock tree cells   1052 buffers, inverters and gates in A, 1052 in B
-   PASS  instance changes   1 added, 0 removed, 15 resized, 4 moved (4 both resized and moved): 20 of 1500
-   equivalence_revisions: eqcheck exit 0 after 2 s
-   scan shift check: PASS, 8 chains, 10608 registers, 10 s
+The trials ran the tree stage alone on the mended A's placed layout, each
+measured by ``scripts/clock_insertion.py`` on the tree stage's layout with
+placement estimates, where release 1.3's tree read 3.591 ns (3.476 ns once
+routed) and the mended A's 3.808 ns (3.672 ns once routed).
+
+=====================================================  ==========  ============
+Tree                                                   Insertion   Taken
+=====================================================  ==========  ============
+Release 1.3's, rerun at another thread count           3.808 ns    no
+Release 1.3's, other sink cluster, slew and buffer     3.656 to    no
+distance settings of the tree builder (three runs)     3.722 ns
+Revision D's, sinks to the nearest tap                 stopped     no
+Revision D's trunk of runs and split gates, quadrant   3.532 ns    no
+taps and a tap east of the ring macros
+The same, a quadrant of 850 sinks or more split        3.195 ns    yes
+The same with revision D's balance by arrival          3.202 ns    yes
+=====================================================  ==========  ============
+
+Revision D's script moves each sink to the nearest tap. On this layout the
+tree builder then stopped on the north-west tap, its tree short of its
+root, as it once did on revision D's layout, so the patch keeps the
+quadrants and the east tap. Its trunk of runs and its gates split where
+their registers lie far apart or number 850 or more cut the latest sink by
+0.28 ns; the estimator's gate became four. The south-west quadrant then
+carried the latest sinks, 0.51 ns after the next branch, and split in two
+(1,030 and 769 sinks) it cut 0.34 ns more. Revision D's balance by
+measured arrival then added 45 clock buffers ahead of the early branches,
+which took the spread from 0.809 to 0.254 ns and the port registers' offset
+from the mean from 0.388 to 0.092 ns, at 0.007 ns on the latest sink. The
+patch takes these into ``flow/clock_tree.tcl``, ``flow/clock_balance.tcl``
+and ``flow/post_cts.tcl``.
+
+5.4 Revisions A and B
+~~~~~~~~~~~~~~~~~~~~~
+
+``make base BASE_PATCH=eco/revisions_ab.patch`` built A and B in a clone of
+commit 58c4159 with this patch, before its run table and the views' check
+below were added, from 06:40 to 06:50 on 26 December, and revision B's
+final DEF has the SHA-256 sum b355eb9a.
+``make signoff SIGNOFF_FLAGS=--record`` then ran in that tree from 06:54
+to 08:29 and passed every check of the sign-off command and of the
+project::
+
+   pass clk insertion 3.167 ns from the pin within the limit, above the target of 3.000 ns
+   equivalence: eqcheck exit 0 after 22 s
    SIGNOFF PASS roughy_irc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS  clock tree cells   1138 buffers, inverters and gates in A, 1138 in B
+   PASS  instance changes   0 added, 0 removed, 0 resized, 0 moved: 0 of 1500
+   equivalence_revisions: eqcheck exit 0 after 2 s
    SIGNOFF PASS roughy_irc_revb: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-The mended A and B against release 1.3 are given in the next table, the
-release 1.3 figures from its record.
+The patch then took that run's figures into its tree's run table, which no
+build step reads. The mended A and B against release 1.3 are given in the
+next table, the release 1.3 figures from its record.
 
 ================================  ====================  ====================
-Figure                            Release 1.3           Mended A and B
+Figure                            Release 1.3           Release 1.7
 ================================  ====================  ====================
 Cells by synthesis                50,382                50,863
-func setup slack at ss            +1.172 ns             +1.033 ns
-Hold slack, every mode, ff        +0.092 ns             +0.083 ns
-``clk`` insertion from the pin    3.476 ns              **3.672 ns**
-Port skew of ``clk``, func, ss    0.140 ns              0.342 ns
-Block's own workload power        34.21 mW              35.53 mW
-Workload ``power_mw``             98.21 mW              99.53 mW
-B's ECO, instances                46 of 1,500           20 of 1,500
+func setup slack at ss            +1.172 ns             +1.120 ns
+Hold slack, every mode, ff        +0.092 ns             +0.105 ns
+``clk`` insertion from the pin    3.476 ns              3.167 ns
+Mean arrival, spread, ss          n/r                   3.065 ns, 0.261 ns
+Port skew of ``clk``, func, ss    0.140 ns              0.116 ns
+Clock delay cells                 0                     45
+Hold repair, func and capture     351 and 55 cells      641 and 120 cells
+Block's own workload power        34.21 mW              35.30 mW
+Workload ``power_mw``             98.21 mW              99.30 mW
+B's ECO, instances                46 of 1,500           0 of 1,500
 Static IR drop                    0.31%                 0.31%
 DRC, LVS, antennas                0, pass, 0            0, pass, 0
 ================================  ====================  ====================
 
-Revision C on the mended B was built with ``make revc
-REVC_PATCH=eco/revision_c.patch``. The patch table written again for the
-mended B takes its spares as before, but the router of the changed nets did
-not converge: after five rounds 24 violations were left, against two rounds
-to none in release 1.4. The run was stopped there, so C was neither
-finished nor signed off.
+(n/r: not in the record; the hold repair counts of release 1.3 are those
+of its rebuild.) The hold repair added or resized more cells on the
+balanced tree, as it did in revision D, whose record gives the cause
+(*92.16 MHz grade*, section 9); revision A has no limit on it. B's ECO
+moved the output pins alone, since no output path needed a change.
+
+``make views`` in that tree, with the views' check of revision D, then
+wrote every view of A and B and read each back: ``views: every check
+passed`` for both, 68 checks each. The first run, with release 1.3's check,
+failed where the model's shortest clock path (2.876 ns) read 0.030 ns below
+the earliest register, since an SRAM's clock pin comes first on the
+balanced tree.
+
+5.5 Revision C
+~~~~~~~~~~~~~~
+
+``make revc-patch`` wrote C's metal patch table again for the new B in the
+tree that ``eco/revision_c.patch`` gives (``eco/revc_patch.py``). Its rule
+for clock leaves failed on the balanced tree: on ``clk`` it took only a
+leaf whose latest sink ends 0.3 ns before the clock's latest sink, and the
+FIR's tree, now two gates whose second gate's leaves end in ``_east``, had
+no such leaf (3.39 ns at the earliest against 3.58 ns). The generator now
+reads the copies' leaves and, where a register's tree has no leaf 0.3 ns
+early, takes one that ends by that tree's median.
+
+The changed nets routed in three rounds to no routing violation, with four
+nets over an antenna rule: the toggle's hop of 380 um into a spare buffer
+(ratio 578 on met2, against 400), its last hop of 190 um into the
+synchronizer's D pin (631 on met3), and two base nets that the rounds
+routed again around the patch, ``net10275`` (405 on met1) and ``net6422``
+(4,086 on met3, against 3,135 with its diode). The generator now measures a
+hop by the gate area at its end, half a buffer's at a flip-flop's D pin, so
+that the last hop became 40 um and its net passed. The hop of 380 um has no
+spare buffer between its ends and stayed. Two trials released every held
+wire within 20 um and within 2 um of the three pins in a further round (376
+and 35 nets), which left 86 and 12 routing violations; neither was taken.
+
+``make signoff SIGNOFF_FLAGS=--record`` on that layout, started at 08:30 in
+the tree of the patch, failed the antenna check on the three nets, the
+crossings check, the electrical check and the gate-level simulation, and it
+was stopped after 17 minutes, with those results in::
+
+   FAIL  crossings    6 of 9 items passed, 208 s
+           fail unlisted/func: 65 crossings with no [[crossing]] entry: spare_c097_dff1 (clk) to spare_c015_dff1 (reg_clk), u_estimator.h_im[101] (clk) to u_registers.reg_rdata[7] (reg_clk), ...
+           fail synchroniser/spare_c037_dff0: spare_c037_dff0: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   13 of 28 items passed, 385 s
+           fail slew/func/ss_100C_1v60: 39 pins over; worst spare_c097_mux1/A0 3.579 ns (at most 0.75), ...
+   FAIL  gatesim      12 of 24 items passed, 463 s
+           fail final/test=registers: fails from seed1, seed2, seed3, ones: BENCH FAIL 10081 errors, after: ERROR 154692 ns: STROBES read 0 during traffic, between 2 and 2 expected; ...
+
+The first entry is the toggle's crossing, from a new spare, which C's
+configuration lists under release 1.4's toggle spare. The second, and the
+gate-level runs, show a fault of the patch: its taps on the base netlist
+(``eco/revc_patch.py``) are release 1.3's net names, and in the mended
+netlist these names are other nets. The cone of ``_005326_``, release 1.3's
+address decode, reaches the estimator's registers there, and that of
+``_017637_``, the FIR's output strobe, the sample buffer's. The mended
+synthesis differs in structure even in the unchanged FIR (the strobe comes
+from an ``or2b`` cell in release 1.3 and from a ``nand2`` now), so a match
+of the cones by structure found none of the nine taps, and they must be
+found again by function, as release 1.4 found them. The table of the earlier
+patch (commit ecbdffd) was written the same way and has the same fault.
+Revision C of release 1.7 is therefore not signed off, and release 1.4 stays
+C's signed-off release.
 
 6. Open
 -------
@@ -298,8 +393,10 @@ of release 1.6, and the proof of mutant 92 stays a listed miss. The hold
 repair target, 337 cells at most, stays open at 855 cells, with its cause
 in ``signoff/pending``.
 
-Revisions A to C are not signed off with the mends. The mended A and B
-pass the sign-off command but miss the ``clk`` insertion limit (section 5),
-and the mended C's metal patch does not route, so revisions A and B stay
-signed off at release 1.3 and revision C at release 1.4, and those releases
-carry the FIFO and apply copy faults.
+Revisions A and B of release 1.7 are signed off, and their views pass
+(section 5.4); ``make release`` was not run on them, so their record of
+figures has not been compared. Revision C with the mends
+is not signed off (section 5.5): its patch needs its nine taps found again
+on the mended netlist, its configuration's crossing entries for the new
+spares, and a route in which no net breaks an antenna rule. Release 1.4,
+which carries the FIFO and apply copy faults, stays C's signed-off release.
