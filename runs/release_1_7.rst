@@ -345,17 +345,17 @@ no such leaf (3.39 ns at the earliest against 3.58 ns). The generator now
 reads the copies' leaves and, where a register's tree has no leaf 0.3 ns
 early, takes one that ends by that tree's median.
 
-The changed nets routed in three rounds to no routing violation, with four
-nets over an antenna rule: the toggle's hop of 380 um into a spare buffer
-(ratio 578 on met2, against 400), its last hop of 190 um into the
-synchronizer's D pin (631 on met3), and two base nets that the rounds
-routed again around the patch, ``net10275`` (405 on met1) and ``net6422``
-(4,086 on met3, against 3,135 with its diode). The generator now measures a
-hop by the gate area at its end, half a buffer's at a flip-flop's D pin, so
-that the last hop became 40 um and its net passed. The hop of 380 um has no
-spare buffer between its ends and stayed. Two trials released every held
-wire within 20 um and within 2 um of the three pins in a further round (376
-and 35 nets), which left 86 and 12 routing violations; neither was taken.
+The changed nets of that first table routed in three rounds to no routing
+violation, with four nets over an antenna rule: the toggle's hop of 380 um
+into a spare buffer (ratio 578 on met2, against 400), its last hop of
+190 um into the synchronizer's D pin (631 on met3), and two base nets that
+the rounds routed again around the patch (405 on met1 and 4,086 on met3,
+against 3,135 with its diode). The generator now measures a hop by the
+gate area at its end, half a buffer's at a flip-flop's D pin, which made
+the last hop 40 um and cleared its net. Two trials released every held
+wire within 20 um and within 2 um of the three remaining pins in a further
+round (376 and 35 nets), which left 86 and 12 routing violations; neither
+was taken.
 
 ``make signoff SIGNOFF_FLAGS=--record`` on that layout, started at 08:30 in
 the tree of the patch, failed the antenna check on the three nets, the
@@ -371,19 +371,68 @@ was stopped after 17 minutes, with those results in::
            fail final/test=registers: fails from seed1, seed2, seed3, ones: BENCH FAIL 10081 errors, after: ERROR 154692 ns: STROBES read 0 during traffic, between 2 and 2 expected; ...
 
 The first entry is the toggle's crossing, from a new spare, which C's
-configuration lists under release 1.4's toggle spare. The second, and the
-gate-level runs, show a fault of the patch: its taps on the base netlist
-(``eco/revc_patch.py``) are release 1.3's net names, and in the mended
-netlist these names are other nets. The cone of ``_005326_``, release 1.3's
-address decode, reaches the estimator's registers there, and that of
-``_017637_``, the FIR's output strobe, the sample buffer's. The mended
-synthesis differs in structure even in the unchanged FIR (the strobe comes
-from an ``or2b`` cell in release 1.3 and from a ``nand2`` now), so a match
-of the cones by structure found none of the nine taps, and they must be
-found again by function, as release 1.4 found them. The table of the earlier
-patch (commit ecbdffd) was written the same way and has the same fault.
-Revision C of release 1.7 is therefore not signed off, and release 1.4 stays
-C's signed-off release.
+configuration listed under release 1.4's toggle spare; it now names the
+new one. The second, and the gate-level runs, show a fault of the patch:
+its nine taps on the base netlist were release 1.3's net names, and in the
+mended netlist these names are other nets. The cone of ``_005326_``,
+release 1.3's address decode, reaches the estimator's registers there, and
+that of ``_017637_``, the FIR's output strobe, the sample buffer's. The
+mended synthesis differs in structure even in the unchanged FIR (the
+strobe comes from an ``or2b`` cell in release 1.3 and from a ``nand2``
+now), so a match of the cones by structure found none of the taps. The
+table of the earlier patch (commit ecbdffd) had the same fault.
+
+``eco/revc_taps.py`` now finds them by function: it simulates release 1.3's
+and the mended B's synthesized netlists from the same random values, 16,384
+of them, on every register output, each register by its name without the
+cell suffix, and on every port, and evaluates each cell by its Liberty
+function. Seven taps match one net each::
+
+   tap _024263_: same _032194_; inverted _032193_
+   tap _024259_: same _032191_; inverted -
+   tap _024261_: same _032192_; inverted -
+   tap _024278_: same _036327_; inverted -
+   tap _024275_: same _036324_; inverted -
+   tap _017637_: same _017656_; inverted _017655_
+   tap _022923_: same _005345_; inverted -
+
+The two address decodes of release 1.3 have no match. Of the conjunctions
+of address bits at their values in 0x0E, the mended netlist holds
+``address[1:0] != 2`` (``_005334_``) and ``address[7:2] != 3``
+(``_005348_``) beside the read data registers, so a NOR2 of the two and an
+inverter now give the decode. A first run with 256 values matched
+``_005359_`` to ``address[7:1] == 7``, which 16,384 values rejected.
+
+With these taps the FIR's new cells take the spare cluster beside the
+taps, in the north-east at (2,790, 1,512) um, and the toggle runs to the
+synchronizer beside the register port over 16 repeaters. ``make revc``
+routed the changed nets in four rounds to no routing violation, and two
+nets broke an antenna rule: the output strobe ``_017656_``, 655 on met2
+into two spare multiplexers in the cluster beside the other taps, and
+``u_fir.read_address[10]``, a base net routed again around the patch, 455
+on met3. The first such build stopped at the splice, since a round had
+released the supply net ``VDD``, with which a changed net had a
+violation; a round now never releases a supply net. A trial that weighted the wire of a
+base net into a spare's gate as that of a new net into a base register
+kept the multiplexers in the same cluster and was not taken.
+
+On that layout, built from 10:02 to 10:36, a run of the sign-off command
+limited to six checks (``--only``, so no sign-off) gave::
+
+   PASS  equiv        6 of 6 items passed, 60 s
+   PASS  crossings    9 of 9 items passed, 65 s
+   FAIL  antenna      0 of 1 items passed, 199 s
+           fail nets: 2 nets break an antenna rule: _017656_ on met2 at spare_c035_mux0/A1 (ratio 655.10, at most 400.00), u_fir.read_address[10] on met3 at _051384_/A (ratio 454.87, at most 400.00)
+   FAIL  electrical   25 of 28 items passed, 228 s
+           fail slew/func/ss_100C_1v60: 9 pins over; worst spare_c016_mux0/A0 0.7856 ns (at most 0.75), ...
+   PASS  slack        66 of 66 items passed, 229 s
+   PASS  gatesim      24 of 24 items passed, 234 s
+
+The gate-level simulation and the crossings now pass on the taps found by
+function. The two antenna faults and the slew of 0.786 ns into two spare
+multiplexers stay, and the other checks of the command and the project's
+checks of C were not run on this layout. Revision C of release 1.7 is
+therefore not signed off, and release 1.4 stays C's signed-off release.
 
 6. Open
 -------
@@ -395,8 +444,9 @@ in ``signoff/pending``.
 
 Revisions A and B of release 1.7 are signed off, and their views pass
 (section 5.4); ``make release`` was not run on them, so their record of
-figures has not been compared. Revision C with the mends
-is not signed off (section 5.5): its patch needs its nine taps found again
-on the mended netlist, its configuration's crossing entries for the new
-spares, and a route in which no net breaks an antenna rule. Release 1.4,
-which carries the FIFO and apply copy faults, stays C's signed-off release.
+figures has not been compared. Revision C with the mends is not signed off
+(section 5.5): two routed nets break an antenna rule, where the router's
+jumpers could not be placed and a metal-only change cannot add a diode,
+and two spare multiplexers see a slew of 0.786 ns against 0.75 ns. Release
+1.4, which carries the FIFO and apply copy faults, stays C's signed-off
+release.

@@ -37,7 +37,7 @@ SATURATIONS on the core clock through the status snapshot.
 | 1.4 | 60f4fe9 (patch of 4ed87ad) | Revision C: SATURATIONS at 0x0E as a metal-only fix of B | **yes, C** |
 | 1.5 | 81e70f4 | Revision D at 92.16 MHz: re-pipelined RTL, SATURATIONS on the core clock, residual window's clock gate, trunk of runs, on revision B's outline and pins | no: the mutant bar (below) |
 | 1.6 | 821b83f | Revision D's clock tree balanced by measured arrival: spread 0.826 to 0.233 ns at ss | no: the mutant bar and the hold repair target (below) |
-| 1.7 | 2ceeedc (D), 2ed8829 (patch of A and B), 1fe3772 (patch of C) | RTL mended: a strobe at a wrong count no longer overflows the chip FIFO (A to D), the apply copy is kept away from the register reset (A to D), and D decides each DPCCH symbol from all its chips; A and B take revision D's clock tree | **A and B: yes**; D: no, the mutant bar and the hold repair target; C: no, its metal patch taps release 1.3's nets, so 1.4 stays (below) |
+| 1.7 | 2ceeedc (D), 2ed8829 (patch of A and B), 3e22318 (patch of C) | RTL mended: a strobe at a wrong count no longer overflows the chip FIFO (A to D), the apply copy is kept away from the register reset (A to D), and D decides each DPCCH symbol from all its chips; A and B take revision D's clock tree | **A and B: yes**; D: no, the mutant bar and the hold repair target; C: no, two nets over an antenna rule, so 1.4 stays (below) |
 
 Release 1.7 mends three faults of the RTL (run record *Release 1.7*). In
 every revision a strobe a few chips after the previous one could overflow
@@ -75,12 +75,13 @@ there wrote and read back every view of both. `make release` was not run
 on them.
 
 Revision C with the mends is not signed off. Its metal patch table was
-written again for the new B, but the generator's taps on the base netlist
-are release 1.3's net names, which name other nets in the mended netlist,
-so that patch is not the specified C; C's configuration lists the toggle's
-crossing under release 1.4's spare; and three routed nets break an antenna
-rule. The sign-off command failed the crossings and antenna checks on it
-(run record *Release 1.7*, section 5.5).
+written again for the new B, with its taps on the base netlist found again
+by function (`eco/revc_taps.py`), since release 1.3's net names name other
+nets in the mended netlist. On that layout a run of the sign-off command
+limited to six checks passed the equivalence, crossings, slack and
+gate-level checks, but two routed nets break an antenna rule and two spare
+multiplexers see a slew of 0.786 ns against 0.75 ns (run record *Release
+1.7*, section 5.5).
 
 Revision D is not signed off. Release 1.7 rebuilt it from the mended RTL on
 the flow of release 1.6. In a clean clone of commit 2ceeedc, `make signoff
@@ -169,9 +170,8 @@ Open items and known weaknesses:
   which a strobe a few chips after the previous one stops all later output
   until a core reset, and the apply copy fault, in which a register reset
   at the copy's edge can send the core a mixed configuration. The mended C
-  waits on its metal patch's taps, found again by function on the mended
-  netlist, on crossing entries for its new spares and on a route with no
-  net over an antenna rule (`signoff/pending`).
+  waits on a route of its metal patch with no net over an antenna rule and
+  no slew over the limit (`signoff/pending`).
 - `make release` was not run on revisions A and B of release 1.7, so their
   record of figures has not been compared.
 - The proof of mutant 19 rests on the open model checker alone, which takes
